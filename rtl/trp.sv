@@ -1,7 +1,7 @@
 // TRP tile engine back end
 
 module trp #(
-  parameter int OPEN_WARPS = 8
+  parameter int OPEN_WARPS = 10
 ) (
   input  logic         gpu_clk,
   input  logic         gpu_rst_n,

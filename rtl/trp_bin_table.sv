@@ -1,7 +1,7 @@
 // Bin table
 
 module trp_bin_table #(
-  parameter int OPEN_WARPS = 8
+  parameter int OPEN_WARPS = 10
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,7 +1,7 @@
 // Tile pipe
 
 module trp_pipe #(
-  parameter int OPEN_WARPS = 8
+  parameter int OPEN_WARPS = 10
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,7 +1,7 @@
 // Register ring node
 
 module trp_ring_node #(
-  parameter int OPEN_WARPS = 8
+  parameter int OPEN_WARPS = 10
 ) (
   input  logic         clk,
   input  logic         rst_n,
