@@ -1,0 +1,129 @@
+TRP design review
+=================
+
+The plan was reviewed against the requirements by working concrete cases
+through it. The plan review gave findings R1 to R11, and the second review
+gave cases C1 to C6. Each row gives the failing case, its severity, the fix in
+TRP specification and TRP interface, and the testbench runs, models or checks
+that cover it. A testbench run is named by its plusargs (``test=workload``),
+and ``test=random`` stands for its runs with seeds 1 and 2.
+
+The status is passed where the covering testbench runs passed in the sign-off
+bench check (``signoff run signoff/trp.toml --only design,bench``, all twelve
+runs, ``OPEN_WARPS`` = 10). It is planned where the row is covered only by a
+layout check that has not passed yet. The Murphi models ``model/transfer.m``
+and ``model/pipeline.m`` are listed where they cover a row, and they do not
+set its status.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 29 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix adopted
+     - Covered by
+     - Status
+   * - R1
+     - The scanner could start a buffer only after its last write, and the HSU waits for ``pass_ack`` after the last read. Each layer that ends a pass therefore cost about 263 + N extra cycles, about 528 a layer with 8 open warps.
+     - High
+     - Write-through from the input register while the scanner keeps pace, reads from the buffer once it falls behind. The acknowledge bound counts from the cycle in which the last quad enters S1.
+     - ``test=workload`` (``pass_ack_cycles`` 11), ``test=pass_ends``, ``model/transfer.m``
+     - passed
+   * - R2
+     - At a buffer handover ``ready`` was low in the cycle of the scanner's last read, so single-tag tiles alternated between 256 and 257 cycles, 256.5 on average against the limit of 256.
+     - High
+     - ``ready`` is computed one cycle ahead and is high in the cycle in which a buffer frees.
+     - ``test=workload`` (``tile_cycles`` 256), ``test=tile_end_open``
+     - passed
+   * - R3
+     - After a tile end with every entry open, the stale entries drain one per cycle. A new warp that completed its eighth quad found the close port busy and stalled the stream, one cycle at ``OPEN_WARPS`` = 8 and three at 10, so the tile took 257 cycles.
+     - High
+     - A warp that fills while other entries are leaving becomes leaving itself, matches nothing and waits in its entry. The group stream does not stall.
+     - ``test=tile_end_open``, ``model/pipeline.m``
+     - passed
+   * - R4
+     - A ring read must leave the node one cycle after it arrives, but the request, the ``gpu_clk`` sample and the acknowledge take two to three ring cycles. A direct read returned an old or unsynchronized value.
+     - High
+     - A continuous four-phase loop refreshes a ring-side copy and a read returns the copy. Its maximum age and the stale flag are specified.
+     - ``test=ring`` (copy age during traffic), ``test=gpu_reset``, sign-off crossings check (not run yet)
+     - passed
+   * - R5
+     - Beats offered during a ``gpu_clk`` reset alone were lost, the HSU went on at beat 103, and TRP took that beat as quad 0. Every later transfer was misframed and ``pass_ack`` could be lost.
+     - High
+     - ``first`` marks beat 0 and the pipe discards beats after a reset until a first beat. ``gpu_rst_n`` also resets the HSU's transfer state and the shader link state.
+     - ``test=gpu_reset`` (reset at beat 103), ``test=random`` (stray beats)
+     - passed
+   * - R6
+     - The ring has no back-pressure, so a node in reset dropped the frames for the other engines during its reset and for two cycles after it.
+     - Medium
+     - The forwarding register, valid included, has no reset. A frame for this node passes on not done while it is in reset.
+     - ``test=ring_reset``, ``test=both_resets``
+     - passed
+   * - R7
+     - The reset reached the flops through two synchronizer stages, so a handshake output stayed live up to three cycles after its pin fell. From a random start ``warp0_valid`` offered random data in reset.
+     - Medium
+     - The ``gpu_rst_n`` synchronizer asserts asynchronously (two DFFASRHQNx1, off the scan chains) and gates ``xfer{p}_ready``, ``xfer{p}_pass_ack`` and ``warp{p}_valid`` at once.
+     - ``test=gpu_reset``, ``test=both_resets`` (random start state)
+     - passed
+   * - R8
+     - When every group evicts after a link stall, each cycle needs a write and a read of the one-port queue macro, so the group rate fell to one per two cycles until closes slowed.
+     - Medium
+     - Replaced by the rules of C5. The limit after a stall is stated in TRP interface, Warp queue after a link stall.
+     - ``test=evict_backlog``
+     - passed
+   * - R9
+     - A slot clock gate sits about 84 ps ahead of its flops, so counting gate pins as sinks broke the 80 ps skew window, and a hand trunk leaves gated branches unbalanced.
+     - Medium
+     - Skew is measured over flop and macro clock pins only. The tool builds the tree from the pin with M5 clock RC, and a macro clock advance stays inside the window.
+     - own skew and insertion delay script on the clock tree
+     - planned
+   * - R10
+     - Utilization was sized at placement but is judged on the routed layout. With 8 to 24% growth the 203 x 162 um core would end at 53 to 56%.
+     - Medium
+     - The core is sized from the placed cell area with 16% growth to routing (TRP specification, Sizes). Run r01 failed the placement check at 53.3%, and the core was derived again from its measured area.
+     - own utilization script on the routed layout, CI floorplan check at placement
+     - planned
+   * - R11
+     - The transfer port was counted as 205 bits. Valid, tags, tile and pass end make 206, and ``first`` makes 207, so the west edge carries 418 pins.
+     - Low
+     - Port table corrected.
+     - CI floorplan check (pin sides), which no run record shows passing yet
+     - planned
+   * - C1
+     - On a ring of several engines, node 0 executes a read at hop count 0 and forwards it still at 0, so node 1 executes it again and replaces the data. A write lands in every later node. A node in reset passes such a frame not done, and the next node executes it with a good status. A bench with one node passes.
+     - High
+     - Every forwarded frame has its hop count decremented, also in reset, with 0 wrapping to 15. A frame is executed only at hop count 0 with done clear. Rings of up to 16 nodes. Outcome: fixed in the design, and ``test=ring`` shows it (hop counts 1 to 15 pass through, a done frame at hop count 0 is not executed).
+     - ``test=ring``, ``test=ring_reset``
+     - passed
+   * - C2
+     - ``gpu_rst_n`` alone falls while the ring side waits for the acknowledge. After the reset the ``gpu_clk`` side waits to see the request low, and the ring side holds it high waiting for the acknowledge. The copy is never refreshed again and, no longer marked stale, old counters read as valid.
+     - High
+     - The ring side sees the ``gpu_clk`` reset through a synchronizer, drops its request and marks the copy stale until the first refresh after the reset. ``gpu_rst_n`` must stay low for at least 40 ns. Outcome: fixed in the design, and ``test=gpu_reset`` shows it (copy fresh again after every 40 ns reset, swept in 1 ns steps over two turns of the loop).
+     - ``test=gpu_reset``, ``test=both_resets``, sign-off crossings check (not run yet)
+     - passed
+   * - C3
+     - A pass-end layer with one eight-tag quad keeps the splitter busy for eight cycles, the FIFO fills and write-through is lost. The buffer is written in every cycle up to beat 255, so the scanner idles about 240 cycles and then needs 240 more. ``pass_ack`` comes near cycle 500 instead of about 270, so successive pass-end layers run at about 0.53 groups per cycle.
+     - High
+     - Catch-up. While the scanner lags in the buffer being filled and has FIFO credit, ``ready`` is lowered and the macros serve reads until the scanner reaches the writer. Outcome: fixed in the design, and ``test=catch_up`` shows it (263 cycles at the port for 263 groups, ``pass_ack`` 13 cycles after the last beat). After a stall that fills both buffers one transfer can take 512 cycles at the port, which TRP interface states as a limit.
+     - ``test=catch_up``, ``test=tile_end_open``, ``model/transfer.m``
+     - passed
+   * - C4
+     - ``ring_rst_n`` falls just before a ``ring_clk`` edge while a hop-0 read is at the node. The asynchronous reset changes the execute choice inside the setup window of the unreset forwarding register, so its done and data bits can capture a mix of the executed and the passed frame. Zero-delay simulation and timing analysis both miss it.
+     - Medium
+     - ``ring_rst_n`` passes a plain two-flop synchronizer, so its assertion and release are both synchronous. That one signal resets the ring-side control and chooses between executing and passing on. Outcome: fixed in the design. ``test=ring_reset`` shows every frame near a reset edge executed whole or passed on whole, but zero-delay simulation cannot show the original hazard, so the crossings check judges the synchronizer.
+     - ``test=ring_reset``, ``test=both_resets``, sign-off crossings check (not run yet)
+     - passed
+   * - C5
+     - A link stall leaves 20 warps in the macro, then every group evicts with a ready link. Alternating enqueue and dequeue hold the backlog at 20 for good, and the group stream and the link both run at half rate. A pass-end drain of eight warps takes about 16 cycles and breaks the 7 + N bound.
+     - High
+     - Outside the pass window the dequeue has the port whenever a read is expected, and 16 rows are kept in reserve. In the window the enqueue has priority. A close that meets an empty macro with its last read in flight waits one cycle and then bypasses. Outcome: fixed in the design, and ``test=evict_backlog`` shows it (48 warps in 48 cycles, then a warp in every cycle, last pass end within the bound).
+     - ``test=evict_backlog``, ``test=pass_ends``
+     - passed
+   * - C6
+     - With ``OPEN_WARPS`` = 8, a full queue and a stalled link, a tile end leaves four stale and four free entries. The next tile sends X, eight groups of F, then A and B. When the link resumes, C, D, E and G take the stale entries and H evicts X. Without the stall F would have closed at once, H would have found a free entry and X would have stayed open, so the stream depends on the stall.
+     - Medium
+     - A miss takes the oldest leaving entry before it evicts a live warp, a full warp becomes the youngest entry, and a tile end moves the live entries behind the leaving ones. The stream is then free of stalls (TRP interface, Warp stream) without stalling the group stream. Outcome: fixed in the design, and ``test=stale_full`` shows it (the warp stream equals the model's).
+     - ``test=stale_full``, ``model/pipeline.m``
+     - passed

@@ -1,0 +1,643 @@
+TRP specification
+=================
+
+TRP is the back end of one tile engine of the GPU. It takes resolved sample
+tags from the hidden-surface unit (HSU), groups the samples of each quad by
+primitive, packs the groups into warps of up to eight quads and sends the warps
+to two shader cores. It contains two identical pipes, pipe 0 and pipe 1, one
+per shader core, and one node of the configuration register ring. The pipes
+run on ``gpu_clk`` at 1.0 GHz and the ring node on ``ring_clk`` at 100 MHz,
+asynchronous to ``gpu_clk``. The block is implemented flat in ASAP7 and signed
+off as one level, ``trp``.
+
+The ports, registers and every rule that you can observe at them are given in
+TRP interface. This document shows how the design meets those rules and
+derives its sizes, margins and budgets. Forecast figures are marked as
+estimates, and measured figures name the run that made them.
+
+.. list-table:: Names
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Name
+   * - Level and top module
+     - ``trp`` (ECO revision ``trp_eco``)
+   * - Clocks
+     - ``gpu_clk`` 1.0 ns and ``ring_clk`` 10 ns, asynchronous to each other
+   * - Resets
+     - ``gpu_rst_n`` and ``ring_rst_n``, active low
+   * - Modes
+     - ``func``, and ``shift`` (scan shift with both clocks at 10 ns and ``scan_en`` high)
+   * - Sizing parameter
+     - ``OPEN_WARPS``, open warps per pipe, 10 in this design, 6 to 10 allowed
+   * - Macros
+     - 12 ``fakeram_256x64`` (tag buffers) and 2 ``fakeram7_64x256`` (warp queues)
+
+One pipe
+--------
+
+A pipe is a chain of registered stages. The table follows one single-tag quad
+that completes a warp, counted from the cycle *a* in which its beat is
+accepted, with the scanner keeping pace and the link ready.
+
+.. list-table:: One quad through a pipe
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Cycle
+     - Stage
+     - Action
+   * - a
+     - Transfer
+     - Beat k is on the port with ``valid`` and ``ready`` high. The input
+       register (IR) captures it at the end of the cycle.
+   * - a + 1
+     - Input register
+     - The IR writes row k into the three macros of the buffer being filled.
+       By write-through, S1 captures the same quad at the end of the cycle.
+   * - a + 2
+     - S1 and S2
+     - S1 holds quad k. S2 compares its tags, finds the leaders and their
+       coverage, and writes one FIFO entry at the end of the cycle.
+   * - a + 3
+     - S3
+     - The splitter picks the lowest leader of the FIFO head and loads the
+       group register.
+   * - a + 4
+     - Bin table
+     - The group is matched and appended. The completed warp loads the close
+       register at the end of the cycle.
+   * - a + 5
+     - Close register
+     - The queue passes the warp to the output stage (bypass).
+   * - a + 6
+     - Output stage
+     - ``warp_valid`` is high with the warp, which leaves at the first edge
+       with ``warp_ready`` high.
+
+When the scanner reads a row from a macro instead, S0 issues the address in
+cycle *r*, the macro output is valid in *r* + 1 and S1 captures it at the end
+of *r* + 1, one cycle later than by write-through.
+
+Transfer and input register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A transfer is one layer of one tile, exactly 256 beats, and beat k carries
+quad k in the HSU's order. The IR sits at the west edge. It captures every
+accepted beat with its tile, ``first`` and ``pass_end``, and in the next cycle
+drives the write port of the buffer being filled, at the row given by a count
+of the rows already written. After a reset, and after every beat 255, the pipe
+expects beat 0 and discards beats until one arrives with ``first``.
+
+``ready`` is a register computed one cycle ahead from the next state of the
+writer and the scanner, and it is ANDed with the reset synchronizer's output.
+It is high only if a beat accepted in that cycle can be written in the next
+cycle. The IR's clock gate is enabled by that register and not by ``valid``,
+so the inputs, which arrive up to 400 ps after the edge, never reach a gate
+enable.
+
+Tag buffers
+~~~~~~~~~~~
+
+There are two buffers. Each is three ``fakeram_256x64`` holding tag bits 63:0,
+127:64 and 191:128 of a quad, one row per quad. Each buffer also keeps in
+flops a loaded flag (a transfer has started in it and its scan has not
+ended), a filled flag (all 256 rows written), its tile and its pass-end flag.
+The writer fills the buffers in turn (0, 1, 0, ...) and the scanner scans them
+in the same order. Writer and scanner can work in the same buffer, by
+write-through or catch-up, or in different ones.
+
+A beat that can start a transfer is accepted only if a buffer is not loaded
+or the scanner takes row 255 of that buffer in the same cycle. Because
+``ready`` looks one cycle ahead, it is high in the cycle in which a buffer
+frees, and in steady state with single-tag quads and a ready link a transfer
+takes exactly 256 cycles at the port.
+
+Every macro has a single port. A write from the IR always wins it, and the
+scanner reads a buffer only in a cycle in which that buffer is not written.
+The scanner takes each quad in one of two ways:
+
+* Write-through. The IR holds the scanner's next row of the buffer being
+  scanned, and S1 captures the IR's quad at the end of that cycle.
+* Read. The row is already written and the IR does not write that buffer in
+  this cycle. S1 captures the macro output at the end of the next cycle.
+
+Because the read path is one cycle longer, a read in cycle *t* and a
+write-through in cycle *t* + 1 would load S1 at the same edge. The sequencer
+never makes a write-through in the cycle right after a read.
+
+Catch-up answers review case C3. The ready logic lowers ``ready`` for the next
+cycle in three cases, each only if the scanner will have FIFO credit in the
+next cycle or the one after:
+
+* the scanner is behind the writer in the buffer being filled,
+* the scanner is about to deliver row 255 of the other buffer and then enter
+  the buffer being filled,
+* the scanner is level with the writer but will lack credit in the next cycle.
+
+The macros then serve reads in the cycles without a write. ``ready`` rises
+again in the cycle of the scanner's last read, so the beat accepted then
+reaches the IR just as the scanner needs it and is taken by write-through.
+With single-tag quads catch-up costs no cycle of the group stream, because the
+writer waits instead. In run ``test=catch_up`` a pass-end layer with eight
+tags in quad 10 (263 groups) takes 263 cycles at the port, one per group.
+
+Catch-up has one limit. After a link stall long enough to fill both buffers,
+the scanner can enter a buffer that the writer has nearly finished. The writer
+is then held until the scanner has read almost the whole buffer, up to 255
+cycles, so that transfer takes up to 512 cycles at the port before the next
+one returns to 256. The group stream loses no cycle. Run
+``test=tile_end_open`` shows it after such a stall, where one transfer starts
+257 cycles after the one before and takes 512 cycles at the port.
+
+Scanner
+~~~~~~~
+
+S0, the read sequencer, keeps the next row to deliver and the buffer being
+scanned. It delivers at most one quad per cycle into S1, in row order. A count
+of the quads between delivery and pop (the read in flight, S1 and the FIFO)
+gives the credit, and a quad is delivered only while that count is below 4.
+A read takes the buffer's tile and pass-end flag when it is issued, because
+the buffer can be handed to the writer before the data arrives.
+
+S1 is a 3:1 select (buffer 0 macros, buffer 1 macros, IR) into a 192-bit
+register, with the quad's row, tile and pass-end flag. The macro's
+clock-to-output leaves room for this select and no more. When S1 is loaded
+with row 255 of a transfer that ends a pass, the scanner raises
+``pass_last_read`` for one cycle. That cycle is cycle 0 of the pass end.
+
+S2 is combinational on S1. It forms the 16 x 16 equality matrix of the valid
+tags, the leader mask (a valid sample with no equal sample of lower index) and
+each leader's coverage row (every sample equal to it, itself included). It
+writes them with the 16 tags, row, tile and pass-end flag into a four-entry
+quad FIFO. The FIFO shifts toward a fixed head, and each entry carries flags
+for no, one or two leaders left, so the pop decision comes from registers.
+
+S3, the splitter, takes the lowest leader of the FIFO head that is not yet
+taken, loads one group into the group register and clears the leader in the
+head entry. It pops the entry with its last leader. An entry without a leader
+pops in one cycle and gives no group, except the last quad of a transfer,
+which gives a marker group with empty coverage. The last group of the last
+quad carries ``tile_end`` and the transfer's ``pass_end``. The bin table's
+ready is a late signal, so S3 advances on registered space, with a skid
+register behind the group register.
+
+Bin table
+~~~~~~~~~
+
+The bin table holds ``OPEN_WARPS`` entries in flops. Each has a live bit, a
+leaving bit, an 11-bit tag, a 12-bit tile, an 8-bit fill mask and eight slots
+of position and coverage. The fill mask gives both the quad count and the next
+slot. An age matrix orders the entries. An entry is free when neither bit is
+set. A leaving entry holds a warp that is closed in the warp stream (stale at
+a tile end, or full) and waits for the close port.
+
+Match, hit-or-allocate and fill update form one loop of one cycle, because
+each group needs the result of the one before. No wide mux sits in it. Every
+slot, tag and tile is written straight from the group register, and only its
+clock gate enable is decoded. One group is taken per cycle:
+
+* A marker group matches nothing, allocates nothing and never stalls.
+* On a hit (a live entry with the same tag) the group is appended and the
+  count rises by one. At the eighth quad the warp closes at once if no entry
+  is leaving and the close port is free. Otherwise it becomes leaving (full)
+  and the youngest entry.
+* On a miss the group takes the lowest free entry. With no free entry it takes
+  the oldest leaving entry, in the cycle in which that entry closes. With no
+  leaving entry either, the oldest live entry is evicted (closes) and reused.
+* On a group with ``tile_end``, after its own append, every live entry becomes
+  leaving. All of them become younger than every entry already leaving and
+  keep their order.
+* Whenever an entry is leaving and the close port is free, the oldest leaving
+  entry closes. No other close uses the port in that cycle.
+* A group stalls only on a miss with no free entry while the close port is
+  busy.
+
+A live warp is evicted only when every entry is live, and each close takes the
+oldest leaving entry first. The warps and their order therefore do not depend
+on link stalls or bubbles (review case C6). TRP interface, section Warp
+stream, gives that stream without timing.
+
+A group with ``pass_end`` sets a pending flag. ``pass_ack`` rises in the cycle
+after a cycle in which the flag is set, no entry is leaving, and the close
+register is empty or being accepted. The counter events (tag group,
+eviction) are registered and reach the counters one cycle later.
+
+The age order and the close select are kept as named signals, and space is
+left around each bin table's close select, because the ECO revision adds the
+starvation rule there (about 100 gates and 10 flops over both pipes).
+
+Close register and warp queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The close register holds one warp. The queue is one ``fakeram7_64x256`` of 64
+rows and a two-entry output stage at the east edge. Bits 255:219 of a warp
+are zero and are not stored. The macro has one port and serves one access per
+cycle:
+
+* Bypass. A close goes straight into the output stage when the macro holds no
+  warp, no read is in flight and the output stage has room.
+* Dequeue. A read of the oldest warp, which enters the output stage at the end
+  of the next cycle.
+* Enqueue. A write of the close into the macro.
+
+The pass window runs from the cycle after ``pass_last_read`` to the cycle of
+the ``pass_ack``. Outside it the dequeue has priority, and a close enters the
+macro only while the macro holds fewer than 48 warps. This keeps 16 rows in
+reserve for the closes of a pass end, which are at most ``OPEN_WARPS``. In the
+window all 64 rows may be used and the enqueue has priority.
+
+``close_ready`` comes from registers alone, because the link's ready arrives
+too late to reach the bin table in the same cycle. It is high when the macro
+is idle, or when the macro is below its limit and either the pass window is
+open or no read is expected. A read is expected when the macro holds a warp
+and the output stage has room for it, or when the output stage holds a warp
+and ``warp_ready`` was high in the previous cycle. A wrong guess costs one port
+cycle when the link starts or stops. The bypass, enqueue and dequeue choices
+are formed for a ready and for a stalled link, and ``warp_ready`` selects
+between them.
+
+Outside the pass window, a close that meets an empty macro while its last read
+is in flight waits one cycle and then bypasses. Writing it would meet the
+dequeue priority again, and enqueues and dequeues would then alternate at half
+rate for as long as every group closes a warp (review case C5).
+
+Warps leave in close order. The output stage drives ``warp_data`` from a
+register and ``warp_valid`` from a register ANDed with the reset
+synchronizer's output.
+
+Throughput
+----------
+
+These rules hold for each pipe at every legal ``OPEN_WARPS``:
+
+* The pipe takes one tag group per cycle while the close port can take its
+  closes.
+* A quad with k distinct valid tags takes k splitter cycles, and a quad with
+  none takes one. A transfer of single-tag quads therefore takes 256 cycles,
+  and in steady state exactly 256 cycles at the port, with no bubble at buffer
+  handover. Run ``test=workload`` reports the mean (``tile_cycles``) as 256.
+* Quads with several tags slow the transfer port, not the group stream.
+* A tile end costs no cycle. A warp that fills while other entries are leaving
+  waits in its entry.
+* At a pass end the only bubble is the HSU's wait for ``pass_ack`` (see Pass
+  acknowledge budget).
+* A link stall fills the output stage, then the macro up to 48 rows outside a
+  pass window. Closes then wait, and a group that needs the close port stalls
+  the group stream, the scanner and, through the buffers, ``ready``.
+
+When the link is ready again after a stall, the dequeue takes the port from
+the next cycle on, so the backlog leaves at one warp per cycle while closes
+wait.
+Once the macro is empty, closes bypass at one per cycle again. When every
+group closes a warp, the group stream therefore stops for about as many cycles
+as the backlog holds warps and then runs at full rate. It never settles at
+half rate. TRP interface, section Warp queue after a link stall, gives the
+bound.
+
+Ring node and counters
+----------------------
+
+The ring node runs on ``ring_clk``. Each frame passes one forwarding register,
+which has no reset, so the ring keeps working for the other engines while this
+node is in reset. Every frame leaves with its hop count decremented, and a
+frame is executed only at hop count 0 and not done (review case C1).
+
+Each pipe has seven 32-bit event counters on ``gpu_clk``. A frame must leave
+one cycle after it arrives and cannot wait for a crossing, so a counter read
+returns a ring-side copy. A four-phase request and acknowledge loop, with a
+two-flop synchronizer each way, refreshes that copy every 60 ns. The
+``gpu_clk`` side answers a request only after it has seen the request low
+since its own reset. It then loads all 448 counter bits into a hold register
+at one edge and raises the acknowledge. The ring side copies the hold register
+and drops the request, and after each turn it keeps the request low for three
+cycles, so an acknowledge still high from a turn that a reset cut short falls
+and passes the synchronizer first.
+From a reset until the first refresh after it the copy is marked stale, and
+counter reads return 0.
+
+The control bits (clear, freeze) reach ``gpu_clk`` through a two-bit
+synchronizer. The frame, the registers, the copy's age and the reset rules are
+given in TRP interface.
+
+Reset
+-----
+
+``gpu_rst_n`` passes a two-flop synchronizer that asserts asynchronously and
+releases synchronously. Its two flops are the kit's DFFASRHQNx1. Its output
+resets every ``gpu_clk`` control flop synchronously and is ANDed into
+``xfer{p}_ready``, ``xfer{p}_pass_ack`` and ``warp{p}_valid``, so these drop
+in the cycle in which the pin falls. The ring side sees the same output,
+uninverted, through a two-flop synchronizer in ``ring_clk``. While it sees
+the reset it drops its counter request and marks the copy stale (review case
+C2).
+
+``ring_rst_n`` passes a plain two-flop synchronizer in ``ring_clk``, so both
+its assertion and its release are synchronous (review case C4). That one
+signal resets the ring-side control and chooses between executing a frame and
+passing it on, so a reset never changes a frame in the middle of a capture.
+
+Datapath flops and the macros have no reset. Buffer, FIFO, table and queue
+state is held in control flops, so stale contents are never used. What each
+reset does at the ports and how long it must last are given in TRP interface,
+section Resets.
+
+Protocol models
+---------------
+
+Two Murphi models check the protocols at the smallest sizes at which requests
+collide. ``model/transfer.m`` models the transfer port, the two buffers with
+write-through, reads and catch-up, the quad FIFO credit, the pass end with its
+acknowledge and the HSU's wait for it, and a ``gpu_clk`` reset. It uses 4-row
+buffers and layer numbers modulo 3, and a quad's layer stands for its tags. It
+found that a read must take the buffer's tile and pass-end flag when it is
+issued and not when its data arrives, because the buffer can change hands in
+between.
+
+``model/pipeline.m`` models the splitter and the bin table cycle by cycle with
+3 entries of 2 slots, 4 tags and tiles of 2 quads, and compares every close
+with a table that has no stalls. The close port's ready is chosen freely in
+every cycle, so the model leaves out the warp queue. It checks the close
+order, the acknowledge bound and that the pipe drains on a ready link.
+
+Floorplan
+---------
+
+The outline is rectangular at 1.25:1, wider east-west. Pipe 0 is the north
+half and pipe 1 the south half, mirror images about the horizontal center
+line.
+
+* The tag macros of pipe 0 form a row along the north edge, and those of
+  pipe 1 along the south edge, from about 15 um east of the west edge. They
+  stand in three facing pairs. Slice k of buffer 0 with its pins east faces
+  slice k of buffer 1 with its pins west across a pin channel of 10 um, so one
+  channel carries the slice's write data, which both macros take, and both of
+  its read buses.
+  Pairs stand back to back 2 um apart. No macro is rotated by 90 degrees,
+  because its M4 pins would then lie along a horizontal edge.
+* The queue macros sit in the north-east and south-east corners with their
+  pins facing west, toward the queue control.
+* The center band holds both pipes' logic along the data flow. The input
+  registers are at the west end, each scanner under its tag row, the bin
+  tables east of center, and queue control and output stages at the east end.
+  The ring node sits at the south edge, in the gap between pipe 1's tag row
+  and its queue macro, next to the ring pins.
+* Pin channels narrower than about 10 um get a hard placement blockage and
+  channel mouths a soft one. Every macro gets a halo.
+
+Sizes
+~~~~~
+
+``OPEN_WARPS`` is 10. Run r02 synthesized the block at 6, 8 and 10, and each
+step of two entries adds about 1,250 cells. At 10 the block places about
+41,000 cells, the nearest to the estimated 48,000 that the allowed range
+gives. No logic is added to reach a size.
+
+The outline is derived from the placed cell area, which is mostly scan flops.
+The core area is
+
+  (macro area + 1.16 x placed cell area) / 0.52
+
+where 0.52 is the utilization limit on the routed layout and 1.16 covers the
+growth from placement to routing (clock tree, repair and hold buffers), the
+middle of the 8 to 24% expected. The core has the 1.25:1 aspect ratio, and the
+die adds eight rows (2.16 um) on each side. The macros take 11,539 um²
+(12 x 16.72 x 42.0 um and 2 x 33.25 x 46.8 um). Cell area counts every
+standard cell, taps included, as the flow and the sign-off command count it.
+
+Run r01 measured the placed cell area and failed the floorplan check at 53.3%
+on the first core, which had assumed much less cell area. The core is derived
+again from every new placed area, and you find the core, the die and the
+utilization at placement in the run record of the floorplan in use. The CI floorplan
+check holds placement utilization to 44 to 52%, and sign-off judges the
+routed layout. The outline is fixed at RTL freeze from the first routed area
+and is then the goal on ``die_area_um2``.
+
+Pins
+~~~~
+
+The block has 1,053 pins. Pins on the west and east edges use M4 (48 nm
+pitch) and pins on the south edge use M5 (48 nm pitch). Every pin is given two
+tracks.
+
+.. list-table:: Pins per edge
+   :header-rows: 1
+   :widths: 14 36 24 26
+
+   * - Edge
+     - Pins
+     - Length available
+     - Length needed
+   * - West
+     - 418, ``xfer0_`` on the north half and ``xfer1_`` on the south half, in the HSU's order (2 x 209)
+     - half the core height a pipe
+     - 20.1 um a pipe
+   * - East
+     - 516, ``warp0_`` above ``warp1_`` (2 x 258)
+     - the core height less the two queue macros (2 x 46.8 um)
+     - 49.5 um
+   * - South
+     - 118, ring 98, scan 17, ``gpu_rst_n``, ``ring_rst_n``, ``ring_clk``
+     - the core width less pipe 1's tag row (ending 149.3 um from the west side) and its queue macro (33.25 um)
+     - 11.3 um
+   * - South-west corner
+     - ``gpu_clk``, on the south edge west of pipe 1's tag row
+     - 15 um
+     - one pin
+
+The east edge is the tightest. For any placed cell area above 6,500 um² the
+sizing rule gives a core over 170 um high, which leaves more than 75 um between
+the queue macros.
+A tag row is 134.3 um long (3 x 43.44 um pairs and two 2 um gaps).
+
+Each pin channel carries 212 signals (64 write bits, two 64-bit read buses and
+two sets of address, chip enable and write enable). The 10 um channel has 642
+vertical tracks on M3, M5 and M7, so the signals use about a third of them
+before power straps.
+
+Clocks
+------
+
+``gpu_clk`` enters at the south-west corner, where the neighbor's clock spine
+ends, and is farthest from the queue macros and the east-edge flops. The tree
+is built by the tool from the pin and not from a hand trunk, because a hand
+trunk leaves gated branches unbalanced. Clock wires are estimated with M5 RC,
+and the root nets get double width and spacing.
+
+At SS the insertion delay must not exceed 350 ps and the skew 80 ps, over
+every sink, which means every flop and macro clock pin. Clock gates are not
+sinks. A slot clock gate sits about 84 ps ahead of its flops, and counting it
+would break the skew window (review case R9). The warp link outputs set a
+tighter limit of about 310 ps at the east output stage (see Timing budget). If
+the insertion delay forecast at placement exceeds 300 ps, the clock buffers
+go to SLVT.
+
+The macro clock pins are taken off the tool's macro tree and hung on the
+register tree. A macro is clocked about 40 ps ahead of the flops' mean, inside
+the 80 ps window. A flop-to-macro path then needs only about 20 ps of its own
+delay to meet the macro's 50 ps hold and the 10 ps hold uncertainty.
+
+``ring_clk`` has its own small tree.
+
+Timing budget
+-------------
+
+Budgets are at SS (0.63 V, 100 C) with 5% OCV, 30 ps setup uncertainty and
+10 ps hold uncertainty. The kit gives these figures at SS. An LVT SDFHx1 has
+about 87 ps clock-to-output and 25 ps setup, and an ICGx1 about 50 ps enable
+setup. The tag macro has 50 ps setup and hold and 218 ps clock-to-output from
+a typical-only model, so 240 ps with a 10% derate is used (estimate). In run
+r01 (``OPEN_WARPS`` = 8), placed timing at SS with ideal clocks met with
+97.2 ps of slack.
+
+.. list-table:: Loops and internal paths
+   :header-rows: 1
+   :widths: 18 42 20 20
+
+   * - Path
+     - Logic
+     - Budget
+     - Estimate
+   * - Bin table loop
+     - group register, 11-bit compare on every entry, hit or allocate (free, oldest leaving, oldest live), slot gate enables and fill mask
+     - 749 ps to a gate enable (1000 - 30 - 87 - 84 - 50), 858 ps to a flop
+     - about 14 gate levels
+   * - Splitter pick
+     - FIFO head, lowest untaken leader, 16:1 select of tag and coverage, leader flags
+     - 858 ps (1000 - 30 - 87 - 25)
+     - about 10 levels
+   * - S1 read
+     - macro output, channel wire, 3:1 select
+     - 745 ps (1000 - 30 - 240 - 25 + 40 macro advance)
+     - about 4 levels and 50 um of wire
+   * - S2
+     - equality matrix, leaders, coverage, FIFO write
+     - 858 ps
+     - about 9 levels
+   * - Buffer write
+     - IR to the farthest macro, up to 150 um
+     - 793 ps (1000 - 30 - 87 - 50 - 40)
+     - repeated wire
+
+Port delays count from the clock edge at the ``gpu_clk`` pin, so the
+insertion delay counts against every output and against the hold of every
+input.
+
+.. list-table:: Ports
+   :header-rows: 1
+   :widths: 22 14 20 24 20
+
+   * - Ports
+     - External
+     - Left in TRP
+     - TRP path
+     - At 350 ps insertion
+   * - ``xfer{p}_`` inputs
+     - 0 to 400 ps
+     - 570 ps and the capture insertion
+     - pin to IR at the west edge
+     - wide margin
+   * - ``xfer{p}_ready``, ``xfer{p}_pass_ack``
+     - 400 ps
+     - 570 ps
+     - insertion x 1.05, 87 ps, reset AND and wire 55 ps
+     - 510 ps, 60 ps margin
+   * - ``warp{p}_data``
+     - 500 ps
+     - 470 ps
+     - insertion x 1.05, 87 ps, buffer and wire 30 ps
+     - 485 ps, 15 ps short
+   * - ``warp{p}_valid``
+     - 500 ps
+     - 470 ps
+     - as above with the reset AND, 55 ps
+     - 510 ps, 40 ps short
+   * - ``warp{p}_ready``
+     - 0 to 500 ps
+     - 470 ps and the capture insertion
+     - output stage and the selected queue choice, macro enable (50 ps setup)
+     - wide margin
+   * - ``ring_in_``, ``ring_out_``
+     - 4 ns
+     - 6 ns less uncertainty
+     - pin to forwarding register, register to pin
+     - wide margin
+
+The warp link outputs meet their budget only if the east output stage is
+clocked within (470 - 87 - 55) / 1.05 = 312 ps. This is the real limit on the
+tree's insertion delay. SLVT output-stage flops (about 71 ps clock-to-output)
+give back about 16 ps.
+
+The minimum input delay is 0 ps. At FF the insertion delay is about 0.55 of
+the SS figure (the kit's buffer delays), about 170 ps, so every ``gpu_clk``
+input needs about 180 ps of hold delay. That is about five HB4xp67 (35 ps
+each at FF) on each of the 416 inputs, about 2,100 cells and 210 um², which
+the growth to routing includes.
+
+Pass acknowledge budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For single-tag quads and a ready link, with N warps closed by the pass end
+(the warps open after its last group has been appended, and a warp that this
+group completes), the pipe runs as follows from cycle 0.
+
+.. list-table:: Pass end
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Cycle
+     - Event
+   * - 0
+     - S1 holds the last quad, S2 writes its FIFO entry.
+   * - 1
+     - S3 loads the last group, with ``tile_end`` and ``pass_end``.
+   * - 2
+     - The bin table appends it, every live entry becomes leaving and the
+       pending flag is set.
+   * - 3 to N + 2
+     - The N leaving warps drain, one per cycle, into the close register.
+   * - 4 to N + 3
+     - The queue takes one close per cycle (bypass, or enqueue with priority
+       in the window).
+   * - N + 3
+     - No entry is leaving and the close register is being accepted.
+   * - N + 4
+     - ``pass_ack`` is high.
+
+When the last group completes a warp, that warp closes in cycle 2 and
+``pass_ack`` comes one cycle earlier, at N + 3. The limit is 7 + N, so the
+margin is three cycles. In the window the queue never holds a close back
+while it has rows, and the 16 rows kept in reserve outside the window leave
+room for the closes of the pass end.
+
+When the scanner keeps pace, cycle 0 is two cycles after beat 255 is
+accepted, so ``pass_ack`` comes N + 6 cycles after that beat. Run
+``test=pass_ends`` measures 6 + N for every N from 0 to 10.
+
+Power and IR drop
+-----------------
+
+The grid has M1 and M2 rails, M5 and M6 straps, M7, and M8 and M9 for power
+only, with the supply pins on M9. Each macro gets M5 straps onto its M4 supply
+bars. Static drop is judged at the typical corner (0.7 V) on the workload's
+power, and must not exceed 3% on each rail, which is 21 mV on VDD and 21 mV on
+VSS. TRP is flat, so the whole budget is spent at this level.
+
+Macro power is 12 x 1.5 + 2 x 2.0 = 22 mW, which is 31.4 mA at 0.7 V (2.1 mA
+for a tag macro, 2.9 mA for a queue macro). Logic power comes from the
+activity of run ``test=workload``.
+
+Scan and test
+-------------
+
+Every flop becomes an SDFH scan flop, which has only QN, so the chains invert.
+There are eight chains, seven of about equal length on ``gpu_clk`` and a
+shorter one on ``ring_clk``. No chain mixes clocks or ends on a synchronizer's first stage.
+Flops are swapped after floorplan and stitched by location after global
+placement. ``scan_en`` is the test enable of every clock gate. ``scan_in`` is
+unread and ``scan_out`` tied low in the RTL, because the chains are stitched
+in the layout.
+
+The two DFFASRHQNx1 flops of the ``gpu_rst_n`` synchronizer stay off the
+chains, because the kit has no scan flop with an asynchronous set or reset.
