@@ -112,8 +112,48 @@ def case_tile_end_open(open_warps):
         # one primitive a tile, for the steady state with the scanner a buffer behind the writer
         for index in range(8):
             layers.append(layer(0x320 + index, 0, [single_tag_quad(0x100 + 512 * pipe + index)] * QUADS_PER_TILE))
+        for index, order in enumerate(age_orders(open_warps)):
+            layers.append(age_order_layer(order, 0x400 + 0x200 * (1 - pipe) + 0x20 * index, 0x340 + index))
         pipes[pipe] = layers
     return pipes
+
+
+# every entry order, for the oldest live and oldest leaving selects
+
+def age_orders(count):
+    """Entry orders in which every ordered pair of entries stands next to each other at least once."""
+    uncovered = {(first, second) for first in range(count) for second in range(count) if first != second}
+    orders = []
+    while uncovered:
+        def successors(entry, among):
+            return sum((entry, other) in uncovered for other in among)
+        order = [max(range(count), key=lambda entry: (successors(entry, range(count)), -entry))]
+        while len(order) < count:
+            rest = [entry for entry in range(count) if entry not in order]
+            fresh = [entry for entry in rest if (order[-1], entry) in uncovered] or rest
+            order.append(max(fresh, key=lambda entry: (successors(entry, rest), -entry)))
+        uncovered -= set(zip(order, order[1:]))
+        orders.append(order)
+    return orders
+
+
+def age_order_layer(order, base, tile):
+    """Open every entry in the given age order, evict them in that order, then end the tile.
+
+    Placeholder warps take the entries in index order. Each one in turn then fills and closes, and a new
+    warp takes the entry it frees, so the new warps stand in the given order. Further primitives evict
+    them oldest first and take their entries in the same order, and the tile end drains those warps in
+    that order too. The leading empty quads let the previous tile's stale warps drain before the first
+    entry is taken.
+    """
+    count = len(order)
+    placeholder = [base + entry for entry in range(count)]
+    quads = [0] * 16 + [single_tag_quad(tag) for tag in placeholder]
+    for position, entry in enumerate(order):
+        quads += [single_tag_quad(placeholder[entry])] * 7 + [single_tag_quad(base + count + position)]
+    quads += [single_tag_quad(base + 2 * count + position) for position in range(count)]
+    quads += [0] * (QUADS_PER_TILE - len(quads))
+    return layer(tile, 0, quads)
 
 
 # evictions on every group
@@ -127,7 +167,11 @@ def case_evict_backlog(open_warps):
     pipes = {}
     for pipe in range(2):
         base = 0x40 + 0x100 * pipe
-        layers = [layer(0x400 + pipe, 0, cycling_quads(base)),
+        # Row 251 holds a second tag, so that the splitter keeps a quad for one more cycle just as the scanner,
+        # a buffer behind the writer after the stall, reads row 254.
+        first = cycling_quads(base)
+        first[251] = quad_from_samples([(1, base + 251 % 11)] * 8 + [(1, base + 11)] * 8)
+        layers = [layer(0x400 + pipe, 0, first),
                   layer(0x410 + pipe, 0, cycling_quads(base, 3)),
                   layer(0x420 + pipe, 1, cycling_quads(base, 5)),
                   layer(0x430 + pipe, 1, cycling_quads(base, 7))]
@@ -168,11 +212,47 @@ def stale_full_layers(open_warps, base, tile, late_end):
     return [layer(tile, 0, fill), layer(tile + 1, 0, first), layer(tile + 2, 0, second), layer(tile + 3, 1, closing)]
 
 
+def full_among_open_layers(open_warps, full, base, tile):
+    """Fill the queue, open every entry in index order, then fill some of them while the port is busy.
+
+    The full warps wait as the youngest entries, and the tile then ends, so the other entries turn stale
+    behind them although each of them is older. The full warps must leave first, in the order in which
+    they filled, and the stale ones after them in the order in which they opened.
+    """
+    fill = [single_tag_quad(base)] * QUADS_PER_TILE
+    open_tags = [base + 2 + entry for entry in range(open_warps)]
+    second = [single_tag_quad(base + 1)] * (19 * 8) + [single_tag_quad(tag) for tag in open_tags]
+    for entry in full:
+        second += [single_tag_quad(open_tags[entry])] * 7
+    second += [0] * (QUADS_PER_TILE - len(second))
+    rng = random.Random(base)
+    closing = single_tag_runs(rng, [base + 0x10, base + 0x11, base + 0x12], QUADS_PER_TILE)
+    return [layer(tile, 0, fill), layer(tile + 1, 0, second), layer(tile + 2, 1, closing)]
+
+
+def full_entry_sets(open_warps):
+    """Sets of entries to fill, so that every ordered pair of entries is once open and full.
+
+    Each set holds the entries with one index bit at 1 or at 0. Any two entries differ in some bit, so
+    for every ordered pair one set leaves the first entry open and fills the second.
+    """
+    sets = []
+    for bit in range(4):
+        for value in (1, 0):
+            full = [entry for entry in range(open_warps) if (entry >> bit) & 1 == value]
+            if 0 < len(full) < open_warps:
+                sets.append(full)
+    return sets
+
+
 def case_stale_full(open_warps):
     pipes = {}
     for pipe in range(2):
         pipes[pipe] = (stale_full_layers(open_warps, 0x600 + 0x80 * pipe, 0x610 + 0x10 * pipe, False)
-                       + stale_full_layers(open_warps, 0x400 + 0x80 * pipe, 0x650 + 0x10 * pipe, True))
+                       + stale_full_layers(open_warps, 0x400 + 0x80 * pipe, 0x650 + 0x10 * pipe, True)
+                       + [item for index, full in enumerate(full_entry_sets(open_warps))
+                          for item in full_among_open_layers(open_warps, full, 0x100 + 0x200 * pipe + 0x20 * index,
+                                                             0x680 + 0x10 * index + 0x100 * pipe)])
     return pipes
 
 
