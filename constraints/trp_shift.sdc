@@ -1,0 +1,84 @@
+# TRP scan shift mode
+# Units are ps and fF.
+
+# Clocks
+create_clock -name gpu_clk -period 10000 [get_ports gpu_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# Mode
+# Hold scan_en high, which selects the scan inputs of every flop and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Widen the SRAM derate to 10%, because the macros have a typical view only.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 3 [all_outputs]
+
+# Port delays count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set gpu_outside [at_mean_arrival gpu_clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# gpu_clk: scan chains 0 to 6
+set gpu_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set gpu_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$gpu_outside -max 4000 $gpu_scan_inputs
+set_input_delay {*}$gpu_outside -min 0 $gpu_scan_inputs
+set_output_delay {*}$gpu_outside -max 4000 $gpu_scan_outputs
+set_output_delay {*}$gpu_outside -min 0 $gpu_scan_outputs
+
+# gpu_clk: transfer ports and warp links, held by the tester
+set gpu_inputs [get_ports {xfer*_valid xfer*_first xfer*_tags[*] xfer*_tile[*] xfer*_pass_end warp*_ready}]
+set gpu_outputs [get_ports {xfer*_ready xfer*_pass_ack warp*_valid warp*_data[*]}]
+set_input_delay {*}$gpu_outside -max 4000 $gpu_inputs
+set_input_delay {*}$gpu_outside -min 0 $gpu_inputs
+set_output_delay {*}$gpu_outside -max 4000 $gpu_outputs
+set_output_delay {*}$gpu_outside -min 0 $gpu_outputs
+
+# ring_clk: scan chain 7
+set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[7]}]
+
+# ring_clk: register ring, held by the tester
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay {*}$ring_outside -max 4000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max 4000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# Asynchronous resets
+set_input_delay -clock gpu_clk 0 [get_ports gpu_rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
+
+# gpu_rst_n asserts the reset synchronizer at once, so it has no clock at the pin. Bound its wire to
+# one gpu_clk functional period, as in the functional mode, and drop the removal check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports gpu_rst_n]
+set_false_path -hold -from [get_ports gpu_rst_n]
+
+# ring_rst_n enters a plain two-flop synchronizer in ring_clk. Bound its wire as in the functional
+# mode and drop the hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# Clock crossings
+# No chain mixes clocks, so a path between the clocks is a functional crossing into a two-flop
+# synchronizer or the counter copy. The clocks stay asynchronous in shift. Bound each direction as in
+# the functional mode and drop the hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks gpu_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks gpu_clk] -to [get_clocks ring_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks gpu_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks gpu_clk]

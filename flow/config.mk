@@ -1,0 +1,65 @@
+# TRP flow settings
+
+# Design
+export PLATFORM = asap7
+export DESIGN_NAME = trp
+export DESIGN_NICKNAME = trp
+
+TRP_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
+TRP_FLOW := $(TRP_ROOT)/flow
+export TRP_CONSTRAINTS = $(TRP_ROOT)/constraints
+export NUM_CORES = 8
+
+# Synthesis
+OPEN_WARPS ?= 10
+export VERILOG_FILES ?= $(sort $(wildcard $(TRP_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_TOP_PARAMS = OPEN_WARPS $(OPEN_WARPS)
+export SDC_FILE = $(TRP_CONSTRAINTS)/trp_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export SYNTH_ARGS = -noabc
+# DONT_USE_CELLS comes from flow/Makefile.flow, because the platform overwrites the design's value.
+export ADDER_MAP_FILE =
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Margins are in ps, the unit of the standard cell views.
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 15
+
+# Floorplan
+export DIE_AREA = 0 0 223.344 179.55
+export CORE_AREA = 2.16 2.16 221.184 177.39
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export MACRO_PLACEMENT_TCL = $(TRP_FLOW)/macros.tcl
+export POST_FLOORPLAN_TCL = $(TRP_FLOW)/scan_swap.tcl
+export IO_CONSTRAINTS = $(TRP_FLOW)/pins.tcl
+export TRP_PIN_ORDER = $(TRP_FLOW)/pin_order.cfg
+export PDN_TCL = $(TRP_FLOW)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_TCL = $(TRP_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(TRP_FLOW)/supply_connect.tcl
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TRP_FLOW)/cts_repair.tcl
+export TRP_SDC_FILE = $(SDC_FILE)
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TRP_FLOW)/layer_rc.tcl

@@ -1,0 +1,2 @@
+# Supply connection of cells added since the power grid
+global_connect

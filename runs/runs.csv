@@ -1,0 +1,9 @@
+run,stage,open_warps,core_um,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,utilization_pct,note
+r01,place,8,208.008x166.050,97.2,0,,,,6733,39316,53.3,utilization over 52%; shift endpoints unconstrained in OpenSTA; sign-off sdc entries missing
+r02,synth,6,,,,,,,16600,35096,,synthesis only; area and cells include the 14 macros
+r02,synth,8,,,,,,,17100,37674,,synthesis only; area and cells include the 14 macros
+r02,synth,10,,,,,,,17500,40079,,synthesis only; area and cells include the 14 macros
+r03,place,10,219.024x175.230,87.8,0,,,,7083,40477,48.9,core derived again from r01's area; all floorplan and scan checks pass
+r04,check,10,219.024x175.230,,,,,,,,,floorplan check fails as it should on a rotated tag macro
+r05,cts,10,219.024x175.230,-86.7,-3918,,,,8633,54901,53.0,trial tree; 5520 hold buffers for QN to SI links; scan_en paths under the crossing bound in the flow SDC
+r06,place,10,219.024x175.230,88.7,0,,,,7080,40480,48.9,CI pass in 609 s; scan_en bounded as in shift in the flow SDC

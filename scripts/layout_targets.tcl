@@ -1,0 +1,192 @@
+# Layout targets on a database with a clock tree
+#
+# Run from the repository root with TARGETS_DB set, and TARGETS_SPEF where parasitics were extracted:
+# openroad -exit -no_init scripts/layout_targets.tcl
+
+set failures 0
+proc limit {name specified} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return [expr {min($specified, double($::env($name)))}]
+  }
+  return $specified
+}
+proc judge {name value limit unit detail} {
+  puts [format "FIGURE %s %.2f" $name $value]
+  if {$value <= $limit} {
+    puts [format "PASS %s %.2f %s, at most %g (%s)" $name $value $unit $limit $detail]
+  } else {
+    puts [format "FAIL %s %.2f %s, over %g (%s)" $name $value $unit $limit $detail]
+    incr ::failures
+  }
+}
+proc cannot {name message} {
+  puts "FAIL $name cannot be computed: $message"
+  incr ::failures
+}
+
+# Limits from the requirements, which TARGETS_SLVT_PCT, TARGETS_UTILIZATION_PCT, TARGETS_INSERTION_PS
+# and TARGETS_SKEW_PS can tighten but never relax
+set slvt_limit [limit TARGETS_SLVT_PCT 35.0]
+set utilization_limit [limit TARGETS_UTILIZATION_PCT 52.0]
+set insertion_limit [limit TARGETS_INSERTION_PS 350.0]
+set skew_limit [limit TARGETS_SKEW_PS 80.0]
+
+# Read the database
+if {![info exists ::env(TARGETS_DB)] || ![file readable $::env(TARGETS_DB)]} {
+  puts "FAIL layout_targets: no readable database in TARGETS_DB"
+  exit 1
+}
+read_db $::env(TARGETS_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+puts "layout_targets: database $::env(TARGETS_DB)"
+
+# Count cells and areas
+# Fill and decap cells (LEF class CORE SPACER) are left out of both figures. Taps count toward
+# utilization only, because they carry no logic.
+set cells 0
+set slvt_cells 0
+set tap_cells 0
+set cell_area 0.0
+set macro_area 0.0
+set flavours {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  switch -glob -- [$master getType] {
+    CORE_SPACER - ENDCAP* - CORE_ANTENNACELL {
+      continue
+    }
+    CORE_WELLTAP {
+      incr tap_cells
+      set cell_area [expr {$cell_area + $area}]
+      continue
+    }
+  }
+  incr cells
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt_cells
+  }
+  if {[regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavour]} {
+    dict set flavours $flavour 1
+  }
+}
+
+# Check the SLVT share
+if {$cells == 0} {
+  cannot slvt_cells_pct "the database holds no standard cell"
+} else {
+  judge slvt_cells_pct [expr {100.0 * $slvt_cells / $cells}] $slvt_limit % \
+    "$slvt_cells *_SL of $cells standard cells without fill, decap and taps"
+}
+
+# Check the utilization
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+if {$core_area <= 0 || $cell_area <= 0} {
+  cannot utilization_pct "core area $core_area um2, cell area $cell_area um2"
+} else {
+  judge utilization_pct [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $utilization_limit % \
+    [format "cells %.0f um2 with %d taps, macros %.0f um2, core %.0f um2" $cell_area $tap_cells $macro_area $core_area]
+}
+
+# Read the SS libraries of every threshold flavour in use
+set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set vt_names {L LVT SL SLVT R RVT SRAM SRAM}
+suppress_message STA 1212
+foreach flavour [dict keys $flavours] {
+  if {![dict exists $vt_names $flavour]} {
+    cannot clock "cells of flavour $flavour have no library here"
+    continue
+  }
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    set files [glob -nocomplain $library_dir/asap7sc7p5t_${group}_[dict get $vt_names $flavour]_SS_nldm_*.lib*]
+    if {[llength $files] != 1} {
+      cannot clock "found [llength $files] SS libraries for $group [dict get $vt_names $flavour]"
+      continue
+    }
+    read_liberty [lindex $files 0]
+  }
+}
+foreach macro {fakeram_256x64 fakeram7_64x256} {
+  read_liberty $library_dir/$macro.lib
+}
+
+# Annotate parasitics
+if {[info exists ::env(TARGETS_SPEF)] && $::env(TARGETS_SPEF) ne ""} {
+  if {![file readable $::env(TARGETS_SPEF)]} {
+    puts "FAIL layout_targets: no SPEF $::env(TARGETS_SPEF)"
+    exit 1
+  }
+  read_spef $::env(TARGETS_SPEF)
+  set parasitics "SPEF [file tail $::env(TARGETS_SPEF)]"
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+
+# Read the functional constraints with the tree built
+set ::clock_tree_built 1
+read_sdc [expr {[info exists ::env(TARGETS_SDC)] ? $::env(TARGETS_SDC) : "constraints/trp_func.sdc"}]
+set_propagated_clock [all_clocks]
+
+# Remove the OCV derates, because the specification's timing budgets apply them on top of the
+# insertion delay. Latency counts from the clock edge at the port's driving cell.
+unset_timing_derate
+
+# Collect gpu_clk sinks
+# all_registers gives flop and macro clock pins. A clock gate is no sink and is dropped if listed.
+set sinks {}
+foreach pin [all_registers -clock gpu_clk -clock_pins] {
+  if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend sinks $pin
+  }
+}
+set falling [llength [all_registers -fall_clock gpu_clk -clock_pins]]
+if {[llength $sinks] == 0} {
+  cannot gpu_clk "no flop or macro clock pin is clocked by gpu_clk"
+} elseif {$falling > 0} {
+  cannot gpu_clk "$falling sinks take the falling edge, which this script does not measure"
+} else {
+  set latest -1e30
+  set earliest 1e30
+  set macro_sinks 0
+  set unknown 0
+  foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      incr unknown
+      continue
+    }
+    if {$arrival > $latest} {
+      set latest $arrival
+      set latest_pin [get_full_name $pin]
+    }
+    if {$arrival < $earliest} {
+      set earliest $arrival
+      set earliest_pin [get_full_name $pin]
+    }
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      incr macro_sinks
+    }
+  }
+  if {$unknown > 0} {
+    cannot gpu_clk "$unknown of [llength $sinks] sinks have no clock arrival"
+  } else {
+    set detail "[llength $sinks] sinks with $macro_sinks macros, SS, $parasitics"
+    judge gpu_clk_insertion_ps $latest $insertion_limit ps "latest $latest_pin, $detail"
+    judge gpu_clk_skew_ps [expr {$latest - $earliest}] $skew_limit ps "earliest $earliest_pin, $detail"
+  }
+}
+
+if {$failures > 0} {
+  puts "layout_targets: FAIL, $failures"
+  exit 1
+}
+puts "layout_targets: PASS"
