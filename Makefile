@@ -8,18 +8,20 @@ PYTHON ?= python3
 all: final
 
 include flow/Makefile.flow
+include scripts/Makefile.checks
 
 help:
 	@echo "make ci        function checks, flow through placement, early sign-off, floorplan check"
-	@echo "make function  sign-off lock, design, bench and mutants on the RTL"
+	@echo "make function  sign-off lock, design, bench, coverage and mutants on the RTL"
 	@echo "make model     Murphi models of the transfer protocol and the bin-table pipeline"
 	@echo "make cases     regenerate tests/cases from the reference model"
 	@echo "make synth|floorplan|place|cts|route|final   flow stages"
-	@echo "make signoff   the whole flow to GDS and every sign-off check"
+	@echo "make signoff   the whole flow to GDS, every sign-off check and the own checks"
+	@echo "make own-checks  scan shift, unknown outputs after reset, SLVT share, insertion delay and skew"
 
 # Function checks
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Continuous integration
 ci: function
@@ -33,5 +35,9 @@ cases:
 	$(PYTHON) tests/gen_cases.py
 
 # Sign-off
+# Run the command and the project's own checks, and fail if either fails.
 signoff: final
-	signoff run $(SIGNOFF_CONFIG)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

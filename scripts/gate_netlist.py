@@ -235,8 +235,10 @@ def pins_of(cell):
 
 
 def storage_lines(cell):
+    if cell.all("latch"):
+        fail(f"{cell.args[0]} is a latch, which has no model here")
     lines = []
-    for group in cell.all("ff") + cell.all("latch"):
+    for group in cell.all("ff"):
         state, inverse = group.args
         clear, preset = group.get("clear"), group.get("preset")
         both = STATE_VALUES.get(group.get("clear_preset_var1", "X"), "1'bx")
@@ -264,17 +266,10 @@ def storage_lines(cell):
             force = (f"if (preset_active === 1'b1) {state} <= 1'b1; "
                      f"else if (preset_active !== 1'b0) {state} <= 1'bx; else ")
 
-        if group.kind == "ff":
-            lines.append(f"wire clocked = {expression(group.get('clocked_on'))};")
-            lines.append(f"wire next_state = {expression(group.get('next_state'))};")
-            events = " or ".join(["posedge clocked"] + [f"posedge {signal}" for signal in forces])
-            lines.append(f"always @({events}) {force}{state} <= next_state;")
-        else:
-            lines.append(f"wire enabled = {expression(group.get('enable'))};")
-            lines.append(f"wire data = {expression(group.get('data_in'))};")
-            events = " or ".join(["enabled", "data", state] + forces)
-            lines.append(f"always @({events}) {force}if (enabled === 1'b1) {state} <= data; "
-                         f"else if (enabled !== 1'b0 && {state} !== data) {state} <= 1'bx;")
+        lines.append(f"wire clocked = {expression(group.get('clocked_on'))};")
+        lines.append(f"wire next_state = {expression(group.get('next_state'))};")
+        events = " or ".join(["posedge clocked"] + [f"posedge {signal}" for signal in forces])
+        lines.append(f"always @({events}) {force}{state} <= next_state;")
     return lines
 
 
@@ -315,10 +310,9 @@ def cell_module(cell):
         function = pin.get("function") or pin.get("state_function")
         if not function:
             fail(f"{name}/{pin_name} has no function")
-        value = expression(function)
         if pin.get("three_state"):
-            value = f"({expression(pin.get('three_state'))}) ? 1'bz : {value}"
-        body.append(f"assign {pin_name} = {value};")
+            fail(f"{name}/{pin_name} is a three-state output, which has no model here")
+        body.append(f"assign {pin_name} = {expression(function)};")
     lines += [f"  {line}" for line in body]
     lines.append("endmodule")
     return "\n".join(lines)
@@ -347,7 +341,6 @@ class Netlist:
         modules = [index for index, token in enumerate(tokens) if token == "module"]
         if len(modules) != 1:
             fail(f"{path} holds {len(modules)} modules, not one flat module")
-        self.top = tokens[modules[0] + 1]
         self._parse(tokens, tokens.index(";", modules[0]) + 1)
 
     def _bits(self, tokens, index):
@@ -363,8 +356,9 @@ class Netlist:
             return bits, index + 1
         if "'" in token:
             width, value = token.split("'")
-            digits = bin(int(value[1:], {"b": 2, "h": 16, "d": 10}[value[0].lower()]))[2:] if re.fullmatch(r"[bBhHdD][0-9a-fA-F_]+", value) else "x" * int(width)
-            return [f"1'b{bit}" for bit in digits.zfill(int(width))[-int(width):]], index + 1
+            if not re.fullmatch(r"[bB][01xXzZ]+", value) or len(value) - 1 != int(width):
+                fail(f"cannot read the constant {token}")
+            return [f"1'b{bit.lower()}" for bit in value[1:]], index + 1
         if tokens[index + 1] == "[":
             if tokens[index + 3] == ":":
                 high, low = int(tokens[index + 2]), int(tokens[index + 4])

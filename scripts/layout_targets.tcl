@@ -24,10 +24,9 @@ proc cannot {name message} {
   incr ::failures
 }
 
-# Limits from the requirements, which TARGETS_SLVT_PCT, TARGETS_UTILIZATION_PCT, TARGETS_INSERTION_PS
-# and TARGETS_SKEW_PS can tighten but never relax
+# Limits from the requirements, which TARGETS_SLVT_PCT, TARGETS_INSERTION_PS and TARGETS_SKEW_PS
+# can tighten but never relax. Utilization is judged by sign-off's goal on utilisation_pct.
 set slvt_limit [limit TARGETS_SLVT_PCT 35.0]
-set utilization_limit [limit TARGETS_UTILIZATION_PCT 52.0]
 set insertion_limit [limit TARGETS_INSERTION_PS 350.0]
 set skew_limit [limit TARGETS_SKEW_PS 80.0]
 
@@ -41,34 +40,22 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 puts "layout_targets: database $::env(TARGETS_DB)"
 
-# Count cells and areas
-# Fill and decap cells (LEF class CORE SPACER) are left out of both figures. Taps count toward
-# utilization only, because they carry no logic.
+# Count cells
+# Fill, decap and tap cells are left out of the SLVT share, because they carry no logic.
 set cells 0
 set slvt_cells 0
-set tap_cells 0
-set cell_area 0.0
-set macro_area 0.0
 set flavours {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
     continue
   }
   switch -glob -- [$master getType] {
-    CORE_SPACER - ENDCAP* - CORE_ANTENNACELL {
-      continue
-    }
-    CORE_WELLTAP {
-      incr tap_cells
-      set cell_area [expr {$cell_area + $area}]
+    CORE_SPACER - ENDCAP* - CORE_ANTENNACELL - CORE_WELLTAP {
       continue
     }
   }
   incr cells
-  set cell_area [expr {$cell_area + $area}]
   if {[string match *_ASAP7_75t_SL [$master getName]]} {
     incr slvt_cells
   }
@@ -83,16 +70,6 @@ if {$cells == 0} {
 } else {
   judge slvt_cells_pct [expr {100.0 * $slvt_cells / $cells}] $slvt_limit % \
     "$slvt_cells *_SL of $cells standard cells without fill, decap and taps"
-}
-
-# Check the utilization
-set core [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-if {$core_area <= 0 || $cell_area <= 0} {
-  cannot utilization_pct "core area $core_area um2, cell area $cell_area um2"
-} else {
-  judge utilization_pct [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $utilization_limit % \
-    [format "cells %.0f um2 with %d taps, macros %.0f um2, core %.0f um2" $cell_area $tap_cells $macro_area $core_area]
 }
 
 # Read the SS libraries of every threshold flavour in use
@@ -133,7 +110,7 @@ if {[info exists ::env(TARGETS_SPEF)] && $::env(TARGETS_SPEF) ne ""} {
 
 # Read the functional constraints with the tree built
 set ::clock_tree_built 1
-read_sdc [expr {[info exists ::env(TARGETS_SDC)] ? $::env(TARGETS_SDC) : "constraints/trp_func.sdc"}]
+read_sdc constraints/trp_func.sdc
 set_propagated_clock [all_clocks]
 
 # Remove the OCV derates, because the specification's timing budgets apply them on top of the

@@ -26,6 +26,7 @@ module x_after_reset_tb;
   string names [7] = '{"xfer0_ready", "xfer0_pass_ack", "xfer1_ready", "xfer1_pass_ack", "warp0_valid", "warp1_valid", "ring_out_valid"};
 
   // Hold every input at its idle value from the start
+  // The warp links are held not ready, so a valid that only the reset clears stays unknown without it.
   trp dut (
     .gpu_clk        (gpu_clk),
     .gpu_rst_n      (gpu_rst_n),
@@ -47,10 +48,10 @@ module x_after_reset_tb;
     .xfer1_pass_ack (xfer1_pass_ack),
     .warp0_valid    (warp0_valid),
     .warp0_data     (warp0_data),
-    .warp0_ready    (1'b1),
+    .warp0_ready    (1'b0),
     .warp1_valid    (warp1_valid),
     .warp1_data     (warp1_data),
-    .warp1_ready    (1'b1),
+    .warp1_ready    (1'b0),
     .ring_in_valid  (1'b0),
     .ring_in_data   (48'd0),
     .ring_out_valid (ring_out_valid),

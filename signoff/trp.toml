@@ -47,3 +47,8 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# Utilization on the routed layout, as the requirements count it: cells, taps and macros over the core
+[[goal]]
+figure = "utilisation_pct"
+max = 52

@@ -44,13 +44,13 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs sign-off's lock, design, bench and mutants checks on the RTL, the flow through placement, the
+It runs sign-off's lock, design, bench, coverage and mutants checks on the RTL, the flow through placement, the
 floorplan and scan check on the placed database, and sign-off's early checks. It takes about
 15 minutes on eight threads.
 
 | Command | What it does |
 |---|---|
-| `make function` | sign-off lock, design, bench and mutants |
+| `make function` | sign-off lock, design, bench, coverage and mutants |
 | `make model` | the Murphi models of the transfer protocol and of the bin-table pipeline (outside CI) |
 | `make cases` | writes `tests/cases` again from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages under `build/flow`; a stage runs again when the content of its inputs changes |
