@@ -47,7 +47,7 @@ set its status.
      - A ring read must leave the node one cycle after it arrives, but the request, the ``gpu_clk`` sample and the acknowledge take two to three ring cycles. A direct read returned an old or unsynchronized value.
      - High
      - A continuous four-phase loop refreshes a ring-side copy and a read returns the copy. Its maximum age and the stale flag are specified.
-     - ``test=ring`` (copy age during traffic), ``test=gpu_reset``, sign-off crossings check (not run yet)
+     - ``test=ring`` (copy age during traffic), ``test=gpu_reset``, sign-off crossings check (passed on the placed database)
      - passed
    * - R5
      - Beats offered during a ``gpu_clk`` reset alone were lost, the HSU went on at beat 103, and TRP took that beat as quad 0. Every later transfer was misframed and ``pass_ack`` could be lost.
@@ -89,8 +89,8 @@ set its status.
      - The transfer port was counted as 205 bits. Valid, tags, tile and pass end make 206, and ``first`` makes 207, so the west edge carries 418 pins.
      - Low
      - Port table corrected.
-     - CI floorplan check (pin sides), which no run record shows passing yet
-     - planned
+     - CI floorplan check (pin sides), which passed in runs r03 and r06
+     - passed
    * - C1
      - On a ring of several engines, node 0 executes a read at hop count 0 and forwards it still at 0, so node 1 executes it again and replaces the data. A write lands in every later node. A node in reset passes such a frame not done, and the next node executes it with a good status. A bench with one node passes.
      - High
@@ -101,7 +101,7 @@ set its status.
      - ``gpu_rst_n`` alone falls while the ring side waits for the acknowledge. After the reset the ``gpu_clk`` side waits to see the request low, and the ring side holds it high waiting for the acknowledge. The copy is never refreshed again and, no longer marked stale, old counters read as valid.
      - High
      - The ring side sees the ``gpu_clk`` reset through a synchronizer, drops its request and marks the copy stale until the first refresh after the reset. ``gpu_rst_n`` must stay low for at least 40 ns. Outcome: fixed in the design, and ``test=gpu_reset`` shows it (copy fresh again after every 40 ns reset, swept in 1 ns steps over two turns of the loop).
-     - ``test=gpu_reset``, ``test=both_resets``, sign-off crossings check (not run yet)
+     - ``test=gpu_reset``, ``test=both_resets``, sign-off crossings check (passed on the placed database)
      - passed
    * - C3
      - A pass-end layer with one eight-tag quad keeps the splitter busy for eight cycles, the FIFO fills and write-through is lost. The buffer is written in every cycle up to beat 255, so the scanner idles about 240 cycles and then needs 240 more. ``pass_ack`` comes near cycle 500 instead of about 270, so successive pass-end layers run at about 0.53 groups per cycle.
@@ -113,7 +113,7 @@ set its status.
      - ``ring_rst_n`` falls just before a ``ring_clk`` edge while a hop-0 read is at the node. The asynchronous reset changes the execute choice inside the setup window of the unreset forwarding register, so its done and data bits can capture a mix of the executed and the passed frame. Zero-delay simulation and timing analysis both miss it.
      - Medium
      - ``ring_rst_n`` passes a plain two-flop synchronizer, so its assertion and release are both synchronous. That one signal resets the ring-side control and chooses between executing and passing on. Outcome: fixed in the design. ``test=ring_reset`` shows every frame near a reset edge executed whole or passed on whole, but zero-delay simulation cannot show the original hazard, so the crossings check judges the synchronizer.
-     - ``test=ring_reset``, ``test=both_resets``, sign-off crossings check (not run yet)
+     - ``test=ring_reset``, ``test=both_resets``, sign-off crossings check (passed on the placed database)
      - passed
    * - C5
      - A link stall leaves 20 warps in the macro, then every group evicts with a ready link. Alternating enqueue and dequeue hold the backlog at 20 for good, and the group stream and the link both run at half rate. A pass-end drain of eight warps takes about 16 cycles and breaks the 7 + N bound.
