@@ -74,11 +74,37 @@ set_false_path -hold -from [get_ports gpu_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
-# Clock crossings
-# No chain mixes clocks, so a path between the clocks is a functional crossing into a two-flop
-# synchronizer or the counter copy. The clocks stay asynchronous in shift. Bound each direction as in
-# the functional mode and drop the hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks gpu_clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks gpu_clk] -to [get_clocks ring_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks gpu_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks gpu_clk]
+# gpu_clk to ring_clk crossings
+# No chain mixes clocks, so every path between the clocks is a functional crossing. The clocks stay
+# asynchronous in shift, and each crossing keeps its functional bound.
+# The synchronized reset level enters the ring node's two-flop synchronizer. Bound its wire to one
+# gpu_clk period, so that the first stage sees a clean edge, and drop the hold check.
+set gpu_reset_level [get_pins {u_ring_node.u_gpu_reset_sync.stage1*/D}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks gpu_clk] -to $gpu_reset_level
+set_false_path -hold -from [get_clocks gpu_clk] -to $gpu_reset_level
+
+# The counter acknowledge enters the ring node's two-flop synchronizer. Bound it as the reset level.
+set acknowledge_first [get_pins {u_ring_node.u_acknowledge_sync.stage1*/D}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks gpu_clk] -to $acknowledge_first
+set_false_path -hold -from [get_clocks gpu_clk] -to $acknowledge_first
+
+# The ring node copies the held counters only once the acknowledge has passed its synchronizer, at
+# least two ring_clk edges after the hold register was loaded, and the hold register stays still
+# until the request falls. Bound the 448 data paths to one gpu_clk period, far inside that window,
+# and drop the hold check.
+set counter_copy [get_pins {u_ring_node.copy[*]*/D}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks gpu_clk] -to $counter_copy
+set_false_path -hold -from [get_clocks gpu_clk] -to $counter_copy
+
+# ring_clk to gpu_clk crossings
+# The counter request enters the counter link's two-flop synchronizer. Bound its wire to one gpu_clk
+# period and drop the hold check.
+set request_first [get_pins {u_counter_link.u_request_sync.stage1*/D}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $request_first
+set_false_path -hold -from [get_clocks ring_clk] -to $request_first
+
+# The counter clear and freeze bits enter their own two-flop synchronizers, one a bit, which act
+# independently. Bound each wire to one gpu_clk period and drop the hold check.
+set control_first [get_pins {u_control_sync.stage1*/D}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $control_first
+set_false_path -hold -from [get_clocks ring_clk] -to $control_first

@@ -60,6 +60,49 @@ proc serpentine {flops band_height} {
   return $ordered
 }
 
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Order flops leaf by leaf
+# Flops of one clock leaf (the net at their clock pins) stay next to each other, so that most QN to SI
+# links join flops with the same clock arrival. Leaves follow a serpentine of their centroids, and
+# each leaf runs forward or backward, whichever starts nearer the end of the one before.
+proc leaf_order {flops band_height} {
+  set leaves {}
+  foreach inst $flops {
+    dict lappend leaves [[$inst findITerm CLK] getNet] $inst
+  }
+  set keyed {}
+  dict for {net members} $leaves {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    set band [expr {$y / (2 * $band_height)}]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] [$net getName] $members]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
+    set members [serpentine [lindex $item 3] $band_height]
+    if {[llength $ordered] > 0} {
+      set tail [lindex $ordered end]
+      if {[distance $tail [lindex $members end]] < [distance $tail [lindex $members 0]]} {
+        set members [lreverse $members]
+      }
+    }
+    lappend ordered {*}$members
+  }
+  return $ordered
+}
+
 # Connect a port to a net, removing the tie or buffer that drove it before
 proc move_output_port {block name net} {
   set bterm [$block findBTerm $name]
@@ -109,17 +152,17 @@ if {[llength $gpu_flops] < $gpu_chains || [llength $ring_flops] == 0} {
   utl::error FLW 402 "Found [llength $gpu_flops] gpu_clk and [llength $ring_flops] ring_clk scan flops."
 }
 
-# Cut the gpu_clk serpentine into equal chains
+# Cut the gpu_clk order into equal chains
 # Chains 0 to 6 take the gpu_clk flops and chain 7 the ring_clk flops, so no chain mixes clocks.
 set chains {}
-set ordered [serpentine $gpu_flops $band_height]
+set ordered [leaf_order $gpu_flops $band_height]
 set total [llength $ordered]
 for {set chain 0} {$chain < $gpu_chains} {incr chain} {
   set first [expr {$chain * $total / $gpu_chains}]
   set last [expr {($chain + 1) * $total / $gpu_chains - 1}]
   dict set chains $chain [lrange $ordered $first $last]
 }
-dict set chains $ring_chain [serpentine $ring_flops $band_height]
+dict set chains $ring_chain [leaf_order $ring_flops $band_height]
 
 # Stitch each chain from scan_in to scan_out
 # SDFH has only QN, so every chain inverts. A synchronizer's first stage is moved off the chain's end.
@@ -134,7 +177,14 @@ dict for {chain flops} $chains {
     set net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $scan_in connect $net
   }
+  set crossings 0
+  set previous NULL
   foreach inst $flops {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$previous ne "NULL" && $leaf ne $previous} {
+      incr crossings
+    }
+    set previous $leaf
     [$inst findITerm SI] connect $net
     set output [$inst findITerm QN]
     set net [$output getNet]
@@ -145,8 +195,8 @@ dict for {chain flops} $chains {
   }
   move_output_port $block "scan_out\[$chain\]" $net
   set clock [expr {$chain == $ring_chain ? "ring_clk" : "gpu_clk"}]
-  set line [format "chain %d %-8s %5d flops  first %s  last %s" $chain $clock [llength $flops] \
-    [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+  set line [format "chain %d %-8s %5d flops %4d leaf changes  first %s  last %s" $chain $clock \
+    [llength $flops] $crossings [[lindex $flops 0] getName] [[lindex $flops end] getName]]
   puts "Scan stitch: $line"
   puts $report $line
 }

@@ -47,3 +47,13 @@ foreach flop $flops {
 }
 
 puts "Scan swap: [llength $flops] flops swapped to SDFH, $kept reset synchronizer flops kept off the chains"
+
+# Read the constraints again
+# Exceptions that named pins of the swapped flops have lost those pins and would now match every path
+# from their clock, so they are removed before the constraints are read again.
+foreach clock [all_clocks] {
+  unset_path_exceptions -from $clock
+  unset_path_exceptions -hold -from $clock
+}
+read_sdc $::env(TRP_SDC_FILE)
+

@@ -7,3 +7,7 @@ r03,place,10,219.024x175.230,87.8,0,,,,7083,40477,48.9,core derived again from r
 r04,check,10,219.024x175.230,,,,,,,,,floorplan check fails as it should on a rotated tag macro
 r05,cts,10,219.024x175.230,-86.7,-3918,,,,8633,54901,53.0,trial tree; 5520 hold buffers for QN to SI links; scan_en paths under the crossing bound in the flow SDC
 r06,place,10,219.024x175.230,88.7,0,,,,7080,40480,48.9,CI pass in 609 s; scan_en bounded as in shift in the flow SDC
+r07,place,10,219.024x175.230,62.3,0,-10.3,,,7091,40622,48.9,CI pass in 554 s; one crossing bound per endpoint group; scan stitched leaf by leaf (201 leaf changes against 6761); hold at SS with ideal clocks
+r08,place,10,219.024x175.230,62.3,0,-15.1,,,7091,40622,48.9,stage constraints had lost the crossing endpoints at the scan swap; fixed in flow/scan_swap.tcl; figures from the stage constraints after the fix
+r09,cts,10,219.024x175.230,3.4,0,-2.4,,,7827,46158,50.9,SLVT tree without insertion delays and balanced ungated registers; 2289 HB4 hold cells; insertion 430 ps and skew 117 ps at SS; hold at FF
+r10,grt,10,219.024x175.230,14.2,0,-2.8,0,,7838,46287,50.9,tree rebuilt with root rule on buffer-only nets; global route without overflow; flow slack +3.2 ps on both corners with global-route parasitics; WNS at SS and hold at FF from placement parasitics

@@ -1,17 +1,18 @@
-# Timing and size report at the slow corner
+# Timing and size report
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set library $platform/lib/NLDM
 
-# Read the slow corner, as sign-off does, with the mode's constraints
+# Read one corner, the slow one unless REPORT_CORNER names another, with the mode's constraints
+set corner [expr {[info exists ::env(REPORT_CORNER)] ? $::env(REPORT_CORNER) : "SS"}]
 source $platform/liberty_suppressions.tcl
 foreach group {AO INVBUF OA SIMPLE} {
   foreach vt {LVT SLVT} {
-    read_liberty [lindex [glob $library/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] 0]
+    read_liberty [lindex [glob $library/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] 0]
   }
 }
 foreach vt {LVT SLVT} {
-  read_liberty $library/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  read_liberty $library/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
 read_liberty $library/fakeram_256x64.lib
 read_liberty $library/fakeram7_64x256.lib
@@ -23,7 +24,14 @@ if {[info exists ::env(REPORT_CLOCK_TREE)] && $::env(REPORT_CLOCK_TREE)} {
 }
 read_sdc $::env(REPORT_SDC)
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(REPORT_SPEF)]} {
+  read_spef $::env(REPORT_SPEF)
+} else {
+  if {[info exists ::clock_tree_built]} {
+    set_wire_rc -clock -layer M5
+  }
+  estimate_parasitics -placement
+}
 
 # Check the constraints
 set problems [sta::check_timing_cmd 1 1 1 1 1 1 1]
@@ -77,6 +85,45 @@ puts "FIGURE logic_cells $logic"
 puts "FIGURE flops $flops"
 puts [format "FIGURE cell_area_um2 %.1f" $area]
 puts [format "FIGURE utilization_pct %.1f" [expr {100.0 * ($area + $taps + $macro_area) / $core_area}]]
+
+# Report insertion delay and skew over register and macro clock pins
+# Latency is the mean of early and late arrival of the rising edge, as the port budgets count it.
+if {[info exists ::clock_tree_built]} {
+  set macros [get_cells -quiet -filter "ref_name =~ fakeram*" *]
+  set sinks [lsort -unique [concat [all_registers -clock_pins] [get_pins -quiet -of_objects $macros -filter "name == clk"]]]
+  foreach clock {gpu_clk ring_clk} {
+    set latencies {}
+    set late {}
+    foreach pin $sinks {
+      set vertex [lindex [$pin vertices] 0]
+      dict for {name corners} [::clock_arrival::at_vertex $vertex rise 1] {
+        if {$name eq $clock} {
+          lappend latencies [sta::time_sta_ui [lindex [dict values $corners] 0]]
+        }
+      }
+      dict for {key time} [::clock_arrival::edges $vertex rise max] {
+        if {[lindex $key 0] eq $clock && [lindex $key 2] eq "rise"} {
+          lappend late [sta::time_sta_ui $time]
+        }
+      }
+    }
+    if {[llength $latencies] == 0} {
+      continue
+    }
+    set latencies [lsort -real $latencies]
+    puts [format "FIGURE %s_sinks %d" $clock [llength $latencies]]
+    puts [format "FIGURE %s_insertion_ps %.1f" $clock [tcl::mathfunc::max {*}$late]]
+    puts [format "FIGURE %s_latency_min_ps %.1f" $clock [lindex $latencies 0]]
+    puts [format "FIGURE %s_latency_max_ps %.1f" $clock [lindex $latencies end]]
+    puts [format "FIGURE %s_skew_ps %.1f" $clock [expr {[lindex $latencies end] - [lindex $latencies 0]}]]
+  }
+  foreach macro $macros {
+    set vertex [lindex [[get_pins -of_objects $macro -filter "name == clk"] vertices] 0]
+    dict for {name corners} [::clock_arrival::at_vertex $vertex rise 1] {
+      puts [format "MACRO %s %s %.1f" [get_full_name $macro] $name [sta::time_sta_ui [lindex [dict values $corners] 0]]]
+    }
+  }
+}
 
 # Report slack
 puts [format "FIGURE setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]

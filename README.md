@@ -10,8 +10,9 @@ The block is one flat level in ASAP7 at 1.0 GHz, with 12 `fakeram_256x64` tag-bu
 
 ![TRP after placement (run r03): pipe 0 north, pipe 1 south, tag macros along both long edges, warp queues in the east corners](doc/trp_placed.png)
 
-TRP is not signed off. The layout reaches detailed placement. Clock tree, routing, GDS and the whole
-sign-off run are open.
+TRP is not signed off. The layout has a clock tree and a global route without overflow (r10).
+Detailed routing, GDS and the whole sign-off run are open, and the clock tree misses its insertion
+delay and skew targets.
 
 ## Targets and results
 
@@ -19,16 +20,16 @@ sign-off run are open.
 |---|---|---|---|
 | Tile of single-tag quads at the transfer port | at most 256 cycles | 256 cycles | sign-off bench, `test=workload` |
 | `pass_ack` after the last beat of a pass | 9 + N cycles (7 + N after cycle 0) | 11 cycles with N = 5 | sign-off bench, `test=workload` |
-| Placed cells | about 48,000 | 40,477 with `OPEN_WARPS` = 10 | r03 |
-| Setup slack at SS after placement, ideal clocks | at least -50 ps | +87.8 ps | r03 |
-| Utilization | 52% on the routed layout | 48.9% at placement | r03 |
-| Outline | 1.25:1, wider east-west | core 219.024 x 175.230 um, die 223.344 x 179.550 um | r03 |
-| RTL line and branch coverage | at least 90% | 100% and 100% | sign-off coverage |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, and 19 of 20 | sign-off mutants |
-| Setup and hold at SS and FF, both modes | no negative slack | not run | |
-| `gpu_clk` insertion delay and skew | 350 ps and 80 ps | not run | |
+| Placed cells | about 48,000 | 40,622 with `OPEN_WARPS` = 10, 46,287 after the tree and repair | r07, r10 |
+| Setup slack at SS after placement, ideal clocks | at least -50 ps | +62.3 ps | r07 |
+| Utilization | 52% on the routed layout | 48.9% at placement, 50.9% after global route | r07, r10 |
+| Outline | 1.25:1, wider east-west | core 219.024 x 175.230 um, die 223.344 x 179.550 um (40,100 um2) | r03 |
+| RTL line and branch coverage | at least 90% | 100% and 100% | `make function`, sign-off coverage |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | `make function`, sign-off mutants |
+| Setup and hold at SS and FF, func mode, global-route estimate | no negative slack | setup +14.2 ps at SS, hold -2.8 ps at FF | r10 |
+| `gpu_clk` insertion delay and skew at SS | at most 350 ps and 80 ps | 431 ps and 118 ps | r09, r10 |
 | Static IR drop | 3% per rail | not run | |
-| SLVT share | at most 35% of cells | not run | |
+| SLVT share | at most 35% of cells | 12.0% | r10 |
 | DRC and LVS | clean | not run | |
 
 Each run is recorded in `runs/` (`runs/runs.csv` and one record per run).
