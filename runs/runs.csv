@@ -11,3 +11,6 @@ r07,place,10,219.024x175.230,62.3,0,-10.3,,,7091,40622,48.9,CI pass in 554 s; on
 r08,place,10,219.024x175.230,62.3,0,-15.1,,,7091,40622,48.9,stage constraints had lost the crossing endpoints at the scan swap; fixed in flow/scan_swap.tcl; figures from the stage constraints after the fix
 r09,cts,10,219.024x175.230,3.4,0,-2.4,,,7827,46158,50.9,SLVT tree without insertion delays and balanced ungated registers; 2289 HB4 hold cells; insertion 430 ps and skew 117 ps at SS; hold at FF
 r10,grt,10,219.024x175.230,14.2,0,-2.8,0,,7838,46287,50.9,tree rebuilt with root rule on buffer-only nets; global route without overflow; flow slack +3.2 ps on both corners with global-route parasitics; WNS at SS and hold at FF from placement parasitics
+r11,route,10,219.024x175.230,16.6,0,-1.0,0,15835,7838,46287,50.9,first route stopped at pass 3 (4398 markers; root rule on 1213 nets broke rect-only); rule cut to 20 trunk nets; second route one pass only; WNS and hold from sign-off timing (SS setup; FF hold); skew 115 ps; 6_final.gds streamed
+s01,signoff-netlist,10,219.024x175.230,,,,,,,40622,48.9,size structure crossings equiv gatesim rtl pass on the placed database
+s02,signoff,10,219.024x175.230,16.6,0,-1.0,0,244,7838,46287,50.9,first full sign-off run: FAIL on routing drc lvs (unfinished route) slack hold -1.0 ps clocks port skew electrical slew and record; 22 checks pass; own insertion 391.6 ps and skew 116.7 ps miss
