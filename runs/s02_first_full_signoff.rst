@@ -16,7 +16,7 @@ Failed checks::
   FAIL  clocks       15 of 16 items passed  (port skew 69.8 ps against 50 ps, 9 of 909 registers)
   FAIL  electrical   10 of 13 items passed  (30 slew misses at FF, worst 0.337 ns against 0.32;
                                              scan_in[0] and scan_in[2] without a port buffer)
-  FAIL  record       runs/signoff.csv did not exist yet
+  FAIL  record       runs/signoff.csv did not exist yet (written by the second run below)
 
 Routing, DRC and LVS fail for one cause, the unfinished detailed route of ``r11``. The slew misses
 and the two hold endpoints are what a repair after routing would treat, and the flow has none yet.
@@ -52,5 +52,7 @@ is 11.95% of 46,287 cells (limit 35%). The gpu_clk insertion delay is 391.6 ps a
 the skew 116.7 ps against 80 ps at SS, over 10,890 flop and macro clock pins, with the SPEF that
 the flow extracted (``6_final.spef``).
 
-Every miss stands in ``signoff/pending`` with its figure. Not run: a detailed route to the end, a
+Every miss stands in ``signoff/pending`` with its figure. A second run with ``--record`` on the
+same layout gave the same figures, marked the listed checks OPEN, and wrote ``runs/signoff.csv``;
+its only failure was the pending row for ``record`` itself, which was then removed. Not run: a detailed route to the end, a
 repair after routing, the hand-off views.
