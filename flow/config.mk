@@ -54,12 +54,14 @@ export POST_DETAIL_PLACE_TCL = $(TRP_FLOW)/supply_connect.tcl
 
 # Clock tree
 # The tree runs from the gpu_clk pin on SLVT buffers, because LVT forecast 416 ps of mean insertion.
-# It is built without the clock gates' insertion delays,
-# which made the builder delay the ungated registers by up to 180 ps,
-# and without its own wire rule, because the root nets get theirs after repair.
+# Every clock gate drives at most 24 registers without a tree of its own (flow/gate_clone.tcl), so
+# only the root nets get a tree, and the gates and ungated registers are its sinks alike. It is built
+# without the clock gates' insertion delays, which made the builder delay the ungated registers by up
+# to 180 ps, and without its own wire rule, because the root nets get theirs after repair.
 export TRP_FLOW
 export PRE_CTS_TCL = $(TRP_FLOW)/cts_setup.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -no_insertion_delay \
+  -clk_nets {gpu_clk ring_clk} \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -root_buf BUFx12_ASAP7_75t_SL
 # Scan links inside one clock leaf hold by about 16 ps at the fast corner,
 # so a 15 ps margin would buffer half of them. From the tree on, repair holds to 5 ps.

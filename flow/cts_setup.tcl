@@ -18,3 +18,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "Clock tree: [llength $::macro_clock_pins] macro clock pins taken off the tree"
 
+
+# Copy the clock gates next to their registers
+source $::env(TRP_FLOW)/gate_clone.tcl

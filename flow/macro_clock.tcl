@@ -5,6 +5,8 @@
 # less macro_clock_lead. A macro clocked that far ahead of its registers needs fewer hold buffers on
 # its 50 ps hold inputs, and the lead stays inside the skew limit.
 set macro_clock_lead [expr {[info exists ::macro_clock_lead] ? $::macro_clock_lead : 40.0}]
+set macro_clock_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set macro_buffer_delay 22.0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -107,7 +109,7 @@ dict for {net pins} $by_net {
       lassign $point iterm arrival
       lassign [point_location $iterm] x y
       set length [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-      set estimate [expr {$arrival + [wire_delay $length]}]
+      set estimate [expr {$arrival + $macro_buffer_delay + [wire_delay $length]}]
       set cost [expr {abs($estimate - $target) + 0.5 * $length}]
       if {$cost < $best_cost} {
         set best_cost $cost
@@ -115,8 +117,20 @@ dict for {net pins} $by_net {
       }
     }
     lassign $best iterm estimate length
-    $pin connect [$iterm getNet]
-    puts [format "Macro clock: %s joins %s near %s, %.0f um, estimate %.1f ps" [[$pin getInst] getName] \
-      [[$iterm getNet] getName] [[$iterm getInst] getName] $length $estimate]
+
+    # Drive the macro from a buffer of its own at the tree point, so that the long wire and the
+    # 25 fF pin do not slow the other sinks of that branch.
+    set name "macro_clkbuf_[llength [$block getInsts]]"
+    set buffer [odb::dbInst_create $block $macro_clock_buffer $name]
+    lassign [point_location $iterm] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set macro_net [odb::dbNet_create $block ${name}_net]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm A] connect [$iterm getNet]
+    [$buffer findITerm Y] connect $macro_net
+    $pin connect $macro_net
+    puts [format "Macro clock: %s joins %s near %s by %s, %.0f um, estimate %.1f ps" [[$pin getInst] getName] \
+      [[$iterm getNet] getName] [[$iterm getInst] getName] $name $length $estimate]
   }
 }
