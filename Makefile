@@ -9,6 +9,7 @@ all: final
 
 include flow/Makefile.flow
 include scripts/Makefile.checks
+include scripts/Makefile.views
 
 help:
 	@echo "make ci        function checks, flow through placement, early sign-off, floorplan check"
@@ -18,6 +19,7 @@ help:
 	@echo "make synth|floorplan|place|cts|route|final   flow stages"
 	@echo "make signoff   the whole flow to GDS, every sign-off check and the own checks"
 	@echo "make own-checks  scan shift, unknown outputs after reset, SLVT share, insertion delay and skew"
+	@echo "make views     hand-off views of the final layout: LEF, Liberty at SS and FF, netlists, SPEF, SDC"
 
 # Function checks
 function:
