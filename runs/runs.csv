@@ -14,3 +14,4 @@ r10,grt,10,219.024x175.230,14.2,0,-2.8,0,,7838,46287,50.9,tree rebuilt with root
 r11,route,10,219.024x175.230,16.6,0,-1.0,0,15835,7838,46287,50.9,first route stopped at pass 3 (4398 markers; root rule on 1213 nets broke rect-only); rule cut to 20 trunk nets; second route one pass only; WNS and hold from sign-off timing (SS setup; FF hold); skew 115 ps; 6_final.gds streamed
 s01,signoff-netlist,10,219.024x175.230,,,,,,,40622,48.9,size structure crossings equiv gatesim rtl pass on the placed database
 s02,signoff,10,219.024x175.230,16.6,0,-1.0,0,244,7838,46287,50.9,first full sign-off run: FAIL on routing drc lvs (unfinished route) slack hold -1.0 ps clocks port skew electrical slew and record; 22 checks pass; own insertion 391.6 ps and skew 116.7 ps miss
+r12,cts,10,219.024x175.230,3.1,0,2.3,,,7469,43329,49.9,clock gates copied beside every 24 registers and driven without a tree; macros on own clock buffers; insertion 348 ps and skew 57 ps at SS with derate
