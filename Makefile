@@ -18,7 +18,7 @@ help:
 	@echo "make cases     regenerate tests/cases from the reference model"
 	@echo "make synth|floorplan|place|cts|route|final   flow stages"
 	@echo "make signoff   the whole flow to GDS, every sign-off check and the own checks"
-	@echo "make own-checks  scan shift, unknown outputs after reset, SLVT share, insertion delay and skew"
+	@echo "make own-checks  scan shift, unknown outputs after reset, SLVT share, ECO room, insertion delay and skew"
 	@echo "make views     hand-off views of the final layout: LEF, Liberty at SS and FF, netlists, SPEF, SDC"
 
 # Function checks

@@ -465,17 +465,27 @@ is built by the tool from the pin and not from a hand trunk, because a hand
 trunk leaves gated branches unbalanced. Clock wires are estimated with M5 RC,
 and the root nets get double width and spacing.
 
+Each clock gate drives at most 24 flops, with no buffer between. The flow
+copies every gate that has more (the FIFO, queue, input, close and S1 gates
+have 50 to 345 flops), gives each copy the same clock, enable and test enable,
+and places it at the centre of its group. The tool then builds one tree on the
+root nets, whose sinks are the gates and the ungated flops alike, and the
+ungated flops get short buffer chains that bring them to the median arrival of
+the gated flops. A gate with a tree of its own below it came 70 to 120 ps after
+the ungated flops and set both the insertion delay and the skew.
+
 At SS the insertion delay must not exceed 350 ps and the skew 80 ps, over
 every sink, which means every flop and macro clock pin. Clock gates are not
-sinks. A slot clock gate sits about 84 ps ahead of its flops, and counting it
-would break the skew window (review case R9). The warp link outputs set a
+sinks. A clock gate sits about 35 ps ahead of its flops at SS, and counting
+it would widen the skew window for no reason (review case R9). The warp link outputs set a
 tighter limit of about 310 ps at the east output stage (see Timing budget). If
 the insertion delay forecast at placement exceeds 300 ps, the clock buffers
 go to SLVT.
 
 The macro clock pins are taken off the tool's macro tree and hung on the
-register tree. A macro is clocked about 40 ps ahead of the flops' mean, inside
-the 80 ps window. A flop-to-macro path then needs only about 20 ps of its own
+register tree, each through a buffer of its own at the chosen tree point, so
+that its 25 fF pin and long wire do not slow the flops of that branch. A macro
+is clocked about 40 ps ahead of the flops' mean, inside the 80 ps window. A flop-to-macro path then needs only about 20 ps of its own
 delay to meet the macro's 50 ps hold and the 10 ps hold uncertainty.
 
 ``ring_clk`` has its own small tree.

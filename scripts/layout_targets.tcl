@@ -19,6 +19,15 @@ proc judge {name value limit unit detail} {
     incr ::failures
   }
 }
+proc judge_least {name value least unit detail} {
+  puts [format "FIGURE %s %.2f" $name $value]
+  if {$value >= $least} {
+    puts [format "PASS %s %.2f %s, at least %g (%s)" $name $value $unit $least $detail]
+  } else {
+    puts [format "FAIL %s %.2f %s, under %g (%s)" $name $value $unit $least $detail]
+    incr ::failures
+  }
+}
 proc cannot {name message} {
   puts "FAIL $name cannot be computed: $message"
   incr ::failures
@@ -70,6 +79,59 @@ if {$cells == 0} {
 } else {
   judge slvt_cells_pct [expr {100.0 * $slvt_cells / $cells}] $slvt_limit % \
     "$slvt_cells *_SL of $cells standard cells without fill, decap and taps"
+}
+
+# Measure the free rows beside each close register
+# The ECO revision adds about 50 gates and 5 flops to each pipe's close select (about 8 um2). Fill and
+# decap cells count as free, because an ECO removes them. TARGETS_ECO_ROOM_UM2 can raise the limit.
+set room_least 80.0
+if {[info exists ::env(TARGETS_ECO_ROOM_UM2)] && $::env(TARGETS_ECO_ROOM_UM2) ne ""} {
+  set room_least [expr {max($room_least, double($::env(TARGETS_ECO_ROOM_UM2)))}]
+}
+set room_margin [expr {5 * $dbu}]
+proc clipped_area {box x0 y0 x1 y1} {
+  set width [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
+  set height [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
+  if {$width <= 0 || $height <= 0} {
+    return 0.0
+  }
+  return [expr {double($width) * $height}]
+}
+foreach pipe {0 1} {
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  set flops 0
+  foreach inst [$block getInsts] {
+    if {[string match "u_pipe$pipe.u_bin_table.close_data*" [$inst getName]]} {
+      set box [$inst getBBox]
+      set x0 [expr {min($x0, [$box xMin] - $room_margin)}]
+      set y0 [expr {min($y0, [$box yMin] - $room_margin)}]
+      set x1 [expr {max($x1, [$box xMax] + $room_margin)}]
+      set y1 [expr {max($y1, [$box yMax] + $room_margin)}]
+      incr flops
+    }
+  }
+  if {$flops == 0} {
+    cannot eco_room_pipe$pipe "no close register flop u_pipe$pipe.u_bin_table.close_data*"
+    continue
+  }
+  set rows 0.0
+  foreach row [$block getRows] {
+    set rows [expr {$rows + [clipped_area [$row getBBox] $x0 $y0 $x1 $y1]}]
+  }
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match DECAP* [$master getName]]} {
+      continue
+    }
+    set used [expr {$used + [clipped_area [$inst getBBox] $x0 $y0 $x1 $y1]}]
+  }
+  set free [expr {($rows - $used) / double($dbu * $dbu)}]
+  judge_least eco_room_pipe${pipe}_um2 $free $room_least um2 [format "free row area within 5 um of the %d close register flops, box %.1f %.1f %.1f %.1f um" \
+    $flops [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
 }
 
 # Read the SS libraries of every threshold flavour in use
