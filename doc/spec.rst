@@ -463,7 +463,8 @@ Clocks
 ends, and is farthest from the queue macros and the east-edge flops. The tree
 is built by the tool from the pin and not from a hand trunk, because a hand
 trunk leaves gated branches unbalanced. Clock wires are estimated with M5 RC,
-and the root nets get double width and spacing.
+and the root nets get double spacing. Their width stays at the minimum, because
+the kit forbids M4 to M6 widths that are an even multiple of the minimum.
 
 Each clock gate drives at most 24 flops, with no buffer between. The flow
 copies every gate that has more (the FIFO, queue, input, close and S1 gates
@@ -511,7 +512,7 @@ r01 (``OPEN_WARPS`` = 8), placed timing at SS with ideal clocks met with
      - Estimate
    * - Bin table loop
      - group register, 11-bit compare on every entry, hit or allocate (free, oldest leaving, oldest live), slot gate enables and fill mask
-     - 749 ps to a gate enable (1000 - 30 - 87 - 84 - 50), 858 ps to a flop
+     - 798 ps to a gate enable (1000 - 30 - 87 - 35 - 50), the gate clocked 35 ps ahead of its flops, 858 ps to a flop
      - about 14 gate levels
    * - Splitter pick
      - FIFO head, lowest untaken leader, 16:1 select of tag and coverage, leader flags

@@ -22,11 +22,11 @@ set_dont_use {HB*xp67_ASAP7_75t_L}
 detailed_placement
 check_placement -verbose
 
-# Give the root nets double width and spacing
+# Give the root nets double spacing
 # A root net runs between the builder's own buffers, ahead of every clock gate, register and macro.
-# The short nets of the balancing chains and of the gated branches keep the default rule, because
-# wide M2 and M3 stubs at their pins broke the rectangle-only rule by the thousand in detailed routing.
-create_ndr -name clock_root -spacing {*2} -width {*2}
+# The wires keep their width, because the kit forbids M4 to M6 widths that are an even multiple of
+# the minimum (M4.W.3), and double-width wires also broke the rectangle-only rule at their vias.
+create_ndr -name clock_root -spacing {*2}
 set root_nets 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -44,5 +44,5 @@ foreach net [[ord::get_db_block] getNets] {
     incr root_nets
   }
 }
-puts "Clock tree: $root_nets root nets with double width and spacing"
+puts "Clock tree: $root_nets root nets with double spacing"
 global_connect

@@ -5,7 +5,7 @@ import re
 import sys
 from pathlib import Path
 
-VIEWS = ["trp.lef", "trp_SS.lib", "trp_FF.lib", "trp.v", "trp_pwr.v", "trp.spef", "trp_func.sdc", "trp_shift.sdc"]
+VIEWS = ["trp.gds", "trp.lef", "trp_SS.lib", "trp_FF.lib", "trp.v", "trp_pwr.v", "trp.spef", "trp_func.sdc", "trp_shift.sdc"]
 CLOCKS = ["gpu_clk", "ring_clk"]
 
 
