@@ -65,9 +65,27 @@ foreach port [get_ports -filter "direction == input"] {
   }
 }
 
-# Repair slew, capacitance and hold at both corners
+# Upsize the clock gates with slow clock pins
+# A gate drives up to 24 flops directly, and 4 clock pins read 61 ps at TT against sign-off's
+# 60 ps. One size up serves every gate whose flops see more than 50 ps at SS.
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+set upsized 0
+foreach output [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "direction == output"] {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+  }
+  if {$worst > 50.0} {
+    [[sta::sta_to_db_pin $output] getInst] swapMaster $gate_master
+    incr upsized
+  }
+}
+puts "Route repair: $upsized clock gates upsized"
+
+# Repair slew, capacitance, setup and hold at both corners
+# Both margins are 5 ps, because routing the whole block again moves slack by a few ps.
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 5
 unset_dont_use {HB*xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set_dont_use {HB*xp67_ASAP7_75t_L}
@@ -91,25 +109,25 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
-puts "Route repair: [llength $changed] new or resized cells, $buffered port buffers"
+puts "Route repair: $buffered port buffers"
 
-# Route the nets of every new or resized cell again
-set rerouted {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} {
-      continue
-    }
-    dict set rerouted [$net getName] 1
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+# Route every signal net again from the updated guides
+# On a database read back from disk, the router routes every net that has a guide, and it met the
+# old wires of untouched nets as 630,000 markers. Every signal wire is therefore removed and the
+# whole block routed again.
+global_route -end_incremental
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
-puts "Route repair: [dict size $rerouted] nets routed again"
-global_route -end_incremental
+puts "Route repair: [llength $changed] new or resized cells, $rerouted nets routed again"
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_repair_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)

@@ -15,3 +15,5 @@ r11,route,10,219.024x175.230,16.6,0,-1.0,0,15835,7838,46287,50.9,first route sto
 s01,signoff-netlist,10,219.024x175.230,,,,,,,40622,48.9,size structure crossings equiv gatesim rtl pass on the placed database
 s02,signoff,10,219.024x175.230,16.6,0,-1.0,0,244,7838,46287,50.9,first full sign-off run: FAIL on routing drc lvs (unfinished route) slack hold -1.0 ps clocks port skew electrical slew and record; 22 checks pass; own insertion 391.6 ps and skew 116.7 ps miss
 r12,cts,10,219.024x175.230,3.1,0,2.3,,,7469,43329,49.9,clock gates copied beside every 24 registers and driven without a tree; macros on own clock buffers; insertion 348 ps and skew 57 ps at SS with derate
+r13,route,10,219.024x175.230,-1.5,,1.0,0,0,,,,detailed route of the r12 tree with double-spacing root nets: 0 markers after 7 passes in 31 min; first try with double width kept 44 markers on the root nets; setup and hold from OpenRCX with both corners
+s03,signoff-trial,10,219.024x175.230,0.3,0,1.0,0,0,7486,43467,50.0,sign-off trial on the r13 route without the repair stage: routing drc lvs clean; misses clock-pin slew 61.3 ps at TT on 4 pins and port buffers on scan_in 0 2 3; own insertion 303.3 ps and skew 66.3 ps pass
