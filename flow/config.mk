@@ -73,6 +73,7 @@ export TRP_SDC_FILE = $(SDC_FILE)
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(TRP_FLOW)/route_setup.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TRP_FLOW)/layer_rc.tcl

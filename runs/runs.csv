@@ -17,3 +17,5 @@ s02,signoff,10,219.024x175.230,16.6,0,-1.0,0,244,7838,46287,50.9,first full sign
 r12,cts,10,219.024x175.230,3.1,0,2.3,,,7469,43329,49.9,clock gates copied beside every 24 registers and driven without a tree; macros on own clock buffers; insertion 348 ps and skew 57 ps at SS with derate
 r13,route,10,219.024x175.230,-1.5,,1.0,0,0,,,,detailed route of the r12 tree with double-spacing root nets: 0 markers after 7 passes in 31 min; first try with double width kept 44 markers on the root nets; setup and hold from OpenRCX with both corners
 s03,signoff-trial,10,219.024x175.230,0.3,0,1.0,0,0,7486,43467,50.0,sign-off trial on the r13 route without the repair stage: routing drc lvs clean; misses clock-pin slew 61.3 ps at TT on 4 pins and port buffers on scan_in 0 2 3; own insertion 303.3 ps and skew 66.3 ps pass
+r14,route-repair,10,219.024x175.230,10.8,0,0.5,0,0,,,,repair stage after routing: 3 port buffers 303 ICGx5 76 hold cells; whole block routed again in the repair session; router reported 0 markers but sign-off found thousands (s04); stage removed
+s04,signoff,10,219.024x175.230,10.8,0,0.5,0,16993,7499,43546,50.0,make signoff on r14: FAIL on drc routing lvs gds/wires from the repair-stage route and slew 12 pins at FF; clock slew port buffers setup hold and own checks pass
