@@ -19,3 +19,5 @@ r13,route,10,219.024x175.230,-1.5,,1.0,0,0,,,,detailed route of the r12 tree wit
 s03,signoff-trial,10,219.024x175.230,0.3,0,1.0,0,0,7486,43467,50.0,sign-off trial on the r13 route without the repair stage: routing drc lvs clean; misses clock-pin slew 61.3 ps at TT on 4 pins and port buffers on scan_in 0 2 3; own insertion 303.3 ps and skew 66.3 ps pass
 r14,route-repair,10,219.024x175.230,10.8,0,0.5,0,0,,,,repair stage after routing: 3 port buffers 303 ICGx5 76 hold cells; whole block routed again in the repair session; router reported 0 markers but sign-off found thousands (s04); stage removed
 s04,signoff,10,219.024x175.230,10.8,0,0.5,0,16993,7499,43546,50.0,make signoff on r14: FAIL on drc routing lvs gds/wires from the repair-stage route and slew 12 pins at FF; clock slew port buffers setup hold and own checks pass
+r15,route,10,219.024x175.230,8.9,0,-0.04,0,0,7497,43503,50.0,edits ahead of the global route (4 port buffers 400 ICGx5 slew margin 10%); flow detailed route 0 markers in 7 passes; figures from OpenRCX in the hold ECO session
+s05,signoff,10,219.024x175.230,10.7,0,-0.045,0,0,7497,43503,50.0,make signoff on r15: routing drc lvs slew port buffers clean; misses hold 0.045 ps on one scan link at FF and clock-pin slew 69.9 ps at TT behind one entry gate; own checks pass
