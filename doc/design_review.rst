@@ -10,7 +10,7 @@ and ``test=random`` stands for its runs with seeds 1 and 2.
 
 The status is passed where the covering testbench runs passed in the sign-off
 bench check (``signoff run signoff/trp.toml --only design,bench``, all twelve
-runs, ``OPEN_WARPS`` = 10). Rows covered by layout checks give the result of the sign-off run s02. The Murphi models ``model/transfer.m``
+runs, ``OPEN_WARPS`` = 10). Rows covered by layout checks give the result of the sign-off run s07. The Murphi models ``model/transfer.m``
 and ``model/pipeline.m`` are listed where they cover a row, and they do not
 set its status.
 
@@ -75,15 +75,15 @@ set its status.
    * - R9
      - A slot clock gate sits about 84 ps ahead of its flops, so counting gate pins as sinks broke the 80 ps skew window, and a hand trunk leaves gated branches unbalanced.
      - Medium
-     - Skew is measured over flop and macro clock pins only. The tool builds the tree from the pin with M5 clock RC, and a macro clock advance stays inside the window.
+     - Skew is measured over flop and macro clock pins only. The tool builds the tree from the pin with M5 clock RC, every clock gate drives at most 24 flops with no tree below it (run r12), and a macro clock advance stays inside the window.
      - own skew and insertion delay script on the clock tree
-     - missed in run s02 (skew 116.7 ps, insertion 391.6 ps at SS), listed as open
+     - passed in run s07 (skew 67.1 ps, insertion 303.6 ps at SS)
    * - R10
      - Utilization was sized at placement but is judged on the routed layout. With 8 to 24% growth the 203 x 162 um core would end at 53 to 56%.
      - Medium
      - The core is sized from the placed cell area with 16% growth to routing (TRP specification, Sizes). Run r01 failed the placement check at 53.3%, and the core was derived again from its measured area.
      - sign-off goal on ``utilisation_pct`` on the routed layout, CI floorplan check at placement
-     - passed (50.9% in run s02, on a layout whose detailed route is unfinished)
+     - passed (50.0% in run s07)
    * - R11
      - The transfer port was counted as 205 bits. Valid, tags, tile and pass end make 206, and ``first`` makes 207, so the west edge carries 418 pins.
      - Low

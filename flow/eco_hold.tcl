@@ -29,6 +29,7 @@ report_eco "routed"
 # then holds, no slack falls below zero and its flops' clock slew stays under 70 ps at SS.
 set hold_margin 1.0
 set swapped 0
+set swaps {}
 set endpoints {}
 foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 50 -endpoint_path_count 1 \
   -slack_max $hold_margin] {
@@ -69,6 +70,8 @@ foreach item $endpoints {
   if {$endpoint_slack >= $hold_margin && $setup >= 0 && $hold >= min($hold_before, $hold_margin) && $slew < 70.0} {
     puts [format "Hold ECO: %s to LVT, %s holds by %.2f ps, clock slew %.1f ps" [get_full_name $gate] \
       [get_full_name $endpoint] $endpoint_slack $slew]
+    set output [sta::sta_to_db_pin [get_pins -of_objects $gate -filter "direction == output"]]
+    lappend swaps [list [[$output getInst] getName] [get_property $gate ref_name]]
     incr swapped
   } else {
     replace_cell $gate $master
@@ -77,4 +80,12 @@ foreach item $endpoints {
   }
 }
 report_eco "after $swapped swaps"
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+# Write the swaps for flow/eco_apply.tcl
+# The database of this session is not written, because its extraction changed how some 3 nm M2
+# stubs are stored, and the GDS then lacked them (run s06).
+set file [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+foreach swap $swaps {
+  puts $file $swap
+}
+close $file

@@ -48,7 +48,9 @@ marker: 16,867 ``Min_Area`` markers on M2, 2,811 corner-spacing markers on M3, 1
 ``V1.M2.EN.2`` and 1,208 ``M3.S.6`` in the deck, and 12 M2 shapes of the database missing from the
 GDS, each a 3 nm stub with no end extension. The same router on the same block, run by the flow's
 own detailed-route step from the global route, had given a clean layout (``s03``). The cause inside
-the repair session was not found in the time of this run.
+the repair session was not found in the time of this run. The same markers came back in ``s06``
+from a session that changed no wire but had also run OpenRCX before it wrote the database, which
+makes that write the likely cause.
 
 The repair stage was therefore removed. Its edits now run before the global route
 (``flow/route_setup.tcl``, the flow's ``PRE_GLOBAL_ROUTE_TCL``): bare inputs get a port buffer,

@@ -21,3 +21,7 @@ r14,route-repair,10,219.024x175.230,10.8,0,0.5,0,0,,,,repair stage after routing
 s04,signoff,10,219.024x175.230,10.8,0,0.5,0,16993,7499,43546,50.0,make signoff on r14: FAIL on drc routing lvs gds/wires from the repair-stage route and slew 12 pins at FF; clock slew port buffers setup hold and own checks pass
 r15,route,10,219.024x175.230,8.9,0,-0.04,0,0,7497,43503,50.0,edits ahead of the global route (4 port buffers 400 ICGx5 slew margin 10%); flow detailed route 0 markers in 7 passes; figures from OpenRCX in the hold ECO session
 s05,signoff,10,219.024x175.230,10.7,0,-0.045,0,0,7497,43503,50.0,make signoff on r15: routing drc lvs slew port buffers clean; misses hold 0.045 ps on one scan link at FF and clock-pin slew 69.9 ps at TT behind one entry gate; own checks pass
+r16,eco,10,219.024x175.230,8.9,0,1.2,0,,,,,hold ECO on r15: 2 launching clock gates to ICGx5 LVT; hold at FF -0.04 to +1.21 ps with OpenRCX; database written from the ECO session
+s06,signoff,10,219.024x175.230,10.7,0,,0,,7497,43503,50.0,make signoff on r16 (hold ECO database written after OpenRCX): hold passes; lvs gds/wires 9 stubs and routing corner spacing fail as in s04; clock-pin slew 69.9 ps at TT
+r17,eco,10,219.024x175.230,8.9,0,1.2,0,0,7497,43503,50.0,hold ECO swaps applied by a separate session to the flow-written filled database
+s07,signoff,10,219.024x175.230,11.3,0,1.2,0,0,7497,43503,50.0,make signoff on r17: SIGNOFF OPEN with 27 checks passed; open only clock-pin slew 69.9 ps at TT on 11 pins behind one entry gate; own checks pass

@@ -10,39 +10,40 @@ The block is one flat level in ASAP7 at 1.0 GHz, with 12 `fakeram_256x64` tag-bu
 
 ![TRP after placement (run r03): pipe 0 north, pipe 1 south, tag macros along both long edges, warp queues in the east corners](doc/trp_placed.png)
 
-TRP is not signed off. The first full sign-off run (s02) ran on a layout whose detailed route was
-stopped after its first pass (r11), so routing, DRC and LVS fail. Hold misses by 1 ps on two scan
-endpoints, 30 pins miss the slew limit at FF, and the clock tree misses its insertion delay, skew and
-port skew targets. Every miss stands in `signoff/pending` with its figure. The design is flat, so the
+TRP is not signed off. The last full sign-off run (s07, from `make signoff`) passes every check but
+one: 11 flop clock pins behind one bin-table entry clock gate reach 69.9 ps of slew at TT, against
+60 ps. That miss stands in `signoff/pending` with its figure. The design is flat, so the
 requirements' check of flat timing across a hierarchy does not apply.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tile of single-tag quads at the transfer port | at most 256 cycles | 256 cycles | s02, bench `test=workload` |
-| `pass_ack` after the last beat of a pass | 9 + N cycles (7 + N after cycle 0) | 11 cycles with N = 5 | s02, bench `test=workload` |
-| Placed cells | about 48,000 | 40,622 with `OPEN_WARPS` = 10 at placement, 46,287 routed | r07, s02 |
+| Tile of single-tag quads at the transfer port | at most 256 cycles | 256 cycles | s07, bench `test=workload` |
+| `pass_ack` after the last beat of a pass | 9 + N cycles (7 + N after cycle 0) | 11 cycles with N = 5 | s07, bench `test=workload` |
+| Placed cells | about 48,000 | 40,622 with `OPEN_WARPS` = 10 at placement, 43,503 routed | r07, s07 |
 | Setup slack at SS after placement, ideal clocks | at least -50 ps | +62.3 ps | r07 |
-| Setup slack, SS and FF, both modes | at least 0 | +16.6 ps at SS, +188.2 ps at FF | s02 |
-| Hold slack, SS and FF, both modes | at least 0 | +3.1 ps at SS, -1.0 ps at FF (2 endpoints) | s02 |
-| Utilization on the routed layout | at most 52% | 50.9% | s02 |
-| Outline | 1.25:1, wider east-west | core 219.024 x 175.230 um, die 223.344 x 179.550 um (40,101 um2) | r03, s02 |
-| `gpu_clk` insertion delay at SS | at most 350 ps | 391.6 ps | s02, own check |
-| `gpu_clk` skew at SS, flop and macro clock pins | at most 80 ps | 116.7 ps | s02, own check |
-| Port skew | at most 50 ps | 69.8 ps | s02 |
-| Static IR drop | at most 3% per rail | 0.88% | s02 |
-| SLVT share | at most 35% of cells | 11.95% | s02, own check |
-| Signals on M1 to M7, power on M8 and M9 | as stated | signals on M2 to M7 | s02 |
-| DRC, LVS, router markers | none | 244, 893 shorts, 9,807 | s02 |
-| RTL line and branch coverage | at least 90% | 100% and 100% | s02 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | s02 |
-| Scan chains | eight, seven on `gpu_clk`, one on `ring_clk` | eight of 1,553 to 1,554 and 509 flops, each shifts | s02, own check |
-| Control outputs after reset, four-state | none unknown | none unknown | s02, own check |
+| Setup slack, SS and FF, both modes | at least 0 | +11.3 ps at SS, +193.6 ps at FF | s07 |
+| Hold slack, SS and FF, both modes | at least 0 | +18.1 ps at SS, +1.2 ps at FF | s07 |
+| Utilization on the routed layout | at most 52% | 50.0% | s07 |
+| Outline | 1.25:1, wider east-west | core 219.024 x 175.230 um, die 223.344 x 179.550 um (40,101 um2) | r03, s07 |
+| `gpu_clk` insertion delay at SS | at most 350 ps | 303.6 ps | s07, own check |
+| `gpu_clk` skew at SS, flop and macro clock pins | at most 80 ps | 67.1 ps | s07, own check |
+| Port skew | at most 50 ps | 34.2 ps | s07 |
+| Clock-pin slew at TT | at most 60 ps | 69.9 ps on 11 of 11,385 pins (miss) | s07 |
+| Static IR drop | at most 3% per rail | 0.88% | s07 |
+| SLVT share | at most 35% of cells | 9.02% | s07, own check |
+| Signals on M1 to M7, power on M8 and M9 | as stated | signals on M2 to M7 | s07 |
+| DRC, LVS, router markers | none | 0 DRC markers beyond a stock block, LVS clean, 0 router markers | s07 |
+| Free rows beside each close register for the ECO | at least 80 um2 | 1,680 and 2,095 um2 | s07, own check |
+| RTL line and branch coverage | at least 90% | 100% and 100% | s07 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | s07 |
+| Scan chains | eight, seven on `gpu_clk`, one on `ring_clk` | eight of 1,553 to 1,554 and 509 flops, each shifts | s07, own check |
+| Control outputs after reset, four-state | none unknown | none unknown | s07, own check |
 
-Each run is recorded in `runs/` (`runs/runs.csv` and one record per run). The layout of s02 was
-routed from the global route of r10 after a scratch change of the clock root rule that the flow now
-makes itself (r11), so `make signoff` rebuilds a layout that has not been run to the end yet.
+Each run is recorded in `runs/` (`runs/runs.csv` and one record per run that decided something).
+The flow's stages from placement to the ECO are described in runs r12 to r17, and the layout of
+s07 is what `make signoff` builds from a clean checkout.
 
 ## Using the repository
 
@@ -64,8 +65,10 @@ clone on this machine, with the flow on eight threads.
 | `make function` | sign-off lock, design, bench, coverage and mutants |
 | `make model` | the Murphi models of the transfer protocol and of the bin-table pipeline (outside CI) |
 | `make cases` | writes `tests/cases` again from the reference model |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages under `build/flow`; a stage runs again when the content of its inputs changes |
-| `make signoff` | the flow to GDS and the whole sign-off run |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | flow stages under `build/flow`; a stage runs again when the content of its inputs changes |
+| `make signoff` | the flow to GDS, the whole sign-off run (its figures go to `runs/signoff.csv`) and the own checks |
+| `make own-checks` | scan shift, unknown outputs after reset, SLVT share, ECO room, insertion delay and skew on the final layout |
+| `make views` | hand-off views of the final layout in `build/views`: GDS, LEF, Liberty at SS and FF, netlists, SPEF and SDC |
 
 `build/` holds every result and is not committed.
 
@@ -74,5 +77,6 @@ clone on this machine, with the flow on eight threads.
 - `doc/spec.rst`: the specification, with the floorplan, clocking and derived sizes and budgets
 - `doc/interface.rst`: ports, registers and every rule that can be seen at them
 - `doc/design_review.rst`: the plan review and the cases that each test covers
+- `doc/integration.rst`: the views, pins, clocks and limits that the top level needs
 - `tests/README.rst`: the testbench runs
 - `model/README.rst`: the protocol models and what they leave out
