@@ -473,7 +473,10 @@ and places it at the centre of its group. The tool then builds one tree on the
 root nets, whose sinks are the gates and the ungated flops alike, and the
 ungated flops get short buffer chains that bring them to the median arrival of
 the gated flops. A gate with a tree of its own below it came 70 to 120 ps after
-the ungated flops and set both the insertion delay and the skew.
+the ungated flops and set both the insertion delay and the skew. Every gate is
+an SLVT ``ICGx5`` before the global route. After routing, the hold ECO can
+swap a gate that launches a scan link short of hold to the LVT cell of the same
+footprint, which clocks its flops a few ps later and changes no wire.
 
 At SS the insertion delay must not exceed 350 ps and the skew 80 ps, over
 every sink, which means every flop and macro clock pin. Clock gates are not
