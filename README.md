@@ -57,8 +57,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs sign-off's lock, design, bench, coverage and mutants checks on the RTL, the flow through placement, the
-floorplan and scan check on the placed database, and sign-off's early checks. It took 598 s and 725 s in two runs from a clean
-clone on this machine, with the flow on eight threads.
+floorplan and scan check on the placed database, and sign-off's early checks. It took 721 s from a clean clone of the
+revision that ran s07, with the flow on eight threads.
 
 | Command | What it does |
 |---|---|
