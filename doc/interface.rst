@@ -229,6 +229,7 @@ Warp stream
 The warps of a pipe depend only on the transfers it has accepted and on
 ``OPEN_WARPS``. They never depend on link stalls, bubbles or catch-up. You
 can compute them as follows.
+In the ECO revision starvation closes make them depend on timing (see ECO revision).
 
 Each quad gives one tag group for each distinct tag among its valid samples,
 in the order of the lowest sample that holds each tag. The group's coverage
@@ -632,3 +633,199 @@ Requests that meet
    * - The transfer framing
      - ``first`` on a beat other than the expected beat 0
      - Ignored. The beat is taken as the next quad.
+
+ECO revision
+------------
+
+The ECO revision, ``trp_eco``, has the same ports, warp word, registers and
+counters as the base revision, and every rule of this document holds for it
+unless this section says otherwise. It adds the starvation rule to each pipe.
+The identity word is the same in both revisions, so a testbench must be told
+which revision it runs.
+
+Starvation rule
+~~~~~~~~~~~~~~~
+
+A pipe's queue is its close register, the queue macro with a read in flight,
+and the two-entry output stage. The queue is empty in a cycle when none of
+them holds a warp. A warp offered on the link is in the output stage, so the
+queue is not empty while ``warp{p}_valid`` is high, whether
+``warp{p}_ready`` is high or low. ``warp{p}_ready`` has no other part in the
+rule.
+
+A starvation close is made in cycle t when all of these hold:
+
+* the queue is empty in cycle t and in each of the 16 cycles before it,
+* no warp is leaving (stale after a tile end, or full and waiting for the
+  close port),
+* an open warp holds at least two quads at the start of cycle t.
+
+It closes the oldest open warp that holds at least two quads. Open warps and
+their order are those of section Warp stream, so the oldest is the one opened
+first. A warp's quads are the groups appended to it in cycles before t, which
+is the quad count of its warp word. A starvation warp therefore has a quad
+count of 2 to 7, and a warp whose second quad is appended in cycle g can be
+closed from cycle g + 1. The warp word has no field for the reason of a close,
+and the ECO revision adds none, so bits 255:219 stay zero and a starvation
+warp looks like any other warp.
+
+The count of empty cycles works as follows:
+
+* The first empty cycle e is the first cycle of a run of empty cycles. When
+  the link takes the last warp of the queue in cycle x and the pipe closes no
+  warp in cycles x - 1 and x, e is x + 1. After a ``gpu_rst_n`` reset, e is
+  the first cycle in which ``gpu_clk`` logic is out of reset.
+* Every cycle in which the queue is not empty restarts the count. Every close
+  of any kind, the starvation close included, makes at least the two cycles
+  after it not empty, and so does every cycle in which a warp is offered and
+  not taken.
+* The first starvation close of a run of empty cycles can be made in cycle
+  e + 16. If no warp qualifies then, it is made in the first later cycle in
+  which one does, as long as the queue stays empty.
+
+A starvation close in cycle t puts the warp in the close register in cycle
+t + 1. The queue is empty, so the warp bypasses the macro and is offered from
+cycle t + 2. ``warp{p}_valid`` was then low in each of the 18 cycles before,
+from t - 16 to t + 1.
+
+.. list-table:: When a starvation warp is offered
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Case
+     - First cycle of ``warp{p}_valid`` with the warp
+   * - The link is ready, the bin table takes no group, the link takes the
+       last warp of the queue in cycle x, and an open warp holds two quads
+     - x + 19, then one more every 19 cycles, oldest first, until no open
+       warp holds two quads
+   * - ``gpu_clk`` logic leaves reset in cycle r
+     - r + 18 at the earliest
+   * - The queue is empty from cycle e on, and the second quad of the only
+       warp that qualifies is appended in cycle g
+     - the later of e + 18 and g + 3
+   * - Single-tag quads with the scanner keeping pace, the queue empty from
+       cycle a - 11 on, and the beat with a warp's second quad accepted in
+       cycle a
+     - a + 7. The group of the beat accepted in cycle a + 1 meets the close
+       and is not appended to that warp.
+
+The last row means that after the queue has been empty for 16 cycles, for
+example after a reset or a pause of the HSU, the first warp of a
+single-primitive transfer closes at two quads and the next quads of that
+primitive start a new warp.
+
+Requests that meet in the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 32 48
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - The close port
+     - a starvation close and a group that gives another warp its eighth quad
+     - The starvation close takes the port. The filled warp waits as leaving
+       and youngest, and closes in the next cycle after the starvation warp.
+   * - The chosen warp
+     - a starvation close and a group with its tag in the same cycle
+     - The starvation close comes first. The warp closes with the quads it
+       held at the start of the cycle, and the group opens a new warp.
+   * - An entry
+     - a starvation close and a miss while ``OPEN_WARPS`` warps are open
+     - The miss takes the entry of the chosen warp as it closes. No warp is
+       evicted, and the evictions counter does not count it.
+   * - The close port
+     - a starvation close and a group with ``tile_end``, or a marker group
+     - The starvation close comes first. The group is then handled, and the
+       open warps left become leaving and close from the next cycle, oldest
+       first.
+   * - The close port
+     - a starvation close and a leaving warp
+     - Never together. No starvation close is made while a warp is leaving.
+   * - ``pass_ack``
+     - a starvation close and a pass end
+     - A starvation close can fall in cycle 2 of a pass end or earlier.
+       Between cycle 2 and ``pass_ack`` no warp is open while the HSU waits
+       as it must, so none falls there. The warp it closes is not one of the N
+       warps of the pass end, and the bound of 7 + N holds. The design gives
+       N + 4, and N + 3 only when the last group completes a warp and no
+       starvation close is made in cycle 2.
+   * - The queue macro
+     - a starvation close and the reserved rows
+     - A starvation close always meets an empty queue and bypasses the macro.
+       It takes no row, and the limit of 48 rows outside a pass window and
+       the 16 reserved rows are unchanged. A starvation warp that then waits
+       on a stalled link holds an output stage entry like any other warp.
+   * - The count
+     - a link stall
+     - While a warp is offered and not taken, the queue is not empty and the
+       count restarts. ``warp{p}_ready`` low with no warp offered has no
+       effect.
+   * - The count
+     - ``gpu_rst_n``
+     - The count is reset with the rest of the pipe, and open warps and a
+       queued starvation warp are lost. Counting starts in the first cycle out
+       of reset.
+   * - The count
+     - ``ring_rst_n``
+     - No effect.
+
+The counters count as in the base revision. The warps counter includes
+starvation warps, a starvation close is not an eviction, and no counter
+counts starvation closes.
+
+Warp stream of the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The warps of the ECO revision also depend on the cycles in which starvation
+closes are made, and so on link stalls, HSU gaps, catch-up and quads with
+several tags. Each starvation close falls between two groups. It follows
+every group taken before its cycle and precedes the group of its cycle. Given
+these starvation points, the procedure of section Warp stream with one more
+step gives the stream exactly:
+
+4. At a starvation point, the oldest open warp that holds at least two quads
+   closes.
+
+Warps still leave in close order, every warp of a transfer leaves before any
+warp of a later transfer, every group is in exactly one warp, and
+``pass_ack`` keeps its meaning. A run gives the base stream exactly when no
+starvation close is made, which holds whenever the queue is never empty for
+17 cycles in a row while an open warp holds two quads.
+
+The reference model cannot know the starvation points, because they depend on
+cycles. Given the points, it gives the whole stream. You check a stream of the
+ECO revision by replaying it against the model's groups. Keep the open warps
+in age order and a list of closes owed, and take the warps from the link in
+order. For each warp:
+
+1. If a close is owed, the warp must equal the first one owed, which is then
+   removed.
+2. Otherwise, if the warp equals the oldest open warp that holds at least two
+   quads, in tag, tile, quad count and every slot, that warp closes here as a
+   starvation close.
+3. Otherwise, handle the next group by steps 1 to 3 of section Warp stream,
+   add the warps that it closes to the list owed, and go back to 1. A warp
+   that no group can explain is an error.
+
+The replay accepts exactly the streams that the base rules give with some set
+of starvation points. A warp taken in
+step 2 is a starvation close for certain, unless the base rules, applied to
+the next groups, would close that same warp unchanged as their next close (an
+eviction, or the first close of a tile end). Either reading then leaves the
+same open warps, so the replay stays correct.
+
+The timing is checked as follows:
+
+* Every certain starvation warp is offered with ``warp{p}_valid`` low in each
+  of the 18 cycles before.
+* Where you know the cycle in which the bin table takes each group, you can
+  predict every starvation close from the rule and check the cycle of each
+  warp, which also shows that no close is missing or late. You know it for
+  single-tag quads with the scanner keeping pace and the link ready, because
+  the group of a beat accepted in cycle a is taken in cycle a + 4 (TRP
+  specification, section One pipe), also across pauses of the HSU.
+* The rules of section Order and pass acknowledge hold, with N as defined
+  there.

@@ -218,6 +218,7 @@ A live warp is evicted only when every entry is live, and each close takes the
 oldest leaving entry first. The warps and their order therefore do not depend
 on link stalls or bubbles (review case C6). TRP interface, section Warp
 stream, gives that stream without timing.
+The ECO revision adds a starvation close that depends on timing (see ECO revision).
 
 A group with ``pass_end`` sets a pending flag. ``pass_ack`` rises in the cycle
 after a cycle in which the flag is set, no entry is leaving, and the close
@@ -390,29 +391,39 @@ Sizes
 ~~~~~
 
 ``OPEN_WARPS`` is 10. Run r02 synthesized the block at 6, 8 and 10, and each
-step of two entries adds about 1,250 cells. At 10 the block places about
-41,000 cells, the nearest to the estimated 48,000 that the allowed range
-gives. No logic is added to reach a size.
+step of two entries adds about 1,250 cells. At 10 the block places 40,622
+cells (r07), the top of the accepted range. The requirements estimated about
+48,000 cells, and that estimate is corrected to about 41,000, the count that
+the largest allowed ``OPEN_WARPS`` gives. No logic is added to reach a size.
 
-The outline is derived from the placed cell area, which is mostly scan flops.
-The core area is
+The outline was derived again from each new placed area until RTL freeze, when
+the first full routed layout (s07) gave 7,497 um² of standard cells and
+19,191 um² of cells, taps and macros. The macros take 11,539 um²
+(12 x 16.72 x 42.0 um and 2 x 33.25 x 46.8 um). That area at 52% density and
+1.25:1 gives the final core, and the die adds eight rows (2.16 um) on each
+side:
 
-  (macro area + 1.16 x placed cell area) / 0.52
+.. list-table:: Final outline
+   :header-rows: 1
+   :widths: 30 35 35
 
-where 0.52 is the utilization limit on the routed layout and 1.16 covers the
-growth from placement to routing (clock tree, repair and hold buffers), the
-middle of the 8 to 24% expected. The core has the 1.25:1 aspect ratio, and the
-die adds eight rows (2.16 um) on each side. The macros take 11,539 um²
-(12 x 16.72 x 42.0 um and 2 x 33.25 x 46.8 um). Cell area counts every
-standard cell, taps included, as the flow and the sign-off command count it.
+   * - Figure
+     - Derived
+     - Snapped to the site and row grid
+   * - Core
+     - 214.79 x 171.83 um (36,906 um²)
+     - 214.812 x 171.720 um (36,888 um²)
+   * - Die
+     - 219.11 x 176.15 um (38,596 um²)
+     - 219.132 x 176.040 um (38,576 um²)
 
-Run r01 measured the placed cell area and failed the floorplan check at 53.3%
-on the first core, which had assumed much less cell area. The core is derived
-again from every new placed area, and you find the core, the die and the
-utilization at placement in the run record of the floorplan in use. The CI floorplan
-check holds placement utilization to 44 to 52%, and sign-off judges the
-routed layout. The outline is fixed at RTL freeze from the first routed area
-and is then the goal on ``die_area_um2``.
+The die is the goal on ``die_area_um2`` (at most 38,700 um²). The derivation
+lives in ``flow/outline.tcl``, and the macro rows, channels, keep-outs and pin
+spans are taken from the core it gives, so the outline is set in one place.
+Utilization counts every standard cell, taps, clock tree and repair buffers
+included, plus the macros, over the core, as the flow and the sign-off command
+count it. The routed figure is held to 52% within half a point. The CI
+floorplan check holds placement utilization to 44 to 52%.
 
 Pins
 ~~~~
@@ -624,6 +635,7 @@ When the last group completes a warp, that warp closes in cycle 2 and
 margin is three cycles. In the window the queue never holds a close back
 while it has rows, and the 16 rows kept in reserve outside the window leave
 room for the closes of the pass end.
+In the ECO revision a starvation close in cycle 2 delays a warp completed in that cycle by one cycle (see ECO revision).
 
 When the scanner keeps pace, cycle 0 is two cycles after beat 255 is
 accepted, so ``pass_ack`` comes N + 6 cycles after that beat. Run
@@ -655,3 +667,255 @@ in the layout.
 
 The two DFFASRHQNx1 flops of the ``gpu_rst_n`` synchronizer stay off the
 chains, because the kit has no scan flop with an asynchronous set or reset.
+
+ECO revision
+------------
+
+The ECO revision, ``trp_eco``, adds a starvation rule to each pipe. When the
+pipe's queue has been empty for 16 cycles, the oldest open warp that holds at
+least two quads closes and is sent to the shader core. TRP interface, section
+ECO revision, gives the rule as you see it at the ports. This section shows
+how the bin table makes the close. The pass acknowledge bound and the rate of
+one tag group per cycle do not change.
+
+The revision is a patch to a copy of the frozen RTL and a script that edits
+the routed base database. The clock tree and the macros stay in place, at most
+400 existing instances move, and the new flops join existing clock leaves and
+scan chains. It is signed off as ``trp_eco`` with the limits of the base
+revision.
+
+Starvation count
+~~~~~~~~~~~~~~~~
+
+The queue is empty in a cycle when the close register, the queue macro, a
+read in flight and the output stage hold no warp. The warp queue keeps each of
+these in registers and gains one output, ``queue_idle``, which is
+``macro_idle`` with ``head_valid`` low. ``second_valid`` needs no term,
+because it is never set without ``head_valid``. The bin table adds
+``close_valid`` low. ``warp_ready`` is not a term, so the link's late ready
+never reaches the count.
+
+.. list-table:: New register, one in each bin table
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Register
+     - Bits
+     - Reset
+     - Next value
+   * - ``starve_count``
+     - 5
+     - 0
+     - 0 after a cycle in which the queue is not empty, otherwise one more,
+       held at 16
+
+Bit 4 set means that the queue was empty in each of the 16 cycles before this
+one, and bits 3:0 are then zero. The starvation close (``starve``) is made in
+a cycle in which bit 4 is set, the queue is still empty, no entry is leaving
+and a live entry holds at least two quads. Every term comes from registers.
+
+.. list-table:: Existing signals that the rule uses
+   :header-rows: 1
+   :widths: 28 20 52
+
+   * - Signal
+     - Module
+     - Use
+   * - ``macro_idle``
+     - ``trp_warp_queue``
+     - no warp in the macro and no read in flight
+   * - ``head_valid``
+     - ``trp_warp_queue``
+     - the output stage holds a warp
+   * - ``close_valid``
+     - ``trp_bin_table``
+     - the close register holds a warp
+   * - ``entry_live``, bit 1 of ``entry_fill``
+     - ``trp_bin_table``
+     - the entry is open and holds two quads or more
+   * - ``older``, from ``age_order``
+     - ``trp_bin_table``
+     - the age of each pair of entries
+   * - ``leaving_any``, ``oldest_leaving``
+     - ``trp_bin_table``
+     - no starvation close while an entry is leaving, early close select
+   * - ``oldest_live``, ``hit``, ``match``
+     - ``trp_bin_table``
+     - the base choices, with the chosen entry left out of the match
+
+Close select
+~~~~~~~~~~~~
+
+An entry qualifies when it is live and bit 1 of its fill mask is set. The
+chosen entry, ``oldest_two_quads``, is the qualifying entry that no other
+qualifying entry precedes in the age order. It takes one term for each ordered
+pair of entries, 90 at ``OPEN_WARPS`` = 10. ANDed with ``starve`` it gives
+``starve_entry``, which is zero in every cycle without a starvation close.
+
+The starvation close is taken ahead of the group of the same cycle. In that
+cycle the table acts as if the chosen entry had closed before the group
+arrived:
+
+* The chosen entry is removed from the live set that the group's tag is
+  compared with, so the group is never appended to it.
+* A miss with no free entry takes the chosen entry, as a miss takes the
+  oldest leaving entry in the base design, and evicts nothing.
+* A warp that reaches its eighth quad finds the close port taken. It becomes
+  full, leaving and the youngest entry, as it does behind a busy port, and
+  closes in the next cycle.
+* The override that takes the eighth slot and the count of the close word
+  from the group register is blocked. Without the block, a warp completed in
+  this cycle would write its slot into the chosen warp's word.
+* ``starve`` joins the enable of the close register's clock gate, and the
+  chosen entry's live bit clears at the end of the cycle.
+
+No close of another kind can take the port in that cycle. A drain is excluded
+because no entry may be leaving, and a completion or an eviction turns into
+one of the cases above. The group is always taken, because the close register
+is empty and the port is free.
+
+In the base close select, ``hit`` chooses between the hit entry and the
+oldest live entry, and an outer select puts the oldest leaving entry ahead of
+both. The ECO revision widens only the outer select. It is taken whenever an
+entry is leaving or ``starve`` is set, and it then gives the oldest leaving
+entry or ``oldest_two_quads``. Its select and both of its inputs are early.
+The victim of a miss with no free entry comes from the same outer choice. The
+tag compare, ``hit`` and ``match`` therefore pass no more gates than before on
+their way to the close register, the entry clock gates, the age order and the
+live and leaving bits. These
+paths have the least slack in the bin table. In run s07 at SS the age order
+ends with 49 ps, the close register data with 76 ps and the slot gate enables
+with 113 ps of slack, all on paths from the group tag. The new logic starts at
+registers and reaches the early choice in about seven gate levels (estimate),
+against about 14 in the bin table loop.
+
+Size, clock and scan
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: New cells in each pipe (estimate)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - Cells
+   * - ``queue_idle`` and the empty term
+     - 2
+   * - ``starve_count`` increment, clear and hold at 16
+     - 12
+   * - Qualifying entries (live and two quads)
+     - 10
+   * - ``oldest_two_quads``, 90 pair terms in AOI222 and AND cells
+     - 50
+   * - ``starve`` and ``starve_entry``
+     - 5
+   * - Early close select and victim choice
+     - 10
+   * - Live set without the chosen entry, for the match and the live update
+     - 10
+   * - Completion, eviction, eighth-slot block and close enable
+     - 4
+   * - Total
+     - about 100, and 5 flops
+
+About 30 existing cells in each pipe also take new inputs, among them the
+close select, the victim choice, the live update and the match gates. At the
+kit's LVT sizes the new cells take about 10 um² and the flops about 1.8 um² in
+each pipe (estimate). Run s07 left 1,680 and 2,095 um² of free rows within
+5 um of the close register flops of pipes 0 and 1. The requirements estimated
+about 100 gates and 10 flops over both pipes. The 10 flops hold, and the logic
+is about twice that estimate, mostly the choice of the oldest qualifying entry
+among ten.
+
+The count flops change in every cycle and take no clock gate. Each pipe's
+five flops join the ungated ``gpu_clk`` leaf within 5 um of ``close_valid``
+that clocks the fewest flops. In run s07 that is ``balance_258_net7251`` in
+pipe 0, which clocks ``close_valid`` alone, and ``balance_348_net7341`` in
+pipe 1, which clocks six flops of the output stage and the write pointer, the
+nearest 1.5 um from ``close_valid``. The leaf of ``close_valid`` in pipe 1
+already clocks ten flops. The chosen leaves then clock 6 and 11 flops, and the five
+clock pins add about 2.3 fF to each leaf. The ECO script finds the leaf by
+query on the database that it edits. The five flops are stitched into the
+scan chain that passes ``close_valid``, next to it, so no chain mixes clocks.
+
+Starvation close in a quiet pipe
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table follows the base case. The link is ready, the bin table takes no
+group, and at least one live warp holds two quads. Cycle e is the first cycle
+in which the queue is empty.
+
+.. list-table:: Starvation close
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Cycle
+     - ``starve_count``
+     - Event
+   * - e - 1
+     - 0
+     - The link takes the last warp of the output stage. Nothing else is in
+       the queue.
+   * - e
+     - 0
+     - The queue is empty.
+   * - e + 1 to e + 15
+     - 1 to 15
+     - The queue stays empty.
+   * - e + 16
+     - 16
+     - The queue is still empty and no entry is leaving, so ``starve`` is
+       set. The chosen warp loads the close register at the end of the cycle,
+       and its entry is free from the next cycle.
+   * - e + 17
+     - 16
+     - The close register holds the warp, and the queue passes it to the
+       output stage (bypass). The queue is not empty, so ``starve`` stays low.
+   * - e + 18
+     - 0
+     - ``warp_valid`` is high with the warp, which leaves at this edge.
+   * - e + 19
+     - 0
+     - The queue is empty again. This is the next e, so the next starvation
+       close comes at e + 35 and its warp at e + 37.
+
+If no warp qualifies in cycle e + 16, ``starve_count`` holds 16 and the close
+is made in the first cycle in which a warp qualifies, as long as the queue
+stays empty. A warp qualifies from the cycle after its second quad is
+appended. If the link is stalled in cycle e + 18, the warp waits in the output
+stage and the count stays at 0 until it leaves. After a reset the count starts
+at 0 in the first cycle in which ``gpu_clk`` logic is out of reset, so the
+first starvation close can come 16 cycles later.
+
+Pass acknowledge and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A starvation close never stalls a group. In its cycle the close register is
+empty, so the port is free and the group is taken. In the next cycle the queue
+bypasses the warp, so the port is free again for a close of another kind. A
+transfer of single-tag quads therefore still takes 256 cycles at the port. The
+rule adds closes only while the queue is empty, and a single-primitive stream
+at full rate closes a warp every eight cycles, so after its first warp it never
+leaves the queue empty for 17 cycles.
+
+Once the last group of a pass end has been appended, no entry is live until
+the HSU starts its next layer after ``pass_ack``. A starvation close therefore
+falls in cycle 2 of the pass end or earlier, never later. A close in cycle 2
+takes the port ahead of the last group, and a warp that this group completes
+waits one cycle as full, so ``pass_ack`` comes at N + 4 and not N + 3. N does
+not count a warp that the starvation rule closed. The limit of 7 + N holds
+with the same margin of three cycles.
+
+Verification
+~~~~~~~~~~~~
+
+The warp stream of the ECO revision depends on timing. TRP interface, section
+ECO revision, says what the reference model still predicts and how a
+testbench checks the stream. The pipeline model is to take a starvation
+request that can arise in any cycle in which the close register is empty and
+no entry is leaving, and to compare every close with a stall-free table that
+makes the same starvation closes at the same points of the group stream. That
+covers every timing of the count, because the count decides only the cycle.
+The ECO sign-off is to prove the patched RTL equivalent to the edited netlist.
+The RTL patch, the model change and the testbench runs of the ECO revision
+are not written yet, and the cell and area figures above are estimates that
+the patch's synthesis will replace.
