@@ -10,6 +10,7 @@ all: final
 include flow/Makefile.flow
 include scripts/Makefile.checks
 include scripts/Makefile.views
+include scripts/Makefile.eco
 
 help:
 	@echo "make ci        function checks, flow through placement, early sign-off, floorplan check"

@@ -412,10 +412,10 @@ side:
      - Snapped to the site and row grid
    * - Core
      - 214.79 x 171.83 um (36,906 um²)
-     - 214.812 x 171.720 um (36,888 um²)
+     - 214.758 x 171.720 um (36,879 um²)
    * - Die
      - 219.11 x 176.15 um (38,596 um²)
-     - 219.132 x 176.040 um (38,576 um²)
+     - 219.078 x 176.040 um (38,567 um²)
 
 The die is the goal on ``die_area_um2`` (at most 38,700 um²). The derivation
 lives in ``flow/outline.tcl``, and the macro rows, channels, keep-outs and pin

@@ -36,8 +36,8 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 15
 
 # Floorplan
-export DIE_AREA = 0 0 223.344 179.55
-export CORE_AREA = 2.16 2.16 221.184 177.39
+export DIE_AREA := $(shell tclsh $(TRP_FLOW)/outline.tcl die)
+export CORE_AREA := $(shell tclsh $(TRP_FLOW)/outline.tcl core)
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1

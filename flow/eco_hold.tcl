@@ -27,7 +27,7 @@ report_eco "routed"
 # gate is swapped to the LVT cell of the same size, which has the same footprint and pins, so no
 # wire changes and its flops are clocked a few ps later. A swap stands only where the endpoint
 # then holds, no slack falls below zero and its flops' clock slew stays under 70 ps at SS.
-set hold_margin 1.0
+set hold_margin 5.0
 set swapped 0
 set swaps {}
 set endpoints {}

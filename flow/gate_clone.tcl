@@ -1,11 +1,16 @@
 # Clock gate cloning
 
-# Split each clock gate's registers into groups of at most gate_group_size by location, give each
-# group a copy of the gate beside it, and size every gate so that it drives its group without a tree.
-# A gate with a tree of its own below it came 70 to 120 ps after the ungated registers.
-set gate_group_size 24
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+# Split each clock gate's registers into groups by location, give each group a copy of the gate
+# beside it, and let every gate drive its group without a tree. A gate with a tree of its own below it
+# came 70 to 120 ps after the ungated registers.
+# A group holds at most 16 registers within a box of 24 um half perimeter. In s07, groups of up to 24
+# over up to 46 um reached 49 to 55 ps of clock-pin slew at TT, and one whose route ran the long way
+# reached 69.9 ps against 60.
+set gate_group_size 16
+set gate_group_span 24.0
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
 set block [ord::get_db_block]
+set ::gate_span_dbu [expr {round($gate_group_span * [$block getDbUnitsPerMicron])}]
 
 proc pin_center {iterm} {
   set box [$iterm getBBox]
@@ -13,14 +18,18 @@ proc pin_center {iterm} {
 }
 
 # Split a list of {iterm x y} into groups by halving along the wider side
+# A group that is small enough but too wide is halved once more.
 proc split_group {items groups} {
-  if {$groups <= 1} {
-    return [list $items]
-  }
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$groups <= 1} {
+    if {[llength $items] < 2 || $width + $height <= $::gate_span_dbu} {
+      return [list $items]
+    }
+    set groups 2
+  }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $axis $items]
   set first_groups [expr {$groups / 2}]
@@ -83,5 +92,5 @@ foreach gate $gates {
     incr index
   }
 }
-puts "Clock tree: [llength $gates] clock gates, $clones copies added, groups of at most $gate_group_size"
+puts "Clock tree: [llength $gates] clock gates, $clones copies added, groups of at most $gate_group_size within $gate_group_span um"
 detailed_placement

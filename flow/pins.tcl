@@ -7,31 +7,10 @@ set die [$block getDieArea]
 set pin_depth 0.5
 
 # Read the pin order file
-set groups {}
-set file [open $::env(TRP_PIN_ORDER)]
-while {[gets $file line] >= 0} {
-  set line [string trim $line]
-  if {$line eq "" || [string index $line 0] eq "#"} {
-    continue
-  }
-  lassign $line edge layers start end
-  if {$edge ni {north south east west} || ![string is double -strict $start] || ![string is double -strict $end]} {
-    utl::error FLW 201 "Cannot read pin order line: $line"
-  }
-  set ports {}
-  foreach item [lrange $line 4 end] {
-    if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $item -> base first last]} {
-      set step [expr {$first <= $last ? 1 : -1}]
-      for {set bit $first} {$bit != $last + $step} {incr bit $step} {
-        lappend ports "$base\[$bit\]"
-      }
-    } else {
-      lappend ports $item
-    }
-  }
-  lappend groups [list $edge [split $layers ,] $start $end $ports]
+source [file join [file dirname [info script]] pin_order.tcl]
+if {[catch {read_pin_order $block $::env(TRP_PIN_ORDER)} groups]} {
+  utl::error FLW 201 $groups
 }
-close $file
 
 # Place each group evenly along its span, on the tracks of its layers
 set placed {}

@@ -25,21 +25,35 @@ foreach port [get_ports -filter "direction == input"] {
   }
 }
 
-# Upsize the clock gates
-# Each gate drives up to 24 flops with no buffer between, and ICGx4 left clock pins at 61 ps at TT
-# against sign-off's 60 ps.
-set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
-set upsized 0
-foreach inst [$block getInsts] {
-  if {[string match ICGx4_* [[$inst getMaster] getName]]} {
-    $inst swapMaster $gate_master
-    incr upsized
-  }
-}
-puts "Route setup: $buffered port buffers, $upsized clock gates upsized"
+puts "Route setup: $buffered port buffers"
 detailed_placement
 check_placement -verbose
 
 # Repair slew after the global route with a 10% margin
 # Detailed routing moved slew at FF by about 1%, and 12 pins of one 81-load net ended just over.
 set ::env(SLEW_MARGIN) 10
+
+# Repair hold after the global route to 11 ps
+# Detailed routing took about 5 ps of hold at FF in r15, and a top level that times the block flat
+# reads hold a few ps worse than the block alone, so about 5 ps must remain at sign-off.
+set ::env(HOLD_SLACK_MARGIN) 11
+
+# Report the worst clock-pin slew behind each clock gate
+# Placement parasitics miss a long route, so this only ranks the groups before the global route.
+estimate_parasitics -placement
+set gate_slews {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [get_property [sta::find_pin [$iterm getName /]] slew_max])}]
+    }
+  }
+  lappend gate_slews [list [$inst getName] $worst]
+}
+foreach item [lrange [lsort -real -decreasing -index 1 $gate_slews] 0 4] {
+  puts [format "Route setup: clock-pin slew %.1f ps at SS behind %s" [lindex $item 1] [lindex $item 0]]
+}

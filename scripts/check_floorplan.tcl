@@ -51,6 +51,20 @@ if {$aspect < 1.2 || $aspect > 1.3} {
   pass "core aspect ratio [format %.3f $aspect]"
 }
 
+# Die against the outline and the area goal
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+set outline [exec tclsh flow/outline.tcl die]
+if {[format "0 0 %.3f %.3f" [um [$die dx]] [um [$die dy]]] ne $outline} {
+  fail "die [format "%.3f x %.3f" [um [$die dx]] [um [$die dy]]] um differs from flow/outline.tcl ($outline)"
+}
+if {![regexp {figure\s*=\s*"die_area_um2"\s*\n\s*max\s*=\s*([0-9.]+)} $limits -> die_goal]} {
+  fail "cannot read the die_area_um2 goal from signoff/trp.limits.toml"
+} elseif {$die_area > $die_goal} {
+  fail "die area [format %.0f $die_area] um2 exceeds the goal of $die_goal um2"
+} else {
+  pass "die area [format %.0f $die_area] um2, goal at most $die_goal um2"
+}
+
 # Utilization
 set cell_area 0.0
 set macro_area 0.0
@@ -215,26 +229,18 @@ if {$failures == $keepout_failures} {
 
 # Pin sides from the pin order
 set pin_failures $failures
-set file [open $::env(TRP_PIN_ORDER)]
+source flow/pin_order.tcl
 set order {}
-while {[gets $file line] >= 0} {
-  set line [string trim $line]
-  if {$line eq "" || [string index $line 0] eq "#"} {
-    continue
-  }
-  lassign $line edge layers start end
-  foreach item [lrange $line 4 end] {
-    if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $item -> base first last]} {
-      set step [expr {$first <= $last ? 1 : -1}]
-      for {set bit $first} {$bit != $last + $step} {incr bit $step} {
-        dict set order "$base\[$bit\]" [list $edge [expr {min($start, $end)}] [expr {max($start, $end)}]]
-      }
-    } else {
-      dict set order $item [list $edge [expr {min($start, $end)}] [expr {max($start, $end)}]]
-    }
+if {[catch {read_pin_order $block $::env(TRP_PIN_ORDER)} groups]} {
+  fail "cannot read the pin order: $groups"
+  set groups {}
+}
+foreach group $groups {
+  lassign $group edge layers start end ports
+  foreach port $ports {
+    dict set order $port [list $edge [expr {min($start, $end)}] [expr {max($start, $end)}]]
   }
 }
-close $file
 set queue_gap [list [um [[[dict get $queue 1] getBBox] yMax]] [um [[[dict get $queue 0] getBBox] yMin]]]
 set half [um [expr {([$die yMin] + [$die yMax]) / 2}]]
 foreach bterm [$block getBTerms] {

@@ -52,10 +52,12 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# Utilization on the routed layout, as the requirements count it: cells, taps and macros over the core
+# Utilization on the routed layout, as the requirements count it: cells, taps and macros over the core.
+# The outline is set for 52%, so the routed figure is held to it within half a point.
 [[goal]]
 figure = "utilisation_pct"
-max = 52
+min = 51.5
+max = 52.5
 
 # Warp word bits 255:219 are zero by the specification's warp word layout
 [[allow]]
