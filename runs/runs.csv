@@ -25,3 +25,4 @@ r16,eco,10,219.024x175.230,8.9,0,1.2,0,,,,,hold ECO on r15: 2 launching clock ga
 s06,signoff,10,219.024x175.230,10.7,0,,0,,7497,43503,50.0,make signoff on r16 (hold ECO database written after OpenRCX): hold passes; lvs gds/wires 9 stubs and routing corner spacing fail as in s04; clock-pin slew 69.9 ps at TT
 r17,eco,10,219.024x175.230,8.9,0,1.2,0,0,7497,43503,50.0,hold ECO swaps applied by a separate session to the flow-written filled database
 s07,signoff,10,219.024x175.230,11.3,0,1.2,0,0,7497,43503,50.0,make signoff on r17: SIGNOFF OPEN with 27 checks passed; open only clock-pin slew 69.9 ps at TT on 11 pins behind one entry gate; own checks pass
+r18,probe,10,219.024x175.230,8.9,0,-0.04,,,,,,extract_parasitics reorders every routed wire in the block: all 75127 router patch rectangles dropped and 3 nm M2 stubs joined to longer paths; a database written after it lacks 9 stubs in the GDS (lvs as in s06); wires copied before the extraction and put back keep the DEF identical and pass lvs
