@@ -126,3 +126,79 @@ set its status.
      - A miss takes the oldest leaving entry before it evicts a live warp, a full warp becomes the youngest entry, and a tile end moves the live entries behind the leaving ones. The stream is then free of stalls (TRP interface, Warp stream) without stalling the group stream. Outcome: fixed in the design, and ``test=stale_full`` shows it (the warp stream equals the model's).
      - ``test=stale_full``, ``model/pipeline.m``
      - passed
+
+ECO revision
+------------
+
+The plan of the ECO revision was reviewed against the requirements and the
+specification by working concrete cases through it, and the review gave
+findings E1 to E9. The fixes are in the sections ECO revision of TRP
+specification and TRP interface. A testbench run of the ECO revision runs on
+the ECO tree with the plusargs given. None of the covering runs, models or
+layout runs has been made yet, so every row stands at not yet run until they
+are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 29 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix adopted
+     - Covered by
+     - Status
+   * - E1
+     - The chosen entry was removed from the live set in the cycle in which it was chosen. The choice needs the queue-empty compare, an OR over ten entries and the pair terms, so the match would arrive three to four gate levels later (about 105 to 220 ps at SS), and hit, allocation, the slot gate enables, the fill mask, the age order and the close word with it. Run s07 leaves 49, 76 and 113 ps on those paths, so all three would fail.
+     - High
+     - The choice is made one cycle ahead from registers and held in a one-hot ``starve_pick`` register. The close is made when ``starve_pick`` is set, ``close_valid`` is low and no entry is leaving, which drops any choice that the cycle before made stale. The rule at the ports, the quiet-pipe table, the replay and the flop count (14 a pipe) are restated.
+     - ``trp_eco`` sign-off run (setup at SS), ``test=eco_quiet``, ``test=eco_pick_cancel``, Murphi model of the ECO copy
+     - not yet run
+   * - E2
+     - The count rules disagreed after a link stall. With a warp offered and not taken in cycle c and taken in c + 1, one rule gave the first empty cycle as c + 2 (close in c + 18, warp offered in c + 20) and the other as c + 3.
+     - Medium
+     - A cycle in which a warp is offered and not taken makes only the next cycle not empty.
+     - ``test=eco_link_stall``
+     - not yet run
+   * - E3
+     - The pipeline model at 3 entries of 2 slots could never make a starvation close, because a live entry there never holds two quads.
+     - Medium
+     - The model of the ECO copy lowers the threshold to one quad and keeps its size, because 3 slots would also need tiles of 3 quads. What it leaves out is stated (the two-quad threshold, the count, the warp queue, reset and the counters), and it must finish within the model script's 300 s.
+     - Murphi model of the ECO copy (``make model`` on the ECO tree)
+     - not yet run
+   * - E4
+     - The replay took every warp that could be a starvation close or an eviction of the same oldest warp as a starvation close, so the evictions counter could not be checked. When the first close of a pass end was such a warp, the replay's N could be one less than the design's, and an exact check of ``pass_ack`` at N + 4 failed although the bound of 7 + N held.
+     - Medium
+     - Such a warp is a starvation close when ``warp{p}_valid`` was low in each of the 18 cycles before it is offered, and otherwise a counted eviction. With the choice made one cycle ahead there is one exception, a warp that gained its second quad from the group just before, with both groups taken in consecutive cycles, which leaves the counter uncertain by one where the group cycles are unknown. For an uncertain first close of a pass end only the bound of 7 + N is checked unless the group cycles are known.
+     - ``test=eco_evict_or_starve``, ``test=eco_pass_end``
+     - not yet run
+   * - E5
+     - Pipe 1's new flops went onto ``balance_348_net7341``, which clocks ``warp_valid`` and ``second_valid``. ``warp{p}_valid`` is 40 ps short at 350 ps insertion and meets its budget only with the output stage clocked within 312 ps, and the added pins and wire about double that leaf's load. Pipe 0's leaf is a balance chain sized for one load. No timing figure was given.
+     - Medium
+     - No leaf that clocks a port-facing flop is used. Each pipe uses the leaf of ``close_valid``, and pipe 0's leaf buffer is resized in place if its arrival moves by more than 10 ps. The ECO script reports the leaf arrivals, insertion delay, skew and ``warp{p}_valid`` setup slack before and after the edit.
+     - ECO stage's report (``warp{p}_valid`` slack, leaf arrival, skew), ``trp_eco`` sign-off run
+     - not yet run
+   * - E6
+     - The cell table was short by about 10 cells a pipe. The terms of the chosen entry alone take 10 AND cells.
+     - Low
+     - The table is restated for the registered choice: about 115 cells and 14 flops a pipe, about 230 cells and 28 flops over both pipes, against the requirements' estimate of about 100 gates and 10 flops.
+     - ECO stage's report (new cells and flops), ``trp_eco`` sign-off run
+     - not yet run
+   * - E7
+     - The count flops were left ungated because they were said to change in every cycle, but they hold at 0 while the queue is busy and at their top value once saturated.
+     - Low
+     - The reason is restated. A gate would save little on 14 flops and would add a branch to a clock tree that the ECO leaves in place.
+     - ``trp_eco`` sign-off run (clock and power checks)
+     - not yet run
+   * - E8
+     - The plan limited the edit to 400 moved instances but gave no expected count.
+     - Low
+     - About 160 moved existing instances are expected (about 80 changed cells and one neighbour each), and the new cells go into free rows. The ECO script reports the count, and a count over 400 fails the stage.
+     - ECO stage's report (moved instances)
+     - not yet run
+   * - E9
+     - Five new inverting scan flops after ``close_valid`` would invert every later flop and ``scan_out`` and lengthen the chain by five, and in pipe 1 the link into them crossed clock leaves. Neither the scan shift test nor the hold check was told.
+     - Low
+     - Each pipe's 14 flops are stitched right after ``close_valid`` on its own leaf. Chains 1 and 2 grow to 1,567 and 1,568 flops with their polarity unchanged, and the four chain links that cross leaves are listed for the hold check at FF.
+     - Scan shift check of the ECO revision, ``trp_eco`` sign-off run (hold at FF)
+     - not yet run

@@ -658,16 +658,21 @@ A starvation close is made in cycle t when all of these hold:
 * the queue is empty in cycle t and in each of the 16 cycles before it,
 * no warp is leaving (stale after a tile end, or full and waiting for the
   close port),
-* an open warp holds at least two quads at the start of cycle t.
+* an open warp held at least two quads at the start of cycle t - 1.
 
-It closes the oldest open warp that holds at least two quads. Open warps and
-their order are those of section Warp stream, so the oldest is the one opened
-first. A warp's quads are the groups appended to it in cycles before t, which
-is the quad count of its warp word. A starvation warp therefore has a quad
-count of 2 to 7, and a warp whose second quad is appended in cycle g can be
-closed from cycle g + 1. The warp word has no field for the reason of a close,
-and the ECO revision adds none, so bits 255:219 stay zero and a starvation
-warp looks like any other warp.
+It closes the oldest open warp that held at least two quads at the start of
+cycle t - 1. That warp is still open in cycle t, because a close in cycle
+t - 1 would leave the queue not empty in t and a tile end would leave warps
+leaving. The choice is made one cycle ahead, so a warp that gains its second
+quad in cycle t - 1 is passed over in cycle t, even when it is older. Open
+warps and their order are those of section Warp stream, so the oldest is the
+one opened first. The warp closes with the groups appended to it in cycles
+before t, the group of cycle t - 1 included, which is the quad count of its
+warp word. A starvation warp therefore has a quad count of 2 to 7, and a warp
+whose second quad is appended in cycle g can be closed from cycle g + 2. The
+warp word has no field for the reason of a close, and the ECO revision adds
+none, so bits 255:219 stay zero and a starvation warp looks like any other
+warp.
 
 The count of empty cycles works as follows:
 
@@ -677,11 +682,12 @@ The count of empty cycles works as follows:
   the first cycle in which ``gpu_clk`` logic is out of reset.
 * Every cycle in which the queue is not empty restarts the count. Every close
   of any kind, the starvation close included, makes at least the two cycles
-  after it not empty, and so does every cycle in which a warp is offered and
-  not taken.
+  after it not empty. A cycle in which a warp is offered and not taken makes
+  the next cycle not empty.
 * The first starvation close of a run of empty cycles can be made in cycle
-  e + 16. If no warp qualifies then, it is made in the first later cycle in
-  which one does, as long as the queue stays empty.
+  e + 16. If no warp held two quads at the start of cycle e + 15, it is made
+  in the cycle after the first cycle at whose start one does, as long as the
+  queue stays empty.
 
 A starvation close in cycle t puts the warp in the close register in cycle
 t + 1. The queue is empty, so the warp bypasses the macro and is offered from
@@ -702,16 +708,17 @@ from t - 16 to t + 1.
      - r + 18 at the earliest
    * - The queue is empty from cycle e on, and the second quad of the only
        warp that qualifies is appended in cycle g
-     - the later of e + 18 and g + 3
+     - the later of e + 18 and g + 4
    * - Single-tag quads with the scanner keeping pace, the queue empty from
-       cycle a - 11 on, and the beat with a warp's second quad accepted in
+       cycle a - 10 on, and the beat with a warp's second quad accepted in
        cycle a
-     - a + 7. The group of the beat accepted in cycle a + 1 meets the close
-       and is not appended to that warp.
+     - a + 8. The group of the beat accepted in cycle a + 1 is appended to
+       the warp if it has the warp's tag. The group of the beat accepted in
+       cycle a + 2 meets the close and is not appended to that warp.
 
 The last row means that after the queue has been empty for 16 cycles, for
 example after a reset or a pause of the HSU, the first warp of a
-single-primitive transfer closes at two quads and the next quads of that
+single-primitive transfer closes at three quads and the next quads of that
 primitive start a new warp.
 
 Requests that meet in the ECO revision
@@ -732,10 +739,21 @@ Requests that meet in the ECO revision
      - a starvation close and a group with its tag in the same cycle
      - The starvation close comes first. The warp closes with the quads it
        held at the start of the cycle, and the group opens a new warp.
+   * - The chosen warp
+     - a starvation close in cycle t and a group with its tag in cycle t - 1
+     - The group is appended, and the warp closes in cycle t with it. If the
+       group gives the warp its eighth quad, the warp closes in t - 1 as a
+       full warp and no starvation close is made in t.
+   * - The choice
+     - a starvation close in cycle t and a group in cycle t - 1 that gives an
+       older warp its second quad
+     - The warp chosen at the start of cycle t - 1 closes. The older warp can
+       be chosen at the next starvation close.
    * - An entry
      - a starvation close and a miss while ``OPEN_WARPS`` warps are open
      - The miss takes the entry of the chosen warp as it closes. No warp is
-       evicted, and the evictions counter does not count it.
+       evicted, and the evictions counter does not count it. Section Warp
+       stream of the ECO revision tells the two apart in a stream.
    * - The close port
      - a starvation close and a group with ``tile_end``, or a marker group
      - The starvation close comes first. The group is then handled, and the
@@ -765,9 +783,9 @@ Requests that meet in the ECO revision
        effect.
    * - The count
      - ``gpu_rst_n``
-     - The count is reset with the rest of the pipe, and open warps and a
-       queued starvation warp are lost. Counting starts in the first cycle out
-       of reset.
+     - The count and the choice are reset with the rest of the pipe, and open
+       warps and a queued starvation warp are lost. Counting starts in the
+       first cycle out of reset.
    * - The count
      - ``ring_rst_n``
      - No effect.
@@ -783,11 +801,14 @@ The warps of the ECO revision also depend on the cycles in which starvation
 closes are made, and so on link stalls, HSU gaps, catch-up and quads with
 several tags. Each starvation close falls between two groups. It follows
 every group taken before its cycle and precedes the group of its cycle. Given
-these starvation points, the procedure of section Warp stream with one more
-step gives the stream exactly:
+these starvation points, and for each one whether the bin table took the last
+group before it in the cycle just before the close, the procedure of section
+Warp stream with one more step gives the stream exactly:
 
 4. At a starvation point, the oldest open warp that holds at least two quads
-   closes.
+   closes. When the bin table took the last group before the point in the
+   cycle just before the close, the choice counts the quads without that
+   group, but the chosen warp still closes with every group appended to it.
 
 Warps still leave in close order, every warp of a transfer leaves before any
 warp of a later transfer, every group is in exactly one warp, and
@@ -803,19 +824,38 @@ order. For each warp:
 
 1. If a close is owed, the warp must equal the first one owed, which is then
    removed.
-2. Otherwise, if the warp equals the oldest open warp that holds at least two
-   quads, in tag, tile, quad count and every slot, that warp closes here as a
-   starvation close.
+2. Otherwise, if the warp equals a candidate in tag, tile, quad count and
+   every slot, that warp closes here as a starvation close. The oldest open
+   warp that holds at least two quads is a candidate. When the last group
+   handled gave an open warp its second quad, the oldest open warp that held
+   two quads before that group is a candidate too.
 3. Otherwise, handle the next group by steps 1 to 3 of section Warp stream,
    add the warps that it closes to the list owed, and go back to 1. A warp
    that no group can explain is an error.
 
 The replay accepts exactly the streams that the base rules give with some set
-of starvation points. A warp taken in
+of starvation points, each closing one of its candidates. A warp taken in
 step 2 is a starvation close for certain, unless the base rules, applied to
 the next groups, would close that same warp unchanged as their next close (an
 eviction, or the first close of a tile end). Either reading then leaves the
-same open warps, so the replay stays correct.
+same open warps, so the replay stays correct. The timing tells the two
+readings apart:
+
+* A warp that is either a starvation close or an eviction is a starvation
+  close when ``warp{p}_valid`` was low in each of the 18 cycles before it is
+  offered. Otherwise it is an eviction, and the evictions counter counts it.
+  An eviction in cycle t needs the queue not empty in some cycle from t - 16
+  to t, so a warp ahead of it is offered within those 18 cycles. The one
+  exception is a warp that gained its second quad from the group just before
+  the group that takes its entry. If the bin table took these two groups in
+  consecutive cycles, that warp is evicted and counted although
+  ``warp{p}_valid`` was low for 18 cycles. Where you do not know the group
+  cycles, such a warp leaves the evictions counter uncertain by one.
+* A warp that is either a starvation close or the first close of a tile end
+  that ends a pass makes the replay's N of that pass end one less than the
+  design's, or equal to it. Check only the bound of 7 + N for that pass end
+  unless you know the group cycles, and then check the cycle of ``pass_ack``
+  exactly.
 
 The timing is checked as follows:
 
@@ -828,4 +868,4 @@ The timing is checked as follows:
   the group of a beat accepted in cycle a is taken in cycle a + 4 (TRP
   specification, section One pipe), also across pauses of the HSU.
 * The rules of section Order and pass acknowledge hold, with N as defined
-  there.
+  there and with the exception above for the first close of a tile end.

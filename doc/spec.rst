@@ -684,8 +684,8 @@ the routed base database. The clock tree and the macros stay in place, at most
 scan chains. It is signed off as ``trp_eco`` with the limits of the base
 revision.
 
-Starvation count
-~~~~~~~~~~~~~~~~
+Starvation count and choice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The queue is empty in a cycle when the close register, the queue macro, a
 read in flight and the output stage hold no warp. The warp queue keeps each of
@@ -695,24 +695,43 @@ because it is never set without ``head_valid``. The bin table adds
 ``close_valid`` low. ``warp_ready`` is not a term, so the link's late ready
 never reaches the count.
 
-.. list-table:: New register, one in each bin table
+The warp to close is chosen one cycle ahead and held in a register, so that
+nothing new enters the bin table's one-cycle loop (see Close select).
+
+.. list-table:: New registers, in each bin table
    :header-rows: 1
-   :widths: 18 8 8 66
+   :widths: 16 12 8 64
 
    * - Register
      - Bits
      - Reset
      - Next value
    * - ``starve_count``
-     - 5
+     - 4
      - 0
      - 0 after a cycle in which the queue is not empty, otherwise one more,
-       held at 16
+       held at 15
+   * - ``starve_pick``
+     - ``OPEN_WARPS``, one-hot
+     - 0
+     - ``oldest_two_quads`` in a cycle in which the queue is empty and
+       ``starve_count`` is 15, otherwise 0
 
-Bit 4 set means that the queue was empty in each of the 16 cycles before this
-one, and bits 3:0 are then zero. The starvation close (``starve``) is made in
-a cycle in which bit 4 is set, the queue is still empty, no entry is leaving
-and a live entry holds at least two quads. Every term comes from registers.
+``starve_count`` is 15 when the queue was empty in each of the 15 cycles
+before this one. A bit of ``starve_pick`` is therefore set in cycle t only if
+the queue was empty in each of the 16 cycles from t - 16 to t - 1, and it marks
+the oldest qualifying entry at the start of cycle t - 1. The starvation close
+(``starve``) is made in cycle t when ``starve_pick`` is not zero,
+``close_valid`` is low and no entry is leaving. All three come from registers.
+
+These terms are enough to drop a choice that cycle t - 1 made stale. The
+queue was empty in t - 1, so it is empty in t exactly when ``close_valid`` is
+low. Every close in t - 1, a completion or an eviction of the chosen entry
+included, loads the close register and sets ``close_valid``. A tile end in
+t - 1 makes the chosen entry leaving. No entry can become leaving in t - 1 in
+any other way, because the close port was free and no entry was leaving. When
+none of this happened, the chosen entry still holds the same warp with at
+least two quads, because only a close frees an entry.
 
 .. list-table:: Existing signals that the rule uses
    :header-rows: 1
@@ -741,7 +760,10 @@ and a live entry holds at least two quads. Every term comes from registers.
      - no starvation close while an entry is leaving, early close select
    * - ``oldest_live``, ``hit``, ``match``
      - ``trp_bin_table``
-     - the base choices, with the chosen entry left out of the match
+     - the base choices, with the picked entry left out of the match
+   * - ``grp_ready``, ``stall_risk``
+     - ``trp_bin_table``
+     - unchanged, on the base hit
 
 Close select
 ~~~~~~~~~~~~
@@ -749,45 +771,58 @@ Close select
 An entry qualifies when it is live and bit 1 of its fill mask is set. The
 chosen entry, ``oldest_two_quads``, is the qualifying entry that no other
 qualifying entry precedes in the age order. It takes one term for each ordered
-pair of entries, 90 at ``OPEN_WARPS`` = 10. ANDed with ``starve`` it gives
-``starve_entry``, which is zero in every cycle without a starvation close.
+pair of entries, 90 at ``OPEN_WARPS`` = 10. ``starve_pick`` registers it, so
+the entry closed in cycle t is the one chosen from the state at the start of
+t - 1.
 
 The starvation close is taken ahead of the group of the same cycle. In that
-cycle the table acts as if the chosen entry had closed before the group
+cycle the table acts as if the picked entry had closed before the group
 arrived:
 
-* The chosen entry is removed from the live set that the group's tag is
-  compared with, so the group is never appended to it.
-* A miss with no free entry takes the chosen entry, as a miss takes the
+* The picked entry is removed from the live set that the group's tag is
+  compared with, so the group is never appended to it. The term is the
+  entry's ``starve_pick`` bit with ``close_valid`` low. It needs no leaving
+  term, because a leaving entry is not live.
+* A miss with no free entry takes the picked entry, as a miss takes the
   oldest leaving entry in the base design, and evicts nothing.
 * A warp that reaches its eighth quad finds the close port taken. It becomes
   full, leaving and the youngest entry, as it does behind a busy port, and
   closes in the next cycle.
 * The override that takes the eighth slot and the count of the close word
   from the group register is blocked. Without the block, a warp completed in
-  this cycle would write its slot into the chosen warp's word.
+  this cycle would write its slot into the picked warp's word.
 * ``starve`` joins the enable of the close register's clock gate, and the
-  chosen entry's live bit clears at the end of the cycle.
+  picked entry's live bit clears at the end of the cycle.
 
 No close of another kind can take the port in that cycle. A drain is excluded
 because no entry may be leaving, and a completion or an eviction turns into
 one of the cases above. The group is always taken, because the close register
-is empty and the port is free.
+is empty and the port is free. ``stall_risk`` is therefore 0 in every cycle
+with ``starve`` set, and ``grp_ready`` keeps the base hit.
 
 In the base close select, ``hit`` chooses between the hit entry and the
 oldest live entry, and an outer select puts the oldest leaving entry ahead of
 both. The ECO revision widens only the outer select. It is taken whenever an
 entry is leaving or ``starve`` is set, and it then gives the oldest leaving
-entry or ``oldest_two_quads``. Its select and both of its inputs are early.
-The victim of a miss with no free entry comes from the same outer choice. The
-tag compare, ``hit`` and ``match`` therefore pass no more gates than before on
+entry or the entry of ``starve_pick``. The victim of a miss with no free entry
+comes from the same outer choice.
+
+The new paths are short because the choice is registered. In cycle t - 1 the
+choice takes about eight gate levels from registers to the ``starve_pick``
+flops (qualify, the pair terms, the empty term and the load), against 858 ps.
+In cycle t ``starve`` is about three levels from registers (an OR of
+``starve_pick``, ``close_valid`` and ``leaving_any``), ahead of ``hit`` at
+about five. The reduced live set is one more input on each match gate, and it
+comes from two flops, about two levels ahead of the tag compare. The tag
+compare, ``hit`` and ``match`` therefore pass no more gates than before on
 their way to the close register, the entry clock gates, the age order and the
-live and leaving bits. These
-paths have the least slack in the bin table. In run s07 at SS the age order
-ends with 49 ps, the close register data with 76 ps and the slot gate enables
-with 113 ps of slack, all on paths from the group tag. The new logic starts at
-registers and reaches the early choice in about seven gate levels (estimate),
-against about 14 in the bin table loop.
+live and leaving bits. These paths have the least slack in the bin table. In
+run s07 at SS the age order ends with 49 ps, the close register data with
+76 ps and the slot gate enables with 113 ps of slack, all on paths from the
+group tag. A choice made in cycle t itself would have put three to four more
+levels ahead of the match (about 105 to 220 ps at SS, estimate) and failed all
+three. The level counts are estimates until the trial synthesis of the patch
+at SS.
 
 Size, clock and scan
 ~~~~~~~~~~~~~~~~~~~~
@@ -800,42 +835,134 @@ Size, clock and scan
      - Cells
    * - ``queue_idle`` and the empty term
      - 2
-   * - ``starve_count`` increment, clear and hold at 16
-     - 12
+   * - ``starve_count`` increment, clear and hold at 15
+     - 10
    * - Qualifying entries (live and two quads)
      - 10
    * - ``oldest_two_quads``, 90 pair terms in AOI222 and AND cells
      - 50
-   * - ``starve`` and ``starve_entry``
+   * - ``starve_pick`` load term and its 10 AND terms
+     - 12
+   * - ``starve`` (OR of ``starve_pick``, ``close_valid`` and ``leaving_any``)
      - 5
    * - Early close select and victim choice
      - 10
-   * - Live set without the chosen entry, for the match and the live update
+   * - Live set without the picked entry, for the match and the live update
      - 10
    * - Completion, eviction, eighth-slot block and close enable
      - 4
    * - Total
-     - about 100, and 5 flops
+     - about 115, and 14 flops
 
-About 30 existing cells in each pipe also take new inputs, among them the
-close select, the victim choice, the live update and the match gates. At the
-kit's LVT sizes the new cells take about 10 um² and the flops about 1.8 um² in
-each pipe (estimate). Run s07 left 1,680 and 2,095 um² of free rows within
-5 um of the close register flops of pipes 0 and 1. The requirements estimated
-about 100 gates and 10 flops over both pipes. The 10 flops hold, and the logic
-is about twice that estimate, mostly the choice of the oldest qualifying entry
-among ten.
+About 40 existing cells in each pipe also take new inputs, among them the
+match gates, the close select, the victim choice and the live update. At the
+kit's LVT sizes the new cells take about 12 um² and the flops about 5.1 um² in
+each pipe (estimate). The requirements estimated about 100 gates and 10 flops
+over both pipes. The ECO revision needs about 230 cells and 28 flops. Most of
+the logic is the choice of the oldest qualifying entry among ten, and 10 of
+the 14 flops in each pipe hold that choice for one cycle to keep it out of
+the bin table loop.
 
-The count flops change in every cycle and take no clock gate. Each pipe's
-five flops join the ungated ``gpu_clk`` leaf within 5 um of ``close_valid``
-that clocks the fewest flops. In run s07 that is ``balance_258_net7251`` in
-pipe 0, which clocks ``close_valid`` alone, and ``balance_348_net7341`` in
-pipe 1, which clocks six flops of the output stage and the write pointer, the
-nearest 1.5 um from ``close_valid``. The leaf of ``close_valid`` in pipe 1
-already clocks ten flops. The chosen leaves then clock 6 and 11 flops, and the five
-clock pins add about 2.3 fF to each leaf. The ECO script finds the leaf by
-query on the database that it edits. The five flops are stitched into the
-scan chain that passes ``close_valid``, next to it, so no chain mixes clocks.
+Run s07 left 1,680 and 2,095 um² of free rows within 5 um of the close
+register flops of pipes 0 and 1, so the new cells go into free rows and need
+not push existing cells aside. An existing cell moves when it takes a larger
+master and its row has no room beside it, and it can shift one neighbour. The
+ECO is therefore expected to move about 160 existing instances (estimate,
+about 80 changed cells and one neighbour each), against the limit of 400. The
+ECO script reports the count of moved existing instances, and a count over
+400 fails the stage.
+
+The new flops take no clock gate. A gate would save little power on 14 flops,
+and it would add a branch to a clock tree that the ECO leaves in place. Each
+pipe's flops join the ungated ``gpu_clk`` leaf that clocks ``close_valid``. A
+leaf that clocks an output-stage flop or any other flop that drives a port is
+never used, because the warp link outputs have the least margin of the tree
+(``warp{p}_valid`` is 40 ps short at 350 ps insertion, see Timing budget).
+
+.. list-table:: Clock leaves of the new flops (run s07)
+   :header-rows: 1
+   :widths: 10 26 24 40
+
+   * - Pipe
+     - Leaf net and driver
+     - Flops, before and after
+     - Flops on the leaf in s07
+   * - 0
+     - ``balance_258_net7251``, BUFx4 ``balance_2587260``
+     - 1, then 15
+     - ``close_valid``
+   * - 1
+     - ``balance_87_net7080``, BUFx4 ``balance_877089``
+     - 10, then 24
+     - ``close_valid``, ``read_pending``, two read pointer bits, the link
+       stall event, three counter bits and two bits of the counter hold
+       register
+
+Pipe 0 has no other ungated leaf within 12 um of ``close_valid``. In pipe 1
+``balance_348_net7341``, 1.1 um away, clocks ``warp_valid`` and
+``second_valid`` and is not used. The 14 clock pins add about 6.4 fF to each
+leaf, plus their wire. In pipe 0 that is many times the leaf's present load,
+so the ECO script resizes ``balance_2587260`` in place if the leaf's arrival
+at SS moves by more than 10 ps, most of the 12.9 ps that run s07 left in the
+80 ps skew window. The ECO script finds each leaf by query on the database
+that it edits. Before and after the edit it reports the arrival of both
+leaves, the insertion delay and skew over every sink at SS, and the setup
+slack of ``warp0_valid`` and ``warp1_valid``.
+
+Each pipe's new flops are stitched into the scan chain that passes
+``close_valid``, right after it, so no chain mixes clocks. Each SDFH flop
+inverts, and 14 is even, so every flop after the new ones and ``scan_out``
+keep their polarity. The other six chains do not change. Flops are counted
+from ``scan_in``.
+
+.. list-table:: Scan chains with the new flops
+   :header-rows: 1
+   :widths: 12 18 16 16 38
+
+   * - Chain
+     - ``close_valid``
+     - Length in s07
+     - Length in ``trp_eco``
+     - ``scan_out`` against ``scan_in``
+   * - 1
+     - flop 1,312 (pipe 0)
+     - 1,553
+     - 1,567
+     - inverted, as in s07
+   * - 2
+     - flop 977 (pipe 1)
+     - 1,554
+     - 1,568
+     - not inverted, as in s07
+
+The new flops are flops 1,313 to 1,326 of chain 1 and 978 to 991 of chain 2.
+The scan shift test of ``trp_eco`` uses these lengths and polarities. Four
+chain links cross clock leaves, and the hold check at FF must include them:
+
+.. list-table:: Scan links across clock leaves
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Chain
+     - Link
+     - Launch leaf to capture leaf
+   * - 1
+     - ``u_pipe0.u_warp_queue.second_valid`` to ``close_valid``
+     - ``balance_359_net7352`` to ``balance_258_net7251``
+   * - 1
+     - the last new flop to ``u_pipe0.u_xfer.buffer_tile[0]``
+     - ``balance_258_net7251`` to ``balance_309_net7302``
+   * - 2
+     - ``u_pipe1.u_warp_queue.read_pointer[4]`` to ``close_valid``
+     - ``balance_214_net7207`` to ``balance_87_net7080``
+   * - 2
+     - the last new flop to ``u_pipe1.u_warp_queue.read_pointer[3]``
+     - ``balance_87_net7080`` to ``balance_214_net7207``
+
+The links into ``close_valid`` lose hold slack when the added load makes
+their capture clock later. The links out of the new flops replace the links
+out of ``close_valid``, with a new launching flop and a new wire. The links
+from ``close_valid`` into the new flops and between them stay on one leaf.
 
 Starvation close in a quiet pipe
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -858,18 +985,24 @@ in which the queue is empty.
    * - e
      - 0
      - The queue is empty.
-   * - e + 1 to e + 15
-     - 1 to 15
+   * - e + 1 to e + 14
+     - 1 to 14
      - The queue stays empty.
+   * - e + 15
+     - 15
+     - The queue is still empty, so ``starve_pick`` loads the oldest
+       qualifying entry at the end of the cycle.
    * - e + 16
-     - 16
-     - The queue is still empty and no entry is leaving, so ``starve`` is
-       set. The chosen warp loads the close register at the end of the cycle,
-       and its entry is free from the next cycle.
+     - 15
+     - ``starve_pick`` is set, ``close_valid`` is low and no entry is leaving,
+       so ``starve`` is set. The picked warp loads the close register at the
+       end of the cycle, and its entry is free from the next cycle.
+       ``starve_pick`` loads again, because the queue is still empty.
    * - e + 17
-     - 16
+     - 15
      - The close register holds the warp, and the queue passes it to the
-       output stage (bypass). The queue is not empty, so ``starve`` stays low.
+       output stage (bypass). ``close_valid`` is high, so ``starve`` stays
+       low, and ``starve_pick`` clears at the end of the cycle.
    * - e + 18
      - 0
      - ``warp_valid`` is high with the warp, which leaves at this edge.
@@ -878,13 +1011,15 @@ in which the queue is empty.
      - The queue is empty again. This is the next e, so the next starvation
        close comes at e + 35 and its warp at e + 37.
 
-If no warp qualifies in cycle e + 16, ``starve_count`` holds 16 and the close
-is made in the first cycle in which a warp qualifies, as long as the queue
-stays empty. A warp qualifies from the cycle after its second quad is
-appended. If the link is stalled in cycle e + 18, the warp waits in the output
-stage and the count stays at 0 until it leaves. After a reset the count starts
-at 0 in the first cycle in which ``gpu_clk`` logic is out of reset, so the
-first starvation close can come 16 cycles later.
+If no warp qualifies at the start of cycle e + 15, ``starve_pick`` stays zero
+and the close is made in the cycle after the first cycle at whose start a warp
+qualifies, as long as the queue stays empty. A warp qualifies from the cycle
+after its second quad is appended, so a warp whose second quad is appended in
+cycle g can close from cycle g + 2. If the link is stalled in cycle e + 18, the
+warp waits in the output stage and the count stays at 0 until it leaves.
+After a reset the count starts at 0 in the first cycle in which ``gpu_clk``
+logic is out of reset, so the first starvation close can come 16 cycles
+later.
 
 Pass acknowledge and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -899,23 +1034,37 @@ leaves the queue empty for 17 cycles.
 
 Once the last group of a pass end has been appended, no entry is live until
 the HSU starts its next layer after ``pass_ack``. A starvation close therefore
-falls in cycle 2 of the pass end or earlier, never later. A close in cycle 2
-takes the port ahead of the last group, and a warp that this group completes
-waits one cycle as full, so ``pass_ack`` comes at N + 4 and not N + 3. N does
-not count a warp that the starvation rule closed. The limit of 7 + N holds
-with the same margin of three cycles.
+falls in cycle 2 of the pass end or earlier, never later, and the choice for a
+close in cycle 2 is made in cycle 1. A close in cycle 2 takes the port ahead
+of the last group, and a warp that this group completes waits one cycle as
+full, so ``pass_ack`` comes at N + 4 and not N + 3. N does not count a warp
+that the starvation rule closed. The limit of 7 + N holds with the same margin
+of three cycles.
 
 Verification
 ~~~~~~~~~~~~
 
 The warp stream of the ECO revision depends on timing. TRP interface, section
 ECO revision, says what the reference model still predicts and how a
-testbench checks the stream. The pipeline model is to take a starvation
-request that can arise in any cycle in which the close register is empty and
-no entry is leaving, and to compare every close with a stall-free table that
-makes the same starvation closes at the same points of the group stream. That
-covers every timing of the count, because the count decides only the cycle.
+testbench checks the stream.
+
+The pipeline model of the ECO copy keeps 3 entries of 2 slots and lowers the
+qualifying threshold to one quad. With 2 slots a live entry never holds two
+quads, because the second quad fills the warp, so the real threshold would
+never make a starvation close. Three slots would also need tiles of three
+quads, because a warp gains at most one quad from each quad of a tile, and the
+base model already takes 116 s of the 300 s that the model script allows.
+With the lower threshold every live entry qualifies. The model loads
+``starve_pick`` by a free choice in any cycle in which the close register is
+empty and no entry is leaving, which stands for every timing of the count and
+the empty queue. It makes the close with the terms above and compares every
+close with a stall-free table that makes the same starvation closes at the
+same points of the group stream. The model leaves out the two-quad threshold
+(and so a live entry older than the picked one that does not qualify), the
+count itself, the warp queue and its bypass, reset and the counters. The
+testbench runs of the ECO revision cover them.
+
 The ECO sign-off is to prove the patched RTL equivalent to the edited netlist.
-The RTL patch, the model change and the testbench runs of the ECO revision
-are not written yet, and the cell and area figures above are estimates that
-the patch's synthesis will replace.
+No model run, testbench run, synthesis or layout run of the ECO revision has
+been made yet, and the cell, flop, gate-level and area figures above are
+estimates that the trial synthesis of the patch at SS will replace.
