@@ -3,10 +3,11 @@
 # Split each clock gate's registers into groups by location, give each group a copy of the gate
 # beside it, and let every gate drive its group without a tree. A gate with a tree of its own below it
 # came 70 to 120 ps after the ungated registers.
-# A group holds at most 16 registers within a box of 24 um half perimeter. In s07, groups of up to 24
-# over up to 46 um reached 49 to 55 ps of clock-pin slew at TT, and one whose route ran the long way
-# reached 69.9 ps against 60.
-set gate_group_size 16
+# A group holds at most 24 registers within a box of 24 um half perimeter. In s07, groups of up to 24
+# over up to 46 um reached 49 to 55 ps of clock-pin slew at TT, and one of 30 um whose route ran the
+# long way reached 69.9 ps against 60. Groups of 16 within 24 um (s08) reached 32.7 ps at most, for
+# 739 gates and 0.3 points of utilization more than s07.
+set gate_group_size 24
 set gate_group_span 24.0
 set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
 set block [ord::get_db_block]

@@ -33,10 +33,12 @@ check_placement -verbose
 # Detailed routing moved slew at FF by about 1%, and 12 pins of one 81-load net ended just over.
 set ::env(SLEW_MARGIN) 10
 
-# Repair hold after the global route to 11 ps
-# Detailed routing took about 5 ps of hold at FF in r15, and a top level that times the block flat
-# reads hold a few ps worse than the block alone, so about 5 ps must remain at sign-off.
-set ::env(HOLD_SLACK_MARGIN) 11
+# Repair hold after the global route to 9 ps
+# A top level that times the block flat reads hold a few ps worse than the block alone, so about
+# 5 ps should remain at sign-off. Detailed routing took up to 7.5 ps at FF in r19, where a margin of
+# 11 ps cost 1,710 buffers on scan links and 0.3 points of utilization. The hold ECO lifts the few
+# endpoints that end under 5 ps.
+set ::env(HOLD_SLACK_MARGIN) 9
 
 # Report the worst clock-pin slew behind each clock gate
 # Placement parasitics miss a long route, so this only ranks the groups before the global route.

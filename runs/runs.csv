@@ -26,3 +26,5 @@ s06,signoff,10,219.024x175.230,10.7,0,,0,,7497,43503,50.0,make signoff on r16 (h
 r17,eco,10,219.024x175.230,8.9,0,1.2,0,0,7497,43503,50.0,hold ECO swaps applied by a separate session to the flow-written filled database
 s07,signoff,10,219.024x175.230,11.3,0,1.2,0,0,7497,43503,50.0,make signoff on r17: SIGNOFF OPEN with 27 checks passed; open only clock-pin slew 69.9 ps at TT on 11 pins behind one entry gate; own checks pass
 r18,probe,10,219.024x175.230,8.9,0,-0.04,,,,,,extract_parasitics reorders every routed wire in the block: all 75127 router patch rectangles dropped and 3 nm M2 stubs joined to longer paths; a database written after it lacks 9 stubs in the GDS (lvs as in s06); wires copied before the extraction and put back keep the DEF identical and pass lvs
+r19,final,10,214.758x171.720,42.4,0,5.81,0,0,7903,45611,52.7,flow at the final outline (die 38566 um2): gate groups of 16 within 24 um (739 gates); hold to 11 ps at the global route (1710 buffers); no overflow; 0 router markers; hold ECO 1 swap 3.47 to 5.81 ps
+s08,signoff,10,214.758x171.720,35.1,0,5.81,0,1,7750,45611,52.72,make signoff on r19: SIGNOFF FAIL with 25 passed; clock-pin slew 32.7 ps at TT (s07 pending rows removed); one M3 corner spacing between a signal and a gate copy's clock net; utilization 52.72 over 52.5; own checks pass
