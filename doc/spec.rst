@@ -477,17 +477,25 @@ trunk leaves gated branches unbalanced. Clock wires are estimated with M5 RC,
 and the root nets get double spacing. Their width stays at the minimum, because
 the kit forbids M4 to M6 widths that are an even multiple of the minimum.
 
-Each clock gate drives at most 24 flops, with no buffer between. The flow
-copies every gate that has more (the FIFO, queue, input, close and S1 gates
-have 50 to 345 flops), gives each copy the same clock, enable and test enable,
-and places it at the centre of its group. The tool then builds one tree on the
-root nets, whose sinks are the gates and the ungated flops alike, and the
-ungated flops get short buffer chains that bring them to the median arrival of
-the gated flops. A gate with a tree of its own below it came 70 to 120 ps after
-the ungated flops and set both the insertion delay and the skew. Every gate is
-an SLVT ``ICGx5`` before the global route. After routing, the hold ECO can
-swap a gate that launches a scan link short of hold to the LVT cell of the same
-footprint, which clocks its flops a few ps later and changes no wire.
+Each clock gate drives at most 24 flops within a box of 24 um half perimeter,
+with no buffer between. The flow splits every gate's flops by location until
+each group fits (the FIFO, queue, input, close and S1 gates have 50 to 345
+flops, and some smaller gates spread over the bin table), gives each group a
+copy of the gate with the same clock, enable and test enable, and places it at
+the centre of its group. Every gate and copy is an SLVT ``ICGx5``. The tool then
+builds one tree on the root nets, whose sinks are the gates and the ungated
+flops alike, and the ungated flops get short buffer chains that bring them to
+the median arrival of the gated flops. A gate with a tree of its own below it
+came 70 to 120 ps after the ungated flops and set both the insertion delay and
+the skew. The spread limit was added after one group of 23 flops over 30 um
+reached 69.9 ps of clock-pin slew at TT (s07), against 60 ps.
+
+Hold is repaired after the global route to a margin of 9 ps at FF, because
+detailed routing took up to 7.5 ps at FF (r19) and the top level, which times
+the block flat, reads hold a few ps worse than the block alone. After routing,
+the hold ECO swaps a gate that launches an endpoint short of 5 ps to the LVT
+cell of the same footprint, which clocks its flops a few ps later and changes
+no wire.
 
 At SS the insertion delay must not exceed 350 ps and the skew 80 ps, over
 every sink, which means every flop and macro clock pin. Clock gates are not
