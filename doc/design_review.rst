@@ -134,9 +134,11 @@ The plan of the ECO revision was reviewed against the requirements and the
 specification by working concrete cases through it, and the review gave
 findings E1 to E9. The fixes are in the sections ECO revision of TRP
 specification and TRP interface. A testbench run of the ECO revision runs on
-the ECO tree with the plusargs given. None of the covering runs, models or
-layout runs has been made yet, so every row stands at not yet run until they
-are.
+the ECO tree with the plusargs given (``make function-eco``). The bench runs,
+coverage, mutants and the Murphi model of the ECO copy have been run and
+passed on the ECO tree. The ECO stage on the routed database and the
+``trp_eco`` sign-off run have not been made yet, and rows that rest on them
+stand at not yet run.
 
 .. list-table::
    :header-rows: 1
@@ -152,26 +154,26 @@ are.
      - The chosen entry was removed from the live set in the cycle in which it was chosen. The choice needs the queue-empty compare, an OR over ten entries and the pair terms, so the match would arrive three to four gate levels later (about 105 to 220 ps at SS), and hit, allocation, the slot gate enables, the fill mask, the age order and the close word with it. Run s07 leaves 49, 76 and 113 ps on those paths, so all three would fail.
      - High
      - The choice is made one cycle ahead from registers and held in a one-hot ``starve_pick`` register. The close is made when ``starve_pick`` is set, ``close_valid`` is low and no entry is leaving, which drops any choice that the cycle before made stale. The rule at the ports, the quiet-pipe table, the replay and the flop count (14 a pipe) are restated.
-     - ``trp_eco`` sign-off run (setup at SS), ``test=eco_quiet``, ``test=eco_pick_cancel``, Murphi model of the ECO copy
-     - not yet run
+     - ``test=pass_ends +starve=rule``, ``test=tile_end_open +starve=tile_end``, Murphi model of the ECO copy, ``trp_eco`` sign-off run (setup at SS)
+     - bench and model pass; sign-off not yet run
    * - E2
      - The count rules disagreed after a link stall. With a warp offered and not taken in cycle c and taken in c + 1, one rule gave the first empty cycle as c + 2 (close in c + 18, warp offered in c + 20) and the other as c + 3.
      - Medium
      - A cycle in which a warp is offered and not taken makes only the next cycle not empty.
-     - ``test=eco_link_stall``
-     - not yet run
+     - ``test=evict_backlog +starve=queue``
+     - pass
    * - E3
      - The pipeline model at 3 entries of 2 slots could never make a starvation close, because a live entry there never holds two quads.
      - Medium
      - The model of the ECO copy lowers the threshold to one quad and keeps its size, because 3 slots would also need tiles of 3 quads. What it leaves out is stated (the two-quad threshold, the count, the warp queue, reset and the counters), and it must finish within the model script's 300 s.
-     - Murphi model of the ECO copy (``make model`` on the ECO tree)
-     - not yet run
+     - Murphi model of the ECO copy (``model/run.sh`` on the ECO tree): 3,191,260 states in 180 s
+     - pass
    * - E4
      - The replay took every warp that could be a starvation close or an eviction of the same oldest warp as a starvation close, so the evictions counter could not be checked. When the first close of a pass end was such a warp, the replay's N could be one less than the design's, and an exact check of ``pass_ack`` at N + 4 failed although the bound of 7 + N held.
      - Medium
      - Such a warp is a starvation close when ``warp{p}_valid`` was low in each of the 18 cycles before it is offered, and otherwise a counted eviction. With the choice made one cycle ahead there is one exception, a warp that gained its second quad from the group just before, with both groups taken in consecutive cycles, which leaves the counter uncertain by one where the group cycles are unknown. For an uncertain first close of a pass end only the bound of 7 + N is checked unless the group cycles are known.
-     - ``test=eco_evict_or_starve``, ``test=eco_pass_end``
-     - not yet run
+     - ``test=stale_full +starve=entries``, ``test=pass_ends +starve=rule``, the ``random`` runs
+     - pass
    * - E5
      - Pipe 1's new flops went onto ``balance_348_net7341``, which clocks ``warp_valid`` and ``second_valid``. ``warp{p}_valid`` is 40 ps short at 350 ps insertion and meets its budget only with the output stage clocked within 312 ps, and the added pins and wire about double that leaf's load. Pipe 0's leaf is a balance chain sized for one load. No timing figure was given.
      - Medium
