@@ -1,90 +1,410 @@
 TRP integration notes
 =====================
 
-TRP is delivered as one hardened block for the tile engine's top level. You
-build its views from the final layout with ``make views``, which writes them
-to ``build/views`` and then checks them (``scripts/check_views.py``).
+TRP is delivered to the tile engine's top level as one hardened block in two
+revisions. The base revision is ``trp``. The ECO revision, ``trp_eco``, adds
+the starvation rule of the TRP specification (ECO revision). Both have the
+module and cell name ``trp``, the same ports and the same outline, so the top
+instantiates one of them and never both.
+
+Views
+-----
+
+You build the views of one revision from its final layout with
+``make views``, which writes them to ``build/views/<revision>`` and then checks
+them with ``scripts/check_views.py``::
+
+   make views                          # base revision, FLOW_VARIANT base
+   make views VIEWS_REVISION=trp_eco   # ECO revision
+
+The base revision reads the flow results of ``FLOW_VARIANT`` (``base`` unless
+set). The ECO revision reads ``VIEWS_ECO_RESULTS``, which is
+``build/flow/results/asap7/trp/trp_eco`` unless you point it at the folder in
+which the ECO stage writes ``6_final.odb``, ``6_final.spef`` and
+``6_final.gds``. ``VIEWS_RESULTS`` overrides either, and ``VIEWS_ROOT``
+replaces ``build/views``. Every file name begins with the revision, shown as
+``<rev>`` below.
 
 .. list-table:: Views
    :header-rows: 1
-   :widths: 22 78
+   :widths: 26 74
 
    * - File
      - Contents
-   * - ``trp.gds``
+   * - ``<rev>.gds``
      - the layout, ``6_final.gds`` of the flow, with the fakeram cells empty as the platform ships them
-   * - ``trp.lef``
+   * - ``<rev>.lef``
      - abstract: outline, pins, and obstructions on every layer that the block uses
-   * - ``trp_SS.lib``, ``trp_FF.lib``
-     - timing models at SS and FF, written one corner a session from the extracted layout
-   * - ``trp.v``, ``trp_pwr.v``
+   * - ``<rev>_SS.lib``, ``<rev>_FF.lib``
+     - timing models at SS and FF from ``write_timing_model``, one corner a session, with the latest path on every arc
+   * - ``<rev>_FF_min.lib``
+     - hold view at FF, with the earliest clock-to-output and the flat hold requirement on every arc
+   * - ``<rev>.v``, ``<rev>_pwr.v``
      - the netlist, without and with supply pins, fill and tap cells left out
-   * - ``trp.spef``
+   * - ``<rev>.spef``
      - the extracted parasitics of the final layout
-   * - ``trp_func.sdc``, ``trp_shift.sdc``
+   * - ``<rev>_func.sdc``, ``<rev>_shift.sdc``
      - the constraints of each mode as the timer read them on the built tree
+   * - ``<rev>_pins.txt``
+     - pin order: name, edge, order along the edge, layer and centre of every signal pin, from the database
+
+The check fails unless every file is present and the netlists, abstract, pin
+order and timing views name the same ports with the same directions. It also
+fails unless every pin in the pin order lies on its LEF shape at its edge and
+the orders count along each edge, and unless every FF clock-to-output lies
+below the SS one. The hold view must agree with the flat figures to 0.01 ps,
+lie below the FF view at the SDC's output load, and match the FF view
+everywhere else. Its log is ``logs/check_views.log``. A copy of the FF view in
+place of the hold view, a changed hold value, a changed clock tree arc and a
+pin order with two pins swapped each fail it.
 
 Outline and pins
 ----------------
 
-The die is 223.344 x 179.550 um. The signal pins are on M4 on the west and
-east edges and on M5 on the south edge, in the order that the TRP specification gives (Pins).
-The transfer ports face the hidden-surface unit on the west edge, the warp
-links face the shader cores on the east edge, and the ring, scan and reset pins
-are on the south edge, with ``gpu_clk`` at the south-west corner.
+The figures in this section are from the base layout of run r19. The die is
+219.078 x 176.040 um, and the ECO revision keeps it. There are 1,053 signal
+pins and no pin on the north edge. West and east pins are counted from south
+to north, south pins from west to east, as ``<rev>_pins.txt`` gives them.
+
+.. list-table:: Pins by edge (run r19)
+   :header-rows: 1
+   :widths: 12 16 14 58
+
+   * - Edge
+     - Layer
+     - Order
+     - Pins
+   * - West
+     - M4
+     - 1 to 209
+     - ``xfer1_valid``, ``xfer1_first``, ``xfer1_tile``, ``xfer1_tags``, ``xfer1_pass_end``, ``xfer1_ready``, ``xfer1_pass_ack``
+   * - West
+     - M4
+     - 210 to 418
+     - ``xfer0_`` in the reverse order, ``xfer0_pass_ack`` lowest and ``xfer0_valid`` highest
+   * - South
+     - M5
+     - 1 to 21
+     - ``gpu_clk``, ``gpu_rst_n``, ``scan_en``, ``scan_in[6:0]``, ``scan_out[6:0]``, ``ring_clk``, ``ring_rst_n``, ``scan_in[7]``, ``scan_out[7]``
+   * - South
+     - M5
+     - 22 to 119
+     - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``, ``ring_out_data``
+   * - East
+     - M4 and M6
+     - 1 to 258
+     - ``warp1_valid`` (M4), ``warp1_ready`` (M6), ``warp1_data`` on M4 and M6 in turn
+   * - East
+     - M4 and M6
+     - 259 to 516
+     - ``warp0_data`` on M6 and M4 in turn, ``warp0_ready`` (M6), ``warp0_valid`` (M4)
+
+The transfer ports face the hidden-surface unit on the west edge and the warp
+links face the shader cores on the east edge. ``gpu_clk`` is the first south
+pin, 1.02 um from the south-west corner. Note that the east pins alternate
+between M4 and M6, which the TRP specification (Pins) gives as M4 only.
 
 Signals use M2 to M7. M8 and M9 carry power only. ``VDD`` and ``VSS`` are
-pins on the M9 straps (1.6 um wide, 21.6 um pitch), which the top's grid must
-reach from above. The block has no second supply.
+pins on the M9 straps, which the top's grid must reach from above. The block
+has no second supply.
 
 Clocks
 ------
 
-``gpu_clk`` (1.0 GHz) must arrive at the pin from the neighbor's clock spine at
-the south-west corner. ``ring_clk`` (100 MHz) is unrelated to ``gpu_clk``, and
-every crossing between them is synchronized inside the block. The tree's
-latency from the pin, without the driving cell, as the timing models give it
-for the layout of run s07:
+``gpu_clk`` (1.0 GHz) must arrive at the pin from the neighbour's clock spine
+at the south-west corner. ``ring_clk`` (100 MHz) is unrelated to ``gpu_clk``,
+and every crossing between them is synchronized inside the block. The timing
+views give the tree's latency from the pin as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on the clock pins.
 
-.. list-table:: Clock tree latency from the pin, rising edge
+.. list-table:: Clock tree latency from the pin in the timing views, rise and fall (run r19)
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 16 21 21 21 21
 
    * - Clock
-     - SS, shortest to longest
-     - FF, shortest to longest
+     - SS, earliest
+     - SS, latest
+     - FF, earliest
+     - FF, latest
    * - ``gpu_clk``
-     - 210 to 282 ps
-     - 145 to 201 ps
+     - 212.9 / 227.1 ps
+     - 283.9 / 306.6 ps
+     - 155.7 / 161.2 ps
+     - 198.6 / 208.0 ps
    * - ``ring_clk``
-     - 100 to 116 ps
-     - 68 to 80 ps
+     - 105.8 / 115.6 ps
+     - 127.3 / 137.8 ps
+     - 71.9 / 73.8 ps
+     - 89.3 / 93.1 ps
 
-The port budgets of the TRP specification (Timing budget) count from the mean clock
-arrival at the block's registers, so the top must clock its own port
+The port budgets of the TRP specification (Timing budget) count from the mean
+clock arrival at the block's registers, so the top must clock its own port
 registers within 50 ps of that mean.
 
 Timing views
 ------------
 
-The Liberty models were written without the driving cell of the block's SDC,
-so that the top's own driver is not counted twice. Note two limits of the
-models, both from the tool that writes them:
+The models are written from a copy of the functional SDC without its
+``set_driving_cell`` line, because ``write_timing_model`` would count the
+driving cell at the clock pin into every arc. The session checks that every
+input then has zero slew. Apply the top's own driver and 5% OCV to the ``trp``
+cell.
 
-* Each arc carries the latest path. At FF the earliest clock-to-output of an
-  output can be about 90 ps shorter than the model's (``warp0_valid``: 306 ps
-  against 398 ps on the s02 layout), so the FF model must not be used for hold
-  at the top. Judge hold across the boundary flat, with ``trp.v`` and
-  ``trp.spef``.
-* The models carry no derate. Apply the top's own 5% OCV to the ``trp`` cell.
+``write_timing_model`` puts the latest path on every arc, also at FF. The FF
+view therefore hides hold at the top, and it must not be used for hold. The
+table compares it with flat timing of the block at FF, which is OpenSTA with
+``trp.v``, ``trp.spef``, the FF libraries and the same copy of the SDC, at its
+output load of 3 fF.
+
+.. list-table:: Clock-to-output at FF, FF view against flat timing (run r19, 3 fF)
+   :header-rows: 1
+   :widths: 22 10 17 17 17 17
+
+   * - Output
+     - Edge
+     - FF view
+     - Flat, latest
+     - Flat, earliest
+     - View less earliest
+   * - ``warp0_valid``
+     - rise
+     - 383.0 ps
+     - 398.5 ps
+     - 287.9 ps
+     - 95.2 ps
+   * - ``warp0_valid``
+     - fall
+     - 398.6 ps
+     - 414.8 ps
+     - 288.5 ps
+     - 110.0 ps
+   * - ``warp1_valid``
+     - rise
+     - 367.4 ps
+     - 382.0 ps
+     - 279.8 ps
+     - 87.6 ps
+   * - ``warp1_valid``
+     - fall
+     - 373.7 ps
+     - 388.7 ps
+     - 284.4 ps
+     - 89.3 ps
+   * - ``xfer0_ready``
+     - rise
+     - 300.9 ps
+     - 312.2 ps
+     - 263.6 ps
+     - 37.3 ps
+   * - ``xfer1_ready``
+     - fall
+     - 318.4 ps
+     - 330.6 ps
+     - 264.1 ps
+     - 54.3 ps
+   * - ``xfer0_pass_ack``
+     - fall
+     - 401.3 ps
+     - 417.3 ps
+     - 289.2 ps
+     - 112.1 ps
+   * - ``xfer1_pass_ack``
+     - rise
+     - 391.7 ps
+     - 407.2 ps
+     - 298.8 ps
+     - 92.9 ps
+   * - ``warp0_data[0]``
+     - rise
+     - 235.7 ps
+     - 244.0 ps
+     - 213.4 ps
+     - 22.3 ps
+   * - ``warp0_data[128]``
+     - rise
+     - 237.1 ps
+     - 244.9 ps
+     - 214.1 ps
+     - 23.0 ps
+   * - ``warp1_data[164]``
+     - rise
+     - 255.3 ps
+     - 264.0 ps
+     - 231.0 ps
+     - 24.2 ps
+
+The handshake outputs are ANDed with the reset synchronizer's output, whose
+path is the latest, so the view is 88 to 112 ps later than their earliest
+clock-to-output. Over every data bit the view is at most 24.2 ps late. The FF
+view is also 8 to 16 ps earlier than the latest flat path at 3 fF. The cause
+was not traced, and the SS view was not compared with flat timing.
+
+The ``scan_out`` tables of the FF view start at 11.52 fF, and from there up
+they lie below even the earliest flat figure (``scan_out[0]`` falling at
+23.04 fF: 334.6 ps in the view, 373.2 to 422.3 ps flat). These pins are driven
+by the last flop of each chain over a long wire, which the view does not
+follow. Time ``scan_out`` in shift mode from the SS view with margin, or flat.
+
+The view's hold requirement at the inputs is below flat timing's, which
+makes hold look better at the top than it is. Flat figures include the SDC's
+10 ps hold uncertainty.
+
+.. list-table:: Hold requirement at the inputs at FF, from the clock edge at the pin (run r19)
+   :header-rows: 1
+   :widths: 22 10 22 22 24
+
+   * - Inputs
+     - Bits
+     - FF view
+     - Flat
+     - View less flat
+   * - ``xfer{p}_tags``
+     - 384
+     - 92.4 to 125.9 ps
+     - 115.9 to 148.7 ps
+     - -24.5 to -20.2 ps
+   * - ``xfer{p}_tile``
+     - 24
+     - 92.5 to 124.9 ps
+     - 115.9 to 146.8 ps
+     - -24.2 to -20.3 ps
+   * - ``xfer{p}_valid``, ``_first``, ``_pass_end``
+     - 6
+     - 99.8 to 122.6 ps
+     - 124.1 to 144.7 ps
+     - -24.3 to -20.6 ps
+   * - ``warp{p}_ready``
+     - 2
+     - 116.6 to 127.8 ps
+     - 140.0 to 151.0 ps
+     - -23.4 to -23.2 ps
+   * - ``ring_in_valid``, ``ring_in_data``
+     - 49
+     - -4.4 to 41.4 ps
+     - 14.0 to 57.4 ps
+     - -18.4 to -16.0 ps
+   * - ``scan_in``
+     - 8
+     - 42.0 to 128.3 ps
+     - 58.1 to 150.4 ps
+     - -23.6 to -16.1 ps
+
+Hold view
+~~~~~~~~~
+
+You judge hold across the boundary with ``<rev>_FF_min.lib``. It is the FF
+view with the clock-to-output tables (delay and transition, at every load of
+the table) and the hold values replaced by flat figures of the block at FF.
+Each clock-to-output is the earliest arrival at the pin, and each hold value is
+the arrival at the input less the worst hold slack through it, both counted
+from the clock edge at the clock pin. ``scripts/boundary_paths.tcl`` measures
+them in OpenSTA from ``<rev>.v``, ``<rev>.spef`` and the copy of the functional
+SDC, and ``scripts/min_view.py`` writes the view. The timer reduces an output
+net once for its first load, so the script reads the parasitics again at each
+load. Setup and clock tree arcs are those of the FF view, and the hold view is
+used only for the early side. In OpenSTA you load both views of the FF corner
+and propagate the top's clocks, because with ideal clocks the timer takes the
+views' tree latency off every arc::
+
+   read_liberty -max trp_FF.lib
+   read_liberty -min trp_FF_min.lib
+   ...
+   set_propagated_clock [all_clocks]
+
+This was run once on the r19 views, with a top that holds only the ``trp``
+instance and 3 fF on every output. It gave ``warp0_valid`` 288.4 ps earliest
+and 383.6 ps latest (flat 287.9 ps, FF view 383.0 ps), and a hold requirement
+of 137.0 ps at ``xfer1_tags[0]`` falling, as flat timing does.
+
+``gpu_clk``, ``ring_clk`` and ``scan_en`` (held at 0 in the functional mode)
+have no hold value, and neither have the two reset pins, whose hold check the
+SDC removes.
+
+If you time the top flat instead, read ``<rev>.v`` with the top's netlist,
+link the top, and read the block's parasitics onto its instance with
+``read_spef -path <instance> <rev>.spef``, one corner a session. The hold
+figures of a block inside a flat top read a few ps worse than alone, which is
+why the block repairs hold to a 9 ps margin.
 
 Resets and scan
 ---------------
 
-Each reset pin passes a synchronizer inside the block, and both clocks must run
-during either reset. The rules seen at the ports are in the TRP interface
+Each reset pin passes a synchronizer inside the block, and both clocks must
+run during either reset. The rules seen at the ports are in the TRP interface
 (Resets).
 
 There are eight scan chains, ``scan_in[k]`` to ``scan_out[k]``, seven on
 ``gpu_clk`` and chain 7 on ``ring_clk``. The chains invert, because the scan
 flop has only QN. ``scan_en`` is also the test enable of every clock gate.
+Use ``<rev>_shift.sdc`` for shift timing, with both clocks at 10 ns.
+
+Power and IR drop
+-----------------
+
+The block's grid has M1 and M2 rails, M5 and M6 straps and M7, with M8 and M9
+for power only. The specification allows a static drop of 3% on each rail at
+the typical corner (0.7 V), which is 21 mV on ``VDD`` and 21 mV on ``VSS``.
+Sign-off of run s08 on the r19 layout read 76.2 mW and 0.73% within the
+block. Whatever the top's grid drops on the way to the M9 pins comes on top of
+the block's own, so the top must keep its own share within the remaining
+2.27% (15.9 mV) of each rail.
+
+ECO revision
+------------
+
+The ECO revision is a patch to the frozen RTL and an edit of the routed base
+database. The outline, the macros, the clock tree, the pins and their order,
+the supplies and both SDC files are those of the base revision.
+
+.. list-table:: What differs in the ECO revision
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - ``trp_eco`` against ``trp``
+   * - Function
+     - starvation close in each pipe, TRP interface (ECO revision)
+   * - Cells
+     - about 230 new cells and 28 flops, and at most 400 existing instances moved (estimate)
+   * - Clock
+     - the 14 new flops of each pipe join the ungated leaf of that pipe's ``close_valid``
+   * - Scan
+     - chains 1 and 2 grow by 14 flops, to 1,567 and 1,568, with the same polarity at ``scan_out``
+   * - Identity word
+     - the same, so a testbench must be told which revision it runs
+   * - Views
+     - the ECO revision's own files, built with ``VIEWS_REVISION=trp_eco``
+
+No layout of the ECO revision has been run yet, so none of its figures exist.
+The table lists the figures that this document gives for the base revision.
+
+.. list-table:: ECO revision figures
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - ``trp_eco``
+   * - Pin order, die
+     - not yet run (the ECO keeps them, and ``check_views.py`` checks the pin order)
+   * - Clock tree latency at SS and FF
+     - not yet run
+   * - FF view against flat timing, hold requirements
+     - not yet run
+   * - Power and IR drop
+     - not yet run
+
+What the top must check
+-----------------------
+
+The views do not cover the following, so the top must check them itself:
+
+* hold across the boundary at FF with the hold view (or flat), with the top's
+  own OCV on the ``trp`` cell,
+* setup with the SS view, with the top's own driver at the clock and input
+  pins and its own OCV,
+* the skew between its port registers and the block's mean clock arrival,
+  within 50 ps,
+* its own static drop to the M9 pins, within 2.27% of each rail,
+* its own chain stitching and ``scan_en`` across the block,
+* DRC and LVS with the block's GDS, in which the fakeram cells are empty,
+* that both clocks run during either reset.

@@ -428,9 +428,9 @@ floorplan check holds placement utilization to 44 to 52%.
 Pins
 ~~~~
 
-The block has 1,053 pins. Pins on the west and east edges use M4 (48 nm
-pitch) and pins on the south edge use M5 (48 nm pitch). Every pin is given two
-tracks.
+The block has 1,053 pins. Pins on the west edge use M4 (48 nm pitch), pins
+on the east edge alternate between M4 and M6, and pins on the south edge use
+M5 (48 nm pitch). Every pin is given two tracks.
 
 .. list-table:: Pins per edge
    :header-rows: 1

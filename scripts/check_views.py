@@ -5,8 +5,11 @@ import re
 import sys
 from pathlib import Path
 
-VIEWS = ["trp.gds", "trp.lef", "trp_SS.lib", "trp_FF.lib", "trp.v", "trp_pwr.v", "trp.spef", "trp_func.sdc", "trp_shift.sdc"]
+VIEWS = [".gds", ".lef", "_SS.lib", "_FF.lib", "_FF_min.lib", ".v", "_pwr.v", ".spef", "_func.sdc", "_shift.sdc",
+         "_pins.txt"]
+REVISIONS = ["trp", "trp_eco"]
 CLOCKS = ["gpu_clk", "ring_clk"]
+EDGES = {"W": "west", "S": "south", "E": "east", "N": "north"}
 
 
 class Failure(Exception):
@@ -212,6 +215,7 @@ def liberty_cell(path):
     pins = {}
     timed = set()
     arcs = {}
+    holds = {}
     members = []
     for group in cells[0][3]:
         members += groups(group, "pin") if group[0] == "bus" else [group] if group[0] == "pin" else []
@@ -221,6 +225,11 @@ def liberty_cell(path):
         for timing in groups(pin, "timing"):
             timed.add(pin[1])
             kind = timing[2].get("timing_type", ["combinational"])[0]
+            if direction == "input" and kind in ("hold_rising", "hold_falling"):
+                for table in timing[3]:
+                    if table[0] in ("rise_constraint", "fall_constraint"):
+                        holds[(pin[1], timing[2].get("related_pin", ["?"])[0], kind, table[0])] = \
+                            numbers(table[2]["values"][0])
             if direction != "output" or kind not in ("rising_edge", "falling_edge"):
                 continue
             for table in timing[3]:
@@ -231,7 +240,7 @@ def liberty_cell(path):
                 if len(index) != len(values):
                     raise Failure(f"{path.name}: {pin[1]} {table[0]} has {len(values)} values on {len(index)} loads")
                 arcs[(pin[1], timing[2].get("related_pin", ["?"])[0], kind, table[0])] = (index, values)
-    return time_unit, pins, timed, arcs
+    return time_unit, pins, timed, arcs, holds
 
 
 def interpolate(index, values, load):
@@ -242,52 +251,207 @@ def interpolate(index, values, load):
     return values[0] if len(index) == 1 else None
 
 
-def check(folder):
+def read_flat(path):
+    inputs = {}
+    outputs = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        if fields[0] == "input" and len(fields) == 4:
+            inputs[fields[1]] = fields[2:]
+        elif fields[0] == "output" and len(fields) == 9:
+            outputs[(fields[1], float(fields[2]))] = fields[3:]
+        else:
+            raise Failure(f"{path.name} line {number}: unparsed '{line}'")
+    return inputs, outputs
+
+
+def read_pins(path, size, lef_pins, ports):
+    orders = {}
+    seen = set()
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        where = f"{path.name} line {number}"
+        if number == 1 and not line.startswith("# ") or number == 1 and "written by" not in line:
+            raise Failure(f"{where}: no title naming its writer")
+        if not line.strip() or line.startswith("#"):
+            continue
+        match = re.fullmatch(r"(\S+) ([WSEN]) (\d+) (M\d+) (-?[\d.]+) (-?[\d.]+)", line.strip())
+        if not match:
+            raise Failure(f"{where}: unparsed '{line}'")
+        name, edge, order, layer, x, y = match.groups()
+        x, y = float(x), float(y)
+        if name in seen:
+            raise Failure(f"{where}: pin {name} twice")
+        seen.add(name)
+        if name not in ports:
+            raise Failure(f"{where}: {name} is not a port of the netlist")
+        orders.setdefault(edge, []).append((int(order), x if edge in "SN" else y, name))
+
+        # Match the pin with its LEF shape and its edge
+        shapes = [box for shape_layer, box in lef_pins[name]["rects"] if shape_layer == layer]
+        if not any(box[0] - 1e-3 <= x <= box[2] + 1e-3 and box[1] - 1e-3 <= y <= box[3] + 1e-3 for box in shapes):
+            raise Failure(f"{where}: {name} at {x} {y} on {layer} is on no LEF shape of that layer")
+        edge_box = {"W": lambda box: box[0] <= 1e-3, "E": lambda box: box[2] >= size[0] - 1e-3,
+                    "S": lambda box: box[1] <= 1e-3, "N": lambda box: box[3] >= size[1] - 1e-3}[edge]
+        if not any(edge_box(box) for box in shapes):
+            raise Failure(f"{where}: {name} has no LEF shape on the {EDGES[edge]} edge")
+    missing = [port for port in ports if port not in seen]
+    if missing:
+        raise Failure(f"{path.name}: {len(missing)} ports missing, first {missing[0]}")
+
+    # Check that the orders count along each edge
+    for edge, entries in orders.items():
+        entries.sort()
+        if [order for order, _, _ in entries] != list(range(1, len(entries) + 1)):
+            raise Failure(f"{path.name}: the {EDGES[edge]} edge is not numbered 1 to {len(entries)}")
+        places = [place for _, place, _ in entries]
+        if places != sorted(places):
+            raise Failure(f"{path.name}: the order on the {EDGES[edge]} edge does not follow the positions")
+    return {edge: len(entries) for edge, entries in orders.items()}
+
+
+def check_min_view(folder, prefix, fast_pins, fast_arcs, fast_holds):
+    # Compare the hold view with flat timing, and with the FF view at the SDC's load
+    # The FF view's scan_out tables run below the earliest flat figures from 11.52 fF up, so the hold
+    # view is held below the FF view only at the load of the sign-off SDC.
+    name = f"{prefix}_FF_min.lib"
+    flat_path = folder / "work" / f"{prefix}_FF_flat.txt"
+    if not flat_path.is_file():
+        raise Failure(f"{flat_path} missing, the flat figures of the hold view")
+    inputs, outputs = read_flat(flat_path)
+    model_sdc = folder / "work" / f"{prefix}_model.sdc"
+    loads = re.findall(r"^set_load\s+([\d.]+)\s+\[all_outputs\]", model_sdc.read_text(), re.M)
+    if len(loads) != 1:
+        raise Failure(f"{model_sdc.name}: {len(loads)} output loads, not one")
+    sdc_load = float(loads[0])
+    time_unit, pins, timed, arcs, holds = liberty_cell(folder / name)
+    if pins != fast_pins or set(arcs) != set(fast_arcs) or set(holds) != set(fast_holds):
+        raise Failure(f"{name}: pins or arcs differ from {prefix}_FF.lib")
+    compared = 0
+    above = set()
+    for key, (index, values) in sorted(arcs.items()):
+        pin, _, _, table = key
+        fast_index, fast_values = fast_arcs[key]
+        if index != fast_index:
+            raise Failure(f"{name}: {pin} {table} loads differ from {prefix}_FF.lib")
+        column = {"cell_rise": 0, "cell_fall": 2}[table]
+        for load, early, late in zip(index, values, fast_values):
+            figures = outputs.get((pin, load))
+            if figures is None or "-" in (figures[column], figures[column + 1]):
+                raise Failure(f"{name}: no flat figure for {pin} {table} at {load}")
+            if abs(float(figures[column]) - early) > 0.01 or early > float(figures[column + 1]):
+                raise Failure(f"{name}: {pin} {table} at {load}: {early:.3f}, flat timing gives "
+                              f"{figures[column]} to {figures[column + 1]}")
+            if early >= late:
+                above.add(pin)
+            compared += 1
+        early = extrapolate(index, values, sdc_load)
+        late = extrapolate(fast_index, fast_values, sdc_load)
+        if not 0 < early < late:
+            raise Failure(f"{name}: {pin} {table} at {sdc_load} fF: {early:.2f}, not between 0 and the FF "
+                          f"view's {late:.2f}")
+    same_elsewhere(folder / f"{prefix}_FF.lib", folder / name)
+    for key, values in sorted(holds.items()):
+        pin, _, _, table = key
+        figure = inputs.get(pin, ["-", "-"])[0 if table == "rise_constraint" else 1]
+        if len(values) != 1 or figure == "-" or abs(float(figure) - values[0]) > 0.01:
+            raise Failure(f"{name}: {pin} hold {table} {values}, flat timing gives {figure}")
+    say(f"{name}: {compared} clock-to-output values equal to the earliest flat figures, all below the FF "
+        f"view's at {sdc_load} fF, {len(holds)} hold values equal to flat timing")
+    if above:
+        say(f"{name}: at larger loads the FF view lies at or below the earliest flat figure on {len(above)} "
+            f"outputs ({', '.join(sorted(above)[:8])})")
+
+
+def same_elsewhere(fast_path, early_path):
+    # Allow the hold view to differ from the FF view only in its title, its library name, and the
+    # values of clock-to-output, transition and hold tables
+    fast = fast_path.read_text().splitlines()
+    early = [line for line in early_path.read_text().splitlines() if not line.startswith("/*")]
+    if len(fast) != len(early):
+        raise Failure(f"{early_path.name}: {len(early)} lines, {len(fast)} in {fast_path.name}")
+    pin = kind = table = None
+    for number, (line, other) in enumerate(zip(fast, early), 1):
+        stripped = line.strip()
+        if match := re.match(r"pin\(\"([^\"]+)\"\)", stripped):
+            pin = match.group(1)
+        elif match := re.match(r"timing_type\s*:\s*(\w+)", stripped):
+            kind = match.group(1)
+        elif match := re.match(r"(\w+)\(\w+\)\s*\{", stripped):
+            table = match.group(1)
+        if line == other:
+            continue
+        replaced = stripped.startswith("values(") and (
+            kind in ("rising_edge", "falling_edge")
+            and table in ("cell_rise", "cell_fall", "rise_transition", "fall_transition")
+            or kind in ("hold_rising", "hold_falling") and table in ("rise_constraint", "fall_constraint"))
+        if not replaced and not (number == 1 and stripped.startswith("library")):
+            raise Failure(f"{early_path.name}: differs from {fast_path.name} at '{stripped}' ({pin} {kind} {table})")
+
+
+def extrapolate(index, values, load):
+    if len(index) == 1:
+        return values[0]
+    number = 0
+    while number < len(index) - 2 and load > index[number + 1]:
+        number += 1
+    part = (load - index[number]) / (index[number + 1] - index[number])
+    return values[number] + part * (values[number + 1] - values[number])
+
+
+def check(folder, prefix):
     # Look for every view
-    for name in VIEWS:
-        path = folder / name
+    for suffix in VIEWS:
+        path = folder / f"{prefix}{suffix}"
         if not path.is_file() or path.stat().st_size == 0:
-            raise Failure(f"{name} missing or empty in {folder}")
-        say(f"{name} {path.stat().st_size} bytes")
+            raise Failure(f"{path.name} missing or empty in {folder}")
+        say(f"{path.name} {path.stat().st_size} bytes")
 
     # Read the netlists
-    ports = read_verilog_ports(folder / "trp.v")
-    say(f"trp.v: {len(ports)} port bits")
-    powered = read_verilog_ports(folder / "trp_pwr.v")
+    ports = read_verilog_ports(folder / f"{prefix}.v")
+    say(f"{prefix}.v: {len(ports)} port bits")
+    powered = read_verilog_ports(folder / f"{prefix}_pwr.v")
     supplies = {name: direction for name, direction in powered.items() if name not in ports}
     if set(ports) - set(powered) or sorted(supplies) != ["VDD", "VSS"]:
-        raise Failure(f"trp_pwr.v: ports differ from trp.v by more than VDD and VSS ({sorted(supplies)})")
-    say("trp_pwr.v: the same ports, and VDD and VSS")
+        raise Failure(f"{prefix}_pwr.v: ports differ from {prefix}.v by more than VDD and VSS ({sorted(supplies)})")
+    say(f"{prefix}_pwr.v: the same ports, and VDD and VSS")
 
     # Compare the abstract with the netlist
-    macro, size, pins, obstructions = read_lef(folder / "trp.lef")
+    lef = f"{prefix}.lef"
+    macro, size, pins, obstructions = read_lef(folder / lef)
     if macro != "trp":
-        raise Failure(f"trp.lef: macro {macro}, not trp")
+        raise Failure(f"{lef}: macro {macro}, not trp")
     missing = [port for port in ports if port not in pins]
     if missing:
-        raise Failure(f"trp.lef: {len(missing)} ports missing, first {missing[0]}")
+        raise Failure(f"{lef}: {len(missing)} ports missing, first {missing[0]}")
     extra = [pin for pin in pins if pin not in ports and pin not in ("VDD", "VSS")]
     if extra:
-        raise Failure(f"trp.lef: {len(extra)} pins not in the netlist, first {extra[0]}")
+        raise Failure(f"{lef}: {len(extra)} pins not in the netlist, first {extra[0]}")
     for port, direction in ports.items():
         if pins[port]["direction"] != direction.upper():
-            raise Failure(f"trp.lef: {port} is {pins[port]['direction']}, {direction} in the netlist")
+            raise Failure(f"{lef}: {port} is {pins[port]['direction']}, {direction} in the netlist")
     for pin, data in pins.items():
         if not data["rects"]:
-            raise Failure(f"trp.lef: pin {pin} has no shape")
+            raise Failure(f"{lef}: pin {pin} has no shape")
     for supply, use in (("VDD", "POWER"), ("VSS", "GROUND")):
         if supply not in pins or pins[supply]["use"] != use:
-            raise Failure(f"trp.lef: no {supply} pin with USE {use}")
+            raise Failure(f"{lef}: no {supply} pin with USE {use}")
         layers = sorted({layer for layer, box in pins[supply]["rects"]})
-        say(f"trp.lef: {supply} {len(pins[supply]['rects'])} shapes on {' '.join(layers)}")
-    say(f"trp.lef: SIZE {size[0]} BY {size[1]}, {len(pins)} pins")
-    say("trp.lef: obstructions " + ", ".join(f"{layer} {count}" for layer, count in sorted(obstructions.items())))
+        say(f"{lef}: {supply} {len(pins[supply]['rects'])} shapes on {' '.join(layers)}")
+    say(f"{lef}: SIZE {size[0]} BY {size[1]}, {len(pins)} pins")
+    say(f"{lef}: obstructions " + ", ".join(f"{layer} {count}" for layer, count in sorted(obstructions.items())))
+
+    # Compare the pin order with the abstract
+    counts = read_pins(folder / f"{prefix}_pins.txt", size, pins, ports)
+    say(f"{prefix}_pins.txt: every port once, on its LEF shape, " +
+        ", ".join(f"{counts.get(edge, 0)} {EDGES[edge]}" for edge in EDGES))
 
     # Compare each timing view with the netlist
     views = {}
     for corner in ("SS", "FF"):
-        name = f"trp_{corner}.lib"
-        time_unit, lib_pins, timed, arcs = liberty_cell(folder / name)
+        name = f"{prefix}_{corner}.lib"
+        time_unit, lib_pins, timed, arcs, holds = liberty_cell(folder / name)
         missing = [port for port in ports if port not in lib_pins]
         if missing:
             raise Failure(f"{name}: {len(missing)} ports missing, first {missing[0]}")
@@ -308,8 +472,8 @@ def check(folder):
             say(f"{name}: {len(untimed)} ports without arcs, first {', '.join(untimed[:3])}")
         listed = " and ".join(supply for supply in sorted(supplies) if supply in lib_pins) or "no supply"
         say(f"{name}: cell trp, {len(lib_pins)} pins ({listed} as inputs without arcs), "
-            f"{len(arcs)} clock-to-output tables, time unit {time_unit}")
-        views[corner] = (time_unit, arcs)
+            f"{len(arcs)} clock-to-output tables, {len(holds)} hold values, time unit {time_unit}")
+        views[corner] = (time_unit, arcs, holds, lib_pins)
 
     # Compare the corners
     # A fast view written with the slow corner loaded has the slow clock-to-output.
@@ -336,28 +500,31 @@ def check(folder):
     say(f"FF below SS on all {compared} clock-to-output values, closest {smallest[1]} {smallest[2]} "
         f"at {smallest[3]}: {smallest[4]:.2f} against {smallest[5]:.2f}")
 
+    # Check the hold view
+    check_min_view(folder, prefix, views["FF"][3], views["FF"][1], views["FF"][2])
+
     # Look at the parasitics and constraints
-    with open(folder / "trp.spef") as spef:
+    with open(folder / f"{prefix}.spef") as spef:
         head = [spef.readline().strip() for _ in range(2)]
     if not head[0].startswith("*SPEF") or head[1] != '*DESIGN "trp"':
-        raise Failure(f"trp.spef: header {head}")
-    say("trp.spef: design trp")
+        raise Failure(f"{prefix}.spef: header {head}")
+    say(f"{prefix}.spef: design trp")
     for mode in ("func", "shift"):
-        text = (folder / f"trp_{mode}.sdc").read_text()
+        text = (folder / f"{prefix}_{mode}.sdc").read_text()
         for clock in CLOCKS:
             if not re.search(rf"^create_clock -name {clock} ", text, re.M):
-                raise Failure(f"trp_{mode}.sdc: no create_clock for {clock}")
+                raise Failure(f"{prefix}_{mode}.sdc: no create_clock for {clock}")
             if not re.search(rf"^set_propagated_clock \[get_clocks {{{clock}}}\]", text, re.M):
-                raise Failure(f"trp_{mode}.sdc: {clock} not propagated")
-        say(f"trp_{mode}.sdc: {' and '.join(CLOCKS)} created and propagated")
+                raise Failure(f"{prefix}_{mode}.sdc: {clock} not propagated")
+        say(f"{prefix}_{mode}.sdc: {' and '.join(CLOCKS)} created and propagated")
 
 
 def main():
-    if len(sys.argv) != 2:
-        print("check_views: FAIL usage: check_views.py VIEWS_FOLDER")
+    if len(sys.argv) != 3 or sys.argv[2] not in REVISIONS:
+        print(f"check_views: FAIL usage: check_views.py VIEWS_FOLDER {'|'.join(REVISIONS)}")
         return 1
     try:
-        check(Path(sys.argv[1]))
+        check(Path(sys.argv[1]), sys.argv[2])
     except Failure as failure:
         print(f"check_views: FAIL {failure}")
         return 1

@@ -2,12 +2,13 @@
 
 set step $::env(VIEWS_STEP)
 set views $::env(VIEWS_DIR)
+set prefix $::env(VIEWS_PREFIX)
 read_db $::env(VIEWS_DB)
 
 # Write the abstract and the netlists
 # Fill, decap and tap cells are left out of the netlists, because they have no signal pins.
 if {$step eq "physical"} {
-  write_abstract_lef $views/trp.lef
+  write_abstract_lef $views/$prefix.lef
 
   set physical {}
   foreach library [[ord::get_db] getLibs] {
@@ -23,9 +24,59 @@ if {$step eq "physical"} {
       }
     }
   }
-  write_verilog -remove_cells $physical $views/trp.v
-  write_verilog -include_pwr_gnd -remove_cells $physical $views/trp_pwr.v
-  puts "write_views: trp.lef, trp.v and trp_pwr.v, [llength $physical] physical-only masters left out"
+  write_verilog -remove_cells $physical $views/$prefix.v
+  write_verilog -include_pwr_gnd -remove_cells $physical $views/${prefix}_pwr.v
+  puts "write_views: $prefix.lef, $prefix.v and ${prefix}_pwr.v, [llength $physical] physical-only masters left out"
+
+  # Write the pin order
+  # West and east pins count from south to north, south and north pins from west to east.
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set bpins [$bterm getBPins]
+    if {[llength $bpins] != 1 || [llength [[lindex $bpins 0] getBoxes]] != 1} {
+      puts "write_views: FAIL, pin [$bterm getName] has [llength $bpins] pins, not one shape"
+      exit 1
+    }
+    set box [lindex [[lindex $bpins 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$box xMin] == [$die xMin]} {
+      set edge W
+      set along $y
+    } elseif {[$box xMax] == [$die xMax]} {
+      set edge E
+      set along $y
+    } elseif {[$box yMin] == [$die yMin]} {
+      set edge S
+      set along $x
+    } elseif {[$box yMax] == [$die yMax]} {
+      set edge N
+      set along $x
+    } else {
+      puts "write_views: FAIL, pin [$bterm getName] is on no edge"
+      exit 1
+    }
+    lappend pins [list $edge $along [$bterm getName] [[$box getTechLayer] getName] $x $y]
+  }
+  set file [open $views/${prefix}_pins.txt w]
+  puts $file "# $prefix pin order, written by scripts/write_views.tcl from [file tail $::env(VIEWS_DB)]"
+  puts $file "# pin edge order layer x_um y_um"
+  foreach edge {W S E N} {
+    set order 0
+    foreach pin [lsort -real -index 1 [lsearch -all -inline -index 0 $pins $edge]] {
+      lassign $pin edge along name layer x y
+      incr order
+      puts $file [format "%s %s %d %s %.3f %.3f" $name $edge $order $layer [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    }
+    puts "write_views: ${prefix}_pins.txt, $order pins on edge $edge"
+  }
+  close $file
   exit 0
 }
 
@@ -53,27 +104,24 @@ set ::clock_tree_built 1
 if {$step eq "sdc"} {
   read_sdc $::env(VIEWS_SDC)
   set mode $::env(VIEWS_MODE)
-  write_sdc -no_timestamp $views/trp_$mode.sdc
+  write_sdc -no_timestamp $views/${prefix}_$mode.sdc
   foreach clock [all_clocks] {
-    puts "write_views: trp_$mode.sdc, clock [get_name $clock] propagated [$clock is_propagated]"
+    puts "write_views: ${prefix}_$mode.sdc, clock [get_name $clock] propagated [$clock is_propagated]"
   }
   exit 0
 }
 
-# Read the constraints without their driving cell
-# write_timing_model would add the driving cell's delay at the clock port to every arc, and set_drive
-# does not replace a driving cell. Skip set_driving_cell while the SDC is read, and drive the inputs
-# ideally instead.
-set skipped 0
-rename ::sta::set_drive_cell_cmd ::views_set_drive_cell_cmd
-proc ::sta::set_drive_cell_cmd {args} {
-  incr ::skipped
+# Read the constraints without a driving cell
+# write_timing_model would add the driving cell's delay at the clock port to every arc, so the inputs
+# must be driven ideally.
+set sdc [open $::env(VIEWS_SDC)]
+set text [read $sdc]
+close $sdc
+if {[regexp -line {^\s*set_driving_cell\M} $text]} {
+  puts "write_views: FAIL, $::env(VIEWS_SDC) has set_driving_cell"
+  exit 1
 }
 read_sdc $::env(VIEWS_SDC)
-rename ::sta::set_drive_cell_cmd {}
-rename ::views_set_drive_cell_cmd ::sta::set_drive_cell_cmd
-set_drive 0 [all_inputs]
-puts "write_views: set_driving_cell skipped on $skipped inputs, drive 0 on [llength [all_inputs]] inputs"
 
 # Check the input slews
 # Every input must have an ideal drive, else a driving cell is still counted.
@@ -93,10 +141,10 @@ if {$driven} {
 
 # Report a clock-to-output path next to the model
 report_checks -to [get_ports warp0_valid] -format full_clock_expanded -fields {slew input_pin} \
-  -digits 2 > $views/logs/trp_${corner}_path.rpt
+  -digits 2 > $views/logs/${prefix}_${corner}_path.rpt
 report_checks -to [get_ports warp0_valid] -path_delay min -format full_clock_expanded \
-  -fields {slew input_pin} -digits 2 >> $views/logs/trp_${corner}_path.rpt
+  -fields {slew input_pin} -digits 2 >> $views/logs/${prefix}_${corner}_path.rpt
 
 # Write the timing model
-write_timing_model -library_name trp_$corner -cell_name trp $views/trp_$corner.lib
-puts "write_views: trp_$corner.lib"
+write_timing_model -library_name ${prefix}_$corner -cell_name trp $views/${prefix}_$corner.lib
+puts "write_views: ${prefix}_$corner.lib"
