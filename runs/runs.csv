@@ -28,3 +28,5 @@ s07,signoff,10,219.024x175.230,11.3,0,1.2,0,0,7497,43503,50.0,make signoff on r1
 r18,probe,10,219.024x175.230,8.9,0,-0.04,,,,,,extract_parasitics reorders every routed wire in the block: all 75127 router patch rectangles dropped and 3 nm M2 stubs joined to longer paths; a database written after it lacks 9 stubs in the GDS (lvs as in s06); wires copied before the extraction and put back keep the DEF identical and pass lvs
 r19,final,10,214.758x171.720,42.4,0,5.81,0,0,7903,45611,52.7,flow at the final outline (die 38566 um2): gate groups of 16 within 24 um (739 gates); hold to 11 ps at the global route (1710 buffers); no overflow; 0 router markers; hold ECO 1 swap 3.47 to 5.81 ps
 s08,signoff,10,214.758x171.720,35.1,0,5.81,0,1,7750,45611,52.72,make signoff on r19: SIGNOFF FAIL with 25 passed; clock-pin slew 32.7 ps at TT (s07 pending rows removed); one M3 corner spacing between a signal and a gate copy's clock net; utilization 52.72 over 52.5; own checks pass
+r20,final,10,214.758x171.720,19.5,0,-0.83,0,0,7644,44688,52.4,placement of r19 with gate groups of 24 within 24 um (617 gates) and hold to 9 ps at the global route (877 buffers); no overflow; 0 router markers; hold ECO 2 swaps; one scan_in path left at -0.83 ps
+s09,signoff,10,214.758x171.720,21.9,0,-1.4,0,0,7644,44688,52.43,make signoff on r20: SIGNOFF FAIL with 27 passed; only hold at FF fails by 1.4 ps on scan_in[6] to one scan input; utilization 52.43%; routing drc lvs clean; clock-pin slew 43.2 ps; own checks pass

@@ -1,16 +1,16 @@
 name,figure,value
 trp,bench_pass_ack_cycles,11
 trp,bench_tile_cycles,256
-trp,cell_area_um2,7750.06
+trp,cell_area_um2,7644.24
 trp,core_area_um2,36878.2
 trp,die_area_um2,38566.5
 trp,excepted_endpoints,1824
 trp,exceptions,30
-trp,hold_slack_ns,0.005809
+trp,hold_slack_ns,-0.001396
 trp,max_delays_ns,1
 trp,period_ns,1
-trp,power_mw,76.2451
-trp,setup_slack_ns,0.035057
+trp,power_mw,75.3603
+trp,setup_slack_ns,0.021862
 trp,synth_cells,40065
-trp,timed_endpoints,50702
-trp,wire_length_um,379940
+trp,timed_endpoints,50458
+trp,wire_length_um,377896
