@@ -5,7 +5,7 @@
 ECO_TREE ?= build/eco/tree
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 
-.PHONY: eco-tree
+.PHONY: eco-tree eco-synth eco-patch eco-final
 
 # Copy the frozen sources and apply the patches
 eco-tree:
@@ -17,6 +17,99 @@ eco-tree:
 	  patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_TREE) <$$patch || exit 1; \
 	done
 	@echo "eco-tree: $(ECO_TREE) holds the ECO revision ($(words $(ECO_PATCHES)) patches)"
+
+# ECO revision layout
+# The ECO variant starts from the base variant's routed database, 5_route.odb of the hold ECO
+# stage. It holds the same cells and wires as 6_final.odb, which the final report copies from it
+# after a global_connect, so the ECO variant can run the flow's own finishing stage on its copy.
+ECO_VARIANT ?= trp_eco
+ECO_CORES ?= 4
+ECO_BASE_RESULTS ?= $(FLOW_RESULTS)
+ECO_BASE_STAMP ?= $(FLOW_STAMPS)/eco.done
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/trp/$(ECO_VARIANT)
+ECO_LOGS = $(FLOW_WORK)/logs/asap7/trp/$(ECO_VARIANT)
+ECO_STAMPS = $(FLOW_WORK)/stamps/$(ECO_VARIANT)
+ECO_KEEP ?= build/eco/keep
+ECO_LIBERTY = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
+
+eco_flow_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(1) \
+  OPEN_WARPS=$(OPEN_WARPS) DONT_USE_CELLS='$(FLOW_DONT_USE)' NUM_CORES=$(ECO_CORES)
+# The sources are listed by the shell, because make expands a recipe before its first line makes them.
+eco_synth = TMPDIR=/tmp $(call eco_flow_make,$(1)) VERILOG_FILES="$$(ls $(abspath $(2))/*.sv | tr '\n' ' ')" \
+  yosys-dependencies do-yosys-canonicalize do-yosys do-1_synth
+
+eco-synth: $(ECO_STAMPS)/synth.done
+eco-patch: $(ECO_STAMPS)/patch.done
+eco-final: $(ECO_STAMPS)/final.done
+
+# Hash the ECO stages
+$(ECO_STAMPS)/synth.hash: flow-force
+	@scripts/stage_hash.sh $@ "$(OPEN_WARPS) $(FLOW_DONT_USE)" flow/config.mk:Design flow/config.mk:Synthesis \
+	  $(sort $(wildcard rtl/*.sv)) $(ECO_PATCHES) constraints/trp_flow.sdc constraints/trp_func.sdc scripts/Makefile.eco
+
+$(ECO_STAMPS)/patch.hash: $(ECO_STAMPS)/synth.hash $(ECO_BASE_STAMP) flow-force
+	@scripts/stage_hash.sh $@ "$(ECO_BASE_RESULTS)" $< flow/eco_patch_read.tcl scripts/eco_patch.py flow/eco_patch.tcl \
+	  $(ECO_BASE_RESULTS)/1_2_yosys.v $(ECO_BASE_RESULTS)/5_route.odb $(ECO_BASE_RESULTS)/5_route.sdc
+
+$(ECO_STAMPS)/final.hash: $(ECO_STAMPS)/patch.hash flow-force
+	@scripts/stage_hash.sh $@ "" $< flow/config.mk:Final\ report flow/layer_rc.tcl
+
+# Synthesize the ECO revision, and both revisions with the changed modules' signals kept
+# The kept netlists name every signal of the modules that the patches change. The patch script
+# finds the base nets of the changed signals through them, and builds the logic of the flow's
+# ECO netlist behind those nets.
+$(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.hash
+	$(MAKE) --no-print-directory eco-tree
+	rm -rf $(ECO_KEEP)
+	mkdir -p $(ECO_KEEP)/base $(ECO_KEEP)/eco
+	@for file in rtl/*.sv; do \
+	  name=$$(basename $$file); \
+	  if cmp -s $$file $(ECO_TREE)/rtl/$$name; then \
+	    cp $$file $(ECO_KEEP)/base/$$name; cp $$file $(ECO_KEEP)/eco/$$name; \
+	  else \
+	    echo "eco-synth: keeping the signals of $$name"; \
+	    sed -E 's/^(\s*)logic\b/\1(* keep *) logic/' $$file >$(ECO_KEEP)/base/$$name; \
+	    sed -E 's/^(\s*)logic\b/\1(* keep *) logic/' $(ECO_TREE)/rtl/$$name >$(ECO_KEEP)/eco/$$name; \
+	  fi; \
+	done
+	rm -f $(ECO_RESULTS)/clock_period.txt
+	$(call eco_synth,$(ECO_VARIANT),$(ECO_TREE)/rtl)
+	$(call eco_synth,$(ECO_VARIANT)_keep_base,$(ECO_KEEP)/base)
+	$(call eco_synth,$(ECO_VARIANT)_keep,$(ECO_KEEP)/eco)
+	touch $@
+
+# Compute the functional patch and apply it to a copy of the base database
+$(ECO_STAMPS)/patch.done: $(ECO_STAMPS)/patch.hash $(ECO_STAMPS)/synth.done
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_4_patch_plan.txt
+	cp $(ECO_BASE_RESULTS)/5_route.odb $(ECO_RESULTS)/5_4_patch_base.odb
+	cp $(ECO_BASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_4_patch_base.sdc
+	ECO_BASE_ODB=$(ECO_RESULTS)/5_4_patch_base.odb ECO_DUMP=$(ECO_RESULTS)/5_4_patch_base.txt \
+	  $(call eco_flow_make,$(ECO_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch_read.tcl RUN_LOG_NAME_STEM=5_4_patch_read
+	$(PYTHON) scripts/eco_patch.py --base $(ECO_BASE_RESULTS)/1_2_yosys.v --eco $(ECO_RESULTS)/1_2_yosys.v \
+	  --keep-base $(FLOW_WORK)/results/asap7/trp/$(ECO_VARIANT)_keep_base/1_2_yosys.v \
+	  --keep-eco $(FLOW_WORK)/results/asap7/trp/$(ECO_VARIANT)_keep/1_2_yosys.v \
+	  --dump $(ECO_RESULTS)/5_4_patch_base.txt --liberty $(ECO_LIBERTY) --workdir $(ECO_RESULTS) \
+	  --plan $(ECO_RESULTS)/5_4_patch_plan.txt --report $(ECO_RESULTS)/5_4_patch_report.txt \
+	  >$(ECO_LOGS)/5_4_patch.log 2>&1 || { cat $(ECO_LOGS)/5_4_patch.log; exit 1; }
+	cat $(ECO_LOGS)/5_4_patch.log
+	$(call eco_flow_make,$(ECO_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=5_5_patch
+	test -s $(ECO_RESULTS)/5_route.odb
+	cp $(ECO_BASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	touch $@
+
+# Finish the ECO variant with the flow's own steps
+$(ECO_STAMPS)/final.done: $(ECO_STAMPS)/final.hash $(ECO_STAMPS)/patch.done
+	$(call eco_flow_make,$(ECO_VARIANT)) do-finish do-gds
+	touch $@
+
+# Time the finished ECO variant on its routed parasitics at SS and FF
+.PHONY: eco-timing
+eco-timing: $(ECO_STAMPS)/final.done
+	$(call eco_flow_make,$(ECO_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch_timing.tcl RUN_LOG_NAME_STEM=6_patch_timing
 
 # ECO revision function checks
 ECO_SIGNOFF_CONFIG = signoff/trp_eco.toml
