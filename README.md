@@ -71,8 +71,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs sign-off's lock, design, bench, coverage and mutants checks on the RTL, the flow through placement, the
-floorplan and scan check on the placed database, and sign-off's early checks. It took 898 s from a clean clone of the
-revision that ran r19 (commit c80c1b6), with the flow on eight threads while a detailed route ran beside it.
+floorplan and scan check on the placed database, and sign-off's early checks. It took 746 s from a clean clone of the
+revision 0381364, with the flow on eight threads.
 
 | Command | What it does |
 |---|---|
