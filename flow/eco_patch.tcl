@@ -298,7 +298,12 @@ puts [format "ECO patch: patch pins on global route, setup %.2f ps, hold %.2f ps
 # Placement wires read the patch up to 50 ps better than the global route does.
 if {$patch_setup < 0} {
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffering -max_passes 20
+  # The resizer can fail to rebuild a global route tree here (RSZ-0074). The sizes it reached
+  # are then kept, and the incremental route is closed as usual.
+  if {[catch {repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffering \
+      -max_passes 20} message]} {
+    puts "ECO patch: sizing on global route stopped: $message"
+  }
   legalize_new $block $before $masters
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_patch_repair.rpt
   estimate_parasitics -global_routing
@@ -381,8 +386,10 @@ for {set attempt 1} {1} {incr attempt} {
   }
   puts "ECO patch: route attempt $attempt stopped on a pin without access, wires of $cleared nets destroyed"
 }
-if {![design_is_routed]} {
-  utl::error FLW 509 "ECO patch: the design has unrouted nets."
+# Keep a routed database that fails the check, so that its open nets can be read
+if {![design_is_routed -verbose]} {
+  write_db $::env(RESULTS_DIR)/5_5_patch_unrouted.odb
+  utl::error FLW 509 "ECO patch: the design has unrouted nets, written to 5_5_patch_unrouted.odb."
 }
 
 # Fill and write

@@ -23,6 +23,50 @@ say $report [format "block: setup %.2f ps at slow, hold %.2f ps at fast" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 report_tns -digits 1
 
+# Trace each scan chain back from its output to its input
+# Every link runs from a QN pin, through buffers only, to the next SI pin.
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set flops 0
+  set start ""
+  while {$net ne "NULL" && $start eq ""} {
+    foreach input [$net getBTerms] {
+      if {[$input getIoType] eq "INPUT"} {
+        set start [$input getName]
+      }
+    }
+    if {$start ne ""} {
+      break
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      incr flops
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  if {![string match scan_in* $start]} {
+    utl::error FLW 513 "ECO timing: [$bterm getName] does not reach a scan input."
+  }
+  say $report [format "%s from %s through %d flops" [$bterm getName] $start $flops]
+}
+
 # Report the pins of the patch
 # The new gates carry the prefix eco_, and the new registers are those of the plan.
 set registers {}
@@ -70,6 +114,7 @@ if {$count == 0} {
 }
 say $report [format "patch: %d cells, worst setup %.2f ps at %s, worst hold %.2f ps at %s (either corner)" \
   $count $setup $worst_setup $hold $worst_hold]
+
 close $report
 report_checks -path_delay max -corner slow -group_path_count 1 -digits 1
 report_checks -path_delay min -corner fast -group_path_count 1 -digits 1
