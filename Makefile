@@ -18,7 +18,7 @@ help:
 	@echo "make model     Murphi models of the transfer protocol and the bin-table pipeline"
 	@echo "make cases     regenerate tests/cases from the reference model"
 	@echo "make synth|floorplan|place|cts|route|final   flow stages"
-	@echo "make signoff   the whole flow to GDS, every sign-off check and the own checks"
+	@echo "make signoff   both revisions to GDS, every sign-off check and the own checks on each"
 	@echo "make own-checks  scan shift, unknown outputs after reset, SLVT share, ECO room, insertion delay and skew"
 	@echo "make views     hand-off views of the final layout: LEF, Liberty at SS and FF, netlists, SPEF, SDC"
 
@@ -29,6 +29,7 @@ function:
 # Continuous integration
 ci: function
 	scripts/ci_flow.sh
+	$(MAKE) --no-print-directory ci-eco
 
 # Models
 model:
@@ -38,9 +39,12 @@ cases:
 	$(PYTHON) tests/gen_cases.py
 
 # Sign-off
-# Run the command and the project's own checks, and fail if either fails.
-signoff: final
+# Build both revisions, run the command and the project's own checks on each, and fail if any fails.
+signoff: final eco-final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-cases || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --record || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECKS_RESULTS=$(ECO_RESULTS) CHECKS_WORK=build/checks/trp_eco || status=1; \
 	exit $$status

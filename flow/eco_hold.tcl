@@ -81,11 +81,54 @@ foreach item $endpoints {
 }
 report_eco "after $swapped swaps"
 
-# Write the swaps for flow/eco_apply.tcl
+# Delay the data of what the swaps leave under the margin
+# A path from an input port has no launching gate, and a swap can leave another endpoint short.
+# Where the endpoint has setup to spare at SS, a buffer goes in front of its pin; flow/eco_apply.tcl
+# places and routes it. It is tried here on the extracted wires, without the new nets' wires,
+# which reads its gain a few ps low.
+set delay_cell BUFx2_ASAP7_75t_L
+set setup_room 60.0
+set delays {}
+set block [ord::get_db_block]
+foreach item $endpoints {
+  lassign $item endpoint startpoint
+  set name [get_full_name $endpoint]
+  set hold [get_property $endpoint slack_min]
+  set setup [get_property $endpoint slack_max]
+  if {$hold >= $hold_margin} {
+    continue
+  }
+  if {$setup < $setup_room} {
+    puts [format "Hold ECO: %s holds by %.2f ps and has %.2f ps of setup, no delay" $name $hold $setup]
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $endpoint]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set index [llength $delays]
+  insert_buffer -buffer_cell $delay_cell -load_pins [list $endpoint] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_hold_delay_$index -net_name eco_hold_delay_${index}_net
+  puts [format "Hold ECO: delay before %s, hold %.2f ps before and %.2f ps after without the new wires, setup %.2f ps" \
+    $name $hold [get_property $endpoint slack_min] [get_property $endpoint slack_max]]
+  lappend delays [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $delay_cell [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+report_eco "after [llength $delays] delays, without their wires"
+
+# Write the swaps and delays for flow/eco_apply.tcl
 # The database of this session is not written, because its extraction changed how some 3 nm M2
 # stubs are stored, and the GDS then lacked them (run s06).
 set file [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
 foreach swap $swaps {
   puts $file $swap
+}
+close $file
+set file [open $::env(RESULTS_DIR)/5_4_eco_delays.txt w]
+foreach delay $delays {
+  puts $file $delay
 }
 close $file

@@ -215,7 +215,16 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "ECO patch: [dict size $drivers] existing drivers of the patch's nets may be sized"
+# Only the nets that touch a new cell may be buffered, so that no base path gains a cell.
+set held_nets 0
+foreach net [$block getNets] {
+  if {![dict exists $new_nets [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+    $net setDoNotTouch 1
+    lappend held $net
+    incr held_nets
+  }
+}
+puts "ECO patch: [dict size $drivers] existing drivers of the patch's nets may be sized, $held_nets nets held"
 set_dont_use $::env(DONT_USE_CELLS)
 
 proc legalize_new {block before masters} {
@@ -259,8 +268,12 @@ puts [format "ECO patch: patch pins, setup %.2f ps, hold %.2f ps (both corners)"
 report_checks -path_delay max -corner slow -group_path_count 1 -digits 1 -fields {fanout cap slew}
 
 # Repair the timing of the new logic
-if {$patch_setup < 0 || $patch_hold < 0} {
-  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffering -max_passes 20
+# On s07's database the global route read the patch 50 to 80 ps worse than placement wires, and
+# the worst path ran from close_valid, a scan flop of the one size that drives the new select
+# logic with a 204 ps slew. So the repair works to a 60 ps margin and may buffer as well as size.
+set patch_margin 60
+if {$patch_setup < $patch_margin || $patch_hold < 0} {
+  repair_timing -setup -setup_margin $patch_margin -skip_pin_swap -skip_gate_cloning -max_passes 20
   legalize_new $block $before $masters
   estimate_parasitics -placement
   lassign [patch_slack $endpoints] patch_setup patch_hold
@@ -350,47 +363,10 @@ if {[info exists ::env(ECO_PATCH_STOP)] && $::env(ECO_PATCH_STOP) eq "grt"} {
 }
 
 # Route in detail
-# The router can stop with DRT-1231 on a pin beside the new cells whose net was not touched. The
-# wires of every net on that pin's cell are then destroyed and the route is run again. The pins
-# are read from this session's log, because the error carries only its number.
-set_thread_count $::env(NUM_CORES)
+# flow/eco_route.tcl routes the nets without wires and mends what stops the router.
+source $::env(TRP_FLOW)/eco_route.tcl
 set log_stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "5_5_patch"}]
-set log_file $::env(LOG_DIR)/$log_stem.log
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_5_patch_drc.rpt \
-      -output_maze $::env(RESULTS_DIR)/maze.log -drc_report_iter_step 5 -verbose 1} message]} {
-    break
-  }
-  if {$attempt >= 4 || ![string match *DRT-1231* $message] || ![file exists $log_file]} {
-    utl::error FLW 511 "ECO patch: detailed route stopped: $message"
-  }
-  set file [open $log_file]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
-  close $file
-  set cleared 0
-  foreach {match pin} $pins {
-    set inst [$block findInst [regsub {/[^/]+$} $pin ""]]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-  }
-  if {$cleared == 0} {
-    utl::error FLW 512 "ECO patch: detailed route stopped on DRT-1231 and no wire was left to clear."
-  }
-  puts "ECO patch: route attempt $attempt stopped on a pin without access, wires of $cleared nets destroyed"
-}
-# Keep a routed database that fails the check, so that its open nets can be read
-if {![design_is_routed -verbose]} {
-  write_db $::env(RESULTS_DIR)/5_5_patch_unrouted.odb
-  utl::error FLW 509 "ECO patch: the design has unrouted nets, written to 5_5_patch_unrouted.odb."
-}
+eco_detailed_route $block "ECO patch" $::env(REPORTS_DIR)/5_5_patch_drc.rpt $::env(LOG_DIR)/$log_stem.log
 
 # Fill and write
 # This session never extracts parasitics, so the router's wires are written as they stand.

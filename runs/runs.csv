@@ -30,3 +30,5 @@ r19,final,10,214.758x171.720,42.4,0,5.81,0,0,7903,45611,52.7,flow at the final o
 s08,signoff,10,214.758x171.720,35.1,0,5.81,0,1,7750,45611,52.72,make signoff on r19: SIGNOFF FAIL with 25 passed; clock-pin slew 32.7 ps at TT (s07 pending rows removed); one M3 corner spacing between a signal and a gate copy's clock net; utilization 52.72 over 52.5; own checks pass
 r20,final,10,214.758x171.720,19.5,0,-0.83,0,0,7644,44688,52.4,placement of r19 with gate groups of 24 within 24 um (617 gates) and hold to 9 ps at the global route (877 buffers); no overflow; 0 router markers; hold ECO 2 swaps; one scan_in path left at -0.83 ps
 s09,signoff,10,214.758x171.720,21.9,0,-1.4,0,0,7644,44688,52.43,make signoff on r20: SIGNOFF FAIL with 27 passed; only hold at FF fails by 1.4 ps on scan_in[6] to one scan input; utilization 52.43%; routing drc lvs clean; clock-pin slew 43.2 ps; own checks pass
+r21,final,10,214.758x171.720,19.5,0,5.36,0,0,7644,44691,52.4,hold ECO of r20 with delay buffers: 2 gate swaps and 3 BUFx2 before scan_in[6]'s first scan input and two queue write-data pins; placed with every other cell locked and routed on the routed database (6 nets); 54 router markers read on wires of r20 (supply against clock root nets) none on nets routed here
+s10,signoff,10,214.758x171.720,21.3,0,5.36,0,0,7644,44691,52.43,signoff on r21: SIGNOFF PASS with 28 passed; hold at FF +5.36 ps setup at SS +21.3 ps in func; routing drc lvs clean; clock-pin slew 43.2 ps; port skew 27.2 ps; own checks pass (insertion 301.4 ps skew 69.2 ps)

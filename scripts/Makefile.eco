@@ -51,7 +51,7 @@ $(ECO_STAMPS)/synth.hash: flow-force
 	  $(sort $(wildcard rtl/*.sv)) $(ECO_PATCHES) constraints/trp_flow.sdc constraints/trp_func.sdc scripts/Makefile.eco
 
 $(ECO_STAMPS)/patch.hash: $(ECO_STAMPS)/synth.hash $(ECO_BASE_STAMP) flow-force
-	@scripts/stage_hash.sh $@ "$(ECO_BASE_RESULTS)" $< flow/eco_patch_read.tcl scripts/eco_patch.py flow/eco_patch.tcl \
+	@scripts/stage_hash.sh $@ "$(ECO_BASE_RESULTS)" $< flow/eco_patch_read.tcl scripts/eco_patch.py flow/eco_patch.tcl flow/eco_route.tcl \
 	  $(ECO_BASE_RESULTS)/1_2_yosys.v $(ECO_BASE_RESULTS)/5_route.odb $(ECO_BASE_RESULTS)/5_route.sdc
 
 $(ECO_STAMPS)/final.hash: $(ECO_STAMPS)/patch.hash flow-force
@@ -125,3 +125,16 @@ function-eco:
 	$(MAKE) --no-print-directory eco-tree
 	$(MAKE) --no-print-directory eco-cases
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function-eco
+
+# ECO revision checks for continuous integration
+# The function checks that take seconds, the flow's synthesis of the ECO revision, and sign-off's
+# early checks on that netlist.
+.PHONY: ci-eco
+ci-eco:
+	$(MAKE) --no-print-directory eco-tree
+	$(MAKE) --no-print-directory eco-cases
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci-eco
+	rm -f $(FLOW_WORK)/results/asap7/trp/$(ECO_VARIANT)_ci/clock_period.txt
+	$(call eco_synth,$(ECO_VARIANT)_ci,$(ECO_TREE)/rtl) >build/eco/ci_synth.log 2>&1 || { tail -20 build/eco/ci_synth.log; exit 1; }
+	signoff run $(ECO_SIGNOFF_CONFIG) --early $(FLOW_WORK)/results/asap7/trp/$(ECO_VARIANT)_ci/1_2_yosys.v \
+	  --out build/signoff/ci-eco-early

@@ -666,6 +666,7 @@ def main():
     parser.add_argument("--anchor", default="close_valid",
                         help="register of a module beside which its new registers are clocked and stitched")
     parser.add_argument("--leaf-radius", type=float, default=5.0, help="clock leaf search radius in um")
+    parser.add_argument("--leaf-reach", type=float, default=40.0, help="widest clock leaf search in um")
     parser.add_argument("--leaf-limit", type=int, default=12, help="flops that a clock leaf may clock")
     parser.add_argument("--leaf-added", type=int, default=5, help="new flops that one clock leaf may take")
     parser.add_argument("--dbu", type=int, default=1000)
@@ -1292,9 +1293,11 @@ def main():
                         sinks = flop_sinks(net)
                         if sinks and clock_source(net) == (port, False):
                             ungated[port][net] = sinks
-                # Widen the search by 5 um at a time while every leaf in reach is full.
+                # Widen the search by 5 um at a time while every leaf in reach is full. On the final
+                # base layout the ungated registers hang on balance buffers of 2 to 10 flops each, and
+                # pipe 0's close register has only two such leaves within 25 um.
                 reach = radius
-                while not candidates and reach <= radius + 4 * 5 * args.dbu:
+                while not candidates and reach <= args.leaf_reach * args.dbu:
                     for net, sinks in ungated[port].items():
                         nearest = min(distance(database.center(inst), anchor_place) for inst in sinks)
                         if nearest <= reach and len(sinks) + added[net] < args.leaf_limit \

@@ -1,6 +1,31 @@
-# TRP ECO revision sign-off configuration: the function part
-include = "signoff/trp_eco.limits.toml"
+# TRP ECO revision sign-off configuration: the implementation's part
+# The ECO revision is the base revision's routed database with the starvation rule patched in
+# (make eco-final). Its RTL is build/eco/tree, made by make eco-tree from the patches in eco/.
+include = ["signoff/trp_eco.limits.toml", "signoff/trp_shared.toml"]
 design = "eco/design.json"
+
+# The ECO variant's results, and the base revision's database that the ECO starts from
+[vars]
+results = "build/flow/results/asap7/trp/trp_eco"
+base = "build/flow/results/asap7/trp/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+# The ECO leaves the clock tree, the pins, their order and the outline as they are. The new
+# registers are new sinks of existing clock leaves.
+[frozen]
+start = "$base/6_final.odb"
+keep = ["clock_tree", "pins", "pin_order", "outline"]
+except = ["u_pipe0.u_bin_table.starve_*", "u_pipe1.u_bin_table.starve_*"]
+reason = "the starvation rule's 28 registers (starve_count and starve_pick in each pipe's bin table) join existing clock leaves as new sinks"
+
+# The ECO moves at most 400 existing instances
+[[goal]]
+figure = "cells_moved"
+max = 400
 
 # The platform ships fakeram7_64x256 as an empty stub, so the queue macro takes the project's model
 [[macro]]
@@ -9,9 +34,3 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_64x256"
 model = ["build/eco/tree/models/fakeram7_64x256.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped after floorplan and the chains are stitched by location after global placement"

@@ -10,54 +10,55 @@ The block is one flat level in ASAP7 at 1.0 GHz, with 12 `fakeram_256x64` tag-bu
 
 ![TRP routed (run r19): pipe 0 north, pipe 1 south, tag-buffer macros along both long edges, warp queues in the east corners, cells coloured by unit, pins on their edges](doc/trp_routed.png)
 
-TRP is not signed off. The last full sign-off run, s09 (`make signoff` on the layout that the
-committed flow builds, run r20, commit c80c1b6 of the flow), passes every check but one at the final
-outline (die 219.078 x 176.040 um, 38,566 um2): one scan input path, `scan_in[6]` to
-`u_pipe0.u_xfer.write_tile[2]`, misses hold at FF by 1.4 ps in both modes. The run before it, s08
-on r19, held hold by 5.8 ps but came to 52.72% utilization against 52.5% and one M3 corner spacing
-marker. Each miss stands in `signoff/pending` with its figure. The design is flat, so the
-requirements' check of flat timing across a hierarchy does not apply.
+The base revision `trp` is signed off: run s10 (`signoff run signoff/trp.toml` on the layout r21
+that the committed flow builds) gives SIGNOFF PASS, 28 checks passed, and every own check passes. The
+die is 219.078 x 176.040 um (38,566 um2), the core 214.758 x 171.720 um, utilization 52.43%. The
+design is flat, so the requirements' check of flat timing across a hierarchy does not apply.
 
 The ECO revision `trp_eco` (the starvation rule) is specified, reviewed and patched in `eco/`, and
-its testbench, coverage, mutants and pipeline model pass on the patched sources. Its layout stage on
-the routed database is not finished, and it is not signed off.
+its testbench, coverage, mutants and pipeline model pass on the patched sources. Its layout stage
+and sign-off are described below under "ECO revision".
 
 ## Targets and results
 
-SS is 0.63 V and 100 C with 5% OCV. Figures come from s09 (layout r20, flow commit c80c1b6) unless
-the run column says otherwise.
+SS is 0.63 V and 100 C with 5% OCV. The `trp` figures come from s10 (layout r21) unless the run
+column says otherwise. The `trp_eco` column is described under "ECO revision".
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Tile of single-tag quads at the transfer port | at most 256 cycles | 256 cycles | s09, bench `test=workload` |
-| `pass_ack` after the last beat of a pass | 9 + N cycles (7 + N after cycle 0) | 11 cycles with N = 5 | s09, bench `test=workload` |
-| Placed cells | about 41,000 (corrected from 48,000, r02 and r07) | 40,622 at placement (r07), 44,688 routed | r07, s09 |
-| Setup slack, SS and FF, both modes | at least 0 | +21.9 ps at SS, +206.0 ps at FF | s09 |
-| Hold slack, SS and FF, both modes | at least 0, about 5 ps left at FF | +3.6 ps at SS, -1.4 ps at FF on one path (miss); +5.8 ps at FF in s08 | s09, s08 |
-| Utilization on the routed layout | 52%, held within half a point | 52.43% (s08: 52.72%) | s09, s08 |
-| Die area | at most 38,700 um2, 1.25:1 | 38,566 um2, core 214.758 x 171.720 um | s09 |
-| `gpu_clk` insertion delay at SS | at most 350 ps | 302.2 ps | s09, own check |
-| `gpu_clk` skew at SS, flop and macro clock pins | at most 80 ps | 69.9 ps | s09, own check |
-| Port skew | at most 50 ps | 28.0 ps | s09 |
-| Clock-pin slew at TT | at most 60 ps | 43.2 ps (s07: 69.9 ps) | s09 |
-| Static 0.73 drop | at most 3% per rail | 0.73% | s09 |
-| SLVT share | at most 35% of cells | 9.09% | s09, own check |
-| Signals on M1 to M7, power on M8 and M9 | as stated | signals on M2 to M7 | s09 |
-| DRC, LVS, router markers | none | 0 DRC markers beyond a stock block, LVS clean, 0 router markers (s08 had one M3 corner spacing) | s09 |
-| Free rows beside each close register for the ECO | at least 80 um2 | 1,937 and 2,164 um2 | s09, own check |
-| RTL line and branch coverage | at least 90% | 100% and 100% | s09 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | s09 |
-| Scan chains | eight, seven on `gpu_clk`, one on `ring_clk` | eight of 1,553 to 1,554 and 509 flops, each shifts | s09, own check |
-| Control outputs after reset, four-state | none unknown | none unknown | s09, own check |
+| Target | Specification | `trp` measured | Run | `trp_eco` measured |
+|---|---|---|---|---|
+| Tile of single-tag quads at the transfer port | at most 256 cycles | 256 cycles | s10, bench `test=workload` | not yet run |
+| `pass_ack` after the last beat of a pass | 9 + N cycles (7 + N after cycle 0) | 11 cycles with N = 5 | s10, bench `test=workload` | not yet run |
+| Placed cells | about 41,000 (corrected from 48,000, r02 and r07) | 40,622 at placement (r07), 44,691 routed | r07, s10 | not yet run |
+| Setup slack, SS and FF, both modes | at least 0 | +21.3 ps at SS, +205.9 ps at FF | s10 | not yet run |
+| Hold slack, SS and FF, both modes | at least 0, about 5 ps left at FF | +25.0 ps at SS, +5.36 ps at FF | s10 | not yet run |
+| Utilization on the routed layout | 52%, held within half a point | 52.43% | s10 | not yet run |
+| Die area | at most 38,700 um2, 1.25:1 | 38,566 um2, core 214.758 x 171.720 um | s10 | not yet run |
+| `gpu_clk` insertion delay at SS | at most 350 ps | 301.4 ps | s10, own check | not yet run |
+| `gpu_clk` skew at SS, flop and macro clock pins | at most 80 ps | 69.2 ps | s10, own check | not yet run |
+| Port skew | at most 50 ps | 27.2 ps | s10 | not yet run |
+| Clock-pin slew at TT | at most 60 ps | 43.2 ps (s07: 69.9 ps) | s10 | not yet run |
+| Static drop | at most 3% per rail | 0.73% | s10 | not yet run |
+| SLVT share | at most 35% of cells | 9.09% | s10, own check | not yet run |
+| Signals on M1 to M7, power on M8 and M9 | as stated | signals on M2 to M7 | s10 | not yet run |
+| DRC, LVS, routing | none | 0 DRC markers beyond a stock block, LVS clean, no open or short | s10 | not yet run |
+| Free rows beside each close register for the ECO | at least 80 um2 | 1,937 and 2,164 um2 | s10, own check | not judged |
+| Existing instances moved by the ECO | at most 400 | not applicable | | not yet run |
+| RTL line and branch coverage | at least 90% | 100% and 100% | s10 | not yet run |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | s10 | not yet run |
+| Scan chains | eight, seven on `gpu_clk`, one on `ring_clk` | eight of 1,553 to 1,554 and 509 flops, each shifts | s10, own check | not yet run |
+| Control outputs after reset, four-state | none unknown | none unknown | s10, own check | not yet run |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | s10 | not yet run |
 
-The worst paths of s09:
+The worst paths of s10:
 
-- Setup at SS: `warp0_ready` into `u_pipe0.u_warp_queue.read_pointer[5]`, +21.9 ps, then the same port into `read_pointer[6]` (+30.9 ps) and `warp1_ready` into pipe 1's queue macro (+31.3 ps).
-- Hold at FF: `scan_in[6]` through its port buffer to the scan input of `u_pipe0.u_xfer.write_tile[2]`,
-  -1.4 ps in both modes (the only endpoint under 0 of 24,720). The next is `u_pipe0.u_bin_table.close_data[217]` into the write data of pipe 0's queue macro, +2.9 ps.
+- Setup at SS: `warp0_ready` into `u_pipe0.u_warp_queue.read_pointer[5]`, +21.3 ps.
+- Hold at FF, both modes: `u_pipe0.u_bin_table.close_data[199]` into the write data of pipe 0's
+  queue macro, +5.36 ps, then `close_data[210]` there and a scan link in pipe 1's warp queue (+5.6 ps).
+  The hold ECO of r21 put a delay buffer before the first scan input of `scan_in[6]`, which missed by
+  1.4 ps in s09, and before two queue write-data pins.
 
 Each run is recorded in `runs/` (`runs/runs.csv` and one record per run that decided something).
-Runs r19 and r20 brought the block to the final outline, and s08 and s09 are their sign-off runs.
+Runs r19 to r21 brought the block to the final outline and closed it; s08 to s10 are their sign-off runs.
 
 ## Using the repository
 
