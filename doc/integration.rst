@@ -61,12 +61,12 @@ pin order with two pins swapped each fail it.
 Outline and pins
 ----------------
 
-The figures in this section are from the base layout of run r19. The die is
+The figures in this section are from the base layout of run r21. The die is
 219.078 x 176.040 um, and the ECO revision keeps it. There are 1,053 signal
 pins and no pin on the north edge. West and east pins are counted from south
 to north, south pins from west to east, as ``<rev>_pins.txt`` gives them.
 
-.. list-table:: Pins by edge (run r19)
+.. list-table:: Pins by edge (run r21)
    :header-rows: 1
    :widths: 12 16 14 58
 
@@ -117,7 +117,7 @@ and every crossing between them is synchronized inside the block. The timing
 views give the tree's latency from the pin as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on the clock pins.
 
-.. list-table:: Clock tree latency from the pin in the timing views, rise and fall (run r19)
+.. list-table:: Clock tree latency from the pin in the timing views, rise and fall (run r21)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -127,15 +127,15 @@ views give the tree's latency from the pin as ``min_clock_tree_path`` and
      - FF, earliest
      - FF, latest
    * - ``gpu_clk``
-     - 212.9 / 227.1 ps
-     - 283.9 / 306.6 ps
-     - 155.7 / 161.2 ps
-     - 198.6 / 208.0 ps
+     - 205.8 / 219.9 ps
+     - 279.8 / 299.4 ps
+     - 147.3 / 153.1 ps
+     - 197.4 / 207.9 ps
    * - ``ring_clk``
-     - 105.8 / 115.6 ps
-     - 127.3 / 137.8 ps
-     - 71.9 / 73.8 ps
-     - 89.3 / 93.1 ps
+     - 105.2 / 115.0 ps
+     - 125.6 / 136.1 ps
+     - 71.7 / 73.6 ps
+     - 87.9 / 91.4 ps
 
 The port budgets of the TRP specification (Timing budget) count from the mean
 clock arrival at the block's registers, so the top must clock its own port
@@ -156,7 +156,7 @@ table compares it with flat timing of the block at FF, which is OpenSTA with
 ``trp.v``, ``trp.spef``, the FF libraries and the same copy of the SDC, at its
 output load of 3 fF.
 
-.. list-table:: Clock-to-output at FF, FF view against flat timing (run r19, 3 fF)
+.. list-table:: Clock-to-output at FF, FF view against flat timing (run r21, 3 fF)
    :header-rows: 1
    :widths: 22 10 17 17 17 17
 
@@ -168,88 +168,91 @@ output load of 3 fF.
      - View less earliest
    * - ``warp0_valid``
      - rise
-     - 383.0 ps
-     - 398.5 ps
-     - 287.9 ps
-     - 95.2 ps
+     - 371.4 ps
+     - 386.4 ps
+     - 285.3 ps
+     - 86.0 ps
    * - ``warp0_valid``
      - fall
-     - 398.6 ps
-     - 414.8 ps
-     - 288.5 ps
-     - 110.0 ps
+     - 386.4 ps
+     - 402.3 ps
+     - 286.0 ps
+     - 100.4 ps
    * - ``warp1_valid``
      - rise
-     - 367.4 ps
-     - 382.0 ps
-     - 279.8 ps
-     - 87.6 ps
+     - 357.4 ps
+     - 371.4 ps
+     - 269.6 ps
+     - 87.8 ps
    * - ``warp1_valid``
      - fall
-     - 373.7 ps
-     - 388.7 ps
-     - 284.4 ps
-     - 89.3 ps
+     - 363.7 ps
+     - 378.2 ps
+     - 274.3 ps
+     - 89.4 ps
    * - ``xfer0_ready``
      - rise
-     - 300.9 ps
-     - 312.2 ps
-     - 263.6 ps
-     - 37.3 ps
+     - 297.0 ps
+     - 308.1 ps
+     - 253.4 ps
+     - 43.6 ps
    * - ``xfer1_ready``
      - fall
-     - 318.4 ps
-     - 330.6 ps
-     - 264.1 ps
-     - 54.3 ps
+     - 299.8 ps
+     - 311.1 ps
+     - 253.9 ps
+     - 45.9 ps
    * - ``xfer0_pass_ack``
      - fall
-     - 401.3 ps
-     - 417.3 ps
-     - 289.2 ps
-     - 112.1 ps
+     - 392.6 ps
+     - 408.2 ps
+     - 283.0 ps
+     - 109.6 ps
    * - ``xfer1_pass_ack``
      - rise
-     - 391.7 ps
-     - 407.2 ps
-     - 298.8 ps
-     - 92.9 ps
+     - 383.0 ps
+     - 398.0 ps
+     - 282.3 ps
+     - 100.7 ps
    * - ``warp0_data[0]``
      - rise
-     - 235.7 ps
-     - 244.0 ps
-     - 213.4 ps
-     - 22.3 ps
+     - 228.9 ps
+     - 236.7 ps
+     - 205.8 ps
+     - 23.1 ps
    * - ``warp0_data[128]``
      - rise
-     - 237.1 ps
-     - 244.9 ps
-     - 214.1 ps
-     - 23.0 ps
+     - 228.7 ps
+     - 236.0 ps
+     - 205.6 ps
+     - 23.1 ps
    * - ``warp1_data[164]``
      - rise
-     - 255.3 ps
-     - 264.0 ps
-     - 231.0 ps
-     - 24.2 ps
+     - 253.3 ps
+     - 261.9 ps
+     - 228.3 ps
+     - 25.0 ps
 
 The handshake outputs are ANDed with the reset synchronizer's output, whose
-path is the latest, so the view is 88 to 112 ps later than their earliest
-clock-to-output. Over every data bit the view is at most 24.2 ps late. The FF
-view is also 8 to 16 ps earlier than the latest flat path at 3 fF. The cause
-was not traced, and the SS view was not compared with flat timing.
+path is the latest, so the view is 86 to 110 ps later than their earliest
+clock-to-output. Over every data bit the view is at most 25.5 ps late
+(``warp1_data[100]`` rising). On the outputs in the table the FF view is also
+7 to 16 ps earlier than the latest flat path at 3 fF, and on every output but
+``scan_out`` it is 2.6 to 15.9 ps earlier. The cause was not traced, and the
+SS view was not compared with flat timing.
 
-The ``scan_out`` tables of the FF view start at 11.52 fF, and from there up
-they lie below even the earliest flat figure (``scan_out[0]`` falling at
-23.04 fF: 334.6 ps in the view, 373.2 to 422.3 ps flat). These pins are driven
-by the last flop of each chain over a long wire, which the view does not
-follow. Time ``scan_out`` in shift mode from the SS view with margin, or flat.
+The ``scan_out`` tables of the FF view start at 11.52 fF (23.04 fF on chains
+0, 3 and 6), and from 23.04 fF up they lie below even the earliest flat figure
+(``scan_out[0]`` falling at 23.04 fF: 326.0 ps in the view, 365.3 to 413.7 ps
+flat). These pins are driven by the last flop of each chain over a long wire,
+which the view does not follow. Time ``scan_out`` in shift mode from the SS
+view with margin, or flat.
 
 The view's hold requirement at the inputs is below flat timing's, which
 makes hold look better at the top than it is. Flat figures include the SDC's
 10 ps hold uncertainty.
 
-.. list-table:: Hold requirement at the inputs at FF, from the clock edge at the pin (run r19)
+.. list-table:: Hold requirement at the inputs at FF, from the clock edge at the pin (run r21)
    :header-rows: 1
    :widths: 22 10 22 22 24
 
@@ -260,34 +263,34 @@ makes hold look better at the top than it is. Flat figures include the SDC's
      - View less flat
    * - ``xfer{p}_tags``
      - 384
-     - 92.4 to 125.9 ps
-     - 115.9 to 148.7 ps
-     - -24.5 to -20.2 ps
+     - 85.5 to 120.3 ps
+     - 108.4 to 141.3 ps
+     - -24.7 to -19.9 ps
    * - ``xfer{p}_tile``
      - 24
-     - 92.5 to 124.9 ps
-     - 115.9 to 146.8 ps
-     - -24.2 to -20.3 ps
+     - 87.2 to 119.8 ps
+     - 110.3 to 141.3 ps
+     - -24.6 to -21.2 ps
    * - ``xfer{p}_valid``, ``_first``, ``_pass_end``
      - 6
-     - 99.8 to 122.6 ps
-     - 124.1 to 144.7 ps
-     - -24.3 to -20.6 ps
+     - 89.3 to 116.7 ps
+     - 112.8 to 138.5 ps
+     - -24.0 to -20.2 ps
    * - ``warp{p}_ready``
      - 2
-     - 116.6 to 127.8 ps
-     - 140.0 to 151.0 ps
-     - -23.4 to -23.2 ps
+     - 109.8 to 122.9 ps
+     - 131.3 to 144.9 ps
+     - -24.1 to -21.4 ps
    * - ``ring_in_valid``, ``ring_in_data``
      - 49
-     - -4.4 to 41.4 ps
-     - 14.0 to 57.4 ps
-     - -18.4 to -16.0 ps
+     - -4.9 to 40.8 ps
+     - 13.4 to 56.7 ps
+     - -18.3 to -15.9 ps
    * - ``scan_in``
      - 8
-     - 42.0 to 128.3 ps
-     - 58.1 to 150.4 ps
-     - -23.6 to -16.1 ps
+     - 41.8 to 111.4 ps
+     - 57.9 to 134.6 ps
+     - -23.2 to -16.1 ps
 
 Hold view
 ~~~~~~~~~
@@ -311,10 +314,12 @@ views' tree latency off every arc::
    ...
    set_propagated_clock [all_clocks]
 
-This was run once on the r19 views, with a top that holds only the ``trp``
-instance and 3 fF on every output. It gave ``warp0_valid`` 288.4 ps earliest
-and 383.6 ps latest (flat 287.9 ps, FF view 383.0 ps), and a hold requirement
-of 137.0 ps at ``xfer1_tags[0]`` falling, as flat timing does.
+This was run on the r21 views, with a top that holds only the ``trp``
+instance and 3 fF on every output. It gave ``warp0_valid`` rising 286.0 ps
+earliest and 372.1 ps latest (flat 285.3 ps, FF view 371.4 ps at 3 fF), and a
+hold requirement of 131.5 ps at ``xfer1_tags[0]`` falling, as flat timing
+does. Both arrivals are 0.7 ps later than the figures at 3 fF, because the
+timer adds the view's pin capacitance (0.57 fF) to the top's load.
 
 ``gpu_clk``, ``ring_clk`` and ``scan_en`` (held at 0 in the functional mode)
 have no hold value, and neither have the two reset pins, whose hold check the
@@ -334,8 +339,10 @@ run during either reset. The rules seen at the ports are in the TRP interface
 (Resets).
 
 There are eight scan chains, ``scan_in[k]`` to ``scan_out[k]``, seven on
-``gpu_clk`` and chain 7 on ``ring_clk``. The chains invert, because the scan
-flop has only QN. ``scan_en`` is also the test enable of every clock gate.
+``gpu_clk`` and chain 7 on ``ring_clk``. Each scan flop has only QN, so a chain
+with an odd number of flops inverts (chains 0, 1, 3, 5 and 7 in run r21, of
+1,553 and 509 flops) and one with an even number (chains 2, 4 and 6, of 1,554)
+does not. ``scan_en`` is also the test enable of every clock gate.
 Use ``<rev>_shift.sdc`` for shift timing, with both clocks at 10 ns.
 
 Power and IR drop
@@ -344,10 +351,13 @@ Power and IR drop
 The block's grid has M1 and M2 rails, M5 and M6 straps and M7, with M8 and M9
 for power only. The specification allows a static drop of 3% on each rail at
 the typical corner (0.7 V), which is 21 mV on ``VDD`` and 21 mV on ``VSS``.
-Sign-off of run s08 on the r19 layout read 76.2 mW and 0.73% within the
-block. Whatever the top's grid drops on the way to the M9 pins comes on top of
-the block's own, so the top must keep its own share within the remaining
-2.27% (15.9 mV) of each rail.
+Sign-off of run s10 on the r21 layout read 75.36 mW, and a drop within the
+block of 0.681% (4.77 mV) on ``VDD`` and 0.729% (5.10 mV) on ``VSS``.
+These are estimates, because the fakeram macros' power is only what their
+Liberty and the specification's macro budget give.
+Whatever the top's grid drops on the way to the M9 pins comes on top of the
+block's own, so the top must keep its own share within the remaining 2.32%
+(16.2 mV) of ``VDD`` and 2.27% (15.9 mV) of ``VSS``.
 
 ECO revision
 ------------
@@ -404,7 +414,8 @@ The views do not cover the following, so the top must check them itself:
   pins and its own OCV,
 * the skew between its port registers and the block's mean clock arrival,
   within 50 ps,
-* its own static drop to the M9 pins, within 2.27% of each rail,
+* its own static drop to the M9 pins, within 2.32% of ``VDD`` and 2.27% of
+  ``VSS``,
 * its own chain stitching and ``scan_en`` across the block,
 * DRC and LVS with the block's GDS, in which the fakeram cells are empty,
 * that both clocks run during either reset.

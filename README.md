@@ -8,7 +8,7 @@ the configuration register ring holds the identity, control, status and fourteen
 The block is one flat level in ASAP7 at 1.0 GHz, with 12 `fakeram_256x64` tag-buffer macros and
 2 `fakeram7_64x256` warp-queue macros.
 
-![TRP routed (run r19): pipe 0 north, pipe 1 south, tag-buffer macros along both long edges, warp queues in the east corners, cells coloured by unit, pins on their edges](doc/trp_routed.png)
+![TRP routed (run r21): pipe 0 north, pipe 1 south, tag-buffer macros along both long edges, warp queues in the east corners, cells coloured by unit, pins on their edges](doc/trp_routed.png)
 
 The base revision `trp` is signed off: run s10 (`signoff run signoff/trp.toml` on the layout r21
 that the committed flow builds) gives SIGNOFF PASS, 28 checks passed, and every own check passes. The
