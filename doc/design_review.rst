@@ -136,9 +136,10 @@ findings E1 to E9. The fixes are in the sections ECO revision of TRP
 specification and TRP interface. A testbench run of the ECO revision runs on
 the ECO tree with the plusargs given (``make function-eco``). The bench runs,
 coverage, mutants and the Murphi model of the ECO copy have been run and
-passed on the ECO tree. The ECO stage on the routed database and the
-``trp_eco`` sign-off run have not been made yet, and rows that rest on them
-stand at not yet run.
+passed on the ECO tree. The ECO stage on the routed database reached the
+detailed route in run r22 and stopped there with router markers, so the
+``trp_eco`` sign-off run has not been made, and rows that rest on it stand at
+not yet run.
 
 .. list-table::
    :header-rows: 1
@@ -179,13 +180,13 @@ stand at not yet run.
      - Medium
      - No leaf that clocks a port-facing flop is used. Each pipe uses the leaf of ``close_valid``, and pipe 0's leaf buffer is resized in place if its arrival moves by more than 10 ps. The ECO script reports the leaf arrivals, insertion delay, skew and ``warp{p}_valid`` setup slack before and after the edit.
      - ECO stage's report (``warp{p}_valid`` slack, leaf arrival, skew), ``trp_eco`` sign-off run
-     - not yet run
+     - not met as written: the stage spreads the flops over ungated leaves within 40 um of ``close_valid``, at most five a leaf, and neither excludes port-facing leaves, resizes a leaf buffer nor reports ``warp{p}_valid`` slack (r22); sign-off not yet run
    * - E6
      - The cell table was short by about 10 cells a pipe. The terms of the chosen entry alone take 10 AND cells.
      - Low
      - The table is restated for the registered choice: about 115 cells and 14 flops a pipe, about 230 cells and 28 flops over both pipes, against the requirements' estimate of about 100 gates and 10 flops.
      - ECO stage's report (new cells and flops), ``trp_eco`` sign-off run
-     - not yet run
+     - miss: the functional patch holds 2,004 gates and 28 flops, with 921 cells removed (r22)
    * - E7
      - The count flops were left ungated because they were said to change in every cycle, but they hold at 0 while the queue is busy and at their top value once saturated.
      - Low
@@ -197,7 +198,7 @@ stand at not yet run.
      - Low
      - About 160 moved existing instances are expected (about 80 changed cells and one neighbour each), and the new cells go into free rows. The ECO script reports the count, and a count over 400 fails the stage.
      - ECO stage's report (moved instances)
-     - not yet run
+     - 9 existing instances moved and 19 resized at placement (r22); the route did not finish
    * - E9
      - Five new inverting scan flops after ``close_valid`` would invert every later flop and ``scan_out`` and lengthen the chain by five, and in pipe 1 the link into them crossed clock leaves. Neither the scan shift test nor the hold check was told.
      - Low

@@ -375,17 +375,18 @@ the supplies and both SDC files are those of the base revision.
    * - Function
      - starvation close in each pipe, TRP interface (ECO revision)
    * - Cells
-     - about 230 new cells and 28 flops, and at most 400 existing instances moved (estimate)
+     - a patch of 2,004 gates and 28 flops with 921 cells removed, 9 existing instances moved and 19 resized (run r22, before detailed routing)
    * - Clock
-     - the 14 new flops of each pipe join the ungated leaf of that pipe's ``close_valid``
+     - the 14 new flops of each pipe join ungated ``gpu_clk`` leaves within 40 um of that pipe's ``close_valid``, at most five on a leaf
    * - Scan
-     - chains 1 and 2 grow by 14 flops, to 1,567 and 1,568, with the same polarity at ``scan_out``
+     - the 14 new flops of each pipe follow ``close_valid`` in its chain, so that chain grows by 14 and keeps its polarity at ``scan_out``
    * - Identity word
      - the same, so a testbench must be told which revision it runs
    * - Views
      - the ECO revision's own files, built with ``VIEWS_REVISION=trp_eco``
 
-No layout of the ECO revision has been run yet, so none of its figures exist.
+The ECO revision's layout stage has not finished (run r22 stopped in detailed routing), so none of
+its figures exist.
 The table lists the figures that this document gives for the base revision.
 
 .. list-table:: ECO revision figures

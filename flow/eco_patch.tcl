@@ -292,16 +292,32 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A net whose pins did not change is marked by disconnecting and connecting one pin, because the
+# global router otherwise leaves it without a guide (12 such nets in the first route on r21).
 set rerouted 0
 foreach name [lsort -unique $dirty] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    set iterms [$net getITerms]
+    if {[llength $iterms] > 0} {
+      set iterm [lindex $iterms 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
     incr rerouted
   }
 }
 puts "ECO patch: wires of $rerouted nets destroyed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_patch.rpt
+set unguided 0
+foreach name [lsort -unique $dirty] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+puts "ECO patch: $unguided nets without wires have no guide after the global route"
 estimate_parasitics -global_routing
 report_slack "global route"
 lassign [patch_slack $endpoints] patch_setup patch_hold
@@ -364,9 +380,95 @@ if {[info exists ::env(ECO_PATCH_STOP)] && $::env(ECO_PATCH_STOP) eq "grt"} {
 
 # Route in detail
 # flow/eco_route.tcl routes the nets without wires and mends what stops the router.
+# Give the router eight passes a round. The patch's first pass leaves about 7,000 markers, and the
+# count fell to 434 by the sixth pass and to 313 by the eleventh. After the third pass the router
+# works only where markers remain, a minute or two a pass.
 source $::env(TRP_FLOW)/eco_route.tcl
+set ::eco_route_iterations 8
+
+# Guide a net that the incremental global route leaves without guides
+# The first route of the patch left 12 nets without wires, and the global route gave them no guide
+# when they were marked, so the router never saw them. Each gets guides on M2 to M4 over its pins.
+rename eco_mark_dirty eco_mark_dirty_global
+proc eco_mark_dirty {block names} {
+  set marked [eco_mark_dirty_global $block $names]
+  set tech [[ord::get_db] getTech]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] ne "NULL" || [llength [$net getGuides]] > 0} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+      lappend pins [$bterm getName]
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set margin 2000
+    set box [odb::Rect]
+    $box init [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+      [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]
+    foreach layer_name {M2 M3 M4} {
+      set layer [$tech findLayer $layer_name]
+      odb::dbGuide_create $net $layer $layer $box 0
+    }
+    puts "ECO patch: $name had no guide after the global route, guides over its pins on M2 to M4 ($pins)"
+  }
+  return $marked
+}
 set log_stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "5_5_patch"}]
-eco_detailed_route $block "ECO patch" $::env(REPORTS_DIR)/5_5_patch_drc.rpt $::env(LOG_DIR)/$log_stem.log
+set drc_report $::env(REPORTS_DIR)/5_5_patch_drc.rpt
+
+# Route again every net of a marker that the router could not mend
+# The router cannot move a routed net that has no guide, so a new net that the global route led
+# through a full track keeps its short. Each round destroys the wires of every net in such a
+# marker, old ones too, gives them guides and routes them again.
+for {set round 1} {1} {incr round} {
+  if {![catch {eco_detailed_route $block "ECO patch" $drc_report $::env(LOG_DIR)/$log_stem.log} message]} {
+    break
+  }
+  # The error carries only its number
+  if {$round >= 3 || ![string match "*FLW-0525*" $message]} {
+    utl::error FLW 513 "ECO patch: $message"
+  }
+  set file [open $drc_report]
+  set text [read $file]
+  close $file
+  set names {}
+  foreach marker [regexp -all -inline -line {^\s*srcs:.*$} $text] {
+    set nets {}
+    set mine 0
+    foreach {match name} [regexp -all -inline {net:(\S+)} $marker] {
+      if {$name ni {VDD VSS}} {
+        lappend nets $name
+      }
+      if {[dict exists $::eco_routed_nets $name]} {
+        set mine 1
+      }
+    }
+    if {$mine} {
+      lappend names {*}$nets
+    }
+  }
+  set names [lsort -unique $names]
+  set marked [eco_mark_dirty $block $names]
+  foreach name $names {
+    dict set ::eco_routed_nets $name 1
+  }
+  puts "ECO patch: route round $round left markers, [llength $names] nets in them routed again ($marked marked)"
+}
 
 # Fill and write
 # This session never extracts parasitics, so the router's wires are written as they stand.

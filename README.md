@@ -16,8 +16,9 @@ die is 219.078 x 176.040 um (38,566 um2), the core 214.758 x 171.720 um, utiliza
 design is flat, so the requirements' check of flat timing across a hierarchy does not apply.
 
 The ECO revision `trp_eco` (the starvation rule) is specified, reviewed and patched in `eco/`, and
-its testbench, coverage, mutants and pipeline model pass on the patched sources. Its layout stage
-and sign-off are described below under "ECO revision".
+its testbench, coverage, mutants and pipeline model pass on the patched sources. Its layout stage on the routed
+base database has not finished: the detailed route of the patch ended with router markers (run
+r22), so `trp_eco` has no layout and is not signed off, and release 1.0 is not made.
 
 ## Targets and results
 
@@ -26,8 +27,8 @@ column says otherwise. The `trp_eco` column is described under "ECO revision".
 
 | Target | Specification | `trp` measured | Run | `trp_eco` measured |
 |---|---|---|---|---|
-| Tile of single-tag quads at the transfer port | at most 256 cycles | 256 cycles | s10, bench `test=workload` | not yet run |
-| `pass_ack` after the last beat of a pass | 9 + N cycles (7 + N after cycle 0) | 11 cycles with N = 5 | s10, bench `test=workload` | not yet run |
+| Tile of single-tag quads at the transfer port | at most 256 cycles | 256 cycles | s10, bench `test=workload` | 256 cycles (`make ci-eco`) |
+| `pass_ack` after the last beat of a pass | 9 + N cycles (7 + N after cycle 0) | 11 cycles with N = 5 | s10, bench `test=workload` | 11 cycles (`make ci-eco`) |
 | Placed cells | about 41,000 (corrected from 48,000, r02 and r07) | 40,622 at placement (r07), 44,691 routed | r07, s10 | not yet run |
 | Setup slack, SS and FF, both modes | at least 0 | +21.3 ps at SS, +205.9 ps at FF | s10 | not yet run |
 | Hold slack, SS and FF, both modes | at least 0, about 5 ps left at FF | +25.0 ps at SS, +5.36 ps at FF | s10 | not yet run |
@@ -42,9 +43,9 @@ column says otherwise. The `trp_eco` column is described under "ECO revision".
 | Signals on M1 to M7, power on M8 and M9 | as stated | signals on M2 to M7 | s10 | not yet run |
 | DRC, LVS, routing | none | 0 DRC markers beyond a stock block, LVS clean, no open or short | s10 | not yet run |
 | Free rows beside each close register for the ECO | at least 80 um2 | 1,937 and 2,164 um2 | s10, own check | not judged |
-| Existing instances moved by the ECO | at most 400 | not applicable | | not yet run |
-| RTL line and branch coverage | at least 90% | 100% and 100% | s10 | not yet run |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | s10 | not yet run |
+| Existing instances moved by the ECO | at most 400 | not applicable | | 9 moved, 19 resized (r22, before the detailed route) |
+| RTL line and branch coverage | at least 90% | 100% and 100% | s10 | 100% and 100% (`make function-eco`) |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | s10 | 30 of 30, and 20 of 20 (`make function-eco`) |
 | Scan chains | eight, seven on `gpu_clk`, one on `ring_clk` | eight of 1,553 to 1,554 and 509 flops, each shifts | s10, own check | not yet run |
 | Control outputs after reset, four-state | none unknown | none unknown | s10, own check | not yet run |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | s10 | not yet run |
@@ -60,6 +61,24 @@ The worst paths of s10:
 Each run is recorded in `runs/` (`runs/runs.csv` and one record per run that decided something).
 Runs r19 to r21 brought the block to the final outline and closed it; s08 to s10 are their sign-off runs.
 
+## ECO revision
+
+The ECO revision `trp_eco` adds the starvation rule of the TRP specification (ECO revision): when a
+pipe's queue has been empty for 16 cycles, the oldest open warp that holds at least two quads closes.
+Its RTL, reference model, pipeline model and testbench changes are patches in `eco/`, applied to a
+copy by `make eco-tree`. On the patched sources all 12 testbench runs pass, coverage is 100% of lines
+and branches, and the mutants are caught 30 of 30 and 20 of 20 (`make function-eco`). CI runs its lock,
+design and bench checks and sign-off's early checks on its synthesized netlist.
+
+The layout stage runs on the routed database of r21 (`make eco-synth eco-patch eco-final`). It
+computes a functional patch of 2,004 gates and 28 registers (921 cells removed), which ABC finds
+equal to the ECO netlist at all 25,441 endpoints, places it with every existing cell locked (9
+existing instances moved and 19 resized), and repairs it to +14.0 ps of setup at SS on the global
+route. The detailed route of the patch on the routed database has not finished. Its last run
+ended with 661 router markers, 475 on nets that it routed, and the second round that routes the nets
+of those markers again never started. So there is no ECO database, no `trp_eco` sign-off and no
+ECO views, and the `trp_eco` column of the table holds only the function checks. The record is `runs/r22_eco_layout.rst`.
+
 ## Using the repository
 
 The tools come from the machine: the sign-off command `signoff` (the project's sign-off, configured in
@@ -72,8 +91,10 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs sign-off's lock, design, bench, coverage and mutants checks on the RTL, the flow through placement, the
-floorplan and scan check on the placed database, and sign-off's early checks. It took 746 s from a clean clone of the
-revision 0381364, with the flow on eight threads.
+floorplan and scan check on the placed database, and sign-off's early checks. For the ECO revision it runs the
+lock, design and bench checks on the patched sources, the flow's synthesis of them and sign-off's early checks on
+that netlist (`make ci-eco`, 162 s on its own). The whole command took 1,032 s from a clean clone of revision 8095b0b, with the flow on eight threads
+and a router run of the ECO stage beside it.
 
 | Command | What it does |
 |---|---|
@@ -81,11 +102,12 @@ revision 0381364, with the flow on eight threads.
 | `make model` | the Murphi models of the transfer protocol and of the bin-table pipeline (outside CI) |
 | `make cases` | writes `tests/cases` again from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | flow stages under `build/flow`; a stage runs again when the content of its inputs changes |
-| `make signoff` | the flow to GDS, the whole sign-off run (its figures go to `runs/signoff.csv`) and the own checks |
+| `make signoff` | both revisions to GDS, the whole sign-off run on each (figures to `runs/signoff.csv`) and the own checks on each |
 | `make own-checks` | scan shift, unknown outputs after reset, SLVT share, ECO room, insertion delay and skew on the final layout |
 | `make views` | hand-off views in `build/views/<revision>` (`VIEWS_REVISION=trp` or `trp_eco`): GDS, LEF, Liberty at SS and FF, a hold view at FF, netlists, SPEF, SDC and the pin order |
 | `make picture` | the layout picture of the final layout, by unit |
 | `make eco-tree`, `make function-eco` | the ECO revision's sources in `build/eco/tree`, and its function checks |
+| `make eco-synth`, `eco-patch`, `eco-final` | the ECO revision's layout stages on the base revision's routed database |
 
 `build/` holds every result and is not committed.
 
@@ -95,5 +117,6 @@ revision 0381364, with the flow on eight threads.
 - `doc/interface.rst`: ports, registers and every rule that can be seen at them
 - `doc/design_review.rst`: the plan review and the cases that each test covers
 - `doc/integration.rst`: the views, pins, clocks and limits that the top level needs
+- `doc/release_notes.rst`: what release 1.0 contains, what was run and what was not
 - `tests/README.rst`: the testbench runs
 - `model/README.rst`: the protocol models and what they leave out
