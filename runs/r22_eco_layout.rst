@@ -61,8 +61,8 @@ The second round, which would have routed the nets of those markers again with g
 started, because the stage matched the error's text while the error carries only its number. Both
 faults are mended in ``flow/eco_patch.tcl``: the round now matches ``FLW-0525``, and a net whose
 wires are destroyed is marked for the global router by disconnecting and connecting one pin, so that
-it gets a guide in the first round. A run to the global route (``ECO_PATCH_STOP=grt``) checks that
-second change by counting the destroyed nets that stay without a guide.
+it gets a guide in the first round. The stage now prints how many destroyed nets stay without a
+guide after the global route.
 
 Not run
 -------
