@@ -495,7 +495,9 @@ detailed routing took up to 7.5 ps at FF (r19) and the top level, which times
 the block flat, reads hold a few ps worse than the block alone. After routing,
 the hold ECO swaps a gate that launches an endpoint short of 5 ps to the LVT
 cell of the same footprint, which clocks its flops a few ps later and changes
-no wire.
+no wire. An endpoint that is still short, such as one launched from an input
+port, gets a buffer before its pin if it has 60 ps of setup to spare at SS, and
+only the two nets that the buffer splits are routed again (r21).
 
 At SS the insertion delay must not exceed 350 ps and the skew 80 ps, over
 every sink, which means every flop and macro clock pin. Clock gates are not
