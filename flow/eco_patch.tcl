@@ -302,8 +302,15 @@ foreach name [lsort -unique $dirty] {
     set iterms [$net getITerms]
     if {[llength $iterms] > 0} {
       set iterm [lindex $iterms 0]
+      set inst [$iterm getInst]
+      set inst_held [$inst isDoNotTouch]
+      set net_held [$net isDoNotTouch]
+      $inst setDoNotTouch 0
+      $net setDoNotTouch 0
       $iterm disconnect
       $iterm connect $net
+      $inst setDoNotTouch $inst_held
+      $net setDoNotTouch $net_held
     }
     incr rerouted
   }

@@ -61,8 +61,10 @@ The second round, which would have routed the nets of those markers again with g
 started, because the stage matched the error's text while the error carries only its number. Both
 faults are mended in ``flow/eco_patch.tcl``: the round now matches ``FLW-0525``, and a net whose
 wires are destroyed is marked for the global router by disconnecting and connecting one pin, so that
-it gets a guide in the first round. The stage now prints how many destroyed nets stay without a
-guide after the global route.
+it gets a guide in the first round. The marking must clear a held cell's or net's dont-touch for a
+moment, because the disconnect fails on it (ODB-0370 on ``u_counter_link.hold[320]``). With that, the
+next run printed ``ECO patch: 1 nets without wires have no guide after the global route``, where the
+first round had left 12.
 
 Not run
 -------
