@@ -109,6 +109,11 @@ and a router run of the ECO stage beside it.
 | `make eco-tree`, `make function-eco` | the ECO revision's sources in `build/eco/tree`, and its function checks |
 | `make eco-synth`, `eco-patch`, `eco-final` | the ECO revision's layout stages on the base revision's routed database |
 
+`make signoff` has not been run as one command from a clean checkout. From the stage logs of r21 and
+r22 it takes about three hours on 8 threads: the base flow about 95 minutes with its hold ECO, the ECO
+stage about an hour, and each sign-off run with its own checks about 15 minutes. A detailed route peaks
+at about 24 GB, so a sign-off run must not run beside it on a 47 GB machine.
+
 `build/` holds every result and is not committed.
 
 ## Documents
