@@ -66,6 +66,19 @@ moment, because the disconnect fails on it (ODB-0370 on ``u_counter_link.hold[32
 next run printed ``ECO patch: 1 nets without wires have no guide after the global route``, where the
 first round had left 12.
 
+That run reached the same 330 markers after the first round's eight passes, and again left the same
+12 nets without wires, although the global route had left only one destroyed net without a guide::
+
+  ECO patch: 1 nets without wires have no guide after the global route
+  ECO patch: route attempt 1 on the 3423 nets without wires
+  [INFO DRT-0199]   Number of violations = 330.
+  ECO patch: _07975_ had no guide after the global route, guides over its pins on M2 to M4 ({u_pipe0.u_scanner.grp_tag\[9\]$_DFF_P_/SI} _36359_/A ...
+  ECO patch: route attempt 1 left 12 nets without wires, 12 marked to route again
+
+Each of the 12 is a base net with several loads, several of them with a scan input among them. Why
+the router left them without wires was not traced. They got guides over their pins, and the second
+attempt was running when the run was stopped, so the marker rounds were not reached.
+
 Not run
 -------
 
