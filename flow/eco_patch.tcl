@@ -2,6 +2,8 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_patch_base.odb 5_4_patch_base.sdc
+# Pin the thread count, because the global placement of the patch follows it
+set_thread_count 4
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -77,32 +79,8 @@ foreach item $plan {
 lassign [patch_slack $moved_pins] base_setup base_hold
 puts [format "ECO patch: moved pins before the patch, setup %.2f ps, hold %.2f ps" $base_setup $base_hold]
 
-# Take out the fill and start the incremental global route
+# Take out the fill
 remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-
-# Remove the cells that the plan sweeps, and note the nets to route again
-# Their input nets are noted before the cells go.
-set dirty {}
-foreach item $plan {
-  lassign $item kind first second third
-  switch $kind {
-    dirty {lappend dirty $first}
-    remove {
-      set inst [$block findInst $first]
-      if {$inst eq "NULL"} {
-        utl::error FLW 504 "ECO patch: instance $first to remove is not in the database."
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          lappend dirty [$net getName]
-        }
-      }
-    }
-  }
-}
 
 # Apply the edits
 set counts [dict create net 0 inst 0 disconnect 0 connect 0 move 0 port 0 remove 0 drop 0]
@@ -141,7 +119,11 @@ foreach item $plan {
       $bterm connect [find_net $block $second]
     }
     remove {
-      odb::dbInst_destroy [$block findInst $first]
+      set inst [$block findInst $first]
+      if {$inst eq "NULL"} {
+        utl::error FLW 504 "ECO patch: instance $first to remove is not in the database."
+      }
+      odb::dbInst_destroy $inst
     }
     drop {
       set net [$block findNet $first]
@@ -243,6 +225,24 @@ proc legalize_new {block before masters} {
   }
 }
 
+# Spread the new cells
+# Each new cell starts at the centroid of its placed pins, and the age order's fanout drew about
+# 800 of them into two 10 um squares beside pipe 0's close select. Legalized there, they filled the
+# free rows to 83% with 40 pins per um2 (about 16 elsewhere), and the full route of that placement
+# still held 411 markers in that spot after eleven passes. A global placement with every existing
+# cell locked moves the new cells alone, towards a local density of 70%.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_placement -skip_initial_place -density 0.70
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
 # Legalize the new cells
 # Every existing cell that kept its size is locked while the placer runs, so only the new and
 # the resized cells move.
@@ -280,51 +280,23 @@ if {$patch_setup < $patch_margin || $patch_hold < 0} {
   puts [format "ECO patch: after repair, setup %.2f ps, hold %.2f ps on the patch pins" $patch_setup $patch_hold]
 }
 
-# Route the changed nets again
-# Their detailed wires are destroyed, so that the router takes each one from its new guides.
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]] && ![[$inst getMaster] isFiller]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend dirty [$net getName]
-      }
-    }
-  }
-}
-# A net whose pins did not change is marked by disconnecting and connecting one pin, because the
-# global router otherwise leaves it without a guide (12 such nets in the first route on r21).
-set rerouted 0
-foreach name [lsort -unique $dirty] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+# Route every signal net again
+# The incremental route of r22 kept every base wire and routed only the changed nets. It left 330
+# to 475 markers in each run, mostly new nets shorted against base nets that the router would not
+# move without guides. So every signal wire is destroyed and the whole block gets a fresh global
+# route here and the flow's own detailed route afterwards. Cells, pins and the clock tree's cells
+# stay where they are, and only the wires differ from the base.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    set iterms [$net getITerms]
-    if {[llength $iterms] > 0} {
-      set iterm [lindex $iterms 0]
-      set inst [$iterm getInst]
-      set inst_held [$inst isDoNotTouch]
-      set net_held [$net isDoNotTouch]
-      $inst setDoNotTouch 0
-      $net setDoNotTouch 0
-      $iterm disconnect
-      $iterm connect $net
-      $inst setDoNotTouch $inst_held
-      $net setDoNotTouch $net_held
-    }
-    incr rerouted
+    incr destroyed
   }
 }
-puts "ECO patch: wires of $rerouted nets destroyed"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_patch.rpt
-set unguided 0
-foreach name [lsort -unique $dirty] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
-    incr unguided
-  }
-}
-puts "ECO patch: $unguided nets without wires have no guide after the global route"
+puts "ECO patch: wires of $destroyed nets destroyed"
+source $::env(FASTROUTE_TCL)
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_patch.rpt -congestion_iterations 30 -verbose
 estimate_parasitics -global_routing
 report_slack "global route"
 lassign [patch_slack $endpoints] patch_setup patch_hold
@@ -351,6 +323,50 @@ if {$patch_setup < 0} {
 foreach object $held {
   $object setDoNotTouch 0
 }
+
+# Delay the patch pins that miss hold
+# The patch's pins read -18.6 ps of hold at FF on the global route, on the scan links into the new
+# registers. The resizer's hold repair stops on them (RSZ-3009, the link's driver is a held scan
+# flop), so a delay buffer goes in front of each such pin that has 60 ps of setup to spare, up to
+# three deep, until the pin holds by the base flow's 9 ps.
+set delay_cell BUFx2_ASAP7_75t_L
+set delay_count 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set short {}
+  foreach pin $endpoints {
+    set object [sta::find_pin $pin]
+    if {$object eq "NULL" || $object eq ""} {
+      continue
+    }
+    if {[get_property $object slack_min] < 9 && [get_property $object slack_max] >= 60} {
+      lappend short $pin
+    }
+  }
+  if {[llength $short] == 0} {
+    break
+  }
+  global_route -start_incremental
+  foreach pin $short {
+    set iterm [sta::sta_to_db_pin [sta::find_pin $pin]]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    insert_buffer -buffer_cell $delay_cell -load_pins [list [sta::find_pin $pin]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_patch_delay_$delay_count -net_name eco_patch_delay_${delay_count}_net
+    incr delay_count
+  }
+  legalize_new $block $before $masters
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_patch_hold.rpt
+  estimate_parasitics -global_routing
+  lassign [patch_slack $endpoints] patch_setup patch_hold
+  puts [format "ECO patch: hold pass %d, %d delay buffers, patch pins setup %.2f ps, hold %.2f ps" \
+    $pass [llength $short] $patch_setup $patch_hold]
+}
+report_slack "global route after the hold delays"
 
 # Report every existing cell that moved or changed size
 set moved {}
@@ -380,107 +396,6 @@ if {[llength $moved] > 400} {
 
 report_checks -path_delay max -corner slow -group_path_count 1 -digits 1 -fields {fanout cap slew}
 
-if {[info exists ::env(ECO_PATCH_STOP)] && $::env(ECO_PATCH_STOP) eq "grt"} {
-  puts "ECO patch: stopped after the global route (ECO_PATCH_STOP=grt), no database written"
-  exit 1
-}
-
-# Route in detail
-# flow/eco_route.tcl routes the nets without wires and mends what stops the router.
-# Give the router eight passes a round. The patch's first pass leaves about 7,000 markers, and the
-# count fell to 434 by the sixth pass and to 313 by the eleventh. After the third pass the router
-# works only where markers remain, a minute or two a pass.
-source $::env(TRP_FLOW)/eco_route.tcl
-set ::eco_route_iterations 8
-
-# Guide a net that the incremental global route leaves without guides
-# The first route of the patch left 12 nets without wires, and the global route gave them no guide
-# when they were marked, so the router never saw them. Each gets guides on M2 to M4 over its pins.
-rename eco_mark_dirty eco_mark_dirty_global
-proc eco_mark_dirty {block names} {
-  set marked [eco_mark_dirty_global $block $names]
-  set tech [[ord::get_db] getTech]
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] ne "NULL" || [llength [$net getGuides]] > 0} {
-      continue
-    }
-    set xs {}
-    set ys {}
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      lappend xs [$box xMin] [$box xMax]
-      lappend ys [$box yMin] [$box yMax]
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      lappend xs [$box xMin] [$box xMax]
-      lappend ys [$box yMin] [$box yMax]
-      lappend pins [$bterm getName]
-    }
-    if {[llength $xs] == 0} {
-      continue
-    }
-    set margin 2000
-    set box [odb::Rect]
-    $box init [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
-      [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]
-    foreach layer_name {M2 M3 M4} {
-      set layer [$tech findLayer $layer_name]
-      odb::dbGuide_create $net $layer $layer $box 0
-    }
-    puts "ECO patch: $name had no guide after the global route, guides over its pins on M2 to M4 ($pins)"
-  }
-  return $marked
-}
-set log_stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "5_5_patch"}]
-set drc_report $::env(REPORTS_DIR)/5_5_patch_drc.rpt
-
-# Route again every net of a marker that the router could not mend
-# The router cannot move a routed net that has no guide, so a new net that the global route led
-# through a full track keeps its short. Each round destroys the wires of every net in such a
-# marker, old ones too, gives them guides and routes them again.
-for {set round 1} {1} {incr round} {
-  if {![catch {eco_detailed_route $block "ECO patch" $drc_report $::env(LOG_DIR)/$log_stem.log} message]} {
-    break
-  }
-  # The error carries only its number
-  if {$round >= 3 || ![string match "*FLW-0525*" $message]} {
-    utl::error FLW 513 "ECO patch: $message"
-  }
-  set file [open $drc_report]
-  set text [read $file]
-  close $file
-  set names {}
-  foreach marker [regexp -all -inline -line {^\s*srcs:.*$} $text] {
-    set nets {}
-    set mine 0
-    foreach {match name} [regexp -all -inline {net:(\S+)} $marker] {
-      if {$name ni {VDD VSS}} {
-        lappend nets $name
-      }
-      if {[dict exists $::eco_routed_nets $name]} {
-        set mine 1
-      }
-    }
-    if {$mine} {
-      lappend names {*}$nets
-    }
-  }
-  set names [lsort -unique $names]
-  set marked [eco_mark_dirty $block $names]
-  foreach name $names {
-    dict set ::eco_routed_nets $name 1
-  }
-  puts "ECO patch: route round $round left markers, [llength $names] nets in them routed again ($marked marked)"
-}
-
-# Fill and write
-# This session never extracts parasitics, so the router's wires are written as they stand.
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-write_db $::env(RESULTS_DIR)/5_route.odb
-puts "ECO patch: wrote $::env(RESULTS_DIR)/5_route.odb"
+# Hand the global route to the flow's detailed route
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
+puts "ECO patch: wrote $::env(RESULTS_DIR)/5_1_grt.odb"

@@ -5,7 +5,7 @@
 ECO_TREE ?= build/eco/tree
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 
-.PHONY: eco-tree eco-synth eco-patch eco-final
+.PHONY: eco-tree eco-synth eco-patch eco-route eco-final
 
 # Copy the frozen sources and apply the patches
 eco-tree:
@@ -23,7 +23,7 @@ eco-tree:
 # stage. It holds the same cells and wires as 6_final.odb, which the final report copies from it
 # after a global_connect, so the ECO variant can run the flow's own finishing stage on its copy.
 ECO_VARIANT ?= trp_eco
-ECO_CORES ?= 4
+ECO_CORES ?= 8
 ECO_BASE_RESULTS ?= $(FLOW_RESULTS)
 ECO_BASE_STAMP ?= $(FLOW_STAMPS)/eco.done
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/trp/$(ECO_VARIANT)
@@ -43,6 +43,7 @@ eco_synth = TMPDIR=/tmp $(call eco_flow_make,$(1)) VERILOG_FILES="$$(ls $(abspat
 
 eco-synth: $(ECO_STAMPS)/synth.done
 eco-patch: $(ECO_STAMPS)/patch.done
+eco-route: $(ECO_STAMPS)/route.done
 eco-final: $(ECO_STAMPS)/final.done
 
 # Hash the ECO stages
@@ -51,11 +52,14 @@ $(ECO_STAMPS)/synth.hash: flow-force
 	  $(sort $(wildcard rtl/*.sv)) $(ECO_PATCHES) constraints/trp_flow.sdc constraints/trp_func.sdc scripts/Makefile.eco
 
 $(ECO_STAMPS)/patch.hash: $(ECO_STAMPS)/synth.hash $(ECO_BASE_STAMP) flow-force
-	@scripts/stage_hash.sh $@ "$(ECO_BASE_RESULTS)" $< flow/eco_patch_read.tcl scripts/eco_patch.py flow/eco_patch.tcl flow/eco_route.tcl \
+	@scripts/stage_hash.sh $@ "$(ECO_BASE_RESULTS)" $< flow/eco_patch_read.tcl scripts/eco_patch.py flow/eco_patch.tcl \
 	  $(ECO_BASE_RESULTS)/1_2_yosys.v $(ECO_BASE_RESULTS)/5_route.odb $(ECO_BASE_RESULTS)/5_route.sdc
 
-$(ECO_STAMPS)/final.hash: $(ECO_STAMPS)/patch.hash flow-force
-	@scripts/stage_hash.sh $@ "" $< flow/config.mk:Final\ report flow/layer_rc.tcl
+$(ECO_STAMPS)/route.hash: $(ECO_STAMPS)/patch.hash flow-force
+	@scripts/stage_hash.sh $@ "" $< flow/config.mk:Routing $(ECO_INPUTS)
+
+$(ECO_STAMPS)/final.hash: $(ECO_STAMPS)/route.hash flow-force
+	@scripts/stage_hash.sh $@ "" $< $(FINAL_INPUTS)
 
 # Synthesize the ECO revision, and both revisions with the changed modules' signals kept
 # The kept netlists name every signal of the modules that the patches change. The patch script
@@ -81,10 +85,10 @@ $(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.hash
 	$(call eco_synth,$(ECO_VARIANT)_keep,$(ECO_KEEP)/eco)
 	touch $@
 
-# Compute the functional patch and apply it to a copy of the base database
+# Compute the functional patch, apply it to a copy of the base database and route it globally
 $(ECO_STAMPS)/patch.done: $(ECO_STAMPS)/patch.hash $(ECO_STAMPS)/synth.done
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_4_patch_plan.txt
+	rm -f $(ECO_RESULTS)/5_1_grt.odb $(ECO_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_4_patch_plan.txt
 	cp $(ECO_BASE_RESULTS)/5_route.odb $(ECO_RESULTS)/5_4_patch_base.odb
 	cp $(ECO_BASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_4_patch_base.sdc
 	ECO_BASE_ODB=$(ECO_RESULTS)/5_4_patch_base.odb ECO_DUMP=$(ECO_RESULTS)/5_4_patch_base.txt \
@@ -97,12 +101,25 @@ $(ECO_STAMPS)/patch.done: $(ECO_STAMPS)/patch.hash $(ECO_STAMPS)/synth.done
 	  >$(ECO_LOGS)/5_4_patch.log 2>&1 || { cat $(ECO_LOGS)/5_4_patch.log; exit 1; }
 	cat $(ECO_LOGS)/5_4_patch.log
 	$(call eco_flow_make,$(ECO_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=5_5_patch
+	test -s $(ECO_RESULTS)/5_1_grt.odb
+	cp $(ECO_BASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	touch $@
+
+# Route in detail, fill and run the hold ECO, with the base variant's own steps
+$(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.hash $(ECO_STAMPS)/patch.done
+	rm -f $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_3_fillcell.odb $(ECO_RESULTS)/5_route.odb \
+	  $(ECO_RESULTS)/5_4_eco_swaps.txt $(ECO_RESULTS)/5_4_eco_delays.txt
+	$(call eco_flow_make,$(ECO_VARIANT)) do-5_2_route do-5_3_fillcell
+	$(call eco_flow_make,$(ECO_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(ECO_RESULTS)/5_4_eco_swaps.txt
+	test -f $(ECO_RESULTS)/5_4_eco_delays.txt
+	$(call eco_flow_make,$(ECO_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
 	test -s $(ECO_RESULTS)/5_route.odb
-	cp $(ECO_BASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(call eco_flow_make,$(ECO_VARIANT)) do-5_route.sdc
 	touch $@
 
 # Finish the ECO variant with the flow's own steps
-$(ECO_STAMPS)/final.done: $(ECO_STAMPS)/final.hash $(ECO_STAMPS)/patch.done
+$(ECO_STAMPS)/final.done: $(ECO_STAMPS)/final.hash $(ECO_STAMPS)/route.done
 	$(call eco_flow_make,$(ECO_VARIANT)) do-finish do-gds
 	touch $@
 
