@@ -4,7 +4,10 @@
 # incremental global route is closed. The router keeps every existing wire and routes the nets that
 # have no wires. Two things can stop it, and each is mended and the route run again:
 # - DRT-1231, a pin without an access point, on a cell beside the new ones whose net was not touched.
-#   The wires of every net on that cell are destroyed.
+#   The pin's net is written to 5_5_eco_access.txt and the stage stops. The make recipe
+#   runs it again in a fresh session, which destroys their wires before the route. A second route
+#   in the session that met the error wrote back only its own nets and dropped every other wire
+#   (r23).
 # - Nets left without wires, because they had no guides. They are marked for the global router by
 #   disconnecting and connecting one pin, and routed again incrementally.
 # The session must not have extracted parasitics, because its database is written afterwards.
@@ -55,6 +58,16 @@ set ::eco_routed_nets [dict create]
 
 proc eco_detailed_route {block label drc_report log_file} {
   set_thread_count $::env(NUM_CORES)
+
+  # Route again the nets of pins that a run before this one found without access
+  set access_file $::env(RESULTS_DIR)/5_5_eco_access.txt
+  if {[file exists $access_file]} {
+    set file [open $access_file]
+    set names [lsort -unique [split [string trim [read $file]] "\n"]]
+    close $file
+    set marked [eco_mark_dirty $block $names]
+    puts "$label: $marked nets of pins without access in an earlier run marked to route again"
+  }
   for {set attempt 1} {1} {incr attempt} {
     if {$attempt > 4} {
       utl::error FLW 521 "$label: the route is still open after four attempts."
@@ -91,19 +104,20 @@ proc eco_detailed_route {block label drc_report log_file} {
         if {$inst eq "NULL"} {
           continue
         }
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            lappend names [$net getName]
-          }
+        # Take the pin's own net only. The cell's other nets can be large, such as a scan enable
+        # net, and routing one of them again met another pin without access (r23).
+        set iterm [$inst findITerm [regsub {^.*/} $pin ""]]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          lappend names [[$iterm getNet] getName]
         }
       }
       if {[llength $names] == 0} {
         utl::error FLW 523 "$label: detailed route stopped on DRT-1231 and no net was found to route again."
       }
-      set marked [eco_mark_dirty $block [lsort -unique $names]]
-      puts "$label: route attempt $attempt stopped on a pin without access, $marked nets to route again"
-      continue
+      set file [open $access_file a]
+      puts $file [join [lsort -unique $names] "\n"]
+      close $file
+      utl::error FLW 526 "$label: route attempt $attempt stopped on a pin without access, its nets are in $access_file for a fresh session."
     }
     set open [eco_unrouted_nets $block]
     if {[llength $open] == 0} {

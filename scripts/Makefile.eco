@@ -113,7 +113,16 @@ $(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.hash $(ECO_STAMPS)/patch.done
 	$(call eco_flow_make,$(ECO_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $(ECO_RESULTS)/5_4_eco_swaps.txt
 	test -f $(ECO_RESULTS)/5_4_eco_delays.txt
-	$(call eco_flow_make,$(ECO_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
+	# Apply the clock gate swaps alone. The three delay buffers that r23 planned stopped the
+	# router twice on pins without access (DRT-1231), in fresh sessions too.
+	: >$(ECO_RESULTS)/5_4_eco_delays.txt
+	rm -f $(ECO_RESULTS)/5_5_eco_access.txt
+	@for session in 1 2 3; do \
+	  echo "hold ECO apply, session $$session"; \
+	  $(call eco_flow_make,$(ECO_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply_$$session && break; \
+	  test -s $(ECO_RESULTS)/5_5_eco_access.txt || exit 1; \
+	  test $$session -lt 3 || exit 1; \
+	done
 	test -s $(ECO_RESULTS)/5_route.odb
 	$(call eco_flow_make,$(ECO_VARIANT)) do-5_route.sdc
 	touch $@
