@@ -363,8 +363,9 @@ ECO revision
 ------------
 
 The ECO revision is a patch to the frozen RTL and an edit of the routed base
-database. The outline, the macros, the clock tree, the pins and their order,
-the supplies and both SDC files are those of the base revision.
+database. The outline, the macros, the clock tree's cells, the pins and their
+order, the supplies and both SDC files are those of the base revision. Every
+signal net is routed again, so the wires and parasitics are its own.
 
 .. list-table:: What differs in the ECO revision
    :header-rows: 1
@@ -375,7 +376,7 @@ the supplies and both SDC files are those of the base revision.
    * - Function
      - starvation close in each pipe, TRP interface (ECO revision)
    * - Cells
-     - a patch of 2,004 gates and 28 flops with 921 cells removed, 9 existing instances moved and 19 resized (run r22, before detailed routing)
+     - a patch of 2,004 gates and 28 flops with 921 cells removed, 2 existing instances moved and 18 resized, 2,083 cells added in all (run s11)
    * - Clock
      - the 14 new flops of each pipe join ungated ``gpu_clk`` leaves within 40 um of that pipe's ``close_valid``, at most five on a leaf
    * - Scan
@@ -385,9 +386,10 @@ the supplies and both SDC files are those of the base revision.
    * - Views
      - the ECO revision's own files, built with ``VIEWS_REVISION=trp_eco``
 
-The ECO revision's layout stage has not finished (run r22 stopped in detailed routing), so none of
-its figures exist.
-The table lists the figures that this document gives for the base revision.
+The ECO revision's layout is finished (run r23) but not signed off. Run s11
+found pipe 0's new registers wired wrong, so its views were not written and
+must not be used. The table lists what s11 measured of the figures that this
+document gives for the base revision.
 
 .. list-table:: ECO revision figures
    :header-rows: 1
@@ -396,13 +398,13 @@ The table lists the figures that this document gives for the base revision.
    * - Figure
      - ``trp_eco``
    * - Pin order, die
-     - not yet run (the ECO keeps them, and ``check_views.py`` checks the pin order)
+     - kept, the ``[frozen]`` check finds pins, pin order and outline unchanged (s11)
    * - Clock tree latency at SS and FF
-     - not yet run
+     - ``gpu_clk`` arrival as sign-off reports it, 268.3 ps at SS and 176.8 ps at FF (base, s10: 267.4 and 176.4 ps), insertion 303.1 ps at SS (s11)
    * - FF view against flat timing, hold requirements
-     - not yet run
+     - not run, no views
    * - Power and IR drop
-     - not yet run
+     - not measured, the workload run fails on the pipe 0 fault (s11)
 
 What the top must check
 -----------------------

@@ -33,3 +33,5 @@ s09,signoff,10,214.758x171.720,21.9,0,-1.4,0,0,7644,44688,52.43,make signoff on 
 r21,final,10,214.758x171.720,19.5,0,5.36,0,0,7644,44691,52.4,hold ECO of r20 with delay buffers: 2 gate swaps and 3 BUFx2 before scan_in[6]'s first scan input and two queue write-data pins; placed with every other cell locked and routed on the routed database (6 nets); 54 router markers read on wires of r20 (supply against clock root nets) none on nets routed here
 s10,signoff,10,214.758x171.720,21.3,0,5.36,0,0,7644,44691,52.43,signoff on r21: SIGNOFF PASS with 28 passed; hold at FF +5.36 ps setup at SS +21.3 ps in func; routing drc lvs clean; clock-pin slew 43.2 ps; port skew 27.2 ps; own checks pass (insertion 301.4 ps skew 69.2 ps)
 r22,eco_route,10,214.758x171.720,14.0,,5.7,0,661,,,,ECO revision on r21: patch of 2004 gates 28 registers 921 removed; 9 existing instances moved 19 resized; global route setup +14.0 ps at SS; route of 3423 nets stopped with 661 router markers (475 on routed nets) and the second round never started (error matched by text); no ECO database
+r23,eco_final,10,214.758x171.720,18.7,0,2.14,0,0,7743,45853,52.70,ECO revision on r21 with every signal net routed again: new cells spread by a global placement with existing cells locked (worst 10 um window 83% to 66%); 11 patch hold delays; flow's detailed route 0 markers in 7 passes; hold ECO 3 gate swaps only (its 3 delay buffers stopped the router on DRT-1231); 2 existing cells moved
+s11,signoff,10,214.758x171.720,18.7,0,2.14,0,0,7743,45853,52.70,signoff on r23 (trp_eco): SIGNOFF FAIL with 21 passed; pipe 0's 14 new registers differ from the ECO netlist (equiv gatesim rtl power ir); 3 clock gate swaps (frozen); clock-pin slew 63.4 ps on a new flops' leaf; utilization 52.70%; routing drc lvs clean; own checks pass

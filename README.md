@@ -16,39 +16,41 @@ die is 219.078 x 176.040 um (38,566 um2), the core 214.758 x 171.720 um, utiliza
 design is flat, so the requirements' check of flat timing across a hierarchy does not apply.
 
 The ECO revision `trp_eco` (the starvation rule) is specified, reviewed and patched in `eco/`, and
-its testbench, coverage, mutants and pipeline model pass on the patched sources. Its layout stage on the routed
-base database has not finished: the detailed route of the patch ended with router markers (run
-r22), so `trp_eco` has no layout and is not signed off, and release 1.0 is not made.
+its testbench, coverage, mutants and pipeline model pass on the patched sources. Its layout is built
+on the routed base database and is routed, clean and finished (run r23), but it is not signed off:
+run s11 gives SIGNOFF FAIL, chiefly because pipe 0's part of the patch is wired wrong in the
+database. Every failure stands in `signoff/pending`, and release 1.0 is not made.
 
 ## Targets and results
 
 SS is 0.63 V and 100 C with 5% OCV. The `trp` figures come from s10 (layout r21) unless the run
-column says otherwise. The `trp_eco` column is described under "ECO revision".
+column says otherwise, and the `trp_eco` figures from s11 (layout r23, commit a7c6a94) unless they
+name another run. A `trp_eco` figure marked "miss" fails its target.
 
 | Target | Specification | `trp` measured | Run | `trp_eco` measured |
 |---|---|---|---|---|
 | Tile of single-tag quads at the transfer port | at most 256 cycles | 256 cycles | s10, bench `test=workload` | 256 cycles (`make ci-eco`) |
 | `pass_ack` after the last beat of a pass | 9 + N cycles (7 + N after cycle 0) | 11 cycles with N = 5 | s10, bench `test=workload` | 11 cycles (`make ci-eco`) |
-| Placed cells | about 41,000 (corrected from 48,000, r02 and r07) | 40,622 at placement (r07), 44,691 routed | r07, s10 | not yet run |
-| Setup slack, SS and FF, both modes | at least 0 | +21.3 ps at SS, +205.9 ps at FF | s10 | not yet run |
-| Hold slack, SS and FF, both modes | at least 0, about 5 ps left at FF | +25.0 ps at SS, +5.36 ps at FF | s10 | not yet run |
-| Utilization on the routed layout | 52%, held within half a point | 52.43% | s10 | not yet run |
-| Die area | at most 38,700 um2, 1.25:1 | 38,566 um2, core 214.758 x 171.720 um | s10 | not yet run |
-| `gpu_clk` insertion delay at SS | at most 350 ps | 301.4 ps | s10, own check | not yet run |
-| `gpu_clk` skew at SS, flop and macro clock pins | at most 80 ps | 69.2 ps | s10, own check | not yet run |
-| Port skew | at most 50 ps | 27.2 ps | s10 | not yet run |
-| Clock-pin slew at TT | at most 60 ps | 43.2 ps (s07: 69.9 ps) | s10 | not yet run |
-| Static drop | at most 3% per rail | 0.73% | s10 | not yet run |
-| SLVT share | at most 35% of cells | 9.09% | s10, own check | not yet run |
-| Signals on M1 to M7, power on M8 and M9 | as stated | signals on M2 to M7 | s10 | not yet run |
-| DRC, LVS, routing | none | 0 DRC markers beyond a stock block, LVS clean, no open or short | s10 | not yet run |
-| Free rows beside each close register for the ECO | at least 80 um2 | 1,937 and 2,164 um2 | s10, own check | not judged |
-| Existing instances moved by the ECO | at most 400 | not applicable | | 9 moved, 19 resized (r22, before the detailed route) |
+| Placed cells | about 41,000 (corrected from 48,000, r02 and r07) | 40,622 at placement (r07), 44,691 routed | r07, s10 | 45,853 routed (s11) |
+| Setup slack, SS and FF, both modes | at least 0 | +21.3 ps at SS, +205.9 ps at FF | s10 | +18.7 ps at SS, +206.7 ps at FF |
+| Hold slack, SS and FF, both modes | at least 0, about 5 ps left at FF | +25.0 ps at SS, +5.36 ps at FF | s10 | +22.1 ps at SS, +2.1 ps at FF (miss of the 5 ps margin) |
+| Utilization on the routed layout | 52%, held within half a point | 52.43% | s10 | 52.70% (miss) |
+| Die area | at most 38,700 um2, 1.25:1 | 38,566 um2, core 214.758 x 171.720 um | s10 | 38,566 um2, the base outline |
+| `gpu_clk` insertion delay at SS | at most 350 ps | 301.4 ps | s10, own check | 303.1 ps (own check) |
+| `gpu_clk` skew at SS, flop and macro clock pins | at most 80 ps | 69.2 ps | s10, own check | 69.8 ps (own check) |
+| Port skew | at most 50 ps | 27.2 ps | s10 | 28.0 ps |
+| Clock-pin slew at TT | at most 60 ps | 43.2 ps (s07: 69.9 ps) | s10 | 63.4 ps at 4 pins of a new flops' leaf (miss) |
+| Static drop | at most 3% per rail | 0.73% | s10 | not measured, the workload run fails on the pipe 0 fault |
+| SLVT share | at most 35% of cells | 9.09% | s10, own check | 9.40% (own check) |
+| Signals on M1 to M7, power on M8 and M9 | as stated | signals on M2 to M7 | s10 | signals on M2 to M7 |
+| DRC, LVS, routing | none | 0 DRC markers beyond a stock block, LVS clean, no open or short | s10 | 0 DRC markers beyond a stock block, LVS clean, no open or short |
+| Free rows beside each close register for the ECO | at least 80 um2 | 1,937 and 2,164 um2 | s10, own check | 1,873 and 2,133 um2 after the ECO (own check) |
+| Existing instances moved by the ECO | at most 400 | not applicable | | 2 moved, 18 resized (s11) |
 | RTL line and branch coverage | at least 90% | 100% and 100% | s10 | 100% and 100% (`make function-eco`) |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | s10 | 30 of 30, and 20 of 20 (`make function-eco`) |
-| Scan chains | eight, seven on `gpu_clk`, one on `ring_clk` | eight of 1,553 to 1,554 and 509 flops, each shifts | s10, own check | not yet run |
-| Control outputs after reset, four-state | none unknown | none unknown | s10, own check | not yet run |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | s10 | not yet run |
+| Scan chains | eight, seven on `gpu_clk`, one on `ring_clk` | eight of 1,553 to 1,554 and 509 flops, each shifts | s10, own check | every chain shifts (own check) |
+| Control outputs after reset, four-state | none unknown | none unknown | s10, own check | none unknown (own check) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | s10 | SIGNOFF FAIL, 21 checks passed; failed gatesim, equiv, rtl, frozen, power, ir, clocks, goals |
 
 The worst paths of s10:
 
@@ -70,14 +72,28 @@ copy by `make eco-tree`. On the patched sources all 12 testbench runs pass, cove
 and branches, and the mutants are caught 30 of 30 and 20 of 20 (`make function-eco`). CI runs its lock,
 design and bench checks and sign-off's early checks on its synthesized netlist.
 
-The layout stage runs on the routed database of r21 (`make eco-synth eco-patch eco-final`). It
-computes a functional patch of 2,004 gates and 28 registers (921 cells removed), which ABC finds
-equal to the ECO netlist at all 25,441 endpoints, places it with every existing cell locked (9
-existing instances moved and 19 resized), and repairs it to +14.0 ps of setup at SS on the global
-route. The detailed route of the patch on the routed database has not finished. Its last run
-ended with 661 router markers, 475 on nets that it routed, and the second round that routes the nets
-of those markers again never started. So there is no ECO database, no `trp_eco` sign-off and no
-ECO views, and the `trp_eco` column of the table holds only the function checks. The record is `runs/r22_eco_layout.rst`.
+The layout stages run on the routed database of r21 (`make eco-synth eco-patch eco-route eco-final`).
+The patch stage computes a functional patch of 2,004 gates and 28 registers (921 cells removed),
+which ABC finds equal to the ECO netlist at all 25,441 endpoints, spreads the new cells by a global
+placement with every existing cell locked, repairs them, delays the scan links into the new
+registers for hold, and routes the whole block again globally. The flow's own detailed route, fill
+and hold ECO follow, as in the base flow, so every signal wire differs from the base while the cells,
+pins and clock tree cells stay. Run r23 routed it with 0 markers and moved 2 existing instances.
+
+Sign-off run s11 fails on these points, each in `signoff/pending`:
+
+- The 14 new registers of pipe 0 differ from the synthesized ECO netlist (`equiv`), and the
+  gate-level bench sees pipe 0 close a warp too early (`gatesim`, `rtl`, and so `power` and `ir`).
+  Pipe 1 is equal. The patch is proved only on the synthesis netlist, and its mapping onto the
+  database's netlist is not checked. The cause had not been found when this was written.
+- The hold ECO swapped three clock gate copies to LVT (`frozen`, clock tree). The three delay
+  buffers that it also planned stopped the router on pins without access, so the revision applies
+  only the swaps, and hold at FF is +2.1 ps.
+- Clock-pin slew at TT is 63.4 ps on the leaf of five of pipe 1's new flops (`clocks`), and
+  utilization is 52.70% (`goals`).
+
+`make eco-clock-report` gives the clock leaves of the new flops before and after the ECO, for review
+finding E5. The records are `runs/r23_eco_full_route.rst` and `runs/s11_eco_signoff.rst`.
 
 ## Using the repository
 
@@ -107,11 +123,13 @@ and a router run of the ECO stage beside it.
 | `make views` | hand-off views in `build/views/<revision>` (`VIEWS_REVISION=trp` or `trp_eco`): GDS, LEF, Liberty at SS and FF, a hold view at FF, netlists, SPEF, SDC and the pin order |
 | `make picture` | the layout picture of the final layout, by unit |
 | `make eco-tree`, `make function-eco` | the ECO revision's sources in `build/eco/tree`, and its function checks |
-| `make eco-synth`, `eco-patch`, `eco-final` | the ECO revision's layout stages on the base revision's routed database |
+| `make eco-synth`, `eco-patch`, `eco-route`, `eco-final` | the ECO revision's layout stages on the base revision's routed database |
+| `make eco-clock-report` | the clock leaves of the ECO's new flops, with arrivals, insertion delay, skew and `warp{p}_valid` slack, before and after |
 
 `make signoff` has not been run as one command from a clean checkout. From the stage logs of r21 and
-r22 it takes about three hours on 8 threads: the base flow about 95 minutes with its hold ECO, the ECO
-stage about an hour, and each sign-off run with its own checks about 15 minutes. A detailed route peaks
+r23 it takes about three and a half hours on 8 threads: the base flow about 95 minutes with its hold
+ECO, the ECO stages about 75 minutes (the full detailed route alone 33 minutes), and each sign-off run
+with its own checks about 15 minutes. A detailed route peaks
 at about 24 GB, so a sign-off run must not run beside it on a 47 GB machine.
 
 `build/` holds every result and is not committed.
