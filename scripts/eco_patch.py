@@ -1505,6 +1505,10 @@ def main():
                             continue
                         if not database.insts[inst]["master"].startswith("BUF"):
                             continue
+                        # Skip a buffer that the scan stitching moves to another net, with all
+                        # behind it, because it will no longer carry this net's value.
+                        if (inst, pin) in moved_pins:
+                            continue
                         output = database.conns[inst].get("Y")
                         if output and output not in redriven_database:
                             members.append((output, database.center(inst)))
