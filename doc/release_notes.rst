@@ -59,7 +59,8 @@ checks passed. Its own checks pass. Each failure stands in ``signoff/pending``:
    * - equiv, gatesim, rtl
      - the 14 new registers of pipe 0 differ from the synthesized ECO netlist, and pipe 0 closes a
        warp too early on the final netlist; the patch is proved on the synthesis netlist only, and
-       its mapping onto the database's netlist is wrong in pipe 0
+       one of its inputs in pipe 0 was mapped onto a scan-path buffer that the stitching moves (the
+       mapping is mended, and the layout is not yet rebuilt with it)
    * - power, ir
      - no activity, because the workload run fails on that fault
    * - frozen (clock tree)

@@ -69,5 +69,28 @@ The clock leaf report of review finding E5 (``make eco-clock-report``, before an
 Six of the eight leaves that the new flops join clock a port-facing flop, among them both pipes'
 ``warp_valid``, which the plan excluded.
 
+Cause of the pipe 0 fault
+-------------------------
+
+A comparison of the register leaves behind each new register's D input, in the final netlist and
+in the ECO synthesis netlist, differs in one leaf for all 14 of pipe 0: ``starve_pick[9]/QN`` where
+synthesis has ``close_valid/QN``. Pipe 1's cones are equal. The path is::
+
+  starve_pick[9] QN (eco__00991_) > load_slew6981 > net6972 > wire6980 > net6971 > eco_56923/B > ... > starve_count[0]/D
+
+In the base database, ``net6971`` is a buffered copy of ``close_valid``'s QN on the scan link to
+``u_pipe0.u_scanner.read_pending_row[1]``. The plan stitches the new flops after ``close_valid`` and
+moves that buffer chain's input to the last new flop (``move load_slew6981 A eco__00991_``), while
+its step that taps the nearest repair buffer of a reused net gave ``eco_56923``'s input B the same
+chain (``connect eco_56923 B net6971``). With that one pin put back on ``_00313_``, a SAT proof of
+the 28 next-state functions against the ECO netlist succeeds, and a random simulation of 4,096
+patterns had shown the fault only once. Pipe 1's link after ``close_valid`` has no buffer, so it
+had nothing to tap.
+
+``scripts/eco_patch.py`` now skips a buffer that the stitching moves, with everything behind it. On
+r23's inputs its plan then differs in that one connection. Its own ABC check runs on the patched
+synthesis netlist before nets are mapped onto the database, taps and scan moves, so it could not
+see the fault, and no check of the plan as applied exists yet.
+
 Each failure stands in ``signoff/pending`` with its figure and cause. The run was not repeated with
 those rows, so its verdict stays FAIL.
