@@ -435,7 +435,7 @@ class Expression:
 # pair of nodes that its SAT sweep proves equal or complementary, so two nets match exactly when
 # they end on the same node. A pair that the sweep cannot decide stays apart, which only makes the
 # patch larger.
-def functional_classes(netlists, liberty, cuts, workdir, tag):
+def functional_classes(netlists, liberty, cuts, workdir, tag, leaf_names=None):
     by_label = dict(netlists)
     names = {}
     inputs = []
@@ -461,7 +461,7 @@ def functional_classes(netlists, liberty, cuts, workdir, tag):
             return leaf(("port", net))
         _, cell, pin = driver
         if netlist.is_leaf(cell):
-            return leaf(("leaf", register_name(cell), pin))
+            return leaf(("leaf", (leaf_names or {}).get(cell) or register_name(cell), pin))
         return names.setdefault((label, net), f"n{len(names)}")
 
     def leaf(key):
@@ -565,7 +565,7 @@ def functional_classes(netlists, liberty, cuts, workdir, tag):
 
 
 
-def prove_equal(first, first_net, second, second_net, liberty, workdir, limit):
+def prove_equal(first, first_net, second, second_net, liberty, workdir, limit, leaf_names=None):
     """Prove two nets equal with a SAT miter over their cones alone."""
     lines = [".names const0", ".names const1\n1"]
     inputs = {}
@@ -580,7 +580,7 @@ def prove_equal(first, first_net, second, second_net, liberty, workdir, limit):
         elif driver[0] == "port":
             key = ("port", net)
         elif netlist.is_leaf(driver[1]):
-            key = ("leaf", register_name(driver[1]), driver[2])
+            key = ("leaf", (leaf_names or {}).get(driver[1]) or register_name(driver[1]), driver[2])
         else:
             key = None
         if key is not None:
@@ -651,6 +651,197 @@ def find_loop(netlist):
                 stack.append((following, None))
                 path.append(following)
     return []
+
+def apply_plan(database, path):
+    """Database netlist with the edits of a plan applied in their written order."""
+    masters = {name: item["master"] for name, item in database.insts.items()}
+    conns = {name: dict(database.conns.get(name, {})) for name in masters}
+    port_net = dict(database.port_net)
+    nets = set(database.net_type)
+    users = collections.Counter(net for pins in conns.values() for net in pins.values())
+    users.update(port_net.values())
+    counts = collections.Counter()
+
+    def known_pin(inst, pin, number):
+        if inst not in masters:
+            fail(f"plan line {number}: instance {inst} is not in the database")
+        if pin not in database.pins[masters[inst]]:
+            fail(f"plan line {number}: {inst} has no pin {pin}")
+
+    def known_net(net, number):
+        if net not in nets:
+            fail(f"plan line {number}: net {net} is not in the database")
+
+    # Replay the edits as flow/eco_patch.tcl makes them
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            kind, *fields = line.rstrip("\n").split("\t")
+            if kind == "net" and len(fields) == 1:
+                if fields[0] in nets:
+                    fail(f"plan line {number}: net {fields[0]} is already in the database")
+                nets.add(fields[0])
+            elif kind == "inst" and len(fields) == 4:
+                name, master = fields[:2]
+                if name in masters:
+                    fail(f"plan line {number}: instance {name} is already in the database")
+                if master not in database.pins:
+                    fail(f"plan line {number}: master {master} is not in the database's libraries")
+                masters[name] = master
+                conns[name] = {}
+            elif kind == "disconnect" and len(fields) == 2:
+                known_pin(*fields, number)
+                old = conns[fields[0]].pop(fields[1], None)
+                if old is not None:
+                    users[old] -= 1
+            elif kind in ("connect", "move") and len(fields) == 3:
+                inst, pin, net = fields
+                known_pin(inst, pin, number)
+                known_net(net, number)
+                old = conns[inst].get(pin)
+                if old is not None:
+                    users[old] -= 1
+                conns[inst][pin] = net
+                users[net] += 1
+            elif kind == "port" and len(fields) == 2:
+                port, net = fields
+                if port not in database.ports:
+                    fail(f"plan line {number}: port {port} is not in the database")
+                known_net(net, number)
+                if port in port_net:
+                    users[port_net[port]] -= 1
+                port_net[port] = net
+                users[net] += 1
+            elif kind == "remove" and len(fields) == 1:
+                if fields[0] not in masters:
+                    fail(f"plan line {number}: instance {fields[0]} to remove is not in the database")
+                for net in conns.pop(fields[0]).values():
+                    users[net] -= 1
+                del masters[fields[0]]
+            elif kind == "drop" and len(fields) == 1:
+                if users[fields[0]] > 0:
+                    kind = "keep"
+                else:
+                    nets.discard(fields[0])
+            elif kind != "dirty" or len(fields) != 1:
+                fail(f"plan line {number}: cannot read '{line.strip()}'")
+            counts[kind] += 1
+
+    # Build the netlist, naming each input port's net after the port as the synthesis netlists do
+    applied = Netlist(None, database, "applied")
+    rename = {}
+    outputs = {}
+    for port, net in sorted(port_net.items()):
+        if database.net_type.get(net) in ("POWER", "GROUND"):
+            continue
+        if database.ports[port] == "INPUT":
+            if net in rename:
+                fail(f"input ports {rename[net]} and {port} share net {net}")
+            rename[net] = port
+            applied.add_port(port, "input")
+        elif database.ports[port] != "OUTPUT":
+            fail(f"port {port} is {database.ports[port]}, which the check cannot model")
+    for port in list(rename.values()):
+        if port in nets and port not in rename:
+            rename[port] = f"{port}$net"
+    for port, net in port_net.items():
+        if database.ports[port] == "OUTPUT":
+            outputs[port] = rename.get(net, net)
+    for inst, master in masters.items():
+        pins = {pin: rename.get(net, net) for pin, net in conns[inst].items()
+                if database.pins[master][pin][1] not in ("POWER", "GROUND")}
+        applied.add_cell(inst, master, pins, {pin: database.pins[master][pin][0] for pin in pins})
+    return applied, outputs, counts
+
+
+def check_applied(database, eco, liberty, plan, workdir):
+    """Prove the database with the plan applied equal to the ECO netlist at its endpoints."""
+    applied, outputs, counts = apply_plan(database, plan)
+    say("applied: " + ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items())) +
+        f" read from {plan}, giving {len(applied.cells)} instances")
+
+    # Refuse floating inputs and loops, which the sweep cannot model
+    floating = [f"{name}/{pin}" for name, cell in applied.cells.items() if not applied.is_leaf(name)
+                for pin, (direction, kind) in database.pins[cell["master"]].items()
+                if direction == "INPUT" and kind not in ("POWER", "GROUND") and pin not in cell["pins"]]
+    if floating:
+        fail(f"the database with the plan applied has {len(floating)} unconnected gate inputs, "
+             f"for example {', '.join(floating[:5])}")
+    loop = find_loop(applied)
+    if loop:
+        fail(f"the database with the plan applied has a combinational loop through {loop[:8]}")
+
+    # Name each clock gate copy after the gate that it copies
+    eco_leaves = {register_name(name) for name in eco.cells if eco.is_leaf(name)}
+    leaf_names = {}
+    copies = collections.defaultdict(list)
+    for name in applied.cells:
+        if applied.is_leaf(name):
+            match = re.fullmatch(r"(.+)_clone\d+", name)
+            leaf_names[name] = match.group(1) if match and match.group(1) in eco_leaves else register_name(name)
+            copies[leaf_names[name]].append(name)
+
+    # Pair each endpoint of the ECO netlist with its pins in the database
+    # A scan flop's next state is its D pin while scan enable is low, so SI and SE are not compared.
+    # The scan outputs end the chains in the database and are tied low in the ECO netlist.
+    pairs = []
+    missing = []
+    scan_outputs = []
+    for (leaf, pin), net in sorted(eco.endpoints().items(), key=lambda item: (item[0][0] or "", item[0][1])):
+        if leaf is None:
+            if pin.startswith("scan_out"):
+                scan_outputs.append(pin)
+            elif pin in outputs:
+                pairs.append((f"port {pin}", outputs[pin], net))
+            else:
+                missing.append(f"port {pin}")
+            continue
+        if not copies.get(leaf):
+            missing.append(f"{leaf}/{pin}")
+        for copy in copies.get(leaf, []):
+            if pin in applied.cells[copy]["pins"]:
+                pairs.append((f"{copy}/{pin}", applied.cells[copy]["pins"][pin], net))
+            else:
+                missing.append(f"{copy}/{pin}")
+    if missing:
+        fail(f"{len(missing)} endpoints of the ECO netlist have no connected pin in the database with the plan "
+             f"applied, for example {', '.join(missing[:5])}")
+    say(f"applied: comparing {len(pairs)} database pins with {len(eco.endpoints()) - len(scan_outputs)} ECO "
+        f"endpoints, {len(scan_outputs)} scan outputs left out")
+
+    # Sweep both netlists, then prove the unmerged endpoints one by one
+    classes = functional_classes([("applied", applied), ("eco", eco)], liberty, {}, workdir, "applied", leaf_names)
+
+    def value(label, net):
+        if net in CONSTANT_NET.values():
+            return ("const0", 0 if net == "$const0" else 1)
+        return classes[(label, net)]
+
+    undecided = [pair for pair in pairs if value("applied", pair[1]) != value("eco", pair[2])]
+    differing = []
+    if len(undecided) > 40:
+        # Take the sweep's verdict beyond 40 endpoints, because each proof can take minutes
+        differing = [endpoint for endpoint, _, _ in undecided]
+        for endpoint in differing[:30]:
+            say(f"applied: {endpoint} is left apart from the ECO netlist by the sweep")
+    else:
+        for endpoint, ours, theirs in undecided:
+            proved, answer = prove_equal(applied, ours, eco, theirs, liberty, workdir, 10000000, leaf_names)
+            if proved:
+                say(f"applied: {endpoint} proved equal on its own")
+                continue
+            differing.append(endpoint)
+            verdict = "differs from" if "SATISFIABLE" in answer else "is not proved equal to"
+            say(f"applied: {endpoint} {verdict} the ECO netlist")
+    if differing:
+        os.replace(plan, plan + ".rejected")
+        fail(f"the database with the plan applied differs from the ECO netlist at {len(differing)} endpoints "
+             f"({', '.join(differing[:5])}{', ...' if len(differing) > 5 else ''}), "
+             f"so the plan was moved to {plan}.rejected")
+    say(f"applied: the database with the plan applied equals the ECO netlist at all {len(pairs)} pins")
+    return len(pairs), len(scan_outputs)
+
 
 def main():
     parser = argparse.ArgumentParser(description="Write the edits that bring the ECO netlist into the routed database.")
@@ -1557,6 +1748,11 @@ def main():
         for net in sorted(empty_nets):
             file.write(f"drop\t{net}\n")
 
+    # Check the plan on the database
+    # The check above saw the base netlist. The database has its own buffers, clock gate copies and
+    # scan chains, and the taps and scan moves happen after that check.
+    applied_pins, scan_outputs = check_applied(database, eco, liberty, args.plan, args.workdir)
+
     # Write the report
     gates = len(new_insts) - len(new_leaves)
     with open(args.report, "w") as file:
@@ -1572,7 +1768,9 @@ def main():
         file.write(f"base nets reused  {len(reused)}\nremoved cells     {len(removed)}\n")
         file.write(f"gone registers    {len(lost_leaves)} (kept in the database)\n")
         file.write(f"check             the patched base netlist equals the ECO netlist at all "
-                   f"{len(patched_endpoints)} endpoints (ABC fraig)\n\n")
+                   f"{len(patched_endpoints)} endpoints (ABC fraig)\n")
+        file.write(f"applied check     the database with the plan applied equals the ECO netlist at all "
+                   f"{applied_pins} pins, {scan_outputs} scan outputs left out (ABC fraig)\n\n")
         file.write("New gates by master\n")
         masters = collections.Counter(master for name, master in new_insts.items() if name not in eco_leaves.values())
         for master, count in sorted(masters.items()):
