@@ -90,7 +90,11 @@ had nothing to tap.
 ``scripts/eco_patch.py`` now skips a buffer that the stitching moves, with everything behind it. On
 r23's inputs its plan then differs in that one connection. Its own ABC check runs on the patched
 synthesis netlist before nets are mapped onto the database, taps and scan moves, so it could not
-see the fault, and no check of the plan as applied exists yet.
+see the fault. It now also replays the plan on the database dump and proves the result equal to the
+ECO netlist at every register, clock gate and macro input and output port, with scan enable low
+(26,678 pins, about 25 s). On r23's inputs that check passes on the mended plan and fails at the
+14 pipe 0 registers with the tap fix taken out. Scan chains are outside it, and the repair that
+``flow/eco_patch.tcl`` makes after the edits is not replayed.
 
 Each failure stands in ``signoff/pending`` with its figure and cause. The run was not repeated with
 those rows, so its verdict stays FAIL.

@@ -84,12 +84,14 @@ Sign-off run s11 fails on these points, each in `signoff/pending`:
 
 - The 14 new registers of pipe 0 differ from the synthesized ECO netlist (`equiv`), and the
   gate-level bench sees pipe 0 close a warp too early (`gatesim`, `rtl`, and so `power` and `ir`).
-  Pipe 1 is equal. The patch is proved only on the synthesis netlist, and its mapping onto the
-  database's netlist is not checked. The fault is one connection: a new gate that feeds all 14
+  Pipe 1 is equal. The patch was proved only on the synthesis netlist, and its mapping onto the
+  database's netlist was not checked. The fault is one connection: a new gate that feeds all 14
   registers tapped a buffered copy of `close_valid` on the scan path, whose buffer chain the scan
   stitching moved behind the last new flop, so pipe 0 read `starve_pick[9]` in its place.
   `scripts/eco_patch.py` no longer taps such a buffer (commit 1821a52), which changes the plan in
-  that one connection. The layout has not been built again with it.
+  that one connection, and it now also proves the database with the plan applied equal to the ECO
+  netlist at every register, clock gate and macro input and output port (commit 3422a3f). That check
+  fails at the 14 pipe 0 registers when the tap fix is taken out.
 - The hold ECO swapped three clock gate copies to LVT (`frozen`, clock tree). The three delay
   buffers that it also planned stopped the router on pins without access, so the revision applies
   only the swaps, and hold at FF is +2.1 ps.
