@@ -70,6 +70,10 @@ checks passed. Its own checks pass. Each failure stands in ``signoff/pending``:
    * - goals
      - utilization 52.70% (51.5 to 52.5)
 
+Run s12 on the layout r24, rebuilt with the mended patch, passes ``equiv`` and ``rtl`` and fails on
+one clock gate swap, clock-pin slew (60.2 ps), slew at SS on scan enable pins of pipe 0's new flops
+(0.324 ns against 0.32) and utilization (``runs/s12_eco_signoff.rst``). The table gives s11.
+
 Hold at FF is +2.1 ps in ``trp_eco``, under the requested 5 ps, because the ECO revision applies the
 hold ECO's gate swaps but not its delay buffers, which stopped the router (r23). Setup is +18.7 ps at
 SS, and routing, DRC and LVS are clean.

@@ -35,3 +35,5 @@ s10,signoff,10,214.758x171.720,21.3,0,5.36,0,0,7644,44691,52.43,signoff on r21: 
 r22,eco_route,10,214.758x171.720,14.0,,5.7,0,661,,,,ECO revision on r21: patch of 2004 gates 28 registers 921 removed; 9 existing instances moved 19 resized; global route setup +14.0 ps at SS; route of 3423 nets stopped with 661 router markers (475 on routed nets) and the second round never started (error matched by text); no ECO database
 r23,eco_final,10,214.758x171.720,18.7,0,2.14,0,0,7743,45853,52.70,ECO revision on r21 with every signal net routed again: new cells spread by a global placement with existing cells locked (worst 10 um window 83% to 66%); 11 patch hold delays; flow's detailed route 0 markers in 7 passes; hold ECO 3 gate swaps only (its 3 delay buffers stopped the router on DRT-1231); 2 existing cells moved
 s11,signoff,10,214.758x171.720,18.7,0,2.14,0,0,7743,45853,52.70,signoff on r23 (trp_eco): SIGNOFF FAIL with 21 passed; pipe 0's 14 new registers differ from the ECO netlist (equiv gatesim rtl power ir); 3 clock gate swaps (frozen); clock-pin slew 63.4 ps on a new flops' leaf; utilization 52.70%; routing drc lvs clean; own checks pass
+r24,eco_final,10,214.758x171.720,25.2,0,3.75,0,0,7743,45855,52.70,ECO revision as r23 with the tap fix (eco_56923/B on close_valid's QN) under make from the patch stage on; 17 patch hold delays; detailed route 0 markers in 7 passes; hold ECO 1 gate swap; 3 existing cells moved
+s12,signoff,10,214.758x171.720,25.2,0,3.75,0,0,7743,45855,52.70,signoff on r24 (trp_eco): SIGNOFF FAIL with 16 passed; equiv and rtl now pass; the function checks ran without the ECO test cases and passed in a rerun; 1 gate swap (frozen); clock-pin slew 60.2 ps; scan enable slew 0.324 ns; utilization 52.70%

@@ -17,9 +17,10 @@ design is flat, so the requirements' check of flat timing across a hierarchy doe
 
 The ECO revision `trp_eco` (the starvation rule) is specified, reviewed and patched in `eco/`, and
 its testbench, coverage, mutants and pipeline model pass on the patched sources. Its layout is built
-on the routed base database and is routed, clean and finished (run r23), but it is not signed off:
-run s11 gives SIGNOFF FAIL, chiefly because pipe 0's part of the patch is wired wrong in the
-database. Every failure stands in `signoff/pending`, and release 1.0 is not made.
+on the routed base database and is routed, clean and finished (run r24), but it is not signed off.
+Run s11 found pipe 0's part of the patch wired wrong, and with that mended the proofs pass in s12,
+which still fails on one clock gate swap, two slew limits and utilization. Every failure stands in
+`signoff/pending`, and release 1.0 is not made.
 
 ## Targets and results
 
@@ -98,8 +99,15 @@ Sign-off run s11 fails on these points, each in `signoff/pending`:
 - Clock-pin slew at TT is 63.4 ps on the leaf of five of pipe 1's new flops (`clocks`), and
   utilization is 52.70% (`goals`).
 
+Run r24 rebuilt the layout with the tap fix under make, and sign-off run s12 on it passes `equiv`
+and `rtl`: setup +25.2 ps at SS, hold +3.7 ps at FF, one clock gate swap, clock-pin slew 60.2 ps at
+2 pins, 0.324 ns of slew at SS on 9 scan enable pins of pipe 0's new flops (at most 0.32) and
+utilization 52.70%. Its simulating checks first ran without the ECO test cases, and `design`,
+`bench`, `coverage` and `mutants` passed when run again with them. The column above gives s11.
+
 `make eco-clock-report` gives the clock leaves of the new flops before and after the ECO, for review
-finding E5. The records are `runs/r23_eco_full_route.rst` and `runs/s11_eco_signoff.rst`.
+finding E5. The records are `runs/r23_eco_full_route.rst`, `runs/s11_eco_signoff.rst`,
+`runs/r24_eco_tap_fix.rst` and `runs/s12_eco_signoff.rst`.
 
 ## Using the repository
 
