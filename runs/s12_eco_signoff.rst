@@ -12,8 +12,10 @@ file::
 
 After ``make eco-cases``, ``signoff run ... --only design,bench,coverage,mutants`` passed all four
 (out ``build/signoff/s12-function``). A run of ``--only gatesim,power,ir,rtl`` with the cases
-(out ``build/signoff/s12-gates``) was started at the end of the session, and its result is not part
-of this record.
+(out ``build/signoff/s12-gates``) passed every item of the four but their stale pending rows: the
+gate-level bench passes on the synthesized and the final netlist, power is 75.5 mW and the static
+drop 0.73% (5.10 mV). The rows were removed. No single run of the whole configuration with the cases
+in place was made.
 
 The tap fix works where the proofs look. ``equiv`` and ``rtl`` find nothing to fail, and fail only
 on their ``signoff/pending`` rows from s11, which nothing now needs, and ``power`` likewise. The

@@ -103,7 +103,8 @@ Run r24 rebuilt the layout with the tap fix under make, and sign-off run s12 on 
 and `rtl`: setup +25.2 ps at SS, hold +3.7 ps at FF, one clock gate swap, clock-pin slew 60.2 ps at
 2 pins, 0.324 ns of slew at SS on 9 scan enable pins of pipe 0's new flops (at most 0.32) and
 utilization 52.70%. Its simulating checks first ran without the ECO test cases, and `design`,
-`bench`, `coverage` and `mutants` passed when run again with them. The column above gives s11.
+`bench`, `coverage`, `mutants`, `gatesim`, `power` (75.5 mW) and `ir` (0.73%) passed when run again
+with them, in two partial runs. The column above gives s11.
 
 `make eco-clock-report` gives the clock leaves of the new flops before and after the ECO, for review
 finding E5. The records are `runs/r23_eco_full_route.rst`, `runs/s11_eco_signoff.rst`,
