@@ -39,3 +39,8 @@ Still failing, each in ``signoff/pending``: the one clock gate swap (``frozen``)
 TT on pipe 1's leaf ``balance_179_net7157`` (``clocks``), slew at SS on the scan enable pins of
 pipe 0's new flops (``electrical``, new in this run), and utilization (``goals``). Hold at FF is
 +3.7 ps, under the requested 5 ps.
+
+The own checks pass on r24: the scan shift through every chain, no unknown output after reset, and
+the layout targets. The clock leaf report gives ``gpu_clk`` insertion 301.4 to 301.7 ps and skew
+69.2 to 68.6 ps at SS, and ``warp0_valid`` setup 103.9 to 105.5 ps and ``warp1_valid`` setup 136.1
+to 104.6 ps, before and after the ECO.
