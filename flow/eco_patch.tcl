@@ -324,13 +324,17 @@ foreach object $held {
   $object setDoNotTouch 0
 }
 
-# Delay the patch pins that miss hold
+# Delay the pins that miss hold
 # The patch's pins read -18.6 ps of hold at FF on the global route, on the scan links into the new
 # registers. The resizer's hold repair stops on them (RSZ-3009, the link's driver is a held scan
 # flop), so a delay buffer goes in front of each such pin that has 60 ps of setup to spare, up to
-# three deep, until the pin holds by the base flow's 9 ps.
+# three deep, until the pin holds by the base flow's 9 ps. Every other endpoint of the block gets
+# the same, because the full route moves every wire: r24 held by 1.6 ps at FF on base scan links
+# that the patch never touched, and a delay buffer added after the detailed route stopped the
+# router on pins without access (DRT-1231).
 set delay_cell BUFx2_ASAP7_75t_L
 set delay_count 0
+set block_delays 0
 for {set pass 1} {$pass <= 3} {incr pass} {
   set short {}
   foreach pin $endpoints {
@@ -341,6 +345,20 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     if {[get_property $object slack_min] < 9 && [get_property $object slack_max] >= 60} {
       lappend short $pin
     }
+  }
+  # Collect the endpoints first, because a slack query frees the path ends that the search returned.
+  set short_ends {}
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max 9 -group_path_count 5000 \
+      -endpoint_path_count 1] {
+    lappend short_ends [get_property $path endpoint]
+  }
+  foreach object $short_ends {
+    set pin [get_full_name $object]
+    if {[$object is_top_level_port] || $pin in $short || [get_property $object slack_max] < 60} {
+      continue
+    }
+    lappend short $pin
+    incr block_delays
   }
   if {[llength $short] == 0} {
     break
@@ -367,6 +385,19 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     $pass [llength $short] $patch_setup $patch_hold]
 }
 report_slack "global route after the hold delays"
+puts "ECO patch: $delay_count delay buffers in all, $block_delays of them on endpoints outside the patch"
+report_check_types -max_slew -max_capacitance -violators
+
+# Report the slew at the clock pins of the new registers
+set clock_slew 0
+foreach item $plan {
+  lassign $item kind first second third
+  if {$kind eq "connect" && $second eq "CLK"} {
+    set object [sta::find_pin $first/CLK]
+    set clock_slew [expr {max($clock_slew, [get_property $object slew_max])}]
+  }
+}
+puts [format "ECO patch: clock pin slew of the new registers at most %.1f ps at slow" $clock_slew]
 
 # Report every existing cell that moved or changed size
 set moved {}

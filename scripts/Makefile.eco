@@ -113,8 +113,11 @@ $(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.hash $(ECO_STAMPS)/patch.done
 	$(call eco_flow_make,$(ECO_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $(ECO_RESULTS)/5_4_eco_swaps.txt
 	test -f $(ECO_RESULTS)/5_4_eco_delays.txt
-	# Apply the clock gate swaps alone. The three delay buffers that r23 planned stopped the
-	# router twice on pins without access (DRT-1231), in fresh sessions too.
+	# Apply neither the clock gate swaps nor the delay buffers. A swap changes the frozen clock
+	# tree, and the three delay buffers that r23 planned stopped the router twice on pins without
+	# access (DRT-1231), in fresh sessions too. The patch stage delays the short endpoints instead,
+	# ahead of the detailed route.
+	: >$(ECO_RESULTS)/5_4_eco_swaps.txt
 	: >$(ECO_RESULTS)/5_4_eco_delays.txt
 	rm -f $(ECO_RESULTS)/5_5_eco_access.txt
 	@for session in 1 2 3; do \

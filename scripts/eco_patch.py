@@ -843,6 +843,64 @@ def check_applied(database, eco, liberty, plan, workdir):
     return len(pairs), len(scan_outputs)
 
 
+def quiet_ports(path):
+    """Ports that the functional mode clocks or holds constant, read from its SDC."""
+    ports = set()
+    with open(path) as file:
+        for line in file:
+            if re.match(r"\s*(create_clock|set_case_analysis)\b", line):
+                for group in re.findall(r"\[get_ports\s+\{?([^\]}]+)\}?\]", line):
+                    ports.update(group.split())
+    if not ports:
+        fail(f"{path} names no clock port and no port under case analysis")
+    return ports
+
+
+def facing_flops(database, quiet):
+    """Registers with a path through gates alone from an input port or to an output port."""
+    def spread(nets, forward):
+        seen = set(nets)
+        stack = list(nets)
+        while stack:
+            net = stack.pop()
+            if forward:
+                pins = database.loads(net)
+            else:
+                driver = database.driver(net)
+                pins = [driver] if driver else []
+            for inst, _ in pins:
+                if inst is None:
+                    continue
+                master = database.insts[inst]["master"]
+                if LEAF_MASTER.match(master) or database.master_type[master] == "BLOCK":
+                    continue
+                for pin, other in database.conns[inst].items():
+                    if database.direction(inst, pin) == ("OUTPUT" if forward else "INPUT") \
+                            and other not in seen and database.net_type.get(other) == "SIGNAL":
+                        seen.add(other)
+                        stack.append(other)
+        return seen
+
+    inputs = [net for port, net in database.port_net.items()
+              if database.ports[port] == "INPUT" and port not in quiet]
+    outputs = [net for port, net in database.port_net.items()
+               if database.ports[port] == "OUTPUT" and port not in quiet]
+    from_inputs = spread(inputs, True)
+    to_outputs = spread(outputs, False)
+    facing = set()
+    for name, item in database.insts.items():
+        if not LEAF_MASTER.match(item["master"]) or item["master"].startswith("ICG"):
+            continue
+        for pin, net in database.conns[name].items():
+            direction, signal = database.pins[item["master"]][pin]
+            if signal != "SIGNAL":
+                continue
+            if (direction == "INPUT" and net in from_inputs) or (direction == "OUTPUT" and net in to_outputs):
+                facing.add(name)
+                break
+    return facing
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the edits that bring the ECO netlist into the routed database.")
     parser.add_argument("--base", required=True, help="base synthesized netlist, the logic of the database")
@@ -858,8 +916,12 @@ def main():
                         help="register of a module beside which its new registers are clocked and stitched")
     parser.add_argument("--leaf-radius", type=float, default=5.0, help="clock leaf search radius in um")
     parser.add_argument("--leaf-reach", type=float, default=40.0, help="widest clock leaf search in um")
-    parser.add_argument("--leaf-limit", type=int, default=12, help="flops that a clock leaf may clock")
-    parser.add_argument("--leaf-added", type=int, default=5, help="new flops that one clock leaf may take")
+    parser.add_argument("--leaf-limit", type=int, default=9, help="flops that a clock leaf may clock")
+    parser.add_argument("--leaf-added", type=int, default=3, help="new flops that one clock leaf may take")
+    parser.add_argument("--sdc", default="constraints/trp_func.sdc",
+                        help="functional constraints, for the clock ports and the ports held by case analysis")
+    parser.add_argument("--scan-enable-cell", default="BUFx4f_ASAP7_75t_L",
+                        help="buffer that drives the scan enable of each group of new registers")
     parser.add_argument("--dbu", type=int, default=1000)
     args = parser.parse_args()
     sys.setrecursionlimit(20000)
@@ -1459,8 +1521,11 @@ def main():
     for name in new_leaves:
         groups[name.rsplit(".", 1)[0] if "." in name else ""].append(name)
     # Each new register takes the leaf with the fewest flops, counting those already added, so a
-    # large group is spread over the leaves near its anchor. A leaf takes at most five new flops
-    # (about 2.3 fF), because more would delay the registers that it already clocks.
+    # large group is spread over the leaves near its anchor. A leaf takes at most three new flops
+    # and nine in all, because r24's leaf of eleven broke the clock pin slew limit at TT (60.2 ps).
+    # Leaves that clock a flop facing a port are left out, so that no port budget moves.
+    facing = facing_flops(database, quiet_ports(args.sdc))
+    say(f"{len(facing)} registers face a port through gates alone, and their leaves take no new flop")
     anchors = {}
     added = collections.Counter()
     ungated = {}
@@ -1482,7 +1547,7 @@ def main():
                     ungated[port] = {}
                     for net in database.net_type:
                         sinks = flop_sinks(net)
-                        if sinks and clock_source(net) == (port, False):
+                        if sinks and clock_source(net) == (port, False) and not facing.intersection(sinks):
                             ungated[port][net] = sinks
                 # Widen the search by 5 um at a time while every leaf in reach is full. On the final
                 # base layout the ungated registers hang on balance buffers of 2 to 10 flops each, and
@@ -1518,6 +1583,7 @@ def main():
     # Stitch each group into its anchor's scan chain, right after the anchor
     # Hold buffers on the link are followed, so that they stay ahead of the next flop.
     chains = []
+    enable_buffers = {}
     for prefix, members in sorted(groups.items()):
         anchor = anchors[prefix]
         anchor_out = database.conns[anchor].get("QN")
@@ -1546,10 +1612,19 @@ def main():
                 current = following[0][0]
         if len(next_links) + len(next_ports) != 1:
             fail(f"cannot find the one scan link after {anchor}")
+        # Drive the group's scan enables from a buffer of their own
+        # Hung on the anchor's scan enable net, pipe 0's new flops saw 0.324 ns of slew at SS (r24).
+        enable_buffer = f"eco_scan_enable_{len(chains)}"
+        add_inst(enable_buffer, args.scan_enable_cell)
+        enable_net = f"eco_scan_enable_{len(chains)}_net"
+        plan_nets.append(enable_net)
+        plan_connects.append((enable_buffer, "A", scan_enable))
+        plan_connects.append((enable_buffer, "Y", enable_net))
+        enable_buffers[enable_buffer] = prefix
         previous = anchor_out
         for name in members:
             full_name = eco_leaves[name]
-            plan_connects.append((full_name, "SE", scan_enable))
+            plan_connects.append((full_name, "SE", enable_net))
             plan_connects.append((full_name, "SI", previous))
             output = [net for inst, pin, net in plan_connects if inst == full_name and pin == "QN"]
             if output:
@@ -1655,6 +1730,8 @@ def main():
     for prefix, members in groups.items():
         for name in members:
             pulls[eco_leaves[name]].append(database.center(anchors[prefix]))
+    for name, prefix in enable_buffers.items():
+        pulls[name] = [database.center(anchors[prefix])]
     neighbours = collections.defaultdict(set)
     for net, members in members_of.items():
         for name in members:
