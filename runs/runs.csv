@@ -37,3 +37,5 @@ r23,eco_final,10,214.758x171.720,18.7,0,2.14,0,0,7743,45853,52.70,ECO revision o
 s11,signoff,10,214.758x171.720,18.7,0,2.14,0,0,7743,45853,52.70,signoff on r23 (trp_eco): SIGNOFF FAIL with 21 passed; pipe 0's 14 new registers differ from the ECO netlist (equiv gatesim rtl power ir); 3 clock gate swaps (frozen); clock-pin slew 63.4 ps on a new flops' leaf; utilization 52.70%; routing drc lvs clean; own checks pass
 r24,eco_final,10,214.758x171.720,25.2,0,3.75,0,0,7743,45855,52.70,ECO revision as r23 with the tap fix (eco_56923/B on close_valid's QN) under make from the patch stage on; 17 patch hold delays; detailed route 0 markers in 7 passes; hold ECO 1 gate swap; 3 existing cells moved
 s12,signoff,10,214.758x171.720,25.2,0,3.75,0,0,7743,45855,52.70,signoff on r24 (trp_eco): SIGNOFF FAIL with 16 passed; equiv and rtl now pass; the function checks ran without the ECO test cases and passed in a rerun; 1 gate swap (frozen); clock-pin slew 60.2 ps; scan enable slew 0.324 ns; utilization 52.70%
+r25,eco_final,10,214.758x171.720,15.0,0,6.33,0,0,7747,45913,52.71,ECO revision with leaves that clock no port-facing flop (at most 3 new and 9 in all); a scan enable buffer per group; 76 delay buffers before the detailed route on every endpoint under 9 ps of hold at FF on the global route (73 outside the patch); detailed route 0 markers in 5 passes; no hold ECO swap; 3 existing cells moved
+s13,signoff,10,214.758x171.720,15.0,0,6.33,0,0,7747,45913,52.71,signoff on r25 (trp_eco): SIGNOFF FAIL with 27 passed; frozen and electrical pass; clock-pin slew 61.0 ps at TT on one new flop 69 um from its leaf driver; utilization 52.71% (pending); own checks pass

@@ -1486,6 +1486,55 @@ def main():
         for copy in copies:
             moves.append((*attach_point(copy, pin), target))
 
+    def estimate_places(removed_set, own_pulls):
+        """Place of each new cell at the centre of what it connects to, or None."""
+        places = {}
+        fixed = collections.defaultdict(list)
+        members_of = collections.defaultdict(list)
+        for inst, pin, net in plan_connects:
+            if pin not in ("CLK", "SE"):
+                members_of[net].append(inst)
+        for inst, pin, net in moves:
+            fixed[net].append(database.center(inst))
+        for port, net in ports:
+            fixed[net] += [database.center(inst) for inst, _ in database.net_pins.get(database.port_net.get(port), [])
+                           if inst not in removed_set][:1]
+        pulls = collections.defaultdict(list)
+        for inst, pin, net in plan_connects:
+            if pin in ("CLK", "SE") or net not in database.net_type:
+                continue
+            if database.pins[new_insts[inst]][pin][0] == "INPUT":
+                driver = database.driver(net)
+                if driver and driver[0] is not None and driver[0] not in removed_set:
+                    pulls[inst].append(database.center(driver[0]))
+            else:
+                points = [database.center(other) for other, _ in database.loads(net)
+                          if other and other not in removed_set]
+                if points:
+                    pulls[inst].append((sum(p[0] for p in points) / len(points),
+                                        sum(p[1] for p in points) / len(points)))
+        for name, points in own_pulls.items():
+            pulls[name] = pulls[name] + list(points)
+        neighbours = collections.defaultdict(set)
+        for net, members in members_of.items():
+            for name in members:
+                neighbours[name].update(other for other in members if other != name)
+                if fixed.get(net):
+                    neighbours[name].add(("fixed", net))
+        for name in new_insts:
+            places[name] = None
+        for _ in range(60):
+            for name in sorted(new_insts):
+                points = list(pulls[name])
+                for other in neighbours[name]:
+                    if isinstance(other, tuple):
+                        points += fixed[other[1]]
+                    elif places.get(other) is not None:
+                        points.append(places[other])
+                if points:
+                    places[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        return places
+
     # Choose the clock leaf of each new register beside its module's anchor register
     def distance(first, second):
         return abs(first[0] - second[0]) + abs(first[1] - second[1])
@@ -1526,6 +1575,13 @@ def main():
     # Leaves that clock a flop facing a port are left out, so that no port budget moves.
     facing = facing_flops(database, quiet_ports(args.sdc))
     say(f"{len(facing)} registers face a port through gates alone, and their leaves take no new flop")
+    # The new registers are placed with the logic that they connect to, which in pipe 1 lies 40 um
+    # from close_valid, and r25's leaves chosen beside close_valid drove them over up to 69 um of
+    # wire (61.0 ps of clock pin slew at TT). Each leaf is now chosen by its driver's distance from
+    # the register's estimated place.
+    estimated = estimate_places(set(), {})
+    leaf_pulls = {}
+    clock_driver_place = {}
     anchors = {}
     added = collections.Counter()
     ungated = {}
@@ -1540,6 +1596,7 @@ def main():
             driver = keep_eco.driver.get(clock_of.get(name))
             if driver is None:
                 fail(f"new register {name} has no clock")
+            target = estimated.get(eco_leaves[name]) or anchor_place
             candidates = []
             if driver[0] == "port":
                 port = driver[1]
@@ -1550,18 +1607,21 @@ def main():
                         if sinks and clock_source(net) == (port, False) and not facing.intersection(sinks):
                             ungated[port][net] = sinks
                 # Widen the search by 5 um at a time while every leaf in reach is full. On the final
-                # base layout the ungated registers hang on balance buffers of 2 to 10 flops each, and
-                # pipe 0's close register has only two such leaves within 25 um.
+                # base layout the ungated registers hang on balance buffers of 2 to 10 flops each.
                 reach = radius
                 while not candidates and reach <= args.leaf_reach * args.dbu:
                     for net, sinks in ungated[port].items():
-                        nearest = min(distance(database.center(inst), anchor_place) for inst in sinks)
-                        if nearest <= reach and len(sinks) + added[net] < args.leaf_limit \
+                        leaf_driver = database.driver(net)
+                        if leaf_driver is None or leaf_driver[0] is None:
+                            continue
+                        clock_driver_place[net] = database.center(leaf_driver[0])
+                        gap = distance(clock_driver_place[net], target)
+                        if gap <= reach and len(sinks) + added[net] < args.leaf_limit \
                                 and added[net] < args.leaf_added:
-                            candidates.append((len(sinks) + added[net], nearest, net))
+                            candidates.append((len(sinks) + added[net], gap, net))
                     reach += 5 * args.dbu
                 if not candidates:
-                    fail(f"no ungated {port} leaf with room within {reach / args.dbu - 5:.0f} um of {anchor}")
+                    fail(f"no ungated {port} leaf with room within {reach / args.dbu - 5:.0f} um of {name}'s place")
             else:
                 gate = driver[1]
                 if not keep_eco.cells[gate]["master"].startswith("ICG") or register_name(gate) not in base_leaves:
@@ -1572,8 +1632,8 @@ def main():
                         net = database.conns[copy].get("GCLK")
                         sinks = flop_sinks(net)
                         if sinks:
-                            nearest = min(distance(database.center(inst), anchor_place) for inst in sinks)
-                            candidates.append((nearest, len(sinks) + added[net], net))
+                            clock_driver_place[net] = database.center(copy)
+                            candidates.append((distance(clock_driver_place[net], target), len(sinks) + added[net], net))
                 if not candidates:
                     fail(f"clock gate {base_gate} has no copy in the database")
             clock_choice[name] = min(candidates)[2]
@@ -1703,53 +1763,11 @@ def main():
 
     # Place each new cell at the centre of what it connects to
     # An existing net pulls a reading cell towards its driver and a driving cell towards its loads.
-    places = {}
-    fixed = collections.defaultdict(list)
-    members_of = collections.defaultdict(list)
-    for inst, pin, net in plan_connects:
-        if pin not in ("CLK", "SE"):
-            members_of[net].append(inst)
-    for inst, pin, net in moves:
-        fixed[net].append(database.center(inst))
-    for port, net in ports:
-        fixed[net] += [database.center(inst) for inst, _ in database.net_pins.get(database.port_net.get(port), [])
-                       if inst not in removed_set][:1]
-    pulls = collections.defaultdict(list)
-    for inst, pin, net in plan_connects:
-        if pin in ("CLK", "SE") or net not in database.net_type:
-            continue
-        if database.pins[new_insts[inst]][pin][0] == "INPUT":
-            driver = database.driver(net)
-            if driver and driver[0] is not None and driver[0] not in removed_set:
-                pulls[inst].append(database.center(driver[0]))
-        else:
-            points = [database.center(other) for other, _ in database.loads(net)
-                      if other and other not in removed_set]
-            if points:
-                pulls[inst].append((sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)))
-    for prefix, members in groups.items():
-        for name in members:
-            pulls[eco_leaves[name]].append(database.center(anchors[prefix]))
+    for name in new_leaves:
+        leaf_pulls[eco_leaves[name]] = [clock_driver_place[clock_choice[name]]]
     for name, prefix in enable_buffers.items():
-        pulls[name] = [database.center(anchors[prefix])]
-    neighbours = collections.defaultdict(set)
-    for net, members in members_of.items():
-        for name in members:
-            neighbours[name].update(other for other in members if other != name)
-            if fixed.get(net):
-                neighbours[name].add(("fixed", net))
-    for name in new_insts:
-        places[name] = None
-    for _ in range(60):
-        for name in sorted(new_insts):
-            points = list(pulls[name])
-            for other in neighbours[name]:
-                if isinstance(other, tuple):
-                    points += fixed[other[1]]
-                elif places.get(other) is not None:
-                    points.append(places[other])
-            if points:
-                places[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        leaf_pulls[name] = [database.center(anchors[prefix])]
+    places = estimate_places(removed_set, leaf_pulls)
     for name in new_insts:
         if places[name] is None:
             fail(f"new cell {name} connects to nothing placed")
