@@ -883,41 +883,43 @@ ECO script reports the count of moved existing instances, and a count over
 400 fails the stage.
 
 The new flops take no clock gate. A gate would save little power on 14 flops,
-and it would add a branch to a clock tree that the ECO leaves in place. Each
-pipe's flops join the ungated ``gpu_clk`` leaf that clocks ``close_valid``. A
-leaf that clocks an output-stage flop or any other flop that drives a port is
-never used, because the warp link outputs have the least margin of the tree
-(``warp{p}_valid`` is 40 ps short at 350 ps insertion, see Timing budget).
+and it would add a branch to a clock tree that the ECO leaves in place. The
+new flops join existing ungated ``gpu_clk`` leaves. A leaf that clocks a flop
+with a path through gates alone from an input port or to an output port is
+never used, because the warp link outputs and inputs have the least margin of
+the tree (``warp{p}_valid`` is 40 ps short at 350 ps insertion, see Timing
+budget). A leaf takes at most three new flops and nine flops in all, so that
+no leaf buffer needs a new size and the clock pin slew stays within its limit.
 
-.. list-table:: Clock leaves of the new flops (run s07)
+The ECO script estimates where each new flop will stand, at the centre of the
+logic that it connects to, and takes the eligible leaf with the fewest flops
+among those whose driver is nearest that place. The new flops do not stand
+beside ``close_valid``. In pipe 1 they stand about 40 um north of it, beside
+the entry logic that they read. A first choice by the distance from
+``close_valid`` put one of them 69 um from its leaf driver, with a clock pin
+slew of 61.0 ps at TT (run s13).
+
+.. list-table:: Clock leaves of the new flops (run r26)
    :header-rows: 1
-   :widths: 10 26 24 40
+   :widths: 10 40 25 25
 
    * - Pipe
-     - Leaf net and driver
-     - Flops, before and after
-     - Flops on the leaf in s07
+     - Leaves
+     - New flops a leaf
+     - Arrival moved at SS
    * - 0
-     - ``balance_258_net7251``, BUFx4 ``balance_2587260``
-     - 1, then 15
-     - ``close_valid``
+     - eight BUFx4 leaves, ``balance_147`` to ``balance_171``
+     - 1 to 3
+     - +3.7 to +10.6 ps
    * - 1
-     - ``balance_87_net7080``, BUFx4 ``balance_877089``
-     - 10, then 24
-     - ``close_valid``, ``read_pending``, two read pointer bits, the link
-       stall event, three counter bits and two bits of the counter hold
-       register
+     - six BUFx4 leaves, ``balance_234`` to ``balance_248``
+     - 1 to 3
+     - +3.7 to +8.7 ps
 
-Pipe 0 has no other ungated leaf within 12 um of ``close_valid``. In pipe 1
-``balance_348_net7341``, 1.1 um away, clocks ``warp_valid`` and
-``second_valid`` and is not used. The 14 clock pins add about 6.4 fF to each
-leaf, plus their wire. In pipe 0 that is many times the leaf's present load,
-so the ECO script resizes ``balance_2587260`` in place if the leaf's arrival
-at SS moves by more than 10 ps, most of the 12.9 ps that run s07 left in the
-80 ps skew window. The ECO script finds each leaf by query on the database
-that it edits. Before and after the edit it reports the arrival of both
-leaves, the insertion delay and skew over every sink at SS, and the setup
-slack of ``warp0_valid`` and ``warp1_valid``.
+The ECO script finds each leaf by query on the database that it edits. Before
+and after the edit, ``make eco-clock-report`` reports the arrival of each
+leaf, the insertion delay and skew over every sink at SS, and the setup slack
+of ``warp0_valid`` and ``warp1_valid``.
 
 Each pipe's new flops are stitched into the scan chain that passes
 ``close_valid``, right after it, so no chain mixes clocks. Each SDFH flop
@@ -946,33 +948,11 @@ from ``scan_in``.
      - not inverted, as in s07
 
 The new flops are flops 1,313 to 1,326 of chain 1 and 978 to 991 of chain 2.
-The scan shift test of ``trp_eco`` uses these lengths and polarities. Four
-chain links cross clock leaves, and the hold check at FF must include them:
-
-.. list-table:: Scan links across clock leaves
-   :header-rows: 1
-   :widths: 10 50 40
-
-   * - Chain
-     - Link
-     - Launch leaf to capture leaf
-   * - 1
-     - ``u_pipe0.u_warp_queue.second_valid`` to ``close_valid``
-     - ``balance_359_net7352`` to ``balance_258_net7251``
-   * - 1
-     - the last new flop to ``u_pipe0.u_xfer.buffer_tile[0]``
-     - ``balance_258_net7251`` to ``balance_309_net7302``
-   * - 2
-     - ``u_pipe1.u_warp_queue.read_pointer[4]`` to ``close_valid``
-     - ``balance_214_net7207`` to ``balance_87_net7080``
-   * - 2
-     - the last new flop to ``u_pipe1.u_warp_queue.read_pointer[3]``
-     - ``balance_87_net7080`` to ``balance_214_net7207``
-
-The links into ``close_valid`` lose hold slack when the added load makes
-their capture clock later. The links out of the new flops replace the links
-out of ``close_valid``, with a new launching flop and a new wire. The links
-from ``close_valid`` into the new flops and between them stay on one leaf.
+The scan shift test of ``trp_eco`` uses these lengths and polarities. The
+links into, between and out of the new flops cross clock leaves, and the new
+flops of pipe 1 stand about 40 um from ``close_valid``. The ECO script puts a
+delay buffer before every scan input that holds by less than 9 ps at FF on its
+global route, and the hold check at FF covers every link.
 
 Starvation close in a quiet pipe
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

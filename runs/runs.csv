@@ -39,3 +39,5 @@ r24,eco_final,10,214.758x171.720,25.2,0,3.75,0,0,7743,45855,52.70,ECO revision a
 s12,signoff,10,214.758x171.720,25.2,0,3.75,0,0,7743,45855,52.70,signoff on r24 (trp_eco): SIGNOFF FAIL with 16 passed; equiv and rtl now pass; the function checks ran without the ECO test cases and passed in a rerun; 1 gate swap (frozen); clock-pin slew 60.2 ps; scan enable slew 0.324 ns; utilization 52.70%
 r25,eco_final,10,214.758x171.720,15.0,0,6.33,0,0,7747,45913,52.71,ECO revision with leaves that clock no port-facing flop (at most 3 new and 9 in all); a scan enable buffer per group; 76 delay buffers before the detailed route on every endpoint under 9 ps of hold at FF on the global route (73 outside the patch); detailed route 0 markers in 5 passes; no hold ECO swap; 3 existing cells moved
 s13,signoff,10,214.758x171.720,15.0,0,6.33,0,0,7747,45913,52.71,signoff on r25 (trp_eco): SIGNOFF FAIL with 27 passed; frozen and electrical pass; clock-pin slew 61.0 ps at TT on one new flop 69 um from its leaf driver; utilization 52.71% (pending); own checks pass
+r26,eco_final,10,214.758x171.720,18.6,0,4.05,0,0,7746,45899,52.71,ECO revision as r25 with each new flop's leaf chosen by its driver's distance from the flop's estimated place (14 leaves; none port-facing); 66 delay buffers before the detailed route; detailed route 0 markers in 6 passes; the hold ECO's one planned gate swap not applied; 1 existing cell moved and 13 resized
+s14,signoff,10,214.758x171.720,18.6,0,4.05,0,0,7746,45899,52.71,signoff on r26 (trp_eco): SIGNOFF OPEN with 28 passed; only the utilization goal open (pending); clock-pin slew 45.7 ps at TT; hold +4.0 ps at FF; own checks pass
