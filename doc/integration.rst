@@ -376,9 +376,9 @@ signal net is routed again, so the wires and parasitics are its own.
    * - Function
      - starvation close in each pipe, TRP interface (ECO revision)
    * - Cells
-     - a patch of 2,004 gates and 28 flops with 921 cells removed, 2 existing instances moved and 18 resized, 2,083 cells added in all (run s11)
+     - a patch of 2,006 gates and 28 flops with 921 cells removed, 66 delay buffers for hold, 1 existing instance moved and 13 resized, 2,129 cells added in all (run s14)
    * - Clock
-     - the 14 new flops of each pipe join ungated ``gpu_clk`` leaves within 40 um of that pipe's ``close_valid``, at most five on a leaf
+     - the 14 new flops of each pipe join ungated ``gpu_clk`` leaves near their place that clock no port-facing flop, at most three new and nine flops a leaf (14 leaves in all)
    * - Scan
      - the 14 new flops of each pipe follow ``close_valid`` in its chain, so that chain grows by 14 and keeps its polarity at ``scan_out``
    * - Identity word
@@ -386,10 +386,11 @@ signal net is routed again, so the wires and parasitics are its own.
    * - Views
      - the ECO revision's own files, built with ``VIEWS_REVISION=trp_eco``
 
-The ECO revision's layout is finished (run r23) but not signed off. Run s11
-found pipe 0's new registers wired wrong, so its views were not written and
-must not be used. The table lists what s11 measured of the figures that this
-document gives for the base revision.
+The ECO revision's layout is run r26. Sign-off run s14 passes every check but
+the utilization goal (52.71% against at most 52.5%), so the revision is not
+signed off, and its views are written from r26 for trial integration only.
+The table lists what s14 measured of the figures that this document gives
+for the base revision.
 
 .. list-table:: ECO revision figures
    :header-rows: 1
@@ -398,13 +399,15 @@ document gives for the base revision.
    * - Figure
      - ``trp_eco``
    * - Pin order, die
-     - kept, the ``[frozen]`` check finds pins, pin order and outline unchanged (s11)
+     - kept, the ``[frozen]`` check finds pins, pin order and outline unchanged (s14)
    * - Clock tree latency at SS and FF
-     - ``gpu_clk`` arrival as sign-off reports it, 268.3 ps at SS and 176.8 ps at FF (base, s10: 267.4 and 176.4 ps), insertion 303.1 ps at SS (s11)
-   * - FF view against flat timing, hold requirements
-     - not run, no views
+     - mean ``gpu_clk`` arrival at the port registers as sign-off reports it, 268.2 ps at SS and 176.8 ps at FF (base, s10: 267.4 and 176.4 ps), insertion 302.3 ps at SS (s14)
+   * - Hold at FF inside the block
+     - +4.0 ps, on ``close_data[170]`` into pipe 1's queue macro, under the 5 ps that the base leaves
+   * - FF view against flat timing
+     - as in the base, the FF view's clock-to-output lies up to 103.4 ps above flat timing (``xfer0_pass_ack``) and its input hold requirement 16.0 to 24.8 ps below, so ``trp_eco_FF_min.lib`` carries the flat figures (views of r26, ``check_views.py`` passes)
    * - Power and IR drop
-     - not measured, the workload run fails on the pipe 0 fault (s11)
+     - 75.5 mW, a drop of 0.73% on ``VSS`` and 0.68% on ``VDD`` (s14)
 
 What the top must check
 -----------------------

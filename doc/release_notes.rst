@@ -46,37 +46,28 @@ The base revision ``trp`` is signed off. Run s10 (``signoff run signoff/trp.toml
 ``make own-checks`` on the layout r21, which ``make`` built stage by stage from the committed flow)
 gives SIGNOFF PASS with 28 checks passed, and every own check passes.
 
-The ECO revision ``trp_eco`` is not signed off. Run s11 (``signoff run signoff/trp_eco.toml --record``,
-``make own-checks`` and ``make eco-clock-report`` on the layout r23) gives SIGNOFF FAIL with 21
-checks passed. Its own checks pass. Each failure stands in ``signoff/pending``:
+The ECO revision ``trp_eco`` is not signed off. Run s14 (``make eco-cases``, ``signoff run
+signoff/trp_eco.toml --record``, ``make own-checks`` and ``make eco-clock-report`` on the layout
+r26) gives SIGNOFF OPEN with 28 checks passed, and its own checks pass. The one open item stands in
+``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
    :widths: 25 75
 
    * - Check
-     - Figure and cause (s11)
-   * - equiv, gatesim, rtl
-     - the 14 new registers of pipe 0 differ from the synthesized ECO netlist, and pipe 0 closes a
-       warp too early on the final netlist; the patch is proved on the synthesis netlist only, and
-       one of its inputs in pipe 0 was mapped onto a scan-path buffer that the stitching moves (the
-       mapping is mended, and the layout is not yet rebuilt with it)
-   * - power, ir
-     - no activity, because the workload run fails on that fault
-   * - frozen (clock tree)
-     - the hold ECO swapped three clock gate copies to LVT, same footprint, place and sinks
-   * - clocks
-     - clock-pin slew 63.4 ps at TT (at most 60) on a leaf that took five new flops
+     - Figure and cause (s14)
    * - goals
-     - utilization 52.70% (51.5 to 52.5)
+     - utilization 52.71% (51.5 to 52.5). The patch adds 2,006 gates, 28 flops and 66 delay
+       buffers and removes 921 cells. In pipe 0 it builds part of the close word mux again, because
+       the base has no net of the old select's function to cut at. An area mapping of the patch,
+       tried as a probe and not in the flow, would reach only about 52.62%.
 
-Run s12 on the layout r24, rebuilt with the mended patch, passes ``equiv`` and ``rtl`` and fails on
-one clock gate swap, clock-pin slew (60.2 ps), slew at SS on scan enable pins of pipe 0's new flops
-(0.324 ns against 0.32) and utilization (``runs/s12_eco_signoff.rst``). The table gives s11.
-
-Hold at FF is +2.1 ps in ``trp_eco``, under the requested 5 ps, because the ECO revision applies the
-hold ECO's gate swaps but not its delay buffers, which stopped the router (r23). Setup is +18.7 ps at
-SS, and routing, DRC and LVS are clean.
+Hold at FF is +4.0 ps in ``trp_eco``, under the requested 5 ps, on a write-data pin of pipe 1's queue
+macro. The hold ECO after the route would have swapped a clock gate copy there, which the frozen
+clock tree does not allow. Runs s11 to s13 failed on a wiring fault of the patch in pipe 0, on clock
+gate swaps, on clock-pin slew and on the scan enable slew of the new flops, each mended in the next
+layout (``runs/``).
 
 .. list-table::
    :header-rows: 1
@@ -84,26 +75,31 @@ SS, and routing, DRC and LVS are clean.
 
    * - Figure
      - ``trp`` (s10)
-     - ``trp_eco`` (s11)
+     - ``trp_eco`` (s14)
    * - Verdict
      - SIGNOFF PASS
-     - SIGNOFF FAIL, 21 passed
+     - SIGNOFF OPEN, 28 passed
    * - Setup slack at SS / FF, functional mode
      - +21.3 / +205.9 ps
-     - +18.7 / +206.7 ps
+     - +18.6 / +204.8 ps
    * - Hold slack at SS / FF, both modes
      - +25.0 / +5.36 ps
-     - +22.1 / +2.1 ps
+     - +23.9 / +4.0 ps
    * - Utilization, die
      - 52.43%, 38,566 um2
-     - 52.70%, 38,566 um2
+     - 52.71%, 38,566 um2
    * - ``gpu_clk`` insertion and skew at SS
      - 301.4 and 69.2 ps
-     - 303.1 and 69.8 ps
+     - 302.3 and 69.3 ps
+   * - Clock-pin slew at TT
+     - 43.2 ps
+     - 45.7 ps
+   * - Power and static drop
+     - 75.4 mW, 0.73%
+     - 75.5 mW, 0.73%
    * - Testbench, coverage, mutants
      - 12 runs pass, 100% lines and branches, 30/30 and 20/20
-     - 12 runs pass on the RTL, 100% lines and branches, 30/30 and 20/20; 11 of 12 fail on the
-       final netlist
+     - 12 runs pass on the RTL and on both netlists, 100% lines and branches, 30/30 and 20/20
 
 
 What was not run

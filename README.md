@@ -16,42 +16,41 @@ die is 219.078 x 176.040 um (38,566 um2), the core 214.758 x 171.720 um, utiliza
 design is flat, so the requirements' check of flat timing across a hierarchy does not apply.
 
 The ECO revision `trp_eco` (the starvation rule) is specified, reviewed and patched in `eco/`, and
-its testbench, coverage, mutants and pipeline model pass on the patched sources. Its layout is built
-on the routed base database and is routed, clean and finished (run r24), but it is not signed off.
-Run s11 found pipe 0's part of the patch wired wrong, and with that mended the proofs pass in s12,
-which still fails on one clock gate swap, two slew limits and utilization. Every failure stands in
-`signoff/pending`, and release 1.0 is not made.
+its layout is a scripted stage on the routed base database (run r26). It is not signed off. Run s14
+passes every sign-off check but one, the utilization goal: the patch takes utilization to 52.71%,
+over the goal of 52.5%. That miss stands in `signoff/pending` with its cause, and release 1.0 is
+not made.
 
 ## Targets and results
 
 SS is 0.63 V and 100 C with 5% OCV. The `trp` figures come from s10 (layout r21) unless the run
-column says otherwise, and the `trp_eco` figures from s11 (layout r23, commit a7c6a94) unless they
+column says otherwise, and the `trp_eco` figures from s14 (layout r26, commit 5737617) unless they
 name another run. A `trp_eco` figure marked "miss" fails its target.
 
 | Target | Specification | `trp` measured | Run | `trp_eco` measured |
 |---|---|---|---|---|
-| Tile of single-tag quads at the transfer port | at most 256 cycles | 256 cycles | s10, bench `test=workload` | 256 cycles (`make ci-eco`) |
-| `pass_ack` after the last beat of a pass | 9 + N cycles (7 + N after cycle 0) | 11 cycles with N = 5 | s10, bench `test=workload` | 11 cycles (`make ci-eco`) |
-| Placed cells | about 41,000 (corrected from 48,000, r02 and r07) | 40,622 at placement (r07), 44,691 routed | r07, s10 | 45,853 routed (s11) |
-| Setup slack, SS and FF, both modes | at least 0 | +21.3 ps at SS, +205.9 ps at FF | s10 | +18.7 ps at SS, +206.7 ps at FF |
-| Hold slack, SS and FF, both modes | at least 0, about 5 ps left at FF | +25.0 ps at SS, +5.36 ps at FF | s10 | +22.1 ps at SS, +2.1 ps at FF (miss of the 5 ps margin) |
-| Utilization on the routed layout | 52%, held within half a point | 52.43% | s10 | 52.70% (miss) |
+| Tile of single-tag quads at the transfer port | at most 256 cycles | 256 cycles | s10, bench `test=workload` | 256 cycles (s14, bench `test=workload`) |
+| `pass_ack` after the last beat of a pass | 9 + N cycles (7 + N after cycle 0) | 11 cycles with N = 5 | s10, bench `test=workload` | 11 cycles (s14) |
+| Placed cells | about 41,000 (corrected from 48,000, r02 and r07) | 40,622 at placement (r07), 44,691 routed | r07, s10 | 45,899 routed |
+| Setup slack, SS and FF, both modes | at least 0 | +21.3 ps at SS, +205.9 ps at FF | s10 | +18.6 ps at SS, +204.8 ps at FF |
+| Hold slack, SS and FF, both modes | at least 0, about 5 ps left at FF | +25.0 ps at SS, +5.36 ps at FF | s10 | +23.9 ps at SS, +4.0 ps at FF (miss of the 5 ps margin) |
+| Utilization on the routed layout | 52%, held within half a point | 52.43% | s10 | 52.71% (miss) |
 | Die area | at most 38,700 um2, 1.25:1 | 38,566 um2, core 214.758 x 171.720 um | s10 | 38,566 um2, the base outline |
-| `gpu_clk` insertion delay at SS | at most 350 ps | 301.4 ps | s10, own check | 303.1 ps (own check) |
-| `gpu_clk` skew at SS, flop and macro clock pins | at most 80 ps | 69.2 ps | s10, own check | 69.8 ps (own check) |
-| Port skew | at most 50 ps | 27.2 ps | s10 | 28.0 ps |
-| Clock-pin slew at TT | at most 60 ps | 43.2 ps (s07: 69.9 ps) | s10 | 63.4 ps at 4 pins of a new flops' leaf (miss) |
-| Static drop | at most 3% per rail | 0.73% | s10 | not measured, the workload run fails on the pipe 0 fault |
-| SLVT share | at most 35% of cells | 9.09% | s10, own check | 9.40% (own check) |
+| `gpu_clk` insertion delay at SS | at most 350 ps | 301.4 ps | s10, own check | 302.3 ps (own check) |
+| `gpu_clk` skew at SS, flop and macro clock pins | at most 80 ps | 69.2 ps | s10, own check | 69.3 ps (own check) |
+| Port skew | at most 50 ps | 27.2 ps | s10 | 27.3 ps |
+| Clock-pin slew at TT | at most 60 ps | 43.2 ps (s07: 69.9 ps) | s10 | 45.7 ps (s13: 61.0 ps) |
+| Static drop | at most 3% per rail | 0.73% | s10 | 0.73% |
+| SLVT share | at most 35% of cells | 9.09% | s10, own check | 9.39% (own check) |
 | Signals on M1 to M7, power on M8 and M9 | as stated | signals on M2 to M7 | s10 | signals on M2 to M7 |
 | DRC, LVS, routing | none | 0 DRC markers beyond a stock block, LVS clean, no open or short | s10 | 0 DRC markers beyond a stock block, LVS clean, no open or short |
-| Free rows beside each close register for the ECO | at least 80 um2 | 1,937 and 2,164 um2 | s10, own check | 1,873 and 2,133 um2 after the ECO (own check) |
-| Existing instances moved by the ECO | at most 400 | not applicable | | 2 moved, 18 resized (s11) |
-| RTL line and branch coverage | at least 90% | 100% and 100% | s10 | 100% and 100% (`make function-eco`) |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | s10 | 30 of 30, and 20 of 20 (`make function-eco`) |
+| Free rows beside each close register for the ECO | at least 80 um2 | 1,937 and 2,164 um2 | s10, own check | 1,873 and 2,132 um2 after the ECO (own check) |
+| Existing instances moved by the ECO | at most 400 | not applicable | | 1 moved, 13 resized |
+| RTL line and branch coverage | at least 90% | 100% and 100% | s10 | 100% and 100% (s14) |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | s10 | 30 of 30, and 20 of 20 (s14) |
 | Scan chains | eight, seven on `gpu_clk`, one on `ring_clk` | eight of 1,553 to 1,554 and 509 flops, each shifts | s10, own check | every chain shifts (own check) |
 | Control outputs after reset, four-state | none unknown | none unknown | s10, own check | none unknown (own check) |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | s10 | SIGNOFF FAIL, 21 checks passed; failed gatesim, equiv, rtl, frozen, power, ir, clocks, goals |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | s10 | SIGNOFF OPEN, 28 checks passed; open: goals (utilization) |
 
 The worst paths of s10:
 
@@ -74,41 +73,28 @@ and branches, and the mutants are caught 30 of 30 and 20 of 20 (`make function-e
 design and bench checks and sign-off's early checks on its synthesized netlist.
 
 The layout stages run on the routed database of r21 (`make eco-synth eco-patch eco-route eco-final`).
-The patch stage computes a functional patch of 2,004 gates and 28 registers (921 cells removed),
-which ABC finds equal to the ECO netlist at all 25,441 endpoints, spreads the new cells by a global
-placement with every existing cell locked, repairs them, delays the scan links into the new
-registers for hold, and routes the whole block again globally. The flow's own detailed route, fill
-and hold ECO follow, as in the base flow, so every signal wire differs from the base while the cells,
-pins and clock tree cells stay. Run r23 routed it with 0 markers and moved 2 existing instances.
+The patch stage computes a functional patch of 2,006 gates and 28 registers (921 cells removed),
+which ABC finds equal to the ECO netlist at all 25,441 endpoints, and it proves the database with the
+patch applied equal to the ECO netlist at every register, clock gate, macro input and output port.
+It gives the new flops existing clock leaves near their place that clock no port-facing flop, at
+most three new and nine flops a leaf, a scan enable buffer for each pipe's group, and stitches them
+after `close_valid` in its scan chain. It spreads the new cells by a global placement with every
+existing cell locked, repairs them, puts a delay buffer before every endpoint that holds by less than
+9 ps at FF, and routes the whole block again globally. The flow's own detailed route and fill follow,
+so every signal wire differs from the base while the cells, pins and clock tree cells stay. The hold
+ECO after the route only reports, because the clock tree is frozen.
 
-Sign-off run s11 fails on these points, each in `signoff/pending`:
+Sign-off run s14 on r26 gives SIGNOFF OPEN with 28 checks passed. The one open item is the
+utilization goal, 52.71% against at most 52.5%. In pipe 0 the patch builds part of the close word
+mux again, because the base has no net of the old select's function to cut at, and a probe with an
+area mapping of the patch would reach only about 52.62% (`runs/s14_eco_signoff.rst`). Hold at FF is
++4.0 ps, under the requested 5 ps, on a write-data pin of pipe 1's queue macro.
 
-- The 14 new registers of pipe 0 differ from the synthesized ECO netlist (`equiv`), and the
-  gate-level bench sees pipe 0 close a warp too early (`gatesim`, `rtl`, and so `power` and `ir`).
-  Pipe 1 is equal. The patch was proved only on the synthesis netlist, and its mapping onto the
-  database's netlist was not checked. The fault is one connection: a new gate that feeds all 14
-  registers tapped a buffered copy of `close_valid` on the scan path, whose buffer chain the scan
-  stitching moved behind the last new flop, so pipe 0 read `starve_pick[9]` in its place.
-  `scripts/eco_patch.py` no longer taps such a buffer (commit 1821a52), which changes the plan in
-  that one connection, and it now also proves the database with the plan applied equal to the ECO
-  netlist at every register, clock gate and macro input and output port (commit 3422a3f). That check
-  fails at the 14 pipe 0 registers when the tap fix is taken out.
-- The hold ECO swapped three clock gate copies to LVT (`frozen`, clock tree). The three delay
-  buffers that it also planned stopped the router on pins without access, so the revision applies
-  only the swaps, and hold at FF is +2.1 ps.
-- Clock-pin slew at TT is 63.4 ps on the leaf of five of pipe 1's new flops (`clocks`), and
-  utilization is 52.70% (`goals`).
-
-Run r24 rebuilt the layout with the tap fix under make, and sign-off run s12 on it passes `equiv`
-and `rtl`: setup +25.2 ps at SS, hold +3.7 ps at FF, one clock gate swap, clock-pin slew 60.2 ps at
-2 pins, 0.324 ns of slew at SS on 9 scan enable pins of pipe 0's new flops (at most 0.32) and
-utilization 52.70%. Its simulating checks first ran without the ECO test cases, and `design`,
-`bench`, `coverage`, `mutants`, `gatesim`, `power` (75.5 mW) and `ir` (0.73%) passed when run again
-with them, in two partial runs. The column above gives s11.
-
-`make eco-clock-report` gives the clock leaves of the new flops before and after the ECO, for review
-finding E5. The records are `runs/r23_eco_full_route.rst`, `runs/s11_eco_signoff.rst`,
-`runs/r24_eco_tap_fix.rst` and `runs/s12_eco_signoff.rst`.
+The runs that led here: s11 (r23) found pipe 0's new registers wired wrong, s12 (r24) failed on a
+clock gate swap of the hold ECO, clock-pin slew and the new flops' scan enable slew, and s13 (r25)
+on one clock pin of a flop 69 um from its leaf. `make eco-clock-report` gives the clock leaves of the
+new flops before and after the ECO, for review finding E5. The records are in `runs/`, r23 to r26
+and s11 to s14.
 
 ## Using the repository
 
