@@ -41,3 +41,6 @@ r25,eco_final,10,214.758x171.720,15.0,0,6.33,0,0,7747,45913,52.71,ECO revision w
 s13,signoff,10,214.758x171.720,15.0,0,6.33,0,0,7747,45913,52.71,signoff on r25 (trp_eco): SIGNOFF FAIL with 27 passed; frozen and electrical pass; clock-pin slew 61.0 ps at TT on one new flop 69 um from its leaf driver; utilization 52.71% (pending); own checks pass
 r26,eco_final,10,214.758x171.720,18.6,0,4.05,0,0,7746,45899,52.71,ECO revision as r25 with each new flop's leaf chosen by its driver's distance from the flop's estimated place (14 leaves; none port-facing); 66 delay buffers before the detailed route; detailed route 0 markers in 6 passes; the hold ECO's one planned gate swap not applied; 1 existing cell moved and 13 resized
 s14,signoff,10,214.758x171.720,18.6,0,4.05,0,0,7746,45899,52.71,signoff on r26 (trp_eco): SIGNOFF OPEN with 28 passed; only the utilization goal open (pending); clock-pin slew 45.7 ps at TT; hold +4.0 ps at FF; own checks pass
+r27,eco_route,10,214.758x171.720,,,,,,,,,ECO revision as r26 with a 14 ps hold margin on macro inputs at the global route (120 delay buffers); detailed route killed for memory in its second pass (15,920 markers after the first) beside the clean-checkout sign-off; change taken out and r26 restored
+s15,signoff,10,214.758x171.720,21.3,0,5.36,0,0,,44691,52.43,make signoff from a clean clone of 2777b1f: trp SIGNOFF PASS (27 passed; lock not applicable in the clone); figures equal to s10; own checks pass; 2 h 55 min with a 15.5 min hold
+s15,signoff,10,214.758x171.720,15.0,0,6.34,0,0,,45913,52.71,make signoff from a clean clone of 2777b1f: trp_eco SIGNOFF FAIL (clocks 61.0 ps; utilization open) with figures equal to s13 on r25; own checks pass
