@@ -102,13 +102,13 @@ layout (``runs/``).
      - 12 runs pass on the RTL and on both netlists, 100% lines and branches, 30/30 and 20/20
 
 
-What was not run
-----------------
+What was run and what was not
+-----------------------------
 
-* ``make signoff`` as one command from a clean checkout. It builds both revisions and takes about
-  three and a half hours on 8 threads by the stage logs of r21 and r23. The stamps of r23's stages
-  were written from the scripts as committed after parts of those stages ran outside make
-  (``runs/r23_eco_full_route.rst``).
-* The ECO revision's views, and ``signoff run --release`` on either revision, which waits for both to
-  pass.
+* ``make signoff`` from a clean checkout ran once (s15, commit 2777b1f). It rebuilt both revisions
+  to the same figures as s10 and s13, with SIGNOFF PASS for ``trp``. It ran before the leaf choice
+  of r26, so the ECO revision of s14 has not been rebuilt from a clean checkout.
+* The ECO revision's views were written from r26 (``make views VIEWS_REVISION=trp_eco``) and
+  passed ``scripts/check_views.py``.
+* ``signoff run --release`` was run on neither revision, because it waits for both to pass.
 * The Murphi models (``make model``), which are outside CI, were not run again for this state.

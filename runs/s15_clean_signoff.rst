@@ -28,8 +28,8 @@ Power                       75.36 / 75.36 mW       75.49 / 75.49 mW
 The run took 2 h 55 min, from 08:18:50 to 11:13:35. For 15.5 minutes of that it was held with
 SIGSTOP so that its ECO detailed route would not share the memory with ``r26``'s, and it shared the
 cores with ``r26`` and ``s14`` for most of the rest. The base flow took 68 minutes to its final
-report, the ECO stages 57 minutes of running, and each sign-off with its own checks about 15 minutes.
-So ``make signoff`` takes about two and a half hours on a machine of its own. The run's exit status
-was 2, from the ``trp_eco`` failure.
+report, the ECO stages 57 minutes of running, and the two sign-off runs with their own checks 34
+minutes, so ``make signoff`` ran for about 2 h 40 min on shared cores. The run's exit status was 2,
+from the ``trp_eco`` failure.
 
 Not run: ``make signoff`` from a clean checkout of a later commit, and so not on ``r26``'s ECO stage.

@@ -127,11 +127,12 @@ and the patch stage of the ECO run r24 beside it.
 | `make eco-synth`, `eco-patch`, `eco-route`, `eco-final` | the ECO revision's layout stages on the base revision's routed database |
 | `make eco-clock-report` | the clock leaves of the ECO's new flops, with arrivals, insertion delay, skew and `warp{p}_valid` slack, before and after |
 
-`make signoff` has not been run as one command from a clean checkout. From the stage logs of r21 and
-r23 it takes about three and a half hours on 8 threads: the base flow about 95 minutes with its hold
-ECO, the ECO stages about 75 minutes (the full detailed route alone 33 minutes), and each sign-off run
-with its own checks about 15 minutes. A detailed route peaks
-at about 24 GB, so a sign-off run must not run beside it on a 47 GB machine.
+`make signoff` ran once from a clean checkout (run s15, commit 2777b1f, before the leaf choice of
+r26): it rebuilt both revisions to the same figures as the stage-by-stage runs, gave SIGNOFF PASS for
+`trp`, and took 2 h 55 min, of which about 2 h 40 min running on cores shared with other runs (base
+flow 68 minutes, ECO stages 57, both sign-off runs with their own checks 34). A detailed route peaks
+at about 24 GB, so two of them, or one beside a sign-off run and its own checks, must not run
+together on a 47 GB machine (run r27 was killed so).
 
 `build/` holds every result and is not committed.
 
