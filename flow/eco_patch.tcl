@@ -209,6 +209,17 @@ foreach net [$block getNets] {
 puts "ECO patch: [dict size $drivers] existing drivers of the patch's nets may be sized, $held_nets nets held"
 set_dont_use $::env(DONT_USE_CELLS)
 
+proc design_cell_area {block} {
+  set area 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isFiller] && [$master getType] ne "BLOCK"} {
+      set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+  }
+  return [expr {$area / 1e6}]
+}
+
 proc legalize_new {block before masters} {
   set locked {}
   foreach inst [$block getInsts] {
@@ -248,6 +259,24 @@ foreach inst $locked {
 # the resized cells move.
 legalize_new $block $before $masters
 check_placement -verbose
+
+# Buffer the long nets of the patch
+# The area mapping gives some new select nets 50 loads and more on one small driver. The resizer
+# cannot put a buffer before a held load (RSZ-3006), so the existing cells are released while it
+# runs. Every net but the patch's own stays held, so only the patch's nets are buffered.
+set released {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend released $inst
+  }
+}
+estimate_parasitics -placement
+repair_design
+foreach inst $released {
+  $inst setDoNotTouch 1
+}
+legalize_new $block $before $masters
 
 # Time the patch on placement wires
 estimate_parasitics -placement
@@ -324,6 +353,43 @@ foreach object $held {
   $object setDoNotTouch 0
 }
 
+# Recover area on paths with slack
+# The base leaves about 24 um2 under the utilization goal, and the new registers alone take 10 um2
+# of it, so cells with setup slack to spare are sized down where they stand. Registers, clock gates,
+# macros and every cell on a clock net keep their masters. A smaller cell of the same row never
+# overlaps, so nothing moves.
+set recover_margin 20
+set recover_held {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "BLOCK" || [regexp {^(SDF|DFF|ICG)} [$master getName]]} {
+    $inst setDoNotTouch 1
+    lappend recover_held $inst
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    foreach iterm [$net getITerms] {
+      [$iterm getInst] setDoNotTouch 1
+      lappend recover_held [$iterm getInst]
+    }
+  }
+}
+set area_before [design_cell_area $block]
+set recover_masters {}
+foreach inst [$block getInsts] {
+  dict set recover_masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_timing -recover_power 100 -setup_margin $recover_margin
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_patch_recover.rpt
+
+foreach inst $recover_held {
+  $inst setDoNotTouch 0
+}
+estimate_parasitics -global_routing
+report_slack "global route after area recovery"
+
 # Delay the pins that miss hold
 # The patch's pins read -18.6 ps of hold at FF on the global route, on the scan links into the new
 # registers. The resizer's hold repair stops on them (RSZ-3009, the link's driver is a held scan
@@ -386,6 +452,105 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 report_slack "global route after the hold delays"
 puts "ECO patch: $delay_count delay buffers in all, $block_delays of them on endpoints outside the patch"
+
+# Size the recovered drivers of slow nets up again
+# The recovery reads setup slack alone. Drivers of the scan enable and reset trees have no path to
+# time, so they went from up to BUFx24 down to BUFx2, and r28 left 677 ps of slew on thousands of
+# pins (the limit is 320 ps). A resized cell whose output reaches a pin with more than 300 ps of
+# slew at the global route, or that drives a cell passing such a slew on, goes up one size of its
+# family and threshold at a time, never past its old master, which fits where it stands. The
+# global route reads these slews about 6% above sign-off (677 against 639 ps in r28), so 300 ps
+# keeps them under the limit. The parasitics are
+# estimated again before each pass, because the slews read in this session after the recovery
+# were lower than a fresh session reads from the written database (r29: 382 ps on ICG SE pins
+# whose driver this loop had left alone). The loop runs after the hold delays, because a buffer
+# insertion after it stopped on an inconsistent parasitics state (EST-0104).
+proc family_sizes {master_name} {
+  if {![regexp {^(.*)x[0-9]+[a-z]*(_ASAP7_75t_[A-Z]+)$} $master_name match family flavour]} {
+    return [list $master_name]
+  }
+  set sizes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {[regexp "^${family}x\[0-9\]+\[a-z\]*${flavour}\$" $name] && ![string match *xp* $name]} {
+        lappend sizes [list [expr {[$master getWidth] * [$master getHeight]}] $name]
+      }
+    }
+  }
+  return [lmap item [lsort -integer -index 0 $sizes] {lindex $item 1}]
+}
+
+set slew_limit 300
+set restored {}
+proc resized_now {inst masters} {
+  set name [$inst getName]
+  return [expr {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]}]
+}
+for {set pass 1} {$pass <= 12} {incr pass} {
+  estimate_parasitics -global_routing
+  set larger {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    set slow 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal] && [get_property [sta::find_pin [$iterm getName /]] slew_max] > $slew_limit} {
+        set slow 1
+      }
+    }
+    if {!$slow || $driver eq ""} {
+      continue
+    }
+    # Take the driver, or else the resized drivers of its inputs, whose slew it passes on
+    set choices [list $driver]
+    if {![resized_now $driver $recover_masters]} {
+      set choices {}
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          foreach source [[$iterm getNet] getITerms] {
+            if {[$source isOutputSignal]} {
+              lappend choices [$source getInst]
+            }
+          }
+        }
+      }
+    }
+    foreach inst $choices {
+      if {![resized_now $inst $recover_masters]} {
+        continue
+      }
+      set name [$inst getName]
+      set sizes [family_sizes [dict get $recover_masters $name]]
+      set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+      set last [lsearch -exact $sizes [dict get $recover_masters $name]]
+      if {$index < 0 || $last <= $index} {
+        dict set larger $name [dict get $recover_masters $name]
+      } else {
+        dict set larger $name [lindex $sizes [expr {$index + 1}]]
+      }
+    }
+  }
+  if {[dict size $larger] == 0} {
+    break
+  }
+  global_route -start_incremental
+  dict for {name master} $larger {
+    replace_cell [get_cells $name] $master
+    dict set restored $name 1
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_patch_recover.rpt
+  puts "ECO patch: area recovery, pass $pass, [dict size $larger] cells one size up for slew"
+}
+check_placement -verbose
+estimate_parasitics -global_routing
+report_slack "global route after sizing up for slew"
+puts [format "ECO patch: area recovery, cell area %.2f um2 to %.2f um2 with the delay buffers, %d cells sized up again for slew" \
+  $area_before [design_cell_area $block] [dict size $restored]]
 report_check_types -max_slew -max_capacitance -violators
 
 # Report the slew at the clock pins of the new registers

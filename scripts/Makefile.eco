@@ -52,11 +52,11 @@ $(ECO_STAMPS)/synth.hash: flow-force
 	  $(sort $(wildcard rtl/*.sv)) $(ECO_PATCHES) constraints/trp_flow.sdc constraints/trp_func.sdc scripts/Makefile.eco
 
 $(ECO_STAMPS)/patch.hash: $(ECO_STAMPS)/synth.hash $(ECO_BASE_STAMP) flow-force
-	@scripts/stage_hash.sh $@ "$(ECO_BASE_RESULTS)" $< flow/eco_patch_read.tcl scripts/eco_patch.py flow/eco_patch.tcl \
+	@scripts/stage_hash.sh $@ "$(ECO_BASE_RESULTS)" $< flow/eco_patch_read.tcl scripts/eco_patch.py scripts/eco_remap.py flow/eco_patch.tcl \
 	  $(ECO_BASE_RESULTS)/1_2_yosys.v $(ECO_BASE_RESULTS)/5_route.odb $(ECO_BASE_RESULTS)/5_route.sdc
 
 $(ECO_STAMPS)/route.hash: $(ECO_STAMPS)/patch.hash flow-force
-	@scripts/stage_hash.sh $@ "" $< flow/config.mk:Routing $(ECO_INPUTS)
+	@scripts/stage_hash.sh $@ "" $< flow/config.mk:Routing $(ECO_INPUTS) flow/eco_setup.tcl
 
 $(ECO_STAMPS)/final.hash: $(ECO_STAMPS)/route.hash flow-force
 	@scripts/stage_hash.sh $@ "" $< $(FINAL_INPUTS)
@@ -88,7 +88,8 @@ $(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.hash
 # Compute the functional patch, apply it to a copy of the base database and route it globally
 $(ECO_STAMPS)/patch.done: $(ECO_STAMPS)/patch.hash $(ECO_STAMPS)/synth.done
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	rm -f $(ECO_RESULTS)/5_1_grt.odb $(ECO_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_4_patch_plan.txt
+	rm -f $(ECO_RESULTS)/5_1_grt.odb $(ECO_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_4_patch_plan.txt \
+	  $(ECO_RESULTS)/5_4_patch_plan_copied.txt
 	cp $(ECO_BASE_RESULTS)/5_route.odb $(ECO_RESULTS)/5_4_patch_base.odb
 	cp $(ECO_BASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_4_patch_base.sdc
 	ECO_BASE_ODB=$(ECO_RESULTS)/5_4_patch_base.odb ECO_DUMP=$(ECO_RESULTS)/5_4_patch_base.txt \
@@ -97,9 +98,15 @@ $(ECO_STAMPS)/patch.done: $(ECO_STAMPS)/patch.hash $(ECO_STAMPS)/synth.done
 	  --keep-base $(FLOW_WORK)/results/asap7/trp/$(ECO_VARIANT)_keep_base/1_2_yosys.v \
 	  --keep-eco $(FLOW_WORK)/results/asap7/trp/$(ECO_VARIANT)_keep/1_2_yosys.v \
 	  --dump $(ECO_RESULTS)/5_4_patch_base.txt --liberty $(ECO_LIBERTY) --workdir $(ECO_RESULTS) \
-	  --plan $(ECO_RESULTS)/5_4_patch_plan.txt --report $(ECO_RESULTS)/5_4_patch_report.txt \
+	  --plan $(ECO_RESULTS)/5_4_patch_plan_copied.txt --report $(ECO_RESULTS)/5_4_patch_report.txt \
 	  >$(ECO_LOGS)/5_4_patch.log 2>&1 || { cat $(ECO_LOGS)/5_4_patch.log; exit 1; }
 	cat $(ECO_LOGS)/5_4_patch.log
+	# Map the copied gates again for area, because the ECO netlist's gates are mapped for delay
+	$(PYTHON) scripts/eco_remap.py --plan $(ECO_RESULTS)/5_4_patch_plan_copied.txt --out $(ECO_RESULTS)/5_4_patch_plan.txt \
+	  --dump $(ECO_RESULTS)/5_4_patch_base.txt --eco $(ECO_RESULTS)/1_2_yosys.v --liberty $(ECO_LIBERTY) \
+	  --dont-use $(foreach pattern,$(FLOW_DONT_USE),'$(pattern)') --workdir $(ECO_RESULTS)/remap --report $(ECO_RESULTS)/5_4_patch_remap.txt \
+	  >$(ECO_LOGS)/5_4_patch_remap.log 2>&1 || { cat $(ECO_LOGS)/5_4_patch_remap.log; exit 1; }
+	cat $(ECO_LOGS)/5_4_patch_remap.log
 	$(call eco_flow_make,$(ECO_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=5_5_patch
 	test -s $(ECO_RESULTS)/5_1_grt.odb
 	cp $(ECO_BASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_1_grt.sdc
@@ -119,6 +126,10 @@ $(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.hash $(ECO_STAMPS)/patch.done
 	# ahead of the detailed route.
 	: >$(ECO_RESULTS)/5_4_eco_swaps.txt
 	: >$(ECO_RESULTS)/5_4_eco_delays.txt
+	# Swap the LVT cells of the paths that the route leaves late to SLVT, which changes no wire.
+	# The area recovery of the patch stage sized down cells on paths that the global route read
+	# with a few ps to spare, and r28 routed them at -13.6 ps.
+	$(call eco_flow_make,$(ECO_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_setup.tcl RUN_LOG_NAME_STEM=5_4_setup
 	rm -f $(ECO_RESULTS)/5_5_eco_access.txt
 	@for session in 1 2 3; do \
 	  echo "hold ECO apply, session $$session"; \
