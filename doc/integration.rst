@@ -376,7 +376,7 @@ signal net is routed again, so the wires and parasitics are its own.
    * - Function
      - starvation close in each pipe, TRP interface (ECO revision)
    * - Cells
-     - a patch of 2,006 gates and 28 flops with 921 cells removed, 66 delay buffers for hold, 1 existing instance moved and 13 resized, 2,129 cells added in all (run s14)
+     - a patch of 1,301 gates and 28 flops with 962 cells removed, 54 delay buffers for hold, 3 existing instances moved and 1,881 resized (sized down for area, some sized up again for slew, and 89 swapped to SLVT for setup), 1,456 cells added in all (run s17)
    * - Clock
      - the 14 new flops of each pipe join ungated ``gpu_clk`` leaves near their place that clock no port-facing flop, at most three new and nine flops a leaf (14 leaves in all)
    * - Scan
@@ -386,11 +386,12 @@ signal net is routed again, so the wires and parasitics are its own.
    * - Views
      - the ECO revision's own files, built with ``VIEWS_REVISION=trp_eco``
 
-The ECO revision's layout is run r26. Sign-off run s14 passes every check but
-the utilization goal (52.71% against at most 52.5%), so the revision is not
-signed off, and its views are written from r26 for trial integration only.
-The table lists what s14 measured of the figures that this document gives
-for the base revision.
+The ECO revision's layout is run r30. Sign-off run s17 gives SIGNOFF PASS, but
+the project's own four-state check after reset fails on it (``warp0_valid``
+unknown 20 ns after reset in the gate-level simulation), so the revision is
+not signed off, and its views are written from r30 for trial integration
+only. The table lists what s17 measured of the figures that this document
+gives for the base revision.
 
 .. list-table:: ECO revision figures
    :header-rows: 1
@@ -399,15 +400,15 @@ for the base revision.
    * - Figure
      - ``trp_eco``
    * - Pin order, die
-     - kept, the ``[frozen]`` check finds pins, pin order and outline unchanged (s14)
+     - kept, the ``[frozen]`` check finds pins, pin order and outline unchanged (s17)
    * - Clock tree latency at SS and FF
-     - mean ``gpu_clk`` arrival at the port registers as sign-off reports it, 268.2 ps at SS and 176.8 ps at FF (base, s10: 267.4 and 176.4 ps), insertion 302.3 ps at SS (s14)
+     - mean ``gpu_clk`` arrival at the port registers as sign-off reports it, 269.3 ps at SS and 177.3 ps at FF (base, s10: 267.4 and 176.4 ps), insertion 304.4 ps at SS (s17)
    * - Hold at FF inside the block
-     - +4.0 ps, on ``close_data[170]`` into pipe 1's queue macro, under the 5 ps that the base leaves
+     - +4.5 ps, into the write data of pipe 0's queue macro, under the 5 ps that the base leaves
    * - FF view against flat timing
-     - as in the base, the FF view's clock-to-output lies up to 103.4 ps above flat timing (``xfer0_pass_ack``) and its input hold requirement 16.0 to 24.8 ps below, so ``trp_eco_FF_min.lib`` carries the flat figures (views of r26, ``check_views.py`` passes)
+     - as in the base, the FF view's clock-to-output lies up to 103.4 ps above flat timing (``xfer0_pass_ack``) and its input hold requirement 16.0 to 24.8 ps below, so ``trp_eco_FF_min.lib`` carries the flat figures (views of r26, ``check_views.py`` passes). On the views of r30 ``check_views.py`` fails, because the flat clock-to-output of ``scan_out[0]`` (278.64 ps) lies above the FF view's (267.75 ps)
    * - Power and IR drop
-     - 75.5 mW, a drop of 0.73% on ``VSS`` and 0.68% on ``VDD`` (s14)
+     - 75.4 mW, a drop of 0.73% (s17)
 
 What the top must check
 -----------------------

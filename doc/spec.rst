@@ -873,6 +873,26 @@ the logic is the choice of the oldest qualifying entry among ten, and 10 of
 the 14 flops in each pipe hold that choice for one cycle to keep it out of
 the bin table loop.
 
+The base revision routes at 52.43%, which leaves about 24 um² under the
+utilization goal of at most 52.5%, and the 28 new scan flops take 10.2 um² of
+that. The ECO stage therefore pays for the new logic in three steps. First,
+the patch's gates, which come from the ECO netlist mapped for delay, are
+mapped again for area with ABC (``scripts/eco_remap.py``), and an inverter on
+a flop output is left out where the base already carries the other polarity.
+In run r30 this took the patch from 2,004 gates and 181.7 um² to 1,301 gates
+and 133.5 um², and 41 base inverters that only the old patch read were
+removed. Second, after the global route, cells with setup slack to spare are
+sized down where they stand (``repair_timing -recover_power``). Registers,
+clock gates, macros and every cell on a clock net keep their masters, and a
+smaller master in the same place moves no cell. The recovery reads setup
+slack alone, so a resized driver that leaves a pin over 300 ps of slew at the
+global route is sized up again one step at a time, never past its old master.
+In r30, 2,076 cells were sized down and 327 of them up again, and the cell
+area with the 54 hold delay buffers went from 7,852 to 7,822 um². Third, the
+paths that the route leaves with less than 5 ps of setup at SS have their LVT
+cells swapped to SLVT, which has the same footprint and pins, so no wire
+changes.
+
 Run s07 left 1,680 and 2,095 um² of free rows within 5 um of the close
 register flops of pipes 0 and 1, so the new cells go into free rows and need
 not push existing cells aside. An existing cell moves when it takes a larger
@@ -899,7 +919,7 @@ the entry logic that they read. A first choice by the distance from
 ``close_valid`` put one of them 69 um from its leaf driver, with a clock pin
 slew of 61.0 ps at TT (run s13).
 
-.. list-table:: Clock leaves of the new flops (run r26)
+.. list-table:: Clock leaves of the new flops (run r30)
    :header-rows: 1
    :widths: 10 40 25 25
 
@@ -910,11 +930,11 @@ slew of 61.0 ps at TT (run s13).
    * - 0
      - eight BUFx4 leaves, ``balance_147`` to ``balance_171``
      - 1 to 3
-     - +3.7 to +10.6 ps
+     - +5.0 to +12.3 ps
    * - 1
      - six BUFx4 leaves, ``balance_234`` to ``balance_248``
      - 1 to 3
-     - +3.7 to +8.7 ps
+     - +4.3 to +9.6 ps
 
 The ECO script finds each leaf by query on the database that it edits. Before
 and after the edit, ``make eco-clock-report`` reports the arrival of each

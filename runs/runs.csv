@@ -44,3 +44,8 @@ s14,signoff,10,214.758x171.720,18.6,0,4.05,0,0,7746,45899,52.71,signoff on r26 (
 r27,eco_route,10,214.758x171.720,,,,,,,,,ECO revision as r26 with a 14 ps hold margin on macro inputs at the global route (120 delay buffers); detailed route killed for memory in its second pass (15,920 markers after the first) beside the clean-checkout sign-off; change taken out and r26 restored
 s15,signoff,10,214.758x171.720,21.3,0,5.36,0,0,,44691,52.43,make signoff from a clean clone of 2777b1f: trp SIGNOFF PASS (27 passed; lock not applicable in the clone); figures equal to s10; own checks pass; 2 h 55 min with a 15.5 min hold
 s15,signoff,10,214.758x171.720,15.0,0,6.34,0,0,,45913,52.71,make signoff from a clean clone of 2777b1f: trp_eco SIGNOFF FAIL (clocks 61.0 ps; utilization open) with figures equal to s13 on r25; own checks pass
+r28,eco_final,10,214.758x171.720,13.1,0,3.72,0,0,,,52.48,ECO revision with the patch mapped again for area (2004 to 1301 gates; 181.7 to 133.5 um2; 41 base inverters removed) and area recovery after the global route (2076 cells sized down; 42 um2); routed at -13.64 ps setup at SS; 137 LVT cells on late paths swapped to SLVT after the route (+13.12 ps); utilization of the global route database 52.478%; 3 existing cells moved and 1922 resized
+s16,signoff,10,214.758x171.720,,,,,,,,,signoff on r28 (trp_eco) stopped after 8 minutes: electrical FAIL (11163 pins over the 0.32 ns slew limit at SS; worst 0.639 ns; the recovery sized scan enable and reset tree buffers down to BUFx2); slack passed; goals not judged
+r29,eco_patch,10,214.758x171.720,2.5,,9.01,0,,,,52.50,ECO revision as r28 with recovered drivers of pins over 260 ps of slew sized up again (387 cells); utilization of the global route database 52.4986%; 390 pins still over the slew limit in a fresh session (382 ps at pipe 0's slot clock gate SE pins); detailed route stopped in its first pass
+r30,eco_final,10,214.758x171.720,10.9,0,4.54,0,0,7668,45185,52.50,ECO revision as r29 with the slew loop after the hold delays and its parasitics estimated each pass (300 ps; 327 cells sized up again); no pin over the slew limit at the global route; detailed route 0 markers in 7 passes; 89 cells to SLVT after the route (-5.24 to +6.88 ps); utilization 52.4988%; 3 existing cells moved and 1881 resized
+s17,signoff,10,214.758x171.720,10.9,0,4.54,0,0,7668,45185,52.50,signoff on r30 (trp_eco): SIGNOFF PASS with 29 passed; --release passes on trp_eco and on trp (r21); own check x_after_reset fails (warp0_valid unknown 20 ns after reset; pending); other own checks pass

@@ -16,41 +16,42 @@ die is 219.078 x 176.040 um (38,566 um2), the core 214.758 x 171.720 um, utiliza
 design is flat, so the requirements' check of flat timing across a hierarchy does not apply.
 
 The ECO revision `trp_eco` (the starvation rule) is specified, reviewed and patched in `eco/`, and
-its layout is a scripted stage on the routed base database (run r26). It is not signed off. Run s14
-passes every sign-off check but one, the utilization goal: the patch takes utilization to 52.71%,
-over the goal of 52.5%. That miss stands in `signoff/pending` with its cause, and release 1.0 is
-not made.
+its layout is a scripted stage on the routed base database (run r30). Run s17 gives SIGNOFF PASS for
+it, with utilization at 52.499%, and `signoff run --release` passes on both revisions. It is still
+not signed off, because one own check fails on it: in the four-state simulation after reset,
+`warp0_valid` turns unknown 20 ns after the resets are released. That miss stands in
+`signoff/pending`, and release 1.0 is not made.
 
 ## Targets and results
 
 SS is 0.63 V and 100 C with 5% OCV. The `trp` figures come from s10 (layout r21) unless the run
-column says otherwise, and the `trp_eco` figures from s14 (layout r26, commit 5737617) unless they
-name another run. A `trp_eco` figure marked "miss" fails its target.
+column says otherwise, and the `trp_eco` figures from s17 (layout r30, built from the committed scripts
+of the commit that records it) unless they name another run. A `trp_eco` figure marked "miss" fails its target.
 
 | Target | Specification | `trp` measured | Run | `trp_eco` measured |
 |---|---|---|---|---|
-| Tile of single-tag quads at the transfer port | at most 256 cycles | 256 cycles | s10, bench `test=workload` | 256 cycles (s14, bench `test=workload`) |
-| `pass_ack` after the last beat of a pass | 9 + N cycles (7 + N after cycle 0) | 11 cycles with N = 5 | s10, bench `test=workload` | 11 cycles (s14) |
-| Placed cells | about 41,000 (corrected from 48,000, r02 and r07) | 40,622 at placement (r07), 44,691 routed | r07, s10 | 45,899 routed |
-| Setup slack, SS and FF, both modes | at least 0 | +21.3 ps at SS, +205.9 ps at FF | s10 | +18.6 ps at SS, +204.8 ps at FF |
-| Hold slack, SS and FF, both modes | at least 0, about 5 ps left at FF | +25.0 ps at SS, +5.36 ps at FF | s10 | +23.9 ps at SS, +4.0 ps at FF (miss of the 5 ps margin) |
-| Utilization on the routed layout | 52%, held within half a point | 52.43% | s10 | 52.71% (miss) |
+| Tile of single-tag quads at the transfer port | at most 256 cycles | 256 cycles | s10, bench `test=workload` | 256 cycles (s17, bench `test=workload`) |
+| `pass_ack` after the last beat of a pass | 9 + N cycles (7 + N after cycle 0) | 11 cycles with N = 5 | s10, bench `test=workload` | 11 cycles (s17) |
+| Placed cells | about 41,000 (corrected from 48,000, r02 and r07) | 40,622 at placement (r07), 44,691 routed | r07, s10 | 45,185 routed |
+| Setup slack, SS and FF, both modes | at least 0 | +21.3 ps at SS, +205.9 ps at FF | s10 | +10.9 ps at SS, +205.2 ps at FF |
+| Hold slack, SS and FF, both modes | at least 0, about 5 ps left at FF | +25.0 ps at SS, +5.36 ps at FF | s10 | +24.7 ps at SS, +4.5 ps at FF (miss of the 5 ps margin) |
+| Utilization on the routed layout | 52%, held within half a point | 52.43% | s10 | 52.499% (s14 on r26: 52.71%) |
 | Die area | at most 38,700 um2, 1.25:1 | 38,566 um2, core 214.758 x 171.720 um | s10 | 38,566 um2, the base outline |
-| `gpu_clk` insertion delay at SS | at most 350 ps | 301.4 ps | s10, own check | 302.3 ps (own check) |
-| `gpu_clk` skew at SS, flop and macro clock pins | at most 80 ps | 69.2 ps | s10, own check | 69.3 ps (own check) |
-| Port skew | at most 50 ps | 27.2 ps | s10 | 27.3 ps |
-| Clock-pin slew at TT | at most 60 ps | 43.2 ps (s07: 69.9 ps) | s10 | 45.7 ps (s13: 61.0 ps) |
+| `gpu_clk` insertion delay at SS | at most 350 ps | 301.4 ps | s10, own check | 304.4 ps (own check) |
+| `gpu_clk` skew at SS, flop and macro clock pins | at most 80 ps | 69.2 ps | s10, own check | 70.4 ps (own check) |
+| Port skew | at most 50 ps | 27.2 ps | s10 | 28.3 ps |
+| Clock-pin slew at TT | at most 60 ps | 43.2 ps (s07: 69.9 ps) | s10 | 43.6 ps (s13: 61.0 ps) |
 | Static drop | at most 3% per rail | 0.73% | s10 | 0.73% |
-| SLVT share | at most 35% of cells | 9.09% | s10, own check | 9.39% (own check) |
+| SLVT share | at most 35% of cells | 9.09% | s10, own check | 6.66% (own check) |
 | Signals on M1 to M7, power on M8 and M9 | as stated | signals on M2 to M7 | s10 | signals on M2 to M7 |
 | DRC, LVS, routing | none | 0 DRC markers beyond a stock block, LVS clean, no open or short | s10 | 0 DRC markers beyond a stock block, LVS clean, no open or short |
-| Free rows beside each close register for the ECO | at least 80 um2 | 1,937 and 2,164 um2 | s10, own check | 1,873 and 2,132 um2 after the ECO (own check) |
-| Existing instances moved by the ECO | at most 400 | not applicable | | 1 moved, 13 resized |
-| RTL line and branch coverage | at least 90% | 100% and 100% | s10 | 100% and 100% (s14) |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | s10 | 30 of 30, and 20 of 20 (s14) |
+| Free rows beside each close register for the ECO | at least 80 um2 | 1,937 and 2,164 um2 | s10, own check | 1,909 and 2,146 um2 after the ECO (own check) |
+| Existing instances moved by the ECO | at most 400 | not applicable | | 3 moved, 1,881 resized |
+| RTL line and branch coverage | at least 90% | 100% and 100% | s10 | 100% and 100% (s17) |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | s10 | 30 of 30, and 20 of 20 (s17) |
 | Scan chains | eight, seven on `gpu_clk`, one on `ring_clk` | eight of 1,553 to 1,554 and 509 flops, each shifts | s10, own check | every chain shifts (own check) |
-| Control outputs after reset, four-state | none unknown | none unknown | s10, own check | none unknown (own check) |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | s10 | SIGNOFF OPEN, 28 checks passed; open: goals (utilization) |
+| Control outputs after reset, four-state | none unknown | none unknown | s10, own check | `warp0_valid` unknown from 20 ns after reset (own check, miss) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | s10 | SIGNOFF PASS, 29 checks passed (s17); not signed off, because of the own check above |
 
 The worst paths of s10:
 
@@ -73,28 +74,36 @@ and branches, and the mutants are caught 30 of 30 and 20 of 20 (`make function-e
 design and bench checks and sign-off's early checks on its synthesized netlist.
 
 The layout stages run on the routed database of r21 (`make eco-synth eco-patch eco-route eco-final`).
-The patch stage computes a functional patch of 2,006 gates and 28 registers (921 cells removed),
-which ABC finds equal to the ECO netlist at all 25,441 endpoints, and it proves the database with the
-patch applied equal to the ECO netlist at every register, clock gate, macro input and output port.
-It gives the new flops existing clock leaves near their place that clock no port-facing flop, at
-most three new and nine flops a leaf, a scan enable buffer for each pipe's group, and stitches them
-after `close_valid` in its scan chain. It spreads the new cells by a global placement with every
-existing cell locked, repairs them, puts a delay buffer before every endpoint that holds by less than
-9 ps at FF, and routes the whole block again globally. The flow's own detailed route and fill follow,
-so every signal wire differs from the base while the cells, pins and clock tree cells stay. The hold
-ECO after the route only reports, because the clock tree is frozen.
+The patch stage computes a functional patch from the netlist difference, which ABC finds equal to the
+ECO netlist at all 25,441 endpoints, and maps its gates again for area (`scripts/eco_remap.py`: 2,004
+gates of 181.7 um2 become 1,301 gates of 133.5 um2). It proves the database with the patch applied
+equal to the ECO netlist at every register, clock gate, macro input and output port. It gives the
+new flops existing clock leaves near their place that clock no port-facing flop, at most three new
+and nine flops a leaf, a scan enable buffer for each pipe's group, and stitches them after
+`close_valid` in its scan chain. It spreads the new cells by a global placement with every existing
+cell locked, buffers and repairs them, and routes the whole block again globally. Cells with setup
+slack to spare are then sized down where they stand, to pay for the new logic, and a driver that this
+leaves with a slow slew is sized up again one step at a time. A delay buffer goes before every
+endpoint that holds by less than 9 ps at FF. The flow's own detailed route and fill follow, so every
+signal wire differs from the base while the cells, pins and clock tree cells stay. After the route,
+the LVT cells of every path with less than 5 ps of setup at SS are swapped to SLVT, which changes no
+wire. The hold ECO after the route only reports, because the clock tree is frozen.
 
-Sign-off run s14 on r26 gives SIGNOFF OPEN with 28 checks passed. The one open item is the
-utilization goal, 52.71% against at most 52.5%. In pipe 0 the patch builds part of the close word
-mux again, because the base has no net of the old select's function to cut at, and a probe with an
-area mapping of the patch would reach only about 52.62% (`runs/s14_eco_signoff.rst`). Hold at FF is
-+4.0 ps, under the requested 5 ps, on a write-data pin of pipe 1's queue macro.
+Sign-off run s17 on r30 gives SIGNOFF PASS with 29 checks passed, and `signoff run --release` passes
+on it. Utilization is 52.4988%, 0.0012 points under the goal. Setup at SS is +10.9 ps after the route
+swapped 89 cells to SLVT. Hold at FF is +4.5 ps, under the requested 5 ps. The own checks pass but
+one. The four-state simulation after reset finds `warp0_valid` unknown from 60 ns, 20 ns after the
+resets are released, which passed on r26 and has not been traced (`signoff/pending`,
+`runs/s17_eco_signoff.rst`). The views written from r30 fail `check_views.py` on one value, the
+hold view's clock-to-output of `scan_out[0]`, which was not traced either. `make eco-clock-report`: insertion 301.4 to 304.4 ps, skew 69.2 to
+70.4 ps, `warp0_valid` setup 103.9 to 53.1 ps and `warp1_valid` 136.1 to 60.0 ps.
 
 The runs that led here: s11 (r23) found pipe 0's new registers wired wrong, s12 (r24) failed on a
 clock gate swap of the hold ECO, clock-pin slew and the new flops' scan enable slew, and s13 (r25)
-on one clock pin of a flop 69 um from its leaf. `make eco-clock-report` gives the clock leaves of the
-new flops before and after the ECO, for review finding E5. The records are in `runs/`, r23 to r26
-and s11 to s14.
+on one clock pin of a flop 69 um from its leaf. s14 (r26) missed only the utilization goal, at
+52.71%. r28 mapped the patch for area and recovered area from the base, and its sign-off s16 failed
+on the slew that the recovery left on the scan enable and reset trees. r29 and r30 size those drivers
+up again. The records are in `runs/`, r23 to r30 and s11 to s17.
 
 ## Using the repository
 
@@ -128,7 +137,7 @@ and nothing else running.
 | `make eco-clock-report` | the clock leaves of the ECO's new flops, with arrivals, insertion delay, skew and `warp{p}_valid` slack, before and after |
 
 `make signoff` ran once from a clean checkout (run s15, commit 2777b1f, before the leaf choice of
-r26): it rebuilt both revisions to the same figures as the stage-by-stage runs, gave SIGNOFF PASS for
+r26 and the area steps of r30), and not on the state that this README describes: it rebuilt both revisions to the same figures as the stage-by-stage runs, gave SIGNOFF PASS for
 `trp`, and took 2 h 55 min, of which about 2 h 40 min running on cores shared with other runs (base
 flow 68 minutes, ECO stages 57, both sign-off runs with their own checks 34). A detailed route peaks
 at about 24 GB, so two of them, or one beside a sign-off run and its own checks, must not run
