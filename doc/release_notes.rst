@@ -64,7 +64,8 @@ stands in ``signoff/pending``:
      - ``warp0_valid`` is unknown from 60 ns, 20 ns after both resets are released, in the four-state
        simulation of the final netlist. It passed on r26, whose patch was not mapped again for area
        and whose base cells kept their sizes. ``equiv`` proves the netlist equal to the RTL in two
-       states. The first unknown net has not been traced.
+       states. The area-mapped choice logic of pipe 0 reads ``entry_fill[0][0]``, a flop without
+       reset, with no reset term ahead of it, so the unknown reaches ``starve_pick[0]`` at 58 ns.
 
 The utilization goal, the only miss of s14 (52.71%), is met at 52.4988%. The patch's gates are mapped
 again for area, and base cells with setup slack are sized down where they stand, with the drivers

@@ -33,9 +33,18 @@ states. A probe of the same simulation (the outputs of pipe 0's 14 new flops, pr
 nanosecond from 56 ns) shows the count reaching 15 at 57 ns and ``starve_pick[0]`` turning unknown at
 58 ns, when the choice is loaded, while the other nine choice flops stay low. From 60 ns the count
 is unknown too, through ``close_valid``. The choice of entry 0 is low after reset in two states
-whatever the flops without reset hold, so the area-mapped gates of that choice most likely pass on
-an unknown from those flops where the copied gates of ``r26`` did not. The gate that does so was not
-found. The probe was a testbench module added by hand for this run and is not in the repository. The miss stands in ``signoff/pending``, and the ECO revision is not signed off. The scan
+whatever the flops without reset hold. A second probe printed every net of that flop's D cone at
+57.9 ns::
+
+  x eco__11337_ = AOI211x1 A1:older[20]=x A2:eco_area_net441=0 B:eco_area_net432=0 C:eco_area_net490=x
+  x eco_area_net490 = OR5x1 A:_00337_=x B:eco_area_net486=x C:0 D:0 E:0
+  x _00337_ = QN of u_pipe0.u_bin_table.entry_fill[0][0], a flop without reset
+
+The area-mapped OR5 reads the fill flop of entry 0 directly, so no gate of the cone holds a known
+value from a reset flop ahead of it, and the unknown reaches the choice flop. The copied gates of
+``r26`` passed the same check. It is a four-state pessimism of the mapped structure, not a difference
+in two states (``equiv`` passes), but the check fails and the revision is not signed off. Both
+probes were testbench modules added by hand for this run and are not in the repository. The miss stands in ``signoff/pending``, and the ECO revision is not signed off. The scan
 shift, SLVT share (6.66%), ECO room and clock checks pass.
 
 =============================  =========================  =========================

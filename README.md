@@ -93,8 +93,9 @@ Sign-off run s17 on r30 gives SIGNOFF PASS with 29 checks passed, and `signoff r
 on it. Utilization is 52.4988%, 0.0012 points under the goal. Setup at SS is +10.9 ps after the route
 swapped 89 cells to SLVT. Hold at FF is +4.5 ps, under the requested 5 ps. The own checks pass but
 one. The four-state simulation after reset finds `warp0_valid` unknown from 60 ns, 20 ns after the
-resets are released, which passed on r26 and has not been traced (`signoff/pending`,
-`runs/s17_eco_signoff.rst`). The views written from r30 fail `check_views.py` on one value, the
+resets are released, which passed on r26. The area-mapped choice logic of pipe 0 reads a fill flop
+without reset with no reset term ahead of it, so the unknown reaches `starve_pick[0]`, although the
+two-state function is right (`signoff/pending`, `runs/s17_eco_signoff.rst`). The views written from r30 fail `check_views.py` on one value, the
 hold view's clock-to-output of `scan_out[0]`, which was not traced either. `make eco-clock-report`: insertion 301.4 to 304.4 ps, skew 69.2 to
 70.4 ps, `warp0_valid` setup 103.9 to 53.1 ps and `warp1_valid` 136.1 to 60.0 ps.
 
