@@ -1074,7 +1074,7 @@ same points of the group stream. The model leaves out the two-quad threshold
 count itself, the warp queue and its bypass, reset and the counters. The
 testbench runs of the ECO revision cover them.
 
-The ECO sign-off is to prove the patched RTL equivalent to the edited netlist.
-No model run, testbench run, synthesis or layout run of the ECO revision has
-been made yet, and the cell, flop, gate-level and area figures above are
-estimates that the trial synthesis of the patch at SS will replace.
+The ECO sign-off proves the patched RTL equivalent to the edited netlist. The
+cell and flop counts of the table above are the plan's estimates. The patch
+that the ECO stage builds is larger (1,301 gates and 28 flops in run r30),
+and the figures measured on the layout are in the run records.
