@@ -120,7 +120,7 @@ The test command, which CI runs through `.ci/run`:
 It runs sign-off's lock, design, bench, coverage and mutants checks on the RTL, the flow through placement, the
 floorplan and scan check on the placed database, and sign-off's early checks. For the ECO revision it runs the
 lock, design and bench checks on the patched sources, the flow's synthesis of them and sign-off's early checks on
-that netlist (`make ci-eco`, 162 s on its own). The whole command took 1,104 s from a clean clone of revision 8a0cd16, with the flow on eight threads
+that netlist (`make ci-eco`, 162 s on its own). The whole command took 808 s from a clean clone of revision d8a7788, with the flow on eight threads
 and nothing else running.
 
 | Command | What it does |
