@@ -356,8 +356,11 @@ foreach object $held {
 # Recover area on paths with slack
 # The base leaves about 24 um2 under the utilization goal, and the new registers alone take 10 um2
 # of it, so cells with setup slack to spare are sized down where they stand. Registers, clock gates,
-# macros and every cell on a clock net keep their masters. A smaller cell of the same row never
-# overlaps, so nothing moves.
+# macros, every cell on a clock net and every cell on a port's net keep their masters. A smaller
+# cell of the same row never overlaps, so nothing moves. The port cells keep the block's boundary
+# as the base's views give it: r30 took the scan ports' BUFx16f and BUFx24 down to BUFx2, whose
+# 38 fF wire to scan_out[0] then read 62 ps of wire delay that the timing model leaves out, and
+# check_views failed.
 set recover_margin 20
 set recover_held {}
 foreach inst [$block getInsts] {
@@ -367,14 +370,18 @@ foreach inst [$block getInsts] {
     lappend recover_held $inst
   }
 }
+set port_cells 0
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
+  set port_net [expr {[llength [$net getBTerms]] > 0 && [$net getSigType] ni {POWER GROUND}}]
+  if {[$net getSigType] eq "CLOCK" || $port_net} {
     foreach iterm [$net getITerms] {
       [$iterm getInst] setDoNotTouch 1
       lappend recover_held [$iterm getInst]
+      incr port_cells $port_net
     }
   }
 }
+puts "ECO patch: area recovery holds [llength [lsort -unique $recover_held]] cells, $port_cells pins of them on port nets"
 set area_before [design_cell_area $block]
 set recover_masters {}
 foreach inst [$block getInsts] {
@@ -456,11 +463,12 @@ puts "ECO patch: $delay_count delay buffers in all, $block_delays of them on end
 # Size the recovered drivers of slow nets up again
 # The recovery reads setup slack alone. Drivers of the scan enable and reset trees have no path to
 # time, so they went from up to BUFx24 down to BUFx2, and r28 left 677 ps of slew on thousands of
-# pins (the limit is 320 ps). A resized cell whose output reaches a pin with more than 300 ps of
+# pins (the limit is 320 ps). A resized cell whose output reaches a pin with more than 315 ps of
 # slew at the global route, or that drives a cell passing such a slew on, goes up one size of its
 # family and threshold at a time, never past its old master, which fits where it stands. The
-# global route reads these slews about 6% above sign-off (677 against 639 ps in r28), so 300 ps
-# keeps them under the limit. The parasitics are
+# global route reads these slews about 6% above sign-off (677 against 639 ps in r28), so 315 ps
+# at the global route is about 297 ps at sign-off, under the limit. r31's first patch, at 300 ps,
+# sized 326 cells up again and ended 0.2 um2 over the utilization goal. The parasitics are
 # estimated again before each pass, because the slews read in this session after the recovery
 # were lower than a fresh session reads from the written database (r29: 382 ps on ICG SE pins
 # whose driver this loop had left alone). The loop runs after the hold delays, because a buffer
@@ -481,7 +489,7 @@ proc family_sizes {master_name} {
   return [lmap item [lsort -integer -index 0 $sizes] {lindex $item 1}]
 }
 
-set slew_limit 300
+set slew_limit 315
 set restored {}
 proc resized_now {inst masters} {
   set name [$inst getName]

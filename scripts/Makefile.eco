@@ -53,6 +53,7 @@ $(ECO_STAMPS)/synth.hash: flow-force
 
 $(ECO_STAMPS)/patch.hash: $(ECO_STAMPS)/synth.hash $(ECO_BASE_STAMP) flow-force
 	@scripts/stage_hash.sh $@ "$(ECO_BASE_RESULTS)" $< flow/eco_patch_read.tcl scripts/eco_patch.py scripts/eco_remap.py flow/eco_patch.tcl \
+	  scripts/eco_xtrace.py scripts/x_after_reset.sh scripts/x_after_reset_tb.sv scripts/gate_netlist.py models/fakeram7_64x256.sv \
 	  $(ECO_BASE_RESULTS)/1_2_yosys.v $(ECO_BASE_RESULTS)/5_route.odb $(ECO_BASE_RESULTS)/5_route.sdc
 
 $(ECO_STAMPS)/route.hash: $(ECO_STAMPS)/patch.hash flow-force

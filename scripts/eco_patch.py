@@ -652,8 +652,10 @@ def find_loop(netlist):
                 path.append(following)
     return []
 
-def apply_plan(database, path):
-    """Database netlist with the edits of a plan applied in their written order."""
+def apply_plan(database, path, raw=False):
+    """Database netlist with the edits of a plan applied in their written order.
+
+    With raw set, the masters, pin connections and port nets as the database names them instead."""
     masters = {name: item["master"] for name, item in database.insts.items()}
     conns = {name: dict(database.conns.get(name, {})) for name in masters}
     port_net = dict(database.port_net)
@@ -727,6 +729,9 @@ def apply_plan(database, path):
             elif kind != "dirty" or len(fields) != 1:
                 fail(f"plan line {number}: cannot read '{line.strip()}'")
             counts[kind] += 1
+
+    if raw:
+        return masters, conns, port_net
 
     # Build the netlist, naming each input port's net after the port as the synthesis netlists do
     applied = Netlist(None, database, "applied")

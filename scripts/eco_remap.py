@@ -6,13 +6,17 @@ import collections
 import fnmatch
 import gzip
 import os
+import random
 import re
 import subprocess
 import sys
 import time
+import types
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import eco_patch  # noqa: E402
+import eco_xtrace  # noqa: E402
+import gate_netlist  # noqa: E402
 
 FIELD_COUNT = {"net": 1, "inst": 4, "disconnect": 2, "connect": 3, "move": 3, "port": 2, "remove": 1,
                "drop": 1, "dirty": 1}
@@ -116,6 +120,18 @@ def main():
                         help="levels that the mapped network may add to the deepest path of the plan")
     parser.add_argument("--recipe", action="append", choices=sorted(RECIPES),
                         help="ABC recipe to try, all of them by default")
+    parser.add_argument("--no-absorb", dest="absorb", action="store_false",
+                        help="leave the base gates that feed the new gates alone out of the mapping")
+    parser.add_argument("--absorb-depth-margin", type=int, default=0,
+                        help="levels that the mapping may add to an output whose cone holds base gates")
+    parser.add_argument("--x-mode", choices=("trace", "random"), default="trace",
+                        help="inputs of the four-state comparison: the reset bench's trace on the copied gates, "
+                             "or random three-valued vectors")
+    parser.add_argument("--x-vectors", type=int, default=65536,
+                        help="random three-valued vectors of the four-state comparison")
+    parser.add_argument("--x-seed", type=int, default=1, help="seed of the four-state comparison")
+    parser.add_argument("--x-rounds", type=int, default=8,
+                        help="mapping rounds before outputs that lose known values stop the stage")
     args = parser.parse_args()
     started = time.time()
     os.makedirs(args.workdir, exist_ok=True)
@@ -153,123 +169,218 @@ def main():
             fail(f"plan line {number}: a {kind} of new gate {fields[0]} is not supported")
         elif kind == "remove" and fields[0] in new_insts:
             fail(f"plan line {number}: new cell {fields[0]} is removed again")
-    driver = {}
-    readers = collections.defaultdict(list)
-    old_gates = {}
-    for inst in sorted(logic):
-        master = new_insts[inst][0]
-        outputs = []
-        for pin, (direction, signal) in database.pins[master].items():
-            if signal in ("POWER", "GROUND"):
-                continue
-            if pin not in pins[inst]:
-                fail(f"new gate {inst} has pin {pin} unconnected")
-            if direction == "OUTPUT":
-                outputs.append(pin)
-            else:
-                readers[pins[inst][pin]].append(inst)
-        if len(outputs) != 1:
-            fail(f"new gate {inst} is a {master} with {len(outputs)} outputs")
-        net = pins[inst][outputs[0]]
-        if net in driver:
-            fail(f"net {net} is driven by new gates {driver[net]} and {inst}")
-        driver[net] = inst
-        old_gates[inst] = (master, dict(pins[inst]), net)
-
-    # Find the network boundary on the plan as applied
     applied, port_nets, _ = eco_patch.apply_plan(database, args.plan)
     port_nets = set(port_nets.values())
-    inputs = sorted(set(readers) - set(driver))
-    outputs = []
-    for net in sorted(driver):
-        found = applied.driver.get(net)
-        if not found or found[0] != "cell" or found[1] != driver[net]:
-            fail(f"net {net} is not driven by {driver[net]} once the plan is applied")
-        outside = [load for load in applied.loads.get(net, []) if load[0] == "port" or load[1] not in logic]
-        if outside or net in port_nets or net in database.net_type:
-            outputs.append(net)
-    internal = sorted(set(driver) - set(outputs))
-    base_inputs = [net for net in inputs if net in database.net_type]
-    say(f"network: {len(old_gates)} gates, {len(inputs)} inputs ({len(base_inputs)} base nets), "
-        f"{len(outputs)} outputs, {len(internal)} internal nets")
+    position = {name: (x, y) for name, (_, x, y) in new_insts.items()}
 
-    # Find existing inverters on the inputs
-    # A mapped inverter on an input is left out where the database already holds the opposite
-    # value on a net of its own, and its loads read that net instead. The base keeps an inverter
-    # on many flop outputs that the new logic reads, so this saves about 130 inverters on r26.
-    input_set = set(inputs)
-    inverse = collections.defaultdict(set)
-    for name, cell in applied.cells.items():
-        if name in new_insts or not cell["master"].startswith("INV"):
-            continue
-        if liberty.table(cell["master"], "Y", ["A"]) != ["0"]:
-            continue
-        source, target = cell["pins"].get("A"), cell["pins"].get("Y")
-        for net, other in ((source, target), (target, source)):
-            # A net that the network drives itself could close a loop through the new gates
-            if net in input_set and database.net_type.get(other) == "SIGNAL" and other not in driver \
-                    and net not in database.ports and other not in database.ports:
-                inverse[net].add(other)
-    opposite = {}
-    for net, choices in sorted(inverse.items()):
-        users = [new_insts[inst][1:] for inst in readers[net]]
-        middle = (sum(x for x, _ in users) / len(users), sum(y for _, y in users) / len(users))
+    # Take in the base logic that feeds the new gates alone
+    # A base gate whose every load is a gate of the network, once the plan is applied, is mapped
+    # with the network and removed. Registers, clock gates, macros, ties, buffers and delay cells,
+    # cells on clock or port nets and cells that the plan edits stay as they are. On r30's plan
+    # this takes in 558 base gates of 69.3 um2, most of them XOR2x2.
+    edited = {fields[0] for kind, fields, _ in plan if kind in ("disconnect", "move", "remove")}
+    absorbed = set()
+    if args.absorb:
+        members = set(logic)
+        while True:
+            reads = set()
+            for name in members:
+                cell = applied.cells[name]
+                reads.update(net for pin, net in cell["pins"].items() if cell["dirs"][pin] != "OUTPUT")
+            found = set()
+            for net in reads:
+                source = applied.driver.get(net)
+                if not source or source[0] != "cell" or source[1] in members or source[1] not in database.insts:
+                    continue
+                name = source[1]
+                cell = applied.cells[name]
+                master = cell["master"]
+                if name in edited or name in new_insts or applied.is_leaf(name) or TIE_MASTER.match(master) \
+                        or eco_patch.BUFFER_MASTER.match(master) or database.master_type.get(master) != "CORE":
+                    continue
+                signals = {pin: net for pin, net in cell["pins"].items()
+                           if database.pins[master][pin][1] not in ("POWER", "GROUND")}
+                driven = [net for pin, net in signals.items() if cell["dirs"][pin] == "OUTPUT"]
+                if len(driven) != 1 or len(liberty.functions.get(master, {})) != 1:
+                    continue
+                if any(database.net_type.get(item) != "SIGNAL" or item in port_nets or item in database.net_ports
+                       for item in signals.values()):
+                    continue
+                loads = applied.loads.get(driven[0], [])
+                if loads and all(load[0] == "cell" and load[1] in members for load in loads):
+                    found.add(name)
+            if not found:
+                break
+            members |= found
+            absorbed |= found
+        for name in absorbed:
+            cell = applied.cells[name]
+            master = cell["master"]
+            pins[name] = {pin: net for pin, net in cell["pins"].items()
+                          if database.pins[master][pin][1] not in ("POWER", "GROUND")}
+            position[name] = (database.insts[name]["x"], database.insts[name]["y"])
+        say(f"base: {len(absorbed)} gates feed the new gates alone and are mapped with them, "
+            f"{sum(areas.get(applied.cells[name]['master'], 0.0) for name in absorbed):.2f} um2")
+    absorbed_first = set(absorbed)
+    masters_of = {name: (new_insts[name][0] if name in new_insts else database.insts[name]["master"])
+                  for name in logic | absorbed}
 
-        def gap(other):
-            found = database.driver(other)
-            if not found or found[0] is None:
-                return float("inf")
-            x, y = database.center(found[0])
-            return abs(x - middle[0]) + abs(y - middle[1])
+    def network(members):
+        """The network of the given gates, mapped with every recipe."""
+        driver = {}
+        readers = collections.defaultdict(list)
+        old_gates = {}
+        for inst in sorted(members):
+            master = masters_of[inst]
+            outputs = []
+            for pin, (direction, signal_type) in database.pins[master].items():
+                if signal_type in ("POWER", "GROUND"):
+                    continue
+                if pin not in pins[inst]:
+                    fail(f"gate {inst} has pin {pin} unconnected")
+                if direction == "OUTPUT":
+                    outputs.append(pin)
+                else:
+                    readers[pins[inst][pin]].append(inst)
+            if len(outputs) != 1:
+                fail(f"gate {inst} is a {master} with {len(outputs)} outputs")
+            net = pins[inst][outputs[0]]
+            if net in driver:
+                fail(f"net {net} is driven by gates {driver[net]} and {inst}")
+            driver[net] = inst
+            old_gates[inst] = (master, dict(pins[inst]), net)
 
-        opposite[net] = min(sorted(choices), key=gap)
-    say(f"inputs: {len(opposite)} have their opposite value on an existing inverter's net")
+        # Find the network boundary on the plan as applied
+        inputs = sorted(set(readers) - set(driver))
+        outputs = []
+        for net in sorted(driver):
+            found = applied.driver.get(net)
+            if not found or found[0] != "cell" or found[1] != driver[net]:
+                fail(f"net {net} is not driven by {driver[net]} once the plan is applied")
+            outside = [load for load in applied.loads.get(net, []) if load[0] == "port" or load[1] not in members]
+            # A base net that a base gate of the network drives stays inside when the network reads it alone
+            if outside or net in port_nets or (net in database.net_type and driver[net] not in absorbed):
+                outputs.append(net)
+        internal = sorted(set(driver) - set(outputs))
+        base_inputs = [net for net in inputs if net in database.net_type]
+        say(f"network: {len(old_gates)} gates, {len(inputs)} inputs ({len(base_inputs)} base nets), "
+            f"{len(outputs)} outputs, {len(internal)} internal nets")
 
-    # Measure the old gates
-    missing = sorted({master for master, _, _ in old_gates.values() if master not in areas})
-    if missing:
-        fail(f"no Liberty area for {', '.join(missing)}")
-    old_area = sum(areas[master] for master, _, _ in old_gates.values())
-    old_level, _ = depths(old_gates, inputs)
-    old_depth = max(old_level[net] for net in outputs)
-    say(f"before: {len(old_gates)} gates, {old_area:.2f} um2, depth {old_depth}")
+        # Find existing inverters on the inputs
+        # A mapped inverter on an input is left out where the database already holds the opposite
+        # value on a net of its own, and its loads read that net instead. The base keeps an inverter
+        # on many flop outputs that the new logic reads, so this saves about 130 inverters on r26.
+        input_set = set(inputs)
+        inverse = collections.defaultdict(set)
+        for name, cell in applied.cells.items():
+            if name in new_insts or name in members or not cell["master"].startswith("INV"):
+                continue
+            if liberty.table(cell["master"], "Y", ["A"]) != ["0"]:
+                continue
+            source, target = cell["pins"].get("A"), cell["pins"].get("Y")
+            for net, other in ((source, target), (target, source)):
+                # A net that the network drives itself could close a loop through the new gates
+                if net in input_set and database.net_type.get(other) == "SIGNAL" and other not in driver \
+                        and net not in database.ports and other not in database.ports:
+                    inverse[net].add(other)
+        opposite = {}
+        for net, choices in sorted(inverse.items()):
+            users = [position[inst] for inst in readers[net]]
+            middle = (sum(x for x, _ in users) / len(users), sum(y for _, y in users) / len(users))
 
-    # Write the network with the gate functions as covers
-    signal = {}
-    for index, net in enumerate(inputs):
-        signal[net] = f"i{index}"
-    for index, net in enumerate(outputs):
-        signal[net] = f"o{index}"
-    for index, net in enumerate(internal):
-        signal[net] = f"n{index}"
-    reuse = {}
-    extra = []
-    for net in sorted(opposite):
-        other = opposite[net]
-        if other not in signal:
-            signal[other] = f"r{len(extra)}"
-            extra.append(other)
-        reuse[signal[net]] = signal[other]
-    output_signals = {signal[net] for net in outputs}
-    input_signals = [signal[net] for net in inputs + extra]
-    blif = os.path.join(workdir, "remap_network.blif")
-    tables = {}
-    with open(blif, "w") as file:
-        file.write(".model eco_remap\n")
-        file.write(".inputs " + " ".join(signal[net] for net in inputs) + "\n")
-        file.write(".outputs " + " ".join(signal[net] for net in outputs) + "\n")
-        for inst, (master, gate_pins, output) in sorted(old_gates.items()):
-            output_pin = [pin for pin, net in gate_pins.items() if net == output and
-                          database.pins[master][pin][0] == "OUTPUT"][0]
-            input_pins = sorted(pin for pin in gate_pins if pin != output_pin)
-            key = (master, output_pin, tuple(input_pins))
-            if key not in tables:
-                tables[key] = liberty.table(master, output_pin, input_pins)
-            sources = [signal[gate_pins[pin]] for pin in input_pins]
-            file.write(".names " + " ".join(sources + [signal[output]]) + "\n")
-            file.write("".join(f"{row} 1\n" if row else "1\n" for row in tables[key]))
-        file.write(".end\n")
-    say(f"network written to {blif}")
+            def gap(other):
+                found = database.driver(other)
+                if not found or found[0] is None:
+                    return float("inf")
+                x, y = database.center(found[0])
+                return abs(x - middle[0]) + abs(y - middle[1])
+
+            opposite[net] = min(sorted(choices), key=gap)
+        say(f"inputs: {len(opposite)} have their opposite value on an existing inverter's net")
+
+        # Measure the old gates
+        missing = sorted({master for master, _, _ in old_gates.values() if master not in areas})
+        if missing:
+            fail(f"no Liberty area for {', '.join(missing)}")
+        old_area = sum(areas[master] for master, _, _ in old_gates.values())
+        old_level, _ = depths(old_gates, inputs)
+        old_depth = max(old_level[net] for net in outputs)
+        say(f"before: {len(old_gates)} gates, {old_area:.2f} um2, depth {old_depth}")
+
+        # Write the network with the gate functions as covers
+        signal = {}
+        for index, net in enumerate(inputs):
+            signal[net] = f"i{index}"
+        for index, net in enumerate(outputs):
+            signal[net] = f"o{index}"
+        for index, net in enumerate(internal):
+            signal[net] = f"n{index}"
+        reuse = {}
+        extra = []
+        for net in sorted(opposite):
+            other = opposite[net]
+            if other not in signal:
+                signal[other] = f"r{len(extra)}"
+                extra.append(other)
+            reuse[signal[net]] = signal[other]
+        output_signals = {signal[net] for net in outputs}
+        input_signals = [signal[net] for net in inputs + extra]
+        blif = os.path.join(workdir, "remap_network.blif")
+        tables = {}
+        with open(blif, "w") as file:
+            file.write(".model eco_remap\n")
+            file.write(".inputs " + " ".join(signal[net] for net in inputs) + "\n")
+            file.write(".outputs " + " ".join(signal[net] for net in outputs) + "\n")
+            for inst, (master, gate_pins, output) in sorted(old_gates.items()):
+                output_pin = [pin for pin, net in gate_pins.items() if net == output and
+                              database.pins[master][pin][0] == "OUTPUT"][0]
+                input_pins = sorted(pin for pin in gate_pins if pin != output_pin)
+                key = (master, output_pin, tuple(input_pins))
+                if key not in tables:
+                    tables[key] = liberty.table(master, output_pin, input_pins)
+                sources = [signal[gate_pins[pin]] for pin in input_pins]
+                file.write(".names " + " ".join(sources + [signal[output]]) + "\n")
+                file.write("".join(f"{row} 1\n" if row else "1\n" for row in tables[key]))
+            file.write(".end\n")
+        say(f"network written to {blif}")
+
+        # Map with each recipe
+        results = {}
+        for name in args.recipe or list(RECIPES):
+            mapped = os.path.join(workdir, f"remap_{name}.blif")
+            if os.path.exists(mapped):
+                os.remove(mapped)
+            command = f"{library_commands}; read_blif {blif}; {RECIPES[name]}; topo; print_stats; write_blif {mapped}"
+            run = subprocess.run(["yosys-abc", "-c", command], capture_output=True, text=True, timeout=1800)
+            with open(os.path.join(workdir, f"remap_{name}.log"), "w") as file:
+                file.write(run.stdout + run.stderr)
+            if run.returncode != 0 or not os.path.exists(mapped):
+                say(f"recipe {name}: ABC failed, see remap_{name}.log")
+                continue
+            gates, problem = read_mapped(mapped, database, offered)
+            if problem:
+                say(f"recipe {name}: {problem}")
+                continue
+            mapped_area = sum(areas[master] for master, _, _ in gates.values())
+            gates, dropped = drop_inverters(gates, reuse, output_signals)
+            area = sum(areas[master] for master, _, _ in gates.values())
+            level, _ = depths(gates, input_signals)
+            depth = max(level.get(signal[net], 0) for net in outputs)
+            results[name] = (area, depth, gates, mapped_area, dropped)
+            say(f"recipe {name}: {len(gates)} gates, {area:.2f} um2 ({mapped_area:.2f} um2 before {dropped} input "
+                f"inverters gave way to existing nets), depth {depth}")
+        if not results:
+            fail("no ABC recipe gave a usable mapping")
+        depth_limit = old_depth + args.depth_margin
+        allowed = {name: item for name, item in results.items() if item[1] <= depth_limit}
+        if not allowed:
+            fail(f"every mapping is deeper than {depth_limit} levels")
+        chosen = min(allowed, key=lambda name: (allowed[name][0], allowed[name][1]))
+        new_area, new_depth, mapped_gates, mapped_area, dropped = allowed[chosen]
+        if new_area >= old_area:
+            fail(f"the best mapping ({chosen}, {new_area:.2f} um2) is no smaller than the plan ({old_area:.2f} um2)")
+        say(f"chosen: {chosen}, {len(mapped_gates)} gates, {new_area:.2f} um2, depth {new_depth}")
+        return types.SimpleNamespace(**{key: value for key, value in locals().items() if key != "file"})
 
     # Pick the mapping library
     # Only LVT cells that the database has loaded and that the flow may use are offered to ABC.
@@ -306,42 +417,64 @@ def main():
     library_commands = "; ".join(f"read_lib -w {'-m ' if index else ''}{exclusions} {path}"
                                  for index, path in enumerate(mapping_libraries))
 
-    # Map with each recipe
-    results = {}
-    for name in args.recipe or list(RECIPES):
-        mapped = os.path.join(workdir, f"remap_{name}.blif")
-        if os.path.exists(mapped):
-            os.remove(mapped)
-        command = f"{library_commands}; read_blif {blif}; {RECIPES[name]}; topo; print_stats; write_blif {mapped}"
-        run = subprocess.run(["yosys-abc", "-c", command], capture_output=True, text=True, timeout=1800)
-        with open(os.path.join(workdir, f"remap_{name}.log"), "w") as file:
-            file.write(run.stdout + run.stderr)
-        if run.returncode != 0 or not os.path.exists(mapped):
-            say(f"recipe {name}: ABC failed, see remap_{name}.log")
-            continue
-        gates, problem = read_mapped(mapped, database, offered)
-        if problem:
-            say(f"recipe {name}: {problem}")
-            continue
-        mapped_area = sum(areas[master] for master, _, _ in gates.values())
-        gates, dropped = drop_inverters(gates, reuse, output_signals)
-        area = sum(areas[master] for master, _, _ in gates.values())
-        level, _ = depths(gates, input_signals)
-        depth = max(level.get(signal[net], 0) for net in outputs)
-        results[name] = (area, depth, gates, mapped_area, dropped)
-        say(f"recipe {name}: {len(gates)} gates, {area:.2f} um2 ({mapped_area:.2f} um2 before {dropped} input "
-            f"inverters gave way to existing nets), depth {depth}")
-    if not results:
-        fail("no ABC recipe gave a usable mapping")
-    depth_limit = old_depth + args.depth_margin
-    allowed = {name: item for name, item in results.items() if item[1] <= depth_limit}
-    if not allowed:
-        fail(f"every mapping is deeper than {depth_limit} levels")
-    chosen = min(allowed, key=lambda name: (allowed[name][0], allowed[name][1]))
-    new_area, new_depth, mapped_gates, mapped_area, dropped = allowed[chosen]
-    if new_area >= old_area:
-        fail(f"the best mapping ({chosen}, {new_area:.2f} um2) is no smaller than the plan ({old_area:.2f} um2)")
-    say(f"chosen: {chosen}, {len(mapped_gates)} gates, {new_area:.2f} um2, depth {new_depth}")
+    # Map, and keep the old gates of every output that the mapping leaves unknown more often
+    # Four-state simulation evaluates each cell's Liberty function with Verilog's operators, so a
+    # mapping that computes the same function can still pass an unknown value where the old gates
+    # gave a known one. r30's mapping did so after reset: an OR5 read a fill flop without reset
+    # ahead of the reset term, and x_after_reset failed. Each round simulates the old and the mapped
+    # network on the same random three-valued inputs; an output that is ever unknown where the old
+    # gates give a known value keeps its old gates, cone and all, and the rest is mapped again.
+    # The trace holds every net that a network gate reads, as the bench drives the copied gates.
+    # A four-state gate is monotone: an input that is known where the trace is unknown gives an
+    # output at least as known. So where every mapped output is known wherever the copied gates'
+    # output is known on the trace, the bench runs through the same or better-known states with
+    # the mapping, sample by sample, and its outputs stay known where they were.
+    trace = None
+    if args.x_mode == "trace":
+        traced = sorted({net for name in logic | absorbed for pin, net in pins[name].items()
+                         if database.pins[masters_of[name]][pin][0] != "OUTPUT"})
+        trace_nets, samples = eco_xtrace.record(args.dump, args.plan, traced, os.path.join(workdir, "xtrace"),
+                                                os.path.join(workdir, "xtrace.txt"), database)
+        trace = {net: "".join(sample[index] for sample in samples) for index, net in enumerate(trace_nets)}
+        say(f"four-state trace: {len(samples)} samples of {len(trace_nets)} nets from the reset bench")
+    kept = set()
+    rounds = []
+    unknown_outputs = []
+    returned = []
+    while True:
+        members = (logic | absorbed) - kept
+        mapping = network(members)
+        unsafe, vectors = ternary_unsafe(mapping, liberty, trace, args.x_vectors, args.x_seed)
+        cone = old_cone(mapping.old_gates, unsafe)
+        rounds.append((len(members), len(unsafe), len(cone), sum(areas[masters_of[name]] for name in cone),
+                       mapping.new_area, mapping.old_area))
+        unknown_outputs.append(unsafe)
+        say(f"four-state round {len(rounds)}: {len(unsafe)} of {len(mapping.outputs)} mapped outputs are unknown "
+            f"where the old gates are not, over {vectors} vectors; {len(cone)} old gates kept for them")
+        # Give the base gates back where the mapping makes an output deeper
+        # The base gates were mapped for delay and sit on timed paths: r31's first patch, which took
+        # in 599 of them with no such rule, read -361 ps at placement on the close word of pipe 1.
+        new_level, _ = depths(mapping.mapped_gates, [mapping.signal[net] for net in mapping.inputs + mapping.extra])
+        deeper = [net for net in mapping.outputs
+                  if new_level.get(mapping.signal[net], 0) > mapping.old_level[net] + args.absorb_depth_margin]
+        giveback = old_cone(mapping.old_gates, deeper) & absorbed
+        returned.append(len(giveback))
+        say(f"depth round {len(rounds)}: {len(deeper)} outputs deeper than before, {len(giveback)} base gates in "
+            f"their cones given back")
+        if not unsafe and not giveback:
+            break
+        if len(rounds) >= args.x_rounds:
+            fail(f"outputs still lose known values or base gates still deepen outputs after {len(rounds)} rounds")
+        kept |= cone - absorbed
+        absorbed -= giveback | cone
+    remapped = members
+    driver, old_gates, inputs, outputs = mapping.driver, mapping.old_gates, mapping.inputs, mapping.outputs
+    internal, base_inputs, opposite, signal = mapping.internal, mapping.base_inputs, mapping.opposite, mapping.signal
+    old_area, old_level, old_depth, extra = mapping.old_area, mapping.old_level, mapping.old_depth, mapping.extra
+    results, chosen, new_area, new_depth = mapping.results, mapping.chosen, mapping.new_area, mapping.new_depth
+    mapped_gates, mapped_area, dropped = mapping.mapped_gates, mapping.mapped_area, mapping.dropped
+    depth_limit = mapping.depth_limit
+
 
     # Name the mapped gates and nets
     # The names skip any that the database or the plan already holds.
@@ -385,14 +518,14 @@ def main():
     places = {}
     for name, (master, gate_pins, output) in gates.items():
         if output in driver:
-            places[name] = new_insts[driver[output]][1:]
+            places[name] = position[driver[output]]
     for name in reversed(order):
         if name in places:
             continue
         inside = [old for old in old_gates if old_in[old] & ~new_in[name] == 0 and old_out[old] & ~new_out[name] == 0]
         if not inside:
             inside = [old for old in old_gates if old_in[old] & ~new_in[name] == 0 and old_out[old] & new_out[name]]
-        points = [new_insts[old][1:] for old in inside]
+        points = [position[old] for old in inside]
         if not points:
             output = gates[name][2]
             points = [places[other] for other, gate in gates.items() if other in places and output in gate[1].values()]
@@ -419,7 +552,7 @@ def main():
     written = []
     placed = set()
     for kind, fields, text in plan:
-        replaced = (kind == "inst" and fields[0] in logic) or (kind == "connect" and fields[0] in logic) \
+        replaced = (kind == "inst" and fields[0] in remapped) or (kind == "connect" and fields[0] in remapped) \
             or (kind in ("net", "dirty") and fields[0] in internal_set)
         if replaced:
             if kind not in placed:
@@ -433,6 +566,18 @@ def main():
     for kind in ("net", "inst", "connect", "dirty"):
         if kind not in placed and blocks[kind]:
             fail(f"the plan has no {kind} line of the old gates to put the mapped gates' lines in place of")
+    # Remove the base gates that the mapping took in
+    # A base net that one of them drove keeps its name where it leaves the network, and is dropped
+    # where it was inside.
+    taken_in = sorted(absorbed & remapped)
+    if taken_in:
+        dropped_nets = sorted(net for net in internal_set if net in database.net_type)
+        marked_now = marked | set(blocks["dirty"])
+        touched_nets = sorted({net for name in taken_in for net in pins[name].values()} - set(dropped_nets) - marked_now)
+        written += [f"dirty\t{net}" for net in touched_nets]
+        written += [f"remove\t{name}" for name in taken_in]
+        written += [f"drop\t{net}" for net in dropped_nets]
+        say(f"{len(taken_in)} base gates taken into the mapping are removed, {len(dropped_nets)} of their nets dropped")
     with open(args.out, "w") as file:
         file.write("\n".join(written) + "\n")
 
@@ -471,6 +616,16 @@ def main():
     new_port_nets = set(new_port_nets.values())
     unread = [net for net in dropped_reads if not applied_new.loads.get(net) and net not in new_port_nets]
 
+    # Run the reset bench on the new plan
+    # The four-state comparison keeps the bench's control outputs known by construction; the bench
+    # itself shows it on the gates as written. On r30's plan it failed (warp0_valid unknown from 60 ns).
+    bench_result = "not run (--x-mode random)"
+    if args.x_mode == "trace":
+        eco_xtrace.record(args.dump, args.out, ["gpu_rst_n"], os.path.join(workdir, "xcheck"),
+                          os.path.join(workdir, "xcheck.txt"), database)
+        bench_result = "x_after_reset PASS on the gate netlist of the database with the new plan applied"
+        say("reset bench: PASS on the new plan")
+
     # Write the report
     old_masters = collections.Counter(master for master, _, _ in old_gates.values())
     new_masters = collections.Counter(master for master, _, _ in gates.values())
@@ -490,7 +645,24 @@ def main():
         file.write(f"depth limit       {depth_limit} levels\n")
         file.write(f"applied check     the database with the new plan applied equals the ECO netlist at all "
                    f"{applied_pins} pins, {scan_outputs} scan outputs left out (ABC fraig)\n")
+        file.write(f"base gates        {len(absorbed_first)} feed the new gates alone "
+                   f"({sum(areas[masters_of[name]] for name in absorbed_first):.2f} um2), {len(taken_in)} of them "
+                   f"taken into the mapping and removed ({sum(areas[masters_of[name]] for name in taken_in):.2f} um2)\n")
+        file.write(f"kept old gates    {len(kept)} ({sum(areas[masters_of[name]] for name in kept):.2f} um2) stay as "
+                   f"they were, for outputs that the mapping left unknown more often\n")
         file.write(f"run time          {elapsed:.0f} s\n\n")
+        file.write(f"Four-state rounds ({'the reset bench trace of the copied gates' if trace else 'random three-valued inputs'}, "
+                   f"Verilog operators on the Liberty functions)\n")
+        file.write(f"  {'round':>5s} {'gates':>6s} {'unknown outputs':>16s} {'old gates kept':>15s} {'kept um2':>9s} "
+                   f"{'old um2':>8s} {'mapped um2':>10s}\n")
+        for index, (size, unsafe, cone, cone_area, mapped, before) in enumerate(rounds, 1):
+            file.write(f"  {index:5d} {size:6d} {unsafe:16d} {cone:15d} {cone_area:9.2f} {before:8.2f} {mapped:10.2f}"
+                       f"  {returned[index - 1]} base gates given back for deeper outputs\n")
+        file.write(f"  each round {vectors} vectors" + ("" if trace else f", seed {args.x_seed}") + "\n")
+        for index, nets in enumerate(unknown_outputs, 1):
+            for net in nets[:20]:
+                file.write(f"  round {index}: {net} keeps its old gates\n")
+        file.write(f"Reset bench on the new plan: {bench_result}\n\n")
         file.write(f"{'':18s}{'before':>10s}{'after':>10s}\n")
         file.write(f"{'gates':18s}{len(old_gates):>10d}{len(gates):>10d}\n")
         file.write(f"{'area (um2)':18s}{old_area:>10.2f}{new_area:>10.2f}\n")
@@ -530,6 +702,134 @@ def main():
                 file.write(f"  {net}  driven by {found[1] if found else 'nothing'}\n")
     say(f"after: {len(gates)} gates, {new_area:.2f} um2, depth {new_depth}, {len(unread)} base nets no longer read")
     say(f"report written to {args.report} after {elapsed:.0f} s")
+
+
+def ternary_unsafe(mapping, liberty, trace, vectors, seed):
+    """Mapped outputs that are ever unknown where the old gates give a known value.
+
+    Both networks are simulated on the same inputs, each 0, 1 or unknown, with every cell's Liberty
+    function evaluated by Verilog's four-state operators, as the gate-level models of
+    scripts/gate_netlist.py do. The inputs are the samples of a trace (a dict of net to a string of
+    0, 1 and x, one character a sample) or, without one, random. A value is a pair of bit vectors
+    (can be 1, can be 0), one bit a vector. Returns the output nets and the number of vectors."""
+    width = len(next(iter(trace.values()))) if trace else 2048
+    rng = random.Random(seed)
+    signal = mapping.signal
+    old = {name: (master, {pin: signal[net] for pin, net in gate_pins.items()}, signal[output])
+           for name, (master, gate_pins, output) in mapping.old_gates.items()}
+    new = mapping.mapped_gates
+    old_inputs = [signal[net] for net in mapping.inputs]
+    opposite_of = {other: source for source, other in mapping.reuse.items()}
+    trees = {}
+
+    def tree(master, output):
+        key = (master, output)
+        if key not in trees:
+            functions = liberty.functions.get(master, {})
+            if output not in functions:
+                fail(f"no Liberty function for {master}/{output}")
+            trees[key] = gate_netlist.parse_function(functions[output])
+        return trees[key]
+
+    def compile_gates(gates, inputs):
+        _, order = depths(gates, inputs)
+        program = []
+        for name in order:
+            master, gate_pins, output = gates[name]
+            output_pin = [pin for pin, net in gate_pins.items() if net == output][0]
+            program.append((tree(master, output_pin), {pin: net for pin, net in gate_pins.items() if net != output},
+                            output))
+        return program
+
+    def evaluate(node, values, mask):
+        kind = node[0]
+        if kind == "name":
+            return values[node[1]]
+        if kind == "const":
+            return (mask, 0) if node[1] else (0, mask)
+        if kind == "not":
+            one, zero = evaluate(node[1], values, mask)
+            return zero, one
+        left, right = evaluate(node[1], values, mask), evaluate(node[2], values, mask)
+        if kind == "and":
+            return left[0] & right[0], left[1] | right[1]
+        if kind == "or":
+            return left[0] | right[0], left[1] & right[1]
+        unknown = (left[0] & left[1]) | (right[0] & right[1])
+        value = (left[0] & ~left[1]) ^ (right[0] & ~right[1])
+        return (value | unknown) & mask, (~value | unknown) & mask
+
+    def run(program, values, mask):
+        for node, gate_pins, output in program:
+            values[output] = evaluate(node, {pin: values[net] for pin, net in gate_pins.items()}, mask)
+        return values
+
+    old_program = compile_gates(old, old_inputs)
+    new_program = compile_gates(new, old_inputs + sorted(opposite_of))
+    outputs = [signal[net] for net in mapping.outputs]
+    mask = (1 << width) - 1
+    unsafe = set()
+    count = 0
+    # Unknown inputs from one in eight to seven in eight, so that both controlling values and
+    # unknowns that meet again are tried
+    shares = [1, 2, 4, 6, 7]
+    batches = 1 if trace else max(1, vectors // width)
+    for batch in range(batches):
+        share = shares[batch % len(shares)]
+        values = {}
+        for net, name in zip(old_inputs, mapping.inputs):
+            if trace:
+                if name not in trace:
+                    fail(f"input {name} of the network is not in the trace")
+                column = trace[name]
+                one = int(column.replace("x", "1")[::-1], 2)
+                zero = int(column.replace("1", "2").replace("0", "1").replace("x", "1").replace("2", "0")[::-1], 2)
+                values[net] = (one, zero)
+                continue
+            # share/8 of the bits unknown: the union of share disjoint eighths
+            unknown = 0
+            pick = [rng.getrandbits(width) for _ in range(3)]
+            eighths = []
+            for index in range(8):
+                bits = mask
+                for level in range(3):
+                    bits &= pick[level] if (index >> level) & 1 else ~pick[level] & mask
+                eighths.append(bits)
+            for index in range(share):
+                unknown |= eighths[index]
+            value = rng.getrandbits(width)
+            values[net] = ((value | unknown) & mask, (~value | unknown) & mask)
+        for other, source in opposite_of.items():
+            one, zero = values[source]
+            values[other] = (zero, one)
+        old_values = run(old_program, dict(values), mask)
+        new_values = run(new_program, dict(values), mask)
+        for net, output in zip(mapping.outputs, outputs):
+            old_one, old_zero = old_values[output]
+            new_one, new_zero = new_values[output]
+            old_known = ~(old_one & old_zero) & mask
+            new_known = ~(new_one & new_zero) & mask
+            if old_known & new_known & (old_one ^ new_one):
+                fail(f"output {net} differs between the old and the mapped network on known values")
+            if old_known & ~new_known & mask:
+                unsafe.add(net)
+        count += width
+    return sorted(unsafe), count
+
+
+def old_cone(gates, nets):
+    """Gates of the network behind the given nets."""
+    driver = {output: name for name, (_, _, output) in gates.items()}
+    cone = set()
+    stack = [driver[net] for net in nets if net in driver]
+    while stack:
+        name = stack.pop()
+        if name in cone:
+            continue
+        cone.add(name)
+        master, gate_pins, output = gates[name]
+        stack += [driver[net] for net in gate_pins.values() if net != output and net in driver]
+    return cone
 
 
 def natural(name):

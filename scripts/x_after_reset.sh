@@ -38,8 +38,15 @@ python3 scripts/gate_netlist.py models "$netlist" "$work/cells.v" \
   --model "$work/fakeram_256x64.v" --model models/fakeram7_64x256.sv || fail "no cell models"
 
 # Compile
+# X_AFTER_RESET_PROBE names an extra source whose top module X_AFTER_RESET_PROBE_TOP watches the
+# bench (scripts/eco_xtrace.py traces nets with it). It changes nothing that the check decides.
+probe=()
+if [[ -n ${X_AFTER_RESET_PROBE:-} ]]; then
+  [[ -s $X_AFTER_RESET_PROBE && -n ${X_AFTER_RESET_PROBE_TOP:-} ]] || fail "probe $X_AFTER_RESET_PROBE or its top missing"
+  probe=(-s "$X_AFTER_RESET_PROBE_TOP" "$X_AFTER_RESET_PROBE")
+fi
 echo "x_after_reset: compiling"
-iverilog -g2012 -o "$work/x_after_reset.vvp" -s x_after_reset_tb \
+iverilog -g2012 -o "$work/x_after_reset.vvp" -s x_after_reset_tb "${probe[@]}" \
   scripts/x_after_reset_tb.sv "$netlist" "$work/cells.v" "$work/fakeram_256x64.v" models/fakeram7_64x256.sv \
   >"$work/compile.log" 2>&1 || {
   tail -20 "$work/compile.log"
