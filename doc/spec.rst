@@ -879,19 +879,47 @@ that. The ECO stage therefore pays for the new logic in three steps. First,
 the patch's gates, which come from the ECO netlist mapped for delay, are
 mapped again for area with ABC (``scripts/eco_remap.py``), and an inverter on
 a flop output is left out where the base already carries the other polarity.
-In run r30 this took the patch from 2,004 gates and 181.7 um² to 1,301 gates
-and 133.5 um², and 41 base inverters that only the old patch read were
-removed. Second, after the global route, cells with setup slack to spare are
-sized down where they stand (``repair_timing -recover_power``). Registers,
-clock gates, macros and every cell on a clock net keep their masters, and a
-smaller master in the same place moves no cell. The recovery reads setup
-slack alone, so a resized driver that leaves a pin over 300 ps of slew at the
-global route is sized up again one step at a time, never past its old master.
-In r30, 2,076 cells were sized down and 327 of them up again, and the cell
-area with the 54 hold delay buffers went from 7,852 to 7,822 um². Third, the
-paths that the route leaves with less than 5 ps of setup at SS have their LVT
-cells swapped to SLVT, which has the same footprint and pins, so no wire
-changes.
+Base gates whose every load is a gate of the patch are mapped with it and
+removed, unless the mapping makes an output of their cone deeper than it was:
+those base gates were mapped for delay and sit on timed paths, and a first
+patch of run r31 that took in all 599 of them read -361 ps at placement on the
+close word of pipe 1. Second, after the global route, cells with setup slack to
+spare are sized down where they stand (``repair_timing -recover_power``).
+Registers, clock gates, macros, every cell on a clock net and every cell on a
+port's net keep their masters, and a smaller master in the same place moves no
+cell. The port cells keep the boundary that the views describe: in r30 the
+recovery took the scan ports' BUFx16f and BUFx24 buffers down to BUFx2, and the
+62 ps of wire delay behind ``scan_out[0]``, which the timing model leaves out,
+failed the view check. The recovery reads setup slack alone, so a resized
+driver that leaves a pin over 315 ps of slew at the global route (about
+297 ps at sign-off) is sized up again one step at a time, never past its old
+master. Third, the paths that the route leaves with less than 5 ps of setup at
+SS have their LVT cells swapped to SLVT, which has the same footprint and pins,
+so no wire changes. In run r31 the remap took the network from 2,074 gates
+and 186.6 um² (the copied gates with the 107 base gates that it kept) to 1,307
+gates and 136.0 um²; the recovery sized 1,872 cells, 300 of them up again for
+slew; 66 hold delay buffers went in; the global route database stood at
+52.4980% utilization; and the route left 201 cells to swap to SLVT (setup
+-6.92 to +7.24 ps in the flow's timing).
+
+A mapping that computes the same function can still pass an unknown value in
+a four-state gate simulation where the old gates gave a known one, because
+each cell's function is evaluated with Verilog's operators. Run r30's mapping
+did so: an OR5 read ``entry_fill[0][0]``, a flop without reset, ahead of the
+reset term of ``starve_pick[0]``, and ``warp0_valid`` was unknown 20 ns after
+reset. The remap therefore runs the reset bench of the ``x_after_reset`` check
+on the base database with the copied gates (``scripts/eco_xtrace.py``), records
+every net that the network reads in the middle of each ``gpu_clk`` cycle and
+before its rising edge, and simulates the old and the mapped network on those
+samples. An output that the mapping leaves unknown where the old gates are
+known keeps its old gates, cone and all, and the rest is mapped again. Since a
+four-state gate is monotone, a mapping that is at least as known on every
+sample keeps the bench's outputs at least as known as the copied gates do. The
+stage then runs the bench on the new plan's gate netlist and stops unless it
+passes. On r30's plan that run failed (``warp0_valid`` unknown from 60 ns),
+and the comparison kept the old gates of ``eco__11337_``, the net of that
+cone. The samples cover the bench's stimulus alone (resets, then idle
+inputs), not every state.
 
 Run s07 left 1,680 and 2,095 um² of free rows within 5 um of the close
 register flops of pipes 0 and 1, so the new cells go into free rows and need
@@ -919,7 +947,7 @@ the entry logic that they read. A first choice by the distance from
 ``close_valid`` put one of them 69 um from its leaf driver, with a clock pin
 slew of 61.0 ps at TT (run s13).
 
-.. list-table:: Clock leaves of the new flops (run r30)
+.. list-table:: Clock leaves of the new flops (run r31)
    :header-rows: 1
    :widths: 10 40 25 25
 
@@ -930,11 +958,11 @@ slew of 61.0 ps at TT (run s13).
    * - 0
      - eight BUFx4 leaves, ``balance_147`` to ``balance_171``
      - 1 to 3
-     - +5.0 to +12.3 ps
+     - +3.1 to +10.6 ps
    * - 1
      - six BUFx4 leaves, ``balance_234`` to ``balance_248``
      - 1 to 3
-     - +4.3 to +9.6 ps
+     - +2.5 to +6.7 ps
 
 The ECO script finds each leaf by query on the database that it edits. Before
 and after the edit, ``make eco-clock-report`` reports the arrival of each
@@ -1076,5 +1104,5 @@ testbench runs of the ECO revision cover them.
 
 The ECO sign-off proves the patched RTL equivalent to the edited netlist. The
 cell and flop counts of the table above are the plan's estimates. The patch
-that the ECO stage builds is larger (1,301 gates and 28 flops in run r30),
+that the ECO stage builds is larger (1,307 gates and 28 flops in run r31),
 and the figures measured on the layout are in the run records.
