@@ -156,7 +156,7 @@ figure that s11 measured and not a pass.
      - High
      - The choice is made one cycle ahead from registers and held in a one-hot ``starve_pick`` register. The close is made when ``starve_pick`` is set, ``close_valid`` is low and no entry is leaving, which drops any choice that the cycle before made stale. The rule at the ports, the quiet-pipe table, the replay and the flop count (14 a pipe) are restated.
      - ``test=pass_ends +starve=rule``, ``test=tile_end_open +starve=tile_end``, Murphi model of the ECO copy, ``trp_eco`` sign-off run (setup at SS)
-     - bench and model pass; setup at SS +10.9 ps in the ``trp_eco`` sign-off run (s17 on r30)
+     - bench and model pass; setup at SS +7.2 ps in the ``trp_eco`` sign-off run (s18 on r31)
    * - E2
      - The count rules disagreed after a link stall. With a warp offered and not taken in cycle c and taken in c + 1, one rule gave the first empty cycle as c + 2 (close in c + 18, warp offered in c + 20) and the other as c + 3.
      - Medium
@@ -180,28 +180,28 @@ figure that s11 measured and not a pass.
      - Medium
      - No leaf that clocks a port-facing flop is used. Each pipe uses the leaf of ``close_valid``, and pipe 0's leaf buffer is resized in place if its arrival moves by more than 10 ps. The ECO script reports the leaf arrivals, insertion delay, skew and ``warp{p}_valid`` setup slack before and after the edit.
      - ECO stage's report (``warp{p}_valid`` slack, leaf arrival, skew), ``trp_eco`` sign-off run
-     - met in part (r30, s17): no leaf of a port-facing flop is used, and each new flop takes a leaf near its estimated place, at most three new and nine flops a leaf, instead of the leaf of ``close_valid``. No leaf buffer is resized, because the clock tree is frozen, and the leaf arrivals move by 4.3 to 12.3 ps, over the 10 ps of the fix. ``make eco-clock-report``: insertion 301.4 to 304.4 ps, skew 69.2 to 70.4 ps, ``warp0_valid`` setup 103.9 to 53.1 ps and ``warp1_valid`` 136.1 to 60.0 ps, after the area recovery sized cells down on those paths. Clock-pin slew at TT 43.6 ps
+     - met in part (r31, s18): no leaf of a port-facing flop is used, and each new flop takes a leaf near its estimated place, at most three new and nine flops a leaf, instead of the leaf of ``close_valid``. No leaf buffer is resized, because the clock tree is frozen, and the leaf arrivals move by 2.5 to 10.6 ps, over the 10 ps of the fix on one leaf of pipe 0. ``make eco-clock-report``: insertion 301.4 to 302.9 ps, skew 69.2 to 70.8 ps, ``warp0_valid`` setup 103.9 to 72.0 ps and ``warp1_valid`` 136.1 to 60.4 ps, after the area recovery sized cells down on those paths. Clock-pin slew at TT 44.9 ps
    * - E6
      - The cell table was short by about 10 cells a pipe. The terms of the chosen entry alone take 10 AND cells.
      - Low
      - The table is restated for the registered choice: about 115 cells and 14 flops a pipe, about 230 cells and 28 flops over both pipes, against the requirements' estimate of about 100 gates and 10 flops.
      - ECO stage's report (new cells and flops), ``trp_eco`` sign-off run
-     - met (r30, s17): the patch, mapped again for area, holds 1,301 gates and 28 flops with 962 cells removed, against 2,004 gates in r22 to r26 (52.71% in s14). With area recovered from base cells that have setup slack, utilization is 52.4988%, under the goal of 52.5%
+     - met (r31, s18): the patch, mapped again for area and kept four-state safe on the reset bench, holds 1,307 gates and 28 flops, with 1,028 cells removed, 107 of them base gates mapped with the patch, against 2,004 gates in r22 to r26 (52.71% in s14). With area recovered from base cells that have setup slack, utilization is 52.4980%, under the goal of 52.5%
    * - E7
      - The count flops were left ungated because they were said to change in every cycle, but they hold at 0 while the queue is busy and at their top value once saturated.
      - Low
      - The reason is restated. A gate would save little on 14 flops and would add a branch to a clock tree that the ECO leaves in place.
      - ``trp_eco`` sign-off run (clock and power checks)
-     - s17: the clock checks pass (clock-pin slew 43.6 ps at TT), power 75.4 mW
+     - s18: the clock checks pass (clock-pin slew 44.9 ps at TT), power 75.4 mW
    * - E8
      - The plan limited the edit to 400 moved instances but gave no expected count.
      - Low
      - About 160 moved existing instances are expected (about 80 changed cells and one neighbour each), and the new cells go into free rows. The ECO script reports the count, and a count over 400 fails the stage.
      - ECO stage's report (moved instances)
-     - 3 existing instances moved and 1,881 resized in place in the routed ECO revision (r30, s17)
+     - 2 existing instances moved and 1,978 resized in place in the routed ECO revision (r31, s18)
    * - E9
      - Five new inverting scan flops after ``close_valid`` would invert every later flop and ``scan_out`` and lengthen the chain by five, and in pipe 1 the link into them crossed clock leaves. Neither the scan shift test nor the hold check was told.
      - Low
      - Each pipe's 14 flops are stitched right after ``close_valid`` on its own leaf. Chains 1 and 2 grow to 1,567 and 1,568 flops with their polarity unchanged, and the four chain links that cross leaves are listed for the hold check at FF.
      - Scan shift check of the ECO revision, ``trp_eco`` sign-off run (hold at FF)
-     - s17: the scan shift check passes through every chain of the ECO revision (1,567 and 1,568 flops), and hold at FF is +4.5 ps over all endpoints
+     - s18: the scan shift check passes through every chain of the ECO revision (1,567 and 1,568 flops), and hold at FF is +5.35 ps over all endpoints

@@ -376,7 +376,7 @@ signal net is routed again, so the wires and parasitics are its own.
    * - Function
      - starvation close in each pipe, TRP interface (ECO revision)
    * - Cells
-     - a patch of 1,301 gates and 28 flops with 962 cells removed, 54 delay buffers for hold, 3 existing instances moved and 1,881 resized (sized down for area, some sized up again for slew, and 89 swapped to SLVT for setup), 1,456 cells added in all (run s17)
+     - a patch of 1,307 gates and 28 flops with 1,028 cells removed (107 of them base gates mapped with the patch), 66 delay buffers for hold, 2 existing instances moved and 1,978 resized (sized down for area, some sized up again for slew, and 201 swapped to SLVT for setup), 1,483 cells added in all (run s18). The cells on port nets keep their base masters
    * - Clock
      - the 14 new flops of each pipe join ungated ``gpu_clk`` leaves near their place that clock no port-facing flop, at most three new and nine flops a leaf (14 leaves in all)
    * - Scan
@@ -386,12 +386,10 @@ signal net is routed again, so the wires and parasitics are its own.
    * - Views
      - the ECO revision's own files, built with ``VIEWS_REVISION=trp_eco``
 
-The ECO revision's layout is run r30. Sign-off run s17 gives SIGNOFF PASS, but
-the project's own four-state check after reset fails on it (``warp0_valid``
-unknown 20 ns after reset in the gate-level simulation), so the revision is
-not signed off, and its views are written from r30 for trial integration
-only. The table lists what s17 measured of the figures that this document
-gives for the base revision.
+The ECO revision's layout is run r31. Sign-off run s18, from a clean
+checkout, gives SIGNOFF PASS, and every own check passes, so its views are
+written from r31 for integration. The table lists what s18 measured of the
+figures that this document gives for the base revision.
 
 .. list-table:: ECO revision figures
    :header-rows: 1
@@ -400,15 +398,15 @@ gives for the base revision.
    * - Figure
      - ``trp_eco``
    * - Pin order, die
-     - kept, the ``[frozen]`` check finds pins, pin order and outline unchanged (s17)
+     - kept, the ``[frozen]`` check finds pins, pin order and outline unchanged (s18)
    * - Clock tree latency at SS and FF
-     - mean ``gpu_clk`` arrival at the port registers as sign-off reports it, 269.3 ps at SS and 177.3 ps at FF (base, s10: 267.4 and 176.4 ps), insertion 304.4 ps at SS (s17)
+     - mean ``gpu_clk`` arrival at the port registers as sign-off reports it, 267.5 ps at SS and 176.2 ps at FF (base, s10: 267.4 and 176.4 ps), insertion 303.0 ps at SS (s18)
    * - Hold at FF inside the block
-     - +4.5 ps, into the write data of pipe 0's queue macro, under the 5 ps that the base leaves
+     - +5.35 ps, from ``u_pipe1.u_bin_table.close_data[170]`` into the write data of pipe 1's queue macro, as the base leaves (+5.36 ps)
    * - FF view against flat timing
-     - as in the base, the FF view's clock-to-output lies up to 103.4 ps above flat timing (``xfer0_pass_ack``) and its input hold requirement 16.0 to 24.8 ps below, so ``trp_eco_FF_min.lib`` carries the flat figures (views of r26, ``check_views.py`` passes). On the views of r30 ``check_views.py`` fails, because the flat clock-to-output of ``scan_out[0]`` (278.64 ps) lies above the FF view's (267.75 ps)
+     - as in the base, the FF view's clock-to-output lies up to 127.4 ps above flat timing's earliest (``xfer0_pass_ack``) and its input hold requirement 16.0 to 24.8 ps below, so ``trp_eco_FF_min.lib`` carries the flat figures; ``check_views.py`` passes on the views of r31. On the views of r30 it failed, because the area recovery had taken the port buffer of ``scan_out[0]`` from BUFx24 to BUFx2, and the flat clock-to-output (278.64 ps) then lay above the FF view's (267.75 ps)
    * - Power and IR drop
-     - 75.4 mW, a drop of 0.73% (s17)
+     - 75.4 mW, a drop of 0.73% (s18)
 
 What the top must check
 -----------------------

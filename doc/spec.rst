@@ -896,8 +896,8 @@ driver that leaves a pin over 315 ps of slew at the global route (about
 master. Third, the paths that the route leaves with less than 5 ps of setup at
 SS have their LVT cells swapped to SLVT, which has the same footprint and pins,
 so no wire changes. In run r31 the remap took the network from 2,074 gates
-and 186.6 um² (the copied gates with the 107 base gates that it kept) to 1,307
-gates and 136.0 um²; the recovery sized 1,872 cells, 300 of them up again for
+and 186.6 um² (the copied gates and the 107 base gates that it took in, less
+37 copied gates that stay as they were) to 1,307 gates and 136.0 um²; the recovery sized 1,872 cells, 300 of them up again for
 slew; 66 hold delay buffers went in; the global route database stood at
 52.4980% utilization; and the route left 201 cells to swap to SLVT (setup
 -6.92 to +7.24 ps in the flow's timing).

@@ -50,3 +50,4 @@ r29,eco_patch,10,214.758x171.720,2.5,,9.01,0,,,,52.50,ECO revision as r28 with r
 r30,eco_final,10,214.758x171.720,10.9,0,4.54,0,0,7668,45185,52.50,ECO revision as r29 with the slew loop after the hold delays and its parasitics estimated each pass (300 ps; 327 cells sized up again); no pin over the slew limit at the global route; detailed route 0 markers in 7 passes; 89 cells to SLVT after the route (-5.24 to +6.88 ps); utilization 52.4988%; 3 existing cells moved and 1881 resized
 s17,signoff,10,214.758x171.720,10.9,0,4.54,0,0,7668,45185,52.50,signoff on r30 (trp_eco): SIGNOFF PASS with 29 passed; --release passes on trp_eco and on trp (r21); own check x_after_reset fails (warp0_valid unknown 20 ns after reset; pending); other own checks pass
 r31,eco_final,10,214.758x171.720,7.2,0,5.35,0,0,7668,45146,52.50,ECO revision as r30 with a four-state safe remap on the reset bench trace (37 copied gates kept for 2 outputs; the bench passes on the plan); base gates that feed the patch alone mapped with it unless an output gets deeper (107 of 599 removed); port-net cells held in the recovery; slew step-up at 315 ps (300 cells); utilization of the global route database 52.4980%; detailed route 0 markers; 201 cells to SLVT after the route (-6.92 to +7.24 ps); 2 existing cells moved and 1872 resized; own checks scan_shift x_after_reset layout_targets pass; check_views passes
+s18,signoff,10,214.758x171.720,7.2,0,5.35,0,0,7668,45146,52.50,make signoff from a clean clone of 9186bd9 (2 h 37 min): SIGNOFF PASS on trp (r21 rebuilt; 27 passed) and trp_eco (r31 rebuilt; 28 passed; lock not applicable in the clone); every own check passes on both; --release passes on trp_eco (29) and on trp (28; its first run beside the trp_eco one was killed for memory in routing)
