@@ -114,6 +114,6 @@ What was run and what was not
   passes on both sets.
 * The four-state safety of the ECO remap is judged on the samples of the reset bench alone (resets,
   then idle inputs), not on every state.
-* CI (``make ci``) was not run again for this state; its inputs did not change since the run that
-  passed on d8a7788 but for ``scripts/x_after_reset.sh``, which it does not call.
+* CI (``.ci/run``, which runs ``make ci``) passed from a clean clone of de1f569 in 808 s, with an
+  empty home; its inputs are unchanged in the later commits.
 * The Murphi models (``make model``), which are outside CI, were not run again for this state.

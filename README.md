@@ -102,6 +102,8 @@ Utilization is 52.4980%, 0.002 points under the goal. The worst paths:
 - Hold at FF: `u_pipe1.u_bin_table.close_data[170]` into the write data of pipe 1's queue macro,
   +5.35 ps.
 
+![trp_eco routed (run r31, drawn by `make picture PICTURE_DB=<ECO results>/6_final.odb`): the base outline, macros and pins, cells coloured by unit, where the patch's new cells take the unit of the logic that they connect to](doc/trp_eco_routed.png)
+
 The views of r31 pass `scripts/check_views.py` (`make views VIEWS_REVISION=trp_eco`). `make
 eco-clock-report`: insertion 301.4 to 302.9 ps, skew 69.2 to 70.8 ps, `warp0_valid` setup 103.9 to
 72.0 ps and `warp1_valid` 136.1 to 60.4 ps.
@@ -146,8 +148,8 @@ The test command, which CI runs through `.ci/run`:
 It runs sign-off's lock, design, bench, coverage and mutants checks on the RTL, the flow through placement, the
 floorplan and scan check on the placed database, and sign-off's early checks. For the ECO revision it runs the
 lock, design and bench checks on the patched sources, the flow's synthesis of them and sign-off's early checks on
-that netlist (`make ci-eco`, 162 s on its own). The whole command took 808 s from a clean clone of revision d8a7788, with the flow on eight threads
-and nothing else running.
+that netlist (`make ci-eco`, 162 s on its own). The whole command took 808 s from a clean clone of revision de1f569, with the flow on eight threads,
+beside a six-minute view run for part of it.
 
 | Command | What it does |
 |---|---|
