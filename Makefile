@@ -15,7 +15,7 @@ include scripts/Makefile.eco
 help:
 	@echo "make ci        function checks, flow through placement, early sign-off, floorplan check"
 	@echo "make function  sign-off lock, design, bench, coverage and mutants on the RTL"
-	@echo "make model     Murphi models of the transfer protocol and the bin-table pipeline"
+	@echo "make model     Murphi models of the transfer protocol and the bin-table pipeline (make model-eco: of the ECO revision)"
 	@echo "make cases     regenerate tests/cases from the reference model"
 	@echo "make synth|floorplan|place|cts|route|final   flow stages"
 	@echo "make signoff   both revisions to GDS, every sign-off check and the own checks on each"

@@ -1,4 +1,4 @@
-# Functional ECO on the routed database
+# Starvation rule patch on the routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_patch_base.odb 5_4_patch_base.sdc
@@ -16,14 +16,19 @@ proc report_slack {label} {
 proc patch_slack {pins} {
   set setup 1e9
   set hold 1e9
+  set worst ""
   foreach pin $pins {
     set object [sta::find_pin $pin]
     if {$object eq "NULL" || $object eq ""} {
       continue
     }
+    if {[get_property $object slack_max] < $setup} {
+      set worst $pin
+    }
     set setup [expr {min($setup, [get_property $object slack_max])}]
     set hold [expr {min($hold, [get_property $object slack_min])}]
   }
+  puts "ECO patch: worst setup among [llength $pins] patch pins at $worst"
   return [list $setup $hold]
 }
 
@@ -79,12 +84,17 @@ foreach item $plan {
 lassign [patch_slack $moved_pins] base_setup base_hold
 puts [format "ECO patch: moved pins before the patch, setup %.2f ps, hold %.2f ps" $base_setup $base_hold]
 
-# Take out the fill
+# Take out the fill and start the incremental global route
+# The global router follows every edit from here on, so each net that the patch changes gets
+# guides when the incremental route ends, and every other net keeps its wire.
 remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
 
 # Apply the edits
 set counts [dict create net 0 inst 0 disconnect 0 connect 0 move 0 port 0 remove 0 drop 0]
 set new_insts {}
+set moved_from {}
 foreach item $plan {
   lassign $item kind first second third fourth
   switch $kind {
@@ -107,6 +117,9 @@ foreach item $plan {
     connect -
     move {
       set iterm [find_iterm $block $first $second]
+      if {$kind eq "move" && [$iterm getNet] ne "NULL"} {
+        dict set moved_from "$first/$second" [[$iterm getNet] getName]
+      }
       $iterm disconnect
       $iterm connect [find_net $block $third]
     }
@@ -148,8 +161,9 @@ puts "ECO patch: applied $counts"
 global_connect
 
 # Hold the existing cells for the repairs
-# The new cells come from synthesis unsized. The existing drivers of nets that the patch loads,
-# registers among them, may be sized too, because some of them gained many loads.
+# Only the new cells are sized and buffered. An existing cell that changes size needs its nets
+# routed again, and the incremental global route gave no guides to the nets of the seven drivers
+# that the first run of this stage sized (FLW-0509).
 set new_nets {}
 foreach name $new_insts {
   foreach iterm [[$block findInst $name] getITerms] {
@@ -173,7 +187,7 @@ set masters {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   dict set masters $name [[$inst getMaster] getName]
-  if {[dict exists $before $name] && ![dict exists $drivers $name]} {
+  if {[dict exists $before $name]} {
     $inst setDoNotTouch 1
     lappend held $inst
   }
@@ -206,7 +220,7 @@ foreach net [$block getNets] {
     incr held_nets
   }
 }
-puts "ECO patch: [dict size $drivers] existing drivers of the patch's nets may be sized, $held_nets nets held"
+puts "ECO patch: every existing cell held, [dict size $drivers] of them drive the patch's nets, $held_nets nets held"
 set_dont_use $::env(DONT_USE_CELLS)
 
 proc design_cell_area {block} {
@@ -276,6 +290,17 @@ repair_design
 foreach inst $released {
   $inst setDoNotTouch 1
 }
+
+# Give back the masters that the repair changed on existing cells
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    $inst swapMaster [$db findMaster [dict get $masters $name]]
+    incr restored
+  }
+}
+puts "ECO patch: $restored existing cells that the design repair sized given their masters back"
 legalize_new $block $before $masters
 
 # Time the patch on placement wires
@@ -286,7 +311,9 @@ foreach name $new_insts {
   set inst [$block findInst $name]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$iterm isInputSignal] && [$net getSigType] eq "SIGNAL"} {
+    # Scan pins are timed in the shift mode, which this session does not load
+    if {$net ne "NULL" && [$iterm isInputSignal] && [$net getSigType] eq "SIGNAL"
+        && [[$iterm getMTerm] getName] ni {SI SE}} {
       lappend endpoints [$iterm getName /]
     }
   }
@@ -309,106 +336,19 @@ if {$patch_setup < $patch_margin || $patch_hold < 0} {
   puts [format "ECO patch: after repair, setup %.2f ps, hold %.2f ps on the patch pins" $patch_setup $patch_hold]
 }
 
-# Route every signal net again
-# The incremental route of r22 kept every base wire and routed only the changed nets. It left 330
-# to 475 markers in each run, mostly new nets shorted against base nets that the router would not
-# move without guides. So every signal wire is destroyed and the whole block gets a fresh global
-# route here and the flow's own detailed route afterwards. Cells, pins and the clock tree's cells
-# stay where they are, and only the wires differ from the base.
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-puts "ECO patch: wires of $destroyed nets destroyed"
-source $::env(FASTROUTE_TCL)
-pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_patch.rpt -congestion_iterations 30 -verbose
-estimate_parasitics -global_routing
-report_slack "global route"
-lassign [patch_slack $endpoints] patch_setup patch_hold
-puts [format "ECO patch: patch pins on global route, setup %.2f ps, hold %.2f ps" $patch_setup $patch_hold]
-
-# Size again on global route parasitics
-# Placement wires read the patch up to 50 ps better than the global route does.
-if {$patch_setup < 0} {
-  global_route -start_incremental
-  # The resizer can fail to rebuild a global route tree here (RSZ-0074). The sizes it reached
-  # are then kept, and the incremental route is closed as usual.
-  if {[catch {repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffering \
-      -max_passes 20} message]} {
-    puts "ECO patch: sizing on global route stopped: $message"
-  }
-  legalize_new $block $before $masters
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_patch_repair.rpt
-  estimate_parasitics -global_routing
-  report_slack "global route after sizing"
-  lassign [patch_slack $endpoints] patch_setup patch_hold
-  puts [format "ECO patch: patch pins after sizing on global route, setup %.2f ps, hold %.2f ps" \
-    $patch_setup $patch_hold]
-}
+# Keep the repairs off the base
 foreach object $held {
   $object setDoNotTouch 0
 }
 
-# Recover area on paths with slack
-# The base leaves about 24 um2 under the utilization goal, and the new registers alone take 10 um2
-# of it, so cells with setup slack to spare are sized down where they stand. Registers, clock gates,
-# macros, every cell on a clock net and every cell on a port's net keep their masters. A smaller
-# cell of the same row never overlaps, so nothing moves. The port cells keep the block's boundary
-# as the base's views give it: r30 took the scan ports' BUFx16f and BUFx24 down to BUFx2, whose
-# 38 fF wire to scan_out[0] then read 62 ps of wire delay that the timing model leaves out, and
-# check_views failed.
-set recover_margin 20
-set recover_held {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] eq "BLOCK" || [regexp {^(SDF|DFF|ICG)} [$master getName]]} {
-    $inst setDoNotTouch 1
-    lappend recover_held $inst
-  }
-}
-set port_cells 0
-foreach net [$block getNets] {
-  set port_net [expr {[llength [$net getBTerms]] > 0 && [$net getSigType] ni {POWER GROUND}}]
-  if {[$net getSigType] eq "CLOCK" || $port_net} {
-    foreach iterm [$net getITerms] {
-      [$iterm getInst] setDoNotTouch 1
-      lappend recover_held [$iterm getInst]
-      incr port_cells $port_net
-    }
-  }
-}
-puts "ECO patch: area recovery holds [llength [lsort -unique $recover_held]] cells, $port_cells pins of them on port nets"
-set area_before [design_cell_area $block]
-set recover_masters {}
-foreach inst [$block getInsts] {
-  dict set recover_masters [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
-repair_timing -recover_power 100 -setup_margin $recover_margin
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_patch_recover.rpt
-
-foreach inst $recover_held {
-  $inst setDoNotTouch 0
-}
-estimate_parasitics -global_routing
-report_slack "global route after area recovery"
-
-# Delay the pins that miss hold
-# The patch's pins read -18.6 ps of hold at FF on the global route, on the scan links into the new
-# registers. The resizer's hold repair stops on them (RSZ-3009, the link's driver is a held scan
-# flop), so a delay buffer goes in front of each such pin that has 60 ps of setup to spare, up to
-# three deep, until the pin holds by the base flow's 9 ps. Every other endpoint of the block gets
-# the same, because the full route moves every wire: r24 held by 1.6 ps at FF on base scan links
-# that the patch never touched, and a delay buffer added after the detailed route stopped the
-# router on pins without access (DRT-1231).
+# Delay the patch pins that miss hold
+# The scan links into the new registers are short and miss hold at FF. The resizer's hold repair
+# stops on them (RSZ-3009, the link's driver is a held scan flop), so a delay buffer goes in front
+# of each such pin that has 60 ps of setup to spare, up to three deep, until it holds by 9 ps.
 set delay_cell BUFx2_ASAP7_75t_L
 set delay_count 0
-set block_delays 0
 for {set pass 1} {$pass <= 3} {incr pass} {
+  estimate_parasitics -placement
   set short {}
   foreach pin $endpoints {
     set object [sta::find_pin $pin]
@@ -419,147 +359,142 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       lappend short $pin
     }
   }
-  # Collect the endpoints first, because a slack query frees the path ends that the search returned.
-  set short_ends {}
-  foreach path [find_timing_paths -path_delay min -corner fast -slack_max 9 -group_path_count 5000 \
-      -endpoint_path_count 1] {
-    lappend short_ends [get_property $path endpoint]
-  }
-  foreach object $short_ends {
-    set pin [get_full_name $object]
-    if {[$object is_top_level_port] || $pin in $short || [get_property $object slack_max] < 60} {
-      continue
-    }
-    lappend short $pin
-    incr block_delays
-  }
   if {[llength $short] == 0} {
     break
   }
-  global_route -start_incremental
   foreach pin $short {
     set iterm [sta::sta_to_db_pin [sta::find_pin $pin]]
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      set box [[$iterm getInst] getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     insert_buffer -buffer_cell $delay_cell -load_pins [list [sta::find_pin $pin]] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name eco_patch_delay_$delay_count -net_name eco_patch_delay_${delay_count}_net
+    lappend new_insts eco_patch_delay_$delay_count
     incr delay_count
   }
   legalize_new $block $before $masters
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_patch_hold.rpt
-  estimate_parasitics -global_routing
-  lassign [patch_slack $endpoints] patch_setup patch_hold
-  puts [format "ECO patch: hold pass %d, %d delay buffers, patch pins setup %.2f ps, hold %.2f ps" \
-    $pass [llength $short] $patch_setup $patch_hold]
+  puts "ECO patch: hold pass $pass, [llength $short] delay buffers"
 }
-report_slack "global route after the hold delays"
-puts "ECO patch: $delay_count delay buffers in all, $block_delays of them on endpoints outside the patch"
+estimate_parasitics -placement
+report_slack "placed, after the hold delays"
+lassign [patch_slack $endpoints] patch_setup patch_hold
+puts [format "ECO patch: patch pins after the hold delays, setup %.2f ps, hold %.2f ps" $patch_setup $patch_hold]
 
-# Size the recovered drivers of slow nets up again
-# The recovery reads setup slack alone. Drivers of the scan enable and reset trees have no path to
-# time, so they went from up to BUFx24 down to BUFx2, and r28 left 677 ps of slew on thousands of
-# pins (the limit is 320 ps). A resized cell whose output reaches a pin with more than 315 ps of
-# slew at the global route, or that drives a cell passing such a slew on, goes up one size of its
-# family and threshold at a time, never past its old master, which fits where it stands. The
-# global route reads these slews about 6% above sign-off (677 against 639 ps in r28), so 315 ps
-# at the global route is about 297 ps at sign-off, under the limit. r31's first patch, at 300 ps,
-# sized 326 cells up again and ended 0.2 um2 over the utilization goal. The parasitics are
-# estimated again before each pass, because the slews read in this session after the recovery
-# were lower than a fresh session reads from the written database (r29: 382 ps on ICG SE pins
-# whose driver this loop had left alone). The loop runs after the hold delays, because a buffer
-# insertion after it stopped on an inconsistent parasitics state (EST-0104).
-proc family_sizes {master_name} {
-  if {![regexp {^(.*)x[0-9]+[a-z]*(_ASAP7_75t_[A-Z]+)$} $master_name match family flavour]} {
-    return [list $master_name]
-  }
-  set sizes {}
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      set name [$master getName]
-      if {[regexp "^${family}x\[0-9\]+\[a-z\]*${flavour}\$" $name] && ![string match *xp* $name]} {
-        lappend sizes [list [expr {[$master getWidth] * [$master getHeight]}] $name]
-      }
+# Route the nets that the patch touches
+# Every other net keeps its wire. A net whose pins changed loses its wire and is marked for the
+# incremental global route by taking one pin off and on again, so that it gets guides. The
+# detailed route of the route stage then routes only the nets without wires.
+set touched {}
+foreach name $new_insts {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
     }
   }
-  return [lmap item [lsort -integer -index 0 $sizes] {lindex $item 1}]
 }
-
-set slew_limit 315
-set restored {}
-proc resized_now {inst masters} {
+foreach item $plan {
+  lassign $item kind first second third
+  if {$kind eq "move"} {
+    dict set touched $third 1
+    set name [dict get $moved_from "$first/$second"]
+    if {[$block findNet $name] ne "NULL"} {
+      dict set touched $name 1
+    }
+  }
+}
+foreach inst [$block getInsts] {
   set name [$inst getName]
-  return [expr {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]}]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
 }
-for {set pass 1} {$pass <= 12} {incr pass} {
-  estimate_parasitics -global_routing
-  set larger {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set driver ""
-    set slow 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[$iterm isInputSignal] && [get_property [sta::find_pin [$iterm getName /]] slew_max] > $slew_limit} {
-        set slow 1
-      }
-    }
-    if {!$slow || $driver eq ""} {
-      continue
-    }
-    # Take the driver, or else the resized drivers of its inputs, whose slew it passes on
-    set choices [list $driver]
-    if {![resized_now $driver $recover_masters]} {
-      set choices {}
-      foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          foreach source [[$iterm getNet] getITerms] {
-            if {[$source isOutputSignal]} {
-              lappend choices [$source getInst]
-            }
-          }
-        }
-      }
-    }
-    foreach inst $choices {
-      if {![resized_now $inst $recover_masters]} {
-        continue
-      }
-      set name [$inst getName]
-      set sizes [family_sizes [dict get $recover_masters $name]]
-      set index [lsearch -exact $sizes [[$inst getMaster] getName]]
-      set last [lsearch -exact $sizes [dict get $recover_masters $name]]
-      if {$index < 0 || $last <= $index} {
-        dict set larger $name [dict get $recover_masters $name]
-      } else {
-        dict set larger $name [lindex $sizes [expr {$index + 1}]]
-      }
-    }
+set marked 0
+dict for {name unused} $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
   }
-  if {[dict size $larger] == 0} {
-    break
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  global_route -start_incremental
-  dict for {name master} $larger {
-    replace_cell [get_cells $name] $master
-    dict set restored $name 1
+  set iterms [$net getITerms]
+  if {[llength $iterms] > 0} {
+    set iterm [lindex $iterms 0]
+    $iterm disconnect
+    $iterm connect $net
+    incr marked
   }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_patch_recover.rpt
-  puts "ECO patch: area recovery, pass $pass, [dict size $larger] cells one size up for slew"
 }
-check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_patch.rpt
+set unguided {}
+dict for {name unused} $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+      && [llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unguided $name
+  }
+}
+puts "ECO patch: $marked nets routed again globally, [llength $unguided] of them without guides"
+
+# Guide a short net that the incremental global route left without guides
+# Such a net gets guides on M2 to M4 over its pins. A longer one stops the stage.
+set tech [$db getTech]
+foreach name $unguided {
+  set net [$block findNet $name]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set margin 2000
+  set x0 [expr {[tcl::mathfunc::min {*}$xs] - $margin}]
+  set y0 [expr {[tcl::mathfunc::min {*}$ys] - $margin}]
+  set x1 [expr {[tcl::mathfunc::max {*}$xs] + $margin}]
+  set y1 [expr {[tcl::mathfunc::max {*}$ys] + $margin}]
+  if {$x1 - $x0 + $y1 - $y0 > 80000} {
+    utl::error FLW 509 "ECO patch: net $name spans [expr {($x1 - $x0 + $y1 - $y0) / 1000}] um and has no guides."
+  }
+  set box [odb::Rect]
+  $box init $x0 $y0 $x1 $y1
+  foreach layer_name {M2 M3 M4} {
+    set layer [$tech findLayer $layer_name]
+    odb::dbGuide_create $net $layer $layer $box 0
+  }
+  puts "ECO patch: $name had no guides after the global route, guides over its pins on M2 to M4"
+}
+set file [open $::env(RESULTS_DIR)/5_5_patch_nets.txt w]
+puts $file [join [lsort [dict keys $touched]] "\n"]
+close $file
 estimate_parasitics -global_routing
-report_slack "global route after sizing up for slew"
-puts [format "ECO patch: area recovery, cell area %.2f um2 to %.2f um2 with the delay buffers, %d cells sized up again for slew" \
-  $area_before [design_cell_area $block] [dict size $restored]]
-report_check_types -max_slew -max_capacitance -violators
+report_slack "global route"
+lassign [patch_slack $endpoints] patch_setup patch_hold
+puts [format "ECO patch: patch pins on global route, setup %.2f ps, hold %.2f ps" $patch_setup $patch_hold]
+
+# Report the utilization, as sign-off counts it
+set macro_area 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set master [$inst getMaster]
+    set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / 1e6}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / 1e6}]
+puts [format "ECO patch: cell area %.2f um2, macros %.2f um2, utilization %.4f%%" [design_cell_area $block] \
+  $macro_area [expr {100.0 * ([design_cell_area $block] + $macro_area) / $core_area}]]
 
 # Report the slew at the clock pins of the new registers
 set clock_slew 0
@@ -593,7 +528,7 @@ foreach line $resized {
   puts $report "resized $line"
 }
 close $report
-puts "ECO patch: [llength $moved] existing instances moved (at most 400), [llength $resized] resized"
+puts "ECO patch: [llength $moved] existing instances moved (at most 400), [llength $resized] resized, [expr {[llength $moved] + [llength $resized]}] changed in all"
 if {[llength $moved] > 400} {
   utl::error FLW 508 "ECO patch: [llength $moved] existing instances moved, more than 400."
 }

@@ -30,6 +30,8 @@ ECO_RESULTS = $(FLOW_WORK)/results/asap7/trp/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/trp/$(ECO_VARIANT)
 ECO_STAMPS = $(FLOW_WORK)/stamps/$(ECO_VARIANT)
 ECO_KEEP ?= build/eco/keep
+ECO_PATCH_RTL = eco/trp_starvation_patch.sv
+ECO_PATCH_MAP = eco/trp_starvation_patch.map
 ECO_LIBERTY = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)) \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
@@ -52,92 +54,79 @@ $(ECO_STAMPS)/synth.hash: flow-force
 	  $(sort $(wildcard rtl/*.sv)) $(ECO_PATCHES) constraints/trp_flow.sdc constraints/trp_func.sdc scripts/Makefile.eco
 
 $(ECO_STAMPS)/patch.hash: $(ECO_STAMPS)/synth.hash $(ECO_BASE_STAMP) flow-force
-	@scripts/stage_hash.sh $@ "$(ECO_BASE_RESULTS)" $< flow/eco_patch_read.tcl scripts/eco_patch.py scripts/eco_remap.py flow/eco_patch.tcl \
-	  scripts/eco_xtrace.py scripts/x_after_reset.sh scripts/x_after_reset_tb.sv scripts/gate_netlist.py models/fakeram7_64x256.sv \
-	  $(ECO_BASE_RESULTS)/1_2_yosys.v $(ECO_BASE_RESULTS)/5_route.odb $(ECO_BASE_RESULTS)/5_route.sdc
+	@scripts/stage_hash.sh $@ "$(ECO_BASE_RESULTS)" $< flow/eco_patch_read.tcl scripts/eco_patch.py scripts/eco_netlist.py \
+	  flow/eco_patch_synth.tcl $(ECO_PATCH_RTL) $(ECO_PATCH_MAP) flow/eco_patch.tcl \
+	  $(ECO_BASE_RESULTS)/5_route.odb $(ECO_BASE_RESULTS)/5_route.sdc
 
 $(ECO_STAMPS)/route.hash: $(ECO_STAMPS)/patch.hash flow-force
-	@scripts/stage_hash.sh $@ "" $< flow/config.mk:Routing $(ECO_INPUTS) flow/eco_setup.tcl
+	@scripts/stage_hash.sh $@ "" $< flow/config.mk:Routing $(ECO_INPUTS) flow/eco_patch_route.tcl flow/eco_setup.tcl flow/eco_swap.tcl
 
 $(ECO_STAMPS)/final.hash: $(ECO_STAMPS)/route.hash flow-force
 	@scripts/stage_hash.sh $@ "" $< $(FINAL_INPUTS)
 
-# Synthesize the ECO revision, and both revisions with the changed modules' signals kept
-# The kept netlists name every signal of the modules that the patches change. The patch script
-# finds the base nets of the changed signals through them, and builds the logic of the flow's
-# ECO netlist behind those nets.
+# Synthesize the ECO revision, and the base revision with the changed modules' signals kept
+# The kept netlist names every signal of the modules that the patches change. The patch script
+# finds the database nets of the base signals that its map names through it.
 $(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.hash
 	$(MAKE) --no-print-directory eco-tree
 	rm -rf $(ECO_KEEP)
-	mkdir -p $(ECO_KEEP)/base $(ECO_KEEP)/eco
+	mkdir -p $(ECO_KEEP)/base
 	@for file in rtl/*.sv; do \
 	  name=$$(basename $$file); \
 	  if cmp -s $$file $(ECO_TREE)/rtl/$$name; then \
-	    cp $$file $(ECO_KEEP)/base/$$name; cp $$file $(ECO_KEEP)/eco/$$name; \
+	    cp $$file $(ECO_KEEP)/base/$$name; \
 	  else \
 	    echo "eco-synth: keeping the signals of $$name"; \
 	    sed -E 's/^(\s*)logic\b/\1(* keep *) logic/' $$file >$(ECO_KEEP)/base/$$name; \
-	    sed -E 's/^(\s*)logic\b/\1(* keep *) logic/' $(ECO_TREE)/rtl/$$name >$(ECO_KEEP)/eco/$$name; \
 	  fi; \
 	done
 	rm -f $(ECO_RESULTS)/clock_period.txt
 	$(call eco_synth,$(ECO_VARIANT),$(ECO_TREE)/rtl)
 	$(call eco_synth,$(ECO_VARIANT)_keep_base,$(ECO_KEEP)/base)
-	$(call eco_synth,$(ECO_VARIANT)_keep,$(ECO_KEEP)/eco)
 	touch $@
 
-# Compute the functional patch, apply it to a copy of the base database and route it globally
+# Compute the patch, apply it to a copy of the base database and route its nets globally
 $(ECO_STAMPS)/patch.done: $(ECO_STAMPS)/patch.hash $(ECO_STAMPS)/synth.done
-	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	rm -f $(ECO_RESULTS)/5_1_grt.odb $(ECO_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_4_patch_plan.txt \
-	  $(ECO_RESULTS)/5_4_patch_plan_copied.txt
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_RESULTS)/patch
+	rm -f $(ECO_RESULTS)/5_1_grt.odb $(ECO_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_4_patch_plan.txt
 	cp $(ECO_BASE_RESULTS)/5_route.odb $(ECO_RESULTS)/5_4_patch_base.odb
 	cp $(ECO_BASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_4_patch_base.sdc
 	ECO_BASE_ODB=$(ECO_RESULTS)/5_4_patch_base.odb ECO_DUMP=$(ECO_RESULTS)/5_4_patch_base.txt \
 	  $(call eco_flow_make,$(ECO_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch_read.tcl RUN_LOG_NAME_STEM=5_4_patch_read
-	$(PYTHON) scripts/eco_patch.py --base $(ECO_BASE_RESULTS)/1_2_yosys.v --eco $(ECO_RESULTS)/1_2_yosys.v \
+	$(PYTHON) scripts/eco_patch.py --dump $(ECO_RESULTS)/5_4_patch_base.txt --eco $(ECO_RESULTS)/1_2_yosys.v \
 	  --keep-base $(FLOW_WORK)/results/asap7/trp/$(ECO_VARIANT)_keep_base/1_2_yosys.v \
-	  --keep-eco $(FLOW_WORK)/results/asap7/trp/$(ECO_VARIANT)_keep/1_2_yosys.v \
-	  --dump $(ECO_RESULTS)/5_4_patch_base.txt --liberty $(ECO_LIBERTY) --workdir $(ECO_RESULTS) \
-	  --plan $(ECO_RESULTS)/5_4_patch_plan_copied.txt --report $(ECO_RESULTS)/5_4_patch_report.txt \
+	  --patch-rtl $(ECO_PATCH_RTL) --map $(ECO_PATCH_MAP) --dont-use $(foreach pattern,$(FLOW_DONT_USE),'$(pattern)') \
+	  --liberty $(ECO_LIBERTY) --workdir $(ECO_RESULTS)/patch \
+	  --plan $(ECO_RESULTS)/5_4_patch_plan.txt --report $(ECO_RESULTS)/5_4_patch_report.txt \
 	  >$(ECO_LOGS)/5_4_patch.log 2>&1 || { cat $(ECO_LOGS)/5_4_patch.log; exit 1; }
 	cat $(ECO_LOGS)/5_4_patch.log
-	# Map the copied gates again for area, because the ECO netlist's gates are mapped for delay
-	$(PYTHON) scripts/eco_remap.py --plan $(ECO_RESULTS)/5_4_patch_plan_copied.txt --out $(ECO_RESULTS)/5_4_patch_plan.txt \
-	  --dump $(ECO_RESULTS)/5_4_patch_base.txt --eco $(ECO_RESULTS)/1_2_yosys.v --liberty $(ECO_LIBERTY) \
-	  --dont-use $(foreach pattern,$(FLOW_DONT_USE),'$(pattern)') --workdir $(ECO_RESULTS)/remap --report $(ECO_RESULTS)/5_4_patch_remap.txt \
-	  >$(ECO_LOGS)/5_4_patch_remap.log 2>&1 || { cat $(ECO_LOGS)/5_4_patch_remap.log; exit 1; }
-	cat $(ECO_LOGS)/5_4_patch_remap.log
 	$(call eco_flow_make,$(ECO_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=5_5_patch
 	test -s $(ECO_RESULTS)/5_1_grt.odb
 	cp $(ECO_BASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_1_grt.sdc
 	touch $@
 
-# Route in detail, fill and run the hold ECO, with the base variant's own steps
+# Route the patch's nets in detail, fill, and run the hold report and the setup swaps
 $(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.hash $(ECO_STAMPS)/patch.done
 	rm -f $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_3_fillcell.odb $(ECO_RESULTS)/5_route.odb \
 	  $(ECO_RESULTS)/5_4_eco_swaps.txt $(ECO_RESULTS)/5_4_eco_delays.txt
-	$(call eco_flow_make,$(ECO_VARIANT)) do-5_2_route do-5_3_fillcell
-	$(call eco_flow_make,$(ECO_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco
-	test -f $(ECO_RESULTS)/5_4_eco_swaps.txt
-	test -f $(ECO_RESULTS)/5_4_eco_delays.txt
-	# Apply neither the clock gate swaps nor the delay buffers. A swap changes the frozen clock
-	# tree, and the three delay buffers that r23 planned stopped the router twice on pins without
-	# access (DRT-1231), in fresh sessions too. The patch stage delays the short endpoints instead,
-	# ahead of the detailed route.
-	: >$(ECO_RESULTS)/5_4_eco_swaps.txt
-	: >$(ECO_RESULTS)/5_4_eco_delays.txt
-	# Swap the LVT cells of the paths that the route leaves late to SLVT, which changes no wire.
-	# The area recovery of the patch stage sized down cells on paths that the global route read
-	# with a few ps to spare, and r28 routed them at -13.6 ps.
-	$(call eco_flow_make,$(ECO_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_setup.tcl RUN_LOG_NAME_STEM=5_4_setup
 	rm -f $(ECO_RESULTS)/5_5_eco_access.txt
 	@for session in 1 2 3; do \
-	  echo "hold ECO apply, session $$session"; \
-	  $(call eco_flow_make,$(ECO_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply_$$session && break; \
+	  echo "ECO route, session $$session"; \
+	  $(call eco_flow_make,$(ECO_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route_$$session && break; \
 	  test -s $(ECO_RESULTS)/5_5_eco_access.txt || exit 1; \
 	  test $$session -lt 3 || exit 1; \
 	done
+	test -s $(ECO_RESULTS)/5_3_fillcell.odb
+	$(call eco_flow_make,$(ECO_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(ECO_RESULTS)/5_4_eco_swaps.txt
+	test -f $(ECO_RESULTS)/5_4_eco_delays.txt
+	# Apply neither the clock gate swaps nor the delay buffers of the hold report. A swap changes
+	# the frozen clock tree, and the patch stage delays its short endpoints ahead of the route.
+	: >$(ECO_RESULTS)/5_4_eco_swaps.txt
+	: >$(ECO_RESULTS)/5_4_eco_delays.txt
+	# Swap the LVT cells of the paths that the route leaves late to SLVT, which changes no wire.
+	$(call eco_flow_make,$(ECO_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_setup.tcl RUN_LOG_NAME_STEM=5_4_setup
+	$(call eco_flow_make,$(ECO_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_setup_swap
 	test -s $(ECO_RESULTS)/5_route.odb
 	$(call eco_flow_make,$(ECO_VARIANT)) do-5_route.sdc
 	touch $@
@@ -155,7 +144,12 @@ eco-timing: $(ECO_STAMPS)/final.done
 # ECO revision function checks
 ECO_SIGNOFF_CONFIG = signoff/trp_eco.toml
 
-.PHONY: eco-cases function-eco
+.PHONY: eco-cases function-eco model-eco
+
+# Run the Murphi models of the ECO revision, whose pipeline model carries the starvation rule
+model-eco:
+	$(MAKE) --no-print-directory eco-tree
+	$(ECO_TREE)/model/run.sh
 
 # Write the cases with the patched generator, so they always follow the patched model
 eco-cases:

@@ -1,6 +1,7 @@
 # Routed wire comparison
 #
 # Usage: openroad -python -no_init -exit scripts/wire_compare.py FIRST.odb SECOND.odb
+#          [--touched NETS.txt] [--rerouted NETS.txt] [--report TABLE.txt]
 
 import sys
 
@@ -72,7 +73,32 @@ def count(wires, prefix):
     return sum(1 for shapes in wires.values() for shape in shapes if shape.startswith(prefix))
 
 
-first_path, second_path = sys.argv[1:3]
+arguments = sys.argv[1:]
+first_path, second_path = arguments[:2]
+reasons = {}
+report_path = None
+# Read the nets that the patch touched and that the route rounds took up again
+for option, value in zip(arguments[2::2], arguments[3::2]):
+    if option == "--touched":
+        with open(value) as file:
+            for line in file:
+                if line.strip():
+                    reasons.setdefault(line.strip(), "its pins changed in the patch")
+    elif option == "--rerouted":
+        with open(value) as file:
+            for line in file:
+                if line.strip():
+                    name, round_number = line.split("\t")
+                    reasons.setdefault(name, "routed again in round %s to clear a router marker" % round_number.strip())
+    elif option == "--report":
+        report_path = value
+    else:
+        print("Wire compare: FAIL, unknown option %s" % option)
+        sys.exit(2)
+if len(arguments) % 2:
+    print("Wire compare: FAIL, an option has no value")
+    sys.exit(2)
+
 tables = []
 for path in (first_path, second_path):
     print("Wire compare: reading %s" % path, flush=True)
@@ -83,17 +109,43 @@ for path in (first_path, second_path):
 first, second = tables
 
 # Compare net by net
-differing = 0
+rows = []
+unexplained = 0
 for name in sorted(set(first) | set(second)):
     first_shapes = first.get(name, [])
     second_shapes = second.get(name, [])
     if first_shapes == second_shapes:
         continue
-    differing += 1
-    if differing <= 10:
-        lost = sorted(set(first_shapes) - set(second_shapes))
-        added = sorted(set(second_shapes) - set(first_shapes))
-        print("Wire compare: %s differs, %d entries only in the first, %d only in the second%s" % (name,
-              len(lost), len(added), (", first lost: " + lost[0]) if lost else ""))
-print("Wire compare: %d of %d nets differ" % (differing, len(set(first) | set(second))))
-sys.exit(1 if differing else 0)
+    if name not in first:
+        reason = "new net"
+    elif name not in second:
+        reason = "removed net"
+    elif name in reasons:
+        reason = reasons[name]
+    else:
+        reason = "no reason known"
+        unexplained += 1
+    lost = len(set(first_shapes) - set(second_shapes))
+    added = len(set(second_shapes) - set(first_shapes))
+    rows.append((name, lost, added, reason))
+    if reason == "no reason known" and unexplained <= 10:
+        print("Wire compare: %s differs with no reason known, %d entries only in the first, %d only in the second" % (
+              name, lost, added))
+
+# Write the table of differing nets
+if report_path:
+    with open(report_path, "w") as file:
+        file.write("# Nets whose wires differ, written by scripts/wire_compare.py\n")
+        file.write("# net\tentries only in %s\tentries only in %s\treason\n" % (first_path, second_path))
+        for row in rows:
+            file.write("%s\t%d\t%d\t%s\n" % row)
+kinds = {}
+for row in rows:
+    kinds[row[3].split(" in round")[0]] = kinds.get(row[3].split(" in round")[0], 0) + 1
+for kind, number in sorted(kinds.items()):
+    print("Wire compare: %d nets differ, %s" % (number, kind))
+print("Wire compare: %d of %d nets differ, %d of them with no reason known" % (len(rows),
+      len(set(first) | set(second)), unexplained))
+if reasons:
+    sys.exit(1 if unexplained else 0)
+sys.exit(1 if rows else 0)

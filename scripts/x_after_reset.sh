@@ -39,7 +39,7 @@ python3 scripts/gate_netlist.py models "$netlist" "$work/cells.v" \
 
 # Compile
 # X_AFTER_RESET_PROBE names an extra source whose top module X_AFTER_RESET_PROBE_TOP watches the
-# bench (scripts/eco_xtrace.py traces nets with it). It changes nothing that the check decides.
+# bench. It changes nothing that the check decides.
 probe=()
 if [[ -n ${X_AFTER_RESET_PROBE:-} ]]; then
   [[ -s $X_AFTER_RESET_PROBE && -n ${X_AFTER_RESET_PROBE_TOP:-} ]] || fail "probe $X_AFTER_RESET_PROBE or its top missing"

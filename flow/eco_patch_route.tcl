@@ -1,0 +1,54 @@
+# ECO detailed route on the patched database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_1_grt.odb 5_1_grt.sdc
+source $::env(TRP_FLOW)/eco_route.tcl
+set block [ord::get_db_block]
+
+# Route the nets without wires in rounds
+# A marker between a net routed here and a base net that has no guide cannot be mended, because
+# the router keeps every wire that it did not route. After each round, the nets of every such
+# marker lose their wires and get guides, and the next round routes them with the rest.
+set ::eco_route_iterations 8
+set drc_report $::env(REPORTS_DIR)/5_2_route_drc.rpt
+set log_stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "5_2_eco_route"}]
+set rerouted {}
+for {set round 1} {1} {incr round} {
+  if {![catch {eco_detailed_route $block "ECO route" $drc_report $::env(LOG_DIR)/$log_stem.log} message]} {
+    break
+  }
+  if {![string match *FLW-0525* $message] || $round >= 3} {
+    utl::error FLW 551 "ECO route: round $round stopped: $message"
+  }
+  set file [open $drc_report]
+  set text [read $file]
+  close $file
+  set names {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    if {[$block findNet $name] ne "NULL" && [[$block findNet $name] getSigType] ni {POWER GROUND}} {
+      lappend names $name
+    }
+  }
+  set names [lsort -unique $names]
+  foreach name $names {
+    if {![dict exists $::eco_routed_nets $name]} {
+      dict set rerouted $name $round
+    }
+  }
+  set marked [eco_mark_dirty $block $names]
+  puts "ECO route: round $round left markers on [llength $names] nets, $marked marked to route again"
+}
+
+# Record the base nets that the rounds routed again
+set file [open $::env(RESULTS_DIR)/5_2_route_rerouted.txt w]
+dict for {name round} $rerouted {
+  puts $file "$name\t$round"
+}
+close $file
+puts "ECO route: [dict size $rerouted] base nets outside the patch routed again to clear markers"
+
+# Fill the rows again
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
