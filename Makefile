@@ -20,6 +20,7 @@ help:
 	@echo "make synth|floorplan|place|cts|route|final   flow stages"
 	@echo "make signoff   both revisions to GDS, every sign-off check and the own checks on each"
 	@echo "make own-checks  scan shift, unknown outputs after reset, SLVT share, ECO room, insertion delay and skew"
+	@echo "make eco-wires  the nets whose wires differ between the two revisions, each with its reason"
 	@echo "make views     hand-off views of the final layout: LEF, Liberty at SS and FF, netlists, SPEF, SDC"
 
 # Function checks
@@ -47,4 +48,5 @@ signoff: final eco-final
 	$(MAKE) --no-print-directory eco-cases || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECKS_RESULTS=$(ECO_RESULTS) CHECKS_WORK=build/checks/trp_eco || status=1; \
+	$(MAKE) --no-print-directory eco-wires || status=1; \
 	exit $$status

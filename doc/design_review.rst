@@ -136,10 +136,11 @@ findings E1 to E9. The fixes are in the sections ECO revision of TRP
 specification and TRP interface. A testbench run of the ECO revision runs on
 the ECO tree with the plusargs given (``make function-eco``). The bench runs,
 coverage, mutants and the Murphi model of the ECO copy have been run and
-passed on the ECO tree. The ECO stage on the routed database finished in run
-r23, and the ``trp_eco`` sign-off run s11 judged it. That run fails, because
-pipe 0's new registers are wired wrong, so a row that rests on it gives the
-figure that s11 measured and not a pass.
+passed on the ECO tree. In release 1.1 the ECO stage joins the starvation
+logic to the routed base database as a module of its own (run r32). A row
+that rests on the layout gives the check that measures it, and release 1.1's
+figures are in TRP release notes and in the run record ECO layout as a
+contained change.
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +157,7 @@ figure that s11 measured and not a pass.
      - High
      - The choice is made one cycle ahead from registers and held in a one-hot ``starve_pick`` register. The close is made when ``starve_pick`` is set, ``close_valid`` is low and no entry is leaving, which drops any choice that the cycle before made stale. The rule at the ports, the quiet-pipe table, the replay and the flop count (14 a pipe) are restated.
      - ``test=pass_ends +starve=rule``, ``test=tile_end_open +starve=tile_end``, Murphi model of the ECO copy, ``trp_eco`` sign-off run (setup at SS)
-     - bench and model pass; setup at SS +7.2 ps in the ``trp_eco`` sign-off run (s18 on r31)
+     - bench and model pass, and setup at SS of the release 1.1 layout is in TRP release notes
    * - E2
      - The count rules disagreed after a link stall. With a warp offered and not taken in cycle c and taken in c + 1, one rule gave the first empty cycle as c + 2 (close in c + 18, warp offered in c + 20) and the other as c + 3.
      - Medium
@@ -179,29 +180,29 @@ figure that s11 measured and not a pass.
      - Pipe 1's new flops went onto ``balance_348_net7341``, which clocks ``warp_valid`` and ``second_valid``. ``warp{p}_valid`` is 40 ps short at 350 ps insertion and meets its budget only with the output stage clocked within 312 ps, and the added pins and wire about double that leaf's load. Pipe 0's leaf is a balance chain sized for one load. No timing figure was given.
      - Medium
      - No leaf that clocks a port-facing flop is used. Each pipe uses the leaf of ``close_valid``, and pipe 0's leaf buffer is resized in place if its arrival moves by more than 10 ps. The ECO script reports the leaf arrivals, insertion delay, skew and ``warp{p}_valid`` setup slack before and after the edit.
-     - ECO stage's report (``warp{p}_valid`` slack, leaf arrival, skew), ``trp_eco`` sign-off run
-     - met in part (r31, s18): no leaf of a port-facing flop is used, and each new flop takes a leaf near its estimated place, at most three new and nine flops a leaf, instead of the leaf of ``close_valid``. No leaf buffer is resized, because the clock tree is frozen, and the leaf arrivals move by 2.5 to 10.6 ps, over the 10 ps of the fix on one leaf of pipe 0. ``make eco-clock-report``: insertion 301.4 to 302.9 ps, skew 69.2 to 70.8 ps, ``warp0_valid`` setup 103.9 to 72.0 ps and ``warp1_valid`` 136.1 to 60.4 ps, after the area recovery sized cells down on those paths. Clock-pin slew at TT 44.9 ps
+     - ``make eco-clock-report`` (``warp{p}_valid`` slack, leaf arrival, skew), ``trp_eco`` sign-off run
+     - met in part: no leaf of a port-facing flop is used, and each new flop takes a leaf near its estimated place, at most three new and nine flops a leaf, instead of the leaf of ``close_valid``. No leaf buffer is resized, because the clock tree is frozen. The leaf arrivals, insertion, skew and ``warp{p}_valid`` slack are measured again on the release 1.1 layout by ``make eco-clock-report``, and the figures are in TRP release notes
    * - E6
      - The cell table was short by about 10 cells a pipe. The terms of the chosen entry alone take 10 AND cells.
      - Low
      - The table is restated for the registered choice: about 115 cells and 14 flops a pipe, about 230 cells and 28 flops over both pipes, against the requirements' estimate of about 100 gates and 10 flops.
-     - ECO stage's report (new cells and flops), ``trp_eco`` sign-off run
-     - met (r31, s18): the patch, mapped again for area and kept four-state safe on the reset bench, holds 1,307 gates and 28 flops, with 1,028 cells removed, 107 of them base gates mapped with the patch, against 2,004 gates in r22 to r26 (52.71% in s14). With area recovered from base cells that have setup slack, utilization is 52.4980%, under the goal of 52.5%
+     - patch stage's report (``5_4_patch_report.txt``: gates, flops and area by pipe), ``trp_eco`` sign-off run
+     - met for the table: the patch of run r32 holds 399 gates and 28 flops (48.2 um²), against 1,307 gates in r31 and 2,004 in r22 to r26. The goal leaves about 24 um² and no base cell is removed or resized, so utilization rises over the goal of 52.5%. Release 1.1's figures are in TRP release notes
    * - E7
      - The count flops were left ungated because they were said to change in every cycle, but they hold at 0 while the queue is busy and at their top value once saturated.
      - Low
      - The reason is restated. A gate would save little on 14 flops and would add a branch to a clock tree that the ECO leaves in place.
      - ``trp_eco`` sign-off run (clock and power checks)
-     - s18: the clock checks pass (clock-pin slew 44.9 ps at TT), power 75.4 mW
+     - the clock checks and power of the release 1.1 layout are in TRP release notes
    * - E8
      - The plan limited the edit to 400 moved instances but gave no expected count.
      - Low
      - About 160 moved existing instances are expected (about 80 changed cells and one neighbour each), and the new cells go into free rows. The ECO script reports the count, and a count over 400 fails the stage.
-     - ECO stage's report (moved instances)
-     - 2 existing instances moved and 1,978 resized in place in the routed ECO revision (r31, s18)
+     - patch stage's moved and resized report (``5_5_patch_moved.txt``), ``scripts/wire_compare.py`` for the nets routed again
+     - the patch stage holds every existing instance, so none is expected to move or change size, and only the setup swaps to SLVT after the route change existing masters. Release 1.1's counts are in TRP release notes
    * - E9
      - Five new inverting scan flops after ``close_valid`` would invert every later flop and ``scan_out`` and lengthen the chain by five, and in pipe 1 the link into them crossed clock leaves. Neither the scan shift test nor the hold check was told.
      - Low
      - Each pipe's 14 flops are stitched right after ``close_valid`` on its own leaf. Chains 1 and 2 grow to 1,567 and 1,568 flops with their polarity unchanged, and the four chain links that cross leaves are listed for the hold check at FF.
      - Scan shift check of the ECO revision, ``trp_eco`` sign-off run (hold at FF)
-     - s18: the scan shift check passes through every chain of the ECO revision (1,567 and 1,568 flops), and hold at FF is +5.35 ps over all endpoints
+     - the scan shift check and hold at FF of the release 1.1 layout are in TRP release notes

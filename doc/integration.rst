@@ -364,8 +364,9 @@ ECO revision
 
 The ECO revision is a patch to the frozen RTL and an edit of the routed base
 database. The outline, the macros, the clock tree's cells, the pins and their
-order, the supplies and both SDC files are those of the base revision. Every
-signal net is routed again, so the wires and parasitics are its own.
+order, the supplies and both SDC files are those of the base revision. Only
+the nets whose pins changed, plus any base nets routed again to clear a router
+marker, differ from the base. Every other wire is the base's.
 
 .. list-table:: What differs in the ECO revision
    :header-rows: 1
@@ -376,9 +377,9 @@ signal net is routed again, so the wires and parasitics are its own.
    * - Function
      - starvation close in each pipe, TRP interface (ECO revision)
    * - Cells
-     - a patch of 1,307 gates and 28 flops with 1,028 cells removed (107 of them base gates mapped with the patch), 66 delay buffers for hold, 2 existing instances moved and 1,978 resized (sized down for area, some sized up again for slew, and 201 swapped to SLVT for setup), 1,483 cells added in all (run s18). The cells on port nets keep their base masters
+     - a patch of new gates and 28 flops joined to base nets of equal function. The patch stage removes, moves and resizes no base cell, and only the setup swaps to SLVT after the route change existing masters. Release 1.1's cell counts are in TRP release notes and in the run record ECO layout as a contained change
    * - Clock
-     - the 14 new flops of each pipe join ungated ``gpu_clk`` leaves near their place that clock no port-facing flop, at most three new and nine flops a leaf (14 leaves in all)
+     - the 14 new flops of each pipe join ungated ``gpu_clk`` leaves near their place that clock no port-facing flop, at most three new and nine flops a leaf
    * - Scan
      - the 14 new flops of each pipe follow ``close_valid`` in its chain, so that chain grows by 14 and keeps its polarity at ``scan_out``
    * - Identity word
@@ -386,10 +387,10 @@ signal net is routed again, so the wires and parasitics are its own.
    * - Views
      - the ECO revision's own files, built with ``VIEWS_REVISION=trp_eco``
 
-The ECO revision's layout is run r31. Sign-off run s18, from a clean
-checkout, gives SIGNOFF PASS, and every own check passes, so its views are
-written from r31 for integration. The table lists what s18 measured of the
-figures that this document gives for the base revision.
+The ECO revision of release 1.1 is built by the patch stage of run r32. Its
+figures, of the kinds that this document gives for the base revision, are in
+TRP release notes and in the run record ECO layout as a contained change. The
+table shows where each one stands.
 
 .. list-table:: ECO revision figures
    :header-rows: 1
@@ -398,15 +399,15 @@ figures that this document gives for the base revision.
    * - Figure
      - ``trp_eco``
    * - Pin order, die
-     - kept, the ``[frozen]`` check finds pins, pin order and outline unchanged (s18)
+     - kept, and the ``[frozen]`` check of the ECO sign-off compares pins, pin order and outline with the base
    * - Clock tree latency at SS and FF
-     - mean ``gpu_clk`` arrival at the port registers as sign-off reports it, 267.5 ps at SS and 176.2 ps at FF (base, s10: 267.4 and 176.4 ps), insertion 303.0 ps at SS (s18)
+     - mean ``gpu_clk`` arrival at the port registers as sign-off reports it, and insertion at SS, in TRP release notes (base, s10: 267.4 ps at SS and 176.4 ps at FF)
    * - Hold at FF inside the block
-     - +5.35 ps, from ``u_pipe1.u_bin_table.close_data[170]`` into the write data of pipe 1's queue macro, as the base leaves (+5.36 ps)
+     - in TRP release notes
    * - FF view against flat timing
-     - as in the base, the FF view's clock-to-output lies up to 127.4 ps above flat timing's earliest (``xfer0_pass_ack``) and its input hold requirement 16.0 to 24.8 ps below, so ``trp_eco_FF_min.lib`` carries the flat figures; ``check_views.py`` passes on the views of r31. On the views of r30 it failed, because the area recovery had taken the port buffer of ``scan_out[0]`` from BUFx24 to BUFx2, and the flat clock-to-output (278.64 ps) then lay above the FF view's (267.75 ps)
+     - as in the base, ``trp_eco_FF_min.lib`` carries the flat figures, and ``check_views.py`` must pass on the views
    * - Power and IR drop
-     - 75.4 mW, a drop of 0.73% (s18)
+     - in TRP release notes
 
 What the top must check
 -----------------------

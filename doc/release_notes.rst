@@ -1,5 +1,13 @@
-TRP release 1.0
-===============
+TRP release notes
+=================
+
+Release 1.1
+-----------
+
+RELEASE_1_1_BODY
+
+Release 1.0
+-----------
 
 Release 1.0 of TRP contains two revisions of the block, built from this repository by
 ``make signoff``. Both are signed off: one ``make signoff`` from a clean checkout of commit 9186bd9
@@ -10,7 +18,7 @@ revision's routed database with a functional patch placed into it and every sign
 frozen ones with the patches in ``eco/`` applied (``make eco-tree``).
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +49,7 @@ Contents
      - ``runs/``
 
 Sign-off
---------
+~~~~~~~~
 
 Run s18 is ``make signoff`` in a fresh clone of commit 9186bd9 with an empty ``build/``. It took
 2 h 37 min. It rebuilt the base revision to layout r21 (the figures of s10 again) and the ECO revision
@@ -105,7 +113,7 @@ area recovery left, and on the four-state check, each mended in the next layout 
 
 
 What was run and what was not
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * ``make signoff`` from a clean checkout (s18, commit 9186bd9), and ``signoff run --release`` on
   both revisions in that clone. The commits after 9186bd9 change documents and run records only.

@@ -688,7 +688,8 @@ ECO revision, gives the rule as you see it at the ports. This section shows
 how the bin table makes the close. The pass acknowledge bound and the rate of
 one tag group per cycle do not change.
 
-The revision is a patch to a copy of the frozen RTL and a script that edits
+The revision is a patch to a copy of the frozen RTL. In the layout, the
+starvation logic is a module of its own that the ECO stage joins to nets of
 the routed base database. The clock tree and the macros stay in place, at most
 400 existing instances move, and the new flops join existing clock leaves and
 scan chains. It is signed off as ``trp_eco`` with the limits of the base
@@ -864,8 +865,8 @@ Size, clock and scan
    * - Total
      - about 115, and 14 flops
 
-About 40 existing cells in each pipe also take new inputs, among them the
-match gates, the close select, the victim choice and the live update. At the
+Existing cells in each pipe also take new inputs, among them the match
+gates, the close select, the victim choice and the live update. At the
 kit's LVT sizes the new cells take about 12 um² and the flops about 5.1 um² in
 each pipe (estimate). The requirements estimated about 100 gates and 10 flops
 over both pipes. The ECO revision needs about 230 cells and 28 flops. Most of
@@ -873,62 +874,77 @@ the logic is the choice of the oldest qualifying entry among ten, and 10 of
 the 14 flops in each pipe hold that choice for one cycle to keep it out of
 the bin table loop.
 
-The base revision routes at 52.43%, which leaves about 24 um² under the
-utilization goal of at most 52.5%, and the 28 new scan flops take 10.2 um² of
-that. The ECO stage therefore pays for the new logic in three steps. First,
-the patch's gates, which come from the ECO netlist mapped for delay, are
-mapped again for area with ABC (``scripts/eco_remap.py``), and an inverter on
-a flop output is left out where the base already carries the other polarity.
-Base gates whose every load is a gate of the patch are mapped with it and
-removed, unless the mapping makes an output of their cone deeper than it was:
-those base gates were mapped for delay and sit on timed paths, and a first
-patch of run r31 that took in all 599 of them read -361 ps at placement on the
-close word of pipe 1. Second, after the global route, cells with setup slack to
-spare are sized down where they stand (``repair_timing -recover_power``).
-Registers, clock gates, macros, every cell on a clock net and every cell on a
-port's net keep their masters, and a smaller master in the same place moves no
-cell. The port cells keep the boundary that the views describe: in r30 the
-recovery took the scan ports' BUFx16f and BUFx24 buffers down to BUFx2, and the
-62 ps of wire delay behind ``scan_out[0]``, which the timing model leaves out,
-failed the view check. The recovery reads setup slack alone, so a resized
-driver that leaves a pin over 315 ps of slew at the global route (about
-297 ps at sign-off) is sized up again one step at a time, never past its old
-master. Third, the paths that the route leaves with less than 5 ps of setup at
-SS have their LVT cells swapped to SLVT, which has the same footprint and pins,
-so no wire changes. In run r31 the remap took the network from 2,074 gates
-and 186.6 um² (the copied gates and the 107 base gates that it took in, less
-37 copied gates that stay as they were) to 1,307 gates and 136.0 um²; the recovery sized 1,872 cells, 300 of them up again for
-slew; 66 hold delay buffers went in; the global route database stood at
-52.4980% utilization; and the route left 201 cells to swap to SLVT (setup
--6.92 to +7.24 ps in the flow's timing).
+The ECO stage builds the new logic as a module of its own
+(``eco/trp_starvation_patch.sv``), and a port map
+(``eco/trp_starvation_patch.map``) names the base signal that each port reads
+or replaces. ``scripts/eco_patch.py`` finds the database nets of each mapped
+signal by function, from the functional classes of ABC over the routed base
+database and the base netlist synthesized with the bin table's signals kept.
+It synthesizes one copy of the module for each pipe behind a wrapper that
+takes and gives every port in the polarity of its base net, and moves the
+loads of five base signals to the copy's outputs.
 
-A mapping that computes the same function can still pass an unknown value in
-a four-state gate simulation where the old gates gave a known one, because
-each cell's function is evaluated with Verilog's operators. Run r30's mapping
-did so: an OR5 read ``entry_fill[0][0]``, a flop without reset, ahead of the
-reset term of ``starve_pick[0]``, and ``warp0_valid`` was unknown 20 ns after
-reset. The remap therefore runs the reset bench of the ``x_after_reset`` check
-on the base database with the copied gates (``scripts/eco_xtrace.py``), records
-every net that the network reads in the middle of each ``gpu_clk`` cycle and
-before its rising edge, and simulates the old and the mapped network on those
-samples. An output that the mapping leaves unknown where the old gates are
-known keeps its old gates, cone and all, and the rest is mapped again. Since a
-four-state gate is monotone, a mapping that is at least as known on every
-sample keeps the bench's outputs at least as known as the copied gates do. The
-stage then runs the bench on the new plan's gate netlist and stops unless it
-passes. On r30's plan that run failed (``warp0_valid`` unknown from 60 ns),
-and the comparison kept the old gates of ``eco__11337_``, the net of that
-cone. The samples cover the bench's stimulus alone (resets, then idle
-inputs), not every state.
+.. list-table:: Base signals that the patch replaces, in each pipe
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Base signal
+     - Replaced by
+   * - ``leaving_any``
+     - ``leaving_any`` or ``starve``
+   * - ``oldest_leaving[e]``
+     - ``oldest_leaving[e]``, or the picked entry while no entry is leaving
+   * - live and tag equal, per entry
+     - the same without the picked entry
+   * - live and not complete, per entry
+     - the same without the picked entry, where the database has a net of it
+   * - live input of the gate that makes the next live bit
+     - the live bit without the picked entry, in an entry without that net
+
+``pass_pending`` and ``pass_ack`` keep the base's ``leaving_any``. Their base
+logic shares the close-now gate with the patched logic, so the stage copies
+the 19 gates of their cone that read a moved pin and connects the copies to
+the old nets. The stage proves the database with the plan applied equal to the
+ECO netlist at every endpoint pin (ABC fraig) and stops if the proof fails. In
+run r32 the patch holds 399 gates (380 in the two copies and 19 copied gates)
+and 28 flops, 48.2 um² in all, and 283 pins of existing cells move to its
+outputs.
+
+The patch stage removes, moves and resizes no existing cell. A global
+placement with every existing cell locked spreads the new cells, and the
+repairs size and buffer the new cells alone, with every existing cell and net
+held. A new pin that holds by less than 9 ps at FF on placement parasitics
+gets a delay buffer. Only the nets whose pins change are routed again,
+together with any base net that must clear a router marker. The
+incremental global route starts before the first edit, so that it sees every
+edit, and a net that it leaves without guides gets guides on M2 to M4 over its
+pins. ``flow/eco_patch_route.tcl`` then routes these nets in detail, with every
+other wire kept, and fills the rows. The router cannot mend a marker between a
+net that it routed and a wire that it kept, so it works in rounds. After each
+round, the nets of every marker that is left, base nets included, lose their
+wires and get guides for the next round. ``scripts/wire_compare.py`` lists
+every net whose wires differ from the base, with the reason. Last, the paths
+that the route leaves with less than 5 ps of setup at SS have their LVT cells
+swapped to SLVT, which has the same footprint and pins, so no wire changes.
+``flow/eco_setup.tcl`` picks the cells and ``flow/eco_swap.tcl`` applies the
+swaps. Registers, clock gates, macros and every cell on a clock net keep their
+masters.
+
+The base revision routes at 52.43%, which leaves about 24 um² under the
+utilization goal of at most 52.5%. The patch takes 48.2 um² (run r32), and the
+stage recovers no area from base cells, so the ECO revision exceeds the goal.
+Release 1.1's utilization is given in TRP release notes and in the run record
+ECO layout as a contained change.
+
+The stage maps no gate again, and the four-state check after reset
+(``x_after_reset``) runs on the final layout as one of the own checks.
 
 Run s07 left 1,680 and 2,095 um² of free rows within 5 um of the close
 register flops of pipes 0 and 1, so the new cells go into free rows and need
-not push existing cells aside. An existing cell moves when it takes a larger
-master and its row has no room beside it, and it can shift one neighbour. The
-ECO is therefore expected to move about 160 existing instances (estimate,
-about 80 changed cells and one neighbour each), against the limit of 400. The
-ECO script reports the count of moved existing instances, and a count over
-400 fails the stage.
+not push existing cells aside. Every existing cell is held, so none is
+expected to move, against the limit of 400. The ECO script reports every
+existing instance that moved or changed size, and more than 400 moved
+instances fail the stage.
 
 The new flops take no clock gate. A gate would save little power on 14 flops,
 and it would add a branch to a clock tree that the ECO leaves in place. The
@@ -942,27 +958,12 @@ no leaf buffer needs a new size and the clock pin slew stays within its limit.
 The ECO script estimates where each new flop will stand, at the centre of the
 logic that it connects to, and takes the eligible leaf with the fewest flops
 among those whose driver is nearest that place. The new flops do not stand
-beside ``close_valid``. In pipe 1 they stand about 40 um north of it, beside
-the entry logic that they read. A first choice by the distance from
-``close_valid`` put one of them 69 um from its leaf driver, with a clock pin
-slew of 61.0 ps at TT (run s13).
+beside ``close_valid`` but beside the entry logic that they read. A first
+choice by the distance from ``close_valid`` put one of them 69 um from its leaf
+driver, with a clock pin slew of 61.0 ps at TT (run s13).
 
-.. list-table:: Clock leaves of the new flops (run r31)
-   :header-rows: 1
-   :widths: 10 40 25 25
-
-   * - Pipe
-     - Leaves
-     - New flops a leaf
-     - Arrival moved at SS
-   * - 0
-     - eight BUFx4 leaves, ``balance_147`` to ``balance_171``
-     - 1 to 3
-     - +3.1 to +10.6 ps
-   * - 1
-     - six BUFx4 leaves, ``balance_234`` to ``balance_248``
-     - 1 to 3
-     - +2.5 to +6.7 ps
+The ECO stage's patch report lists the leaf of each new flop of release 1.1,
+and ``make eco-clock-report`` measures the leaves.
 
 The ECO script finds each leaf by query on the database that it edits. Before
 and after the edit, ``make eco-clock-report`` reports the arrival of each
@@ -997,10 +998,9 @@ from ``scan_in``.
 
 The new flops are flops 1,313 to 1,326 of chain 1 and 978 to 991 of chain 2.
 The scan shift test of ``trp_eco`` uses these lengths and polarities. The
-links into, between and out of the new flops cross clock leaves, and the new
-flops of pipe 1 stand about 40 um from ``close_valid``. The ECO script puts a
-delay buffer before every scan input that holds by less than 9 ps at FF on its
-global route, and the hold check at FF covers every link.
+links into, between and out of the new flops cross clock leaves. The ECO
+script puts a delay buffer before every new pin that holds by less than 9 ps
+at FF on placement parasitics, and the hold check at FF covers every link.
 
 Starvation close in a quiet pipe
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1104,5 +1104,6 @@ testbench runs of the ECO revision cover them.
 
 The ECO sign-off proves the patched RTL equivalent to the edited netlist. The
 cell and flop counts of the table above are the plan's estimates. The patch
-that the ECO stage builds is larger (1,307 gates and 28 flops in run r31),
-and the figures measured on the layout are in the run records.
+that the ECO stage builds is larger (see Size, clock and scan). Release
+1.1's figures measured on the layout are in TRP release notes and in the run
+record ECO layout as a contained change.

@@ -5,6 +5,48 @@ load_design 5_1_grt.odb 5_1_grt.sdc
 source $::env(TRP_FLOW)/eco_route.tcl
 set block [ord::get_db_block]
 
+# Guide each marked net that the incremental global route leaves without guides
+# Taking a pin off and on again does not make the global router route a net whose pins are as
+# they were, so such a net gets guides on M2 to M4 over its pins instead.
+rename eco_mark_dirty eco_mark_dirty_global
+proc eco_mark_dirty {block names} {
+  set marked [eco_mark_dirty_global $block $names]
+  set tech [[ord::get_db] getTech]
+  set drawn 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] ne "NULL" || [llength [$net getGuides]] > 0} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set margin 2000
+    set box [odb::Rect]
+    $box init [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+      [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]
+    foreach layer_name {M2 M3 M4} {
+      set layer [$tech findLayer $layer_name]
+      odb::dbGuide_create $net $layer $layer $box 0
+    }
+    incr drawn
+  }
+  puts "ECO route: $drawn nets guided over their pins on M2 to M4"
+  return $marked
+}
+
 # Route the nets without wires in rounds
 # A marker between a net routed here and a base net that has no guide cannot be mended, because
 # the router keeps every wire that it did not route. After each round, the nets of every such
@@ -17,7 +59,7 @@ for {set round 1} {1} {incr round} {
   if {![catch {eco_detailed_route $block "ECO route" $drc_report $::env(LOG_DIR)/$log_stem.log} message]} {
     break
   }
-  if {![string match *FLW-0525* $message] || $round >= 3} {
+  if {![string match *FLW-0525* $message] || $round >= 4} {
     utl::error FLW 551 "ECO route: round $round stopped: $message"
   }
   set file [open $drc_report]

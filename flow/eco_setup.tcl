@@ -71,7 +71,7 @@ if {[sta::worst_slack -min -corner fast] < $hold_floor} {
   utl::error FLW 541 "Setup ECO: the swaps take hold at fast below [format %.2f $hold_floor] ps."
 }
 
-# Add the swaps for flow/eco_apply.tcl
+# Add the swaps for flow/eco_swap.tcl
 set file [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt a]
 foreach swap $swaps {
   puts $file $swap

@@ -173,3 +173,15 @@ ci-eco:
 	$(call eco_synth,$(ECO_VARIANT)_ci,$(ECO_TREE)/rtl) >build/eco/ci_synth.log 2>&1 || { tail -20 build/eco/ci_synth.log; exit 1; }
 	signoff run $(ECO_SIGNOFF_CONFIG) --early $(FLOW_WORK)/results/asap7/trp/$(ECO_VARIANT)_ci/1_2_yosys.v \
 	  --out build/signoff/ci-eco-early
+
+# Compare the ECO revision's wires with the base revision's
+# Every net whose wires differ must be a net of the patch, a net whose pins the patch changed, or a
+# net that the route rounds took up again to clear a marker. Any other fails the check.
+.PHONY: eco-wires
+eco-wires: $(ECO_STAMPS)/route.done
+	mkdir -p build/checks/trp_eco
+	openroad -python -no_init -exit -threads 2 scripts/wire_compare.py $(ECO_BASE_RESULTS)/5_route.odb \
+	  $(ECO_RESULTS)/5_route.odb --touched $(ECO_RESULTS)/5_5_patch_nets.txt \
+	  --rerouted $(ECO_RESULTS)/5_2_route_rerouted.txt --report build/checks/trp_eco/wires.txt \
+	  >build/checks/trp_eco/wires.log 2>&1 || { tail -20 build/checks/trp_eco/wires.log; exit 1; }
+	tail -8 build/checks/trp_eco/wires.log

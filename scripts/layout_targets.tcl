@@ -82,7 +82,7 @@ if {$cells == 0} {
 }
 
 # Measure the free rows beside each close register
-# The ECO revision adds about 50 gates and 5 flops to each pipe's close select (about 8 um2). Fill and
+# The ECO revision adds about 190 gates and 14 flops to each pipe's bin table (about 24 um2). Fill and
 # decap cells count as free, because an ECO removes them. TARGETS_ECO_ROOM_UM2 can raise the limit.
 set room_least 80.0
 if {[info exists ::env(TARGETS_ECO_ROOM_UM2)] && $::env(TARGETS_ECO_ROOM_UM2) ne ""} {
