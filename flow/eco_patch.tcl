@@ -250,27 +250,9 @@ proc legalize_new {block before masters} {
   }
 }
 
-# Spread the new cells
-# Each new cell starts at the centroid of its placed pins, and the age order's fanout drew about
-# 800 of them into two 10 um squares beside pipe 0's close select. Legalized there, they filled the
-# free rows to 83% with 40 pins per um2 (about 16 elsewhere), and the full route of that placement
-# still held 411 markers in that spot after eleven passes. A global placement with every existing
-# cell locked moves the new cells alone, towards a local density of 70%.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-global_placement -skip_initial_place -density 0.70
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Legalize the new cells
-# Every existing cell that kept its size is locked while the placer runs, so only the new and
-# the resized cells move.
+# Legalize the new cells where the plan puts them
+# The plan spreads the new cells over windows with room, so a global placement would only draw
+# them back into the bin table's decode. Every existing cell is locked, so only new cells move.
 legalize_new $block $before $masters
 check_placement -verbose
 

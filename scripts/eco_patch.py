@@ -69,6 +69,9 @@ def main():
                         help="functional constraints, for the clock ports and the ports held by case analysis")
     parser.add_argument("--scan-enable-cell", default="BUFx4f_ASAP7_75t_L",
                         help="buffer that drives the scan enable of each group of new registers")
+    parser.add_argument("--window", type=float, default=10.0, help="side of a placement window in um")
+    parser.add_argument("--window-area", type=float, default=0.50, help="cell area that a window may hold")
+    parser.add_argument("--window-pins", type=int, default=2200, help="pins that a window may hold")
     parser.add_argument("--dbu", type=int, default=1000)
     args = parser.parse_args()
     sys.setrecursionlimit(20000)
@@ -261,6 +264,7 @@ def main():
 
     eco_leaves = {register_name(name): name for name in eco.cells if eco.is_leaf(name)}
     patches = {}
+    anchored = set()
     moved_pins = set()
     for pipe_index, prefix in enumerate(args.pipes):
         tag = f"eco_starve{pipe_index}"
@@ -347,6 +351,17 @@ def main():
         if unmapped:
             fail(f"patch inputs {unmapped[:5]} have no row in the map")
 
+        # Find the gates between the inputs and the outputs, which stay beside the logic they join
+        output_cone = set()
+        stack = [bit for bit, kind in patch.ports.items() if kind == "output"]
+        while stack:
+            driver = patch.driver.get(stack.pop())
+            if not driver or driver[0] != "cell" or driver[1] in output_cone or patch.is_leaf(driver[1]):
+                continue
+            output_cone.add(driver[1])
+            cell = patch.cells[driver[1]]
+            stack += [net for pin, net in cell["pins"].items() if cell["dirs"][pin] != "OUTPUT"]
+
         # Copy the patch module's gates and nets
         def patch_net(net):
             if net in ("$const0", "$const1"):
@@ -375,6 +390,8 @@ def main():
                 continue
             inst = f"{tag}_{re.sub(r'[^A-Za-z0-9_]', '_', name)}"
             add_inst(inst, cell["master"])
+            if name in output_cone:
+                anchored.add(inst)
             for pin, net in cell["pins"].items():
                 connects.append((inst, pin, patch_net(net)))
 
@@ -484,6 +501,64 @@ def main():
                     points.append(places[other])
             if points:
                 places[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    # Spread the new cells over windows that have room
+    # The centres of what they connect to draw the new cells into the bin table's decode, where a
+    # 10 um window of pipe 1 reached 60% cell area and about 3,000 pins, and r32's detailed route
+    # stalled at 375 markers there. Each window takes new cells only up to a cap of cell area and
+    # pins, and the rest go to the nearest window with room.
+    window = args.window * args.dbu
+    base_area = collections.Counter()
+    base_pins = collections.Counter()
+    for name, item in database.insts.items():
+        if database.master_type[item["master"]] == "BLOCK":
+            for wx in range(int(item["x"] // window), int((item["x"] + item["width"]) // window) + 1):
+                for wy in range(int(item["y"] // window), int((item["y"] + item["height"]) // window) + 1):
+                    base_area[(wx, wy)] += window * window
+            continue
+        key = (int((item["x"] + item["width"] / 2) // window), int((item["y"] + item["height"] / 2) // window))
+        base_area[key] += item["width"] * item["height"]
+        base_pins[key] += len(database.conns.get(name, {}))
+    area_cap = args.window_area * window * window
+    pins_cap = args.window_pins
+    core = [(item["x"], item["y"]) for item in database.insts.values()]
+    columns = range(int(min(x for x, _ in core) // window), int(max(x for x, _ in core) // window) + 1)
+    rows_range = range(int(min(y for _, y in core) // window), int(max(y for _, y in core) // window) + 1)
+    cell_area = {name: liberty.areas.get(master, 0.1) * 1e6 for name, master in new_insts.items()}
+    cell_pins = collections.Counter(inst for inst, _, _ in connects)
+    taken = collections.Counter()
+    taken_pins = collections.Counter()
+    filled = collections.Counter()
+    moved_away = 0
+    # The gates on the paths from the base's nets back to the base stay where they are drawn, and
+    # take their window's room first. The logic that feeds the new registers alone may move.
+    for name in sorted(new_insts, key=lambda item: (item not in anchored and not item.startswith("eco_keep"),
+                                                    places[item] is None, places[item] or (0, 0), item)):
+        if places[name] is None:
+            continue
+        home = (int(places[name][0] // window), int(places[name][1] // window))
+
+        def room(key):
+            return (base_area[key] + taken[key] + cell_area[name] <= area_cap
+                    and base_pins[key] + taken_pins[key] + cell_pins[name] <= pins_cap)
+
+        target = home
+        if not room(home) and name not in anchored and not name.startswith("eco_keep"):
+            options = [(abs(wx - home[0]) + abs(wy - home[1]), wx, wy) for wx in columns for wy in rows_range
+                       if room((wx, wy))]
+            if not options:
+                fail(f"no window has room for new cell {name}")
+            target = min(options)[1:]
+            moved_away += 1
+        taken[target] += cell_area[name]
+        taken_pins[target] += cell_pins[name]
+        if target != home:
+            slot = filled[target]
+            filled[target] += 1
+            places[name] = ((target[0] + 0.1 + 0.2 * (slot % 5)) * window,
+                            (target[1] + 0.1 + 0.2 * ((slot // 5) % 5)) * window)
+    say(f"{moved_away} new cells placed in a window other than their own, to keep each under "
+        f"{args.window_area:.0%} cell area and {pins_cap} pins")
 
     # Choose the clock leaf of each new register near its estimated place
     def distance(first, second):
