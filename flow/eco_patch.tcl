@@ -2,7 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_patch_base.odb 5_4_patch_base.sdc
-# Pin the thread count, because the global placement of the patch follows it
+# Pin the thread count, because the repairs follow it
 set_thread_count 4
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]

@@ -27,6 +27,22 @@ reason = "the starvation rule's 28 registers (starve_count and starve_pick in ea
 figure = "cells_moved"
 max = 400
 
+# The patch keeps every existing cell: none is removed, and only the setup swaps to SLVT after the
+# route change masters, fewer than 400 with the moved ones
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 399
+
+# Only the nets that the patch connects, and the nets of router markers next to them, are routed
+# again; release 1.0's stage routed every net again (28,382)
+[[goal]]
+figure = "nets_rerouted"
+max = 2000
+
 # The platform ships fakeram7_64x256 as an empty stub, so the queue macro takes the project's model
 [[macro]]
 name = "fakeram_256x64"
