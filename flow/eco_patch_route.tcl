@@ -65,20 +65,58 @@ for {set round 1} {1} {incr round} {
   set file [open $drc_report]
   set text [read $file]
   close $file
+
+  # Take the nets of every marker, and the signal nets of every cell within 2 um of one
   set names {}
   foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    if {[$block findNet $name] ne "NULL" && [[$block findNet $name] getSigType] ni {POWER GROUND}} {
-      lappend names $name
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set names $name 1
     }
   }
-  set names [lsort -unique $names]
-  foreach name $names {
-    if {![dict exists $::eco_routed_nets $name]} {
+  set margin 2000
+  set boxes {}
+  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text] {
+    lappend boxes [list [expr {round($x0 * 1000) - $margin}] [expr {round($y0 * 1000) - $margin}] \
+      [expr {round($x1 * 1000) + $margin}] [expr {round($y1 * 1000) + $margin}]]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$cell xMax] >= $x0 && [$cell xMin] <= $x1 && [$cell yMax] >= $y0 && [$cell yMin] <= $y1} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set names [$net getName] 1
+          }
+        }
+        break
+      }
+    }
+  }
+  foreach name [dict keys $names] {
+    if {![dict exists $::eco_routed_nets $name] && ![dict exists $rerouted $name]} {
       dict set rerouted $name $round
     }
   }
-  set marked [eco_mark_dirty $block $names]
-  puts "ECO route: round $round left markers on [llength $names] nets, $marked marked to route again"
+
+  # Route every net globally, and keep the guides of the nets to route again
+  # Guides drawn over a net's pins stalled r32's second round at 377 markers. A global route of
+  # the whole block gives these nets guides that fit the wires kept around them. Every other net
+  # keeps its wire and loses its guides in the detailed route.
+  source $::env(FASTROUTE_TCL)
+  global_route -congestion_iterations 30
+  dict for {name unused} $names {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO route: round $round left markers on nets of [dict size $names] nets near them, routed again"
 }
 
 # Record the base nets that the rounds routed again
