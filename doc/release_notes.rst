@@ -4,7 +4,43 @@ TRP release notes
 Release 1.1
 -----------
 
-RELEASE_1_1_BODY
+Release 1.1 makes the ECO revision ``trp_eco`` a contained change of the signed-off base. The base
+revision ``trp``, its RTL, scripts and layout r21 are those of release 1.0. The ECO revision has the
+same RTL, testbench, models and limits as in 1.0, so its function is unchanged. Only the stage that
+puts the starvation rule into the routed base database is new.
+
+What changed from 1.0
+~~~~~~~~~~~~~~~~~~~~~
+
+In 1.0 the ECO stage copied the ECO netlist's logic behind every changed register into the base
+(2,006 gates), mapped it again for area (1,307 gates), removed 1,028 base cells, sized 1,872 base
+cells down or up again to pay for the area, and routed every signal net of the block again. The
+delivered layout differed from the signed-off base in every wire and in about one cell of twenty.
+
+In 1.1 the rule's logic is a module of its own (``eco/trp_starvation_patch.sv``) that enters the
+base at nets that synthesis kept. ``scripts/eco_patch.py`` finds the base nets of each signal in the
+port map (``eco/trp_starvation_patch.map``) by their function, synthesizes one copy of the module
+for each pipe, and moves the loads of five base signals (``leaving_any``, ``oldest_leaving``, the
+live and tag-equal term of each entry, and the live and not complete term or the live input of the
+next-live gate of each entry) to the copy's outputs. It proves the database with the patch equal to
+the ECO netlist at every endpoint, as in 1.0. The layout stage keeps every existing cell where and
+as it is, spreads the new cells over windows that have room, and routes again only the nets whose
+pins change, together with the base nets of any router marker that the first round leaves. The
+reasons, from the runs, are in the run records *ECO layout as a contained change* and *Causes of the
+open nets and the markers in the incremental route of r22*.
+
+Other changes:
+
+* ``make model-eco`` runs the Murphi models of the ECO revision. They were run for this release on
+  both revisions (run record *Murphi models on both revisions*).
+* ``make eco-wires`` lists every net whose wires differ between the two revisions, each with its
+  reason, and fails on a net without one. ``make signoff`` runs it.
+* The SLVT swaps after the route are applied by their own stage, which prints ``Setup ECO: N cells
+  swapped to SLVT`` (1.0 printed them as ``Hold ECO``).
+* ``scripts/eco_remap.py`` and ``scripts/eco_xtrace.py`` are gone, because no gate is mapped again.
+* The README is short again. The history of the ECO runs is in 1.0's notes below and in ``runs/``.
+
+{{REL11_RESULTS}}
 
 Release 1.0
 -----------

@@ -910,10 +910,12 @@ run r32 the patch holds 399 gates (380 in the two copies and 19 copied gates)
 and 28 flops, 48.2 um² in all, and 283 pins of existing cells move to its
 outputs.
 
-The patch stage removes, moves and resizes no existing cell. A global
-placement with every existing cell locked spreads the new cells, and the
-repairs size and buffer the new cells alone, with every existing cell and net
-held. A new pin that holds by less than 9 ps at FF on placement parasitics
+The patch stage removes, moves and resizes no existing cell. The plan spreads
+the new cells over windows of 10 um, each of which takes new cells only up to
+50% of cell area and 2,200 pins, and the legalizer places them with every
+existing cell locked. The gates between base nets stay where their nets are.
+The repairs size and buffer the new cells alone, with every existing cell and
+net held. A new pin that holds by less than 9 ps at FF on placement parasitics
 gets a delay buffer. Only the nets whose pins change are routed again,
 together with any base net that must clear a router marker. The
 incremental global route starts before the first edit, so that it sees every
@@ -921,8 +923,9 @@ edit, and a net that it leaves without guides gets guides on M2 to M4 over its
 pins. ``flow/eco_patch_route.tcl`` then routes these nets in detail, with every
 other wire kept, and fills the rows. The router cannot mend a marker between a
 net that it routed and a wire that it kept, so it works in rounds. After each
-round, the nets of every marker that is left, base nets included, lose their
-wires and get guides for the next round. ``scripts/wire_compare.py`` lists
+round, the whole block is routed globally, and the nets of every marker that
+is left and of every cell within 2 um of one, base nets included, lose their
+wires and are routed again on those guides. ``scripts/wire_compare.py`` lists
 every net whose wires differ from the base, with the reason. Last, the paths
 that the route leaves with less than 5 ps of setup at SS have their LVT cells
 swapped to SLVT, which has the same footprint and pins, so no wire changes.

@@ -1,16 +1,42 @@
 # ECO detailed route on the patched database
 
+# Each round runs in a session of its own
+# The first round routes the nets that the patch stage left without wires. A round that leaves
+# markers on nets that it routed writes its database and marker report, and the next session
+# routes the whole block globally, which gives every net guides only in a fresh session, and then
+# routes again in detail the nets of each marker and of every cell under one, with every other
+# wire kept.
+set round_db $::env(RESULTS_DIR)/5_2_eco_round.odb
+set round_markers $::env(RESULTS_DIR)/5_2_eco_round_markers.rpt
+set round_file $::env(RESULTS_DIR)/5_2_eco_round.txt
+set rerouted_file $::env(RESULTS_DIR)/5_2_route_rerouted.txt
+set round 1
+if {[file exists $round_file]} {
+  set file [open $round_file]
+  set round [expr {[string trim [read $file]] + 1}]
+  close $file
+}
+if {$round > 4} {
+  utl::error FLW 551 "ECO route: markers are left after four rounds, see $round_markers."
+}
+
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_1_grt.odb 5_1_grt.sdc
+if {$round == 1} {
+  load_design 5_1_grt.odb 5_1_grt.sdc
+  set file [open $rerouted_file w]
+  close $file
+} else {
+  load_design [file tail $round_db] 5_1_grt.sdc
+}
 source $::env(TRP_FLOW)/eco_route.tcl
 set block [ord::get_db_block]
+set ::eco_route_iterations 8
+puts "ECO route: round $round"
 
-# Guide each marked net that the incremental global route leaves without guides
-# Taking a pin off and on again does not make the global router route a net whose pins are as
-# they were, so such a net gets guides on M2 to M4 over its pins instead.
-rename eco_mark_dirty eco_mark_dirty_global
-proc eco_mark_dirty {block names} {
-  set marked [eco_mark_dirty_global $block $names]
+# Guide each net that the global route leaves without guides over its pins
+# Taking a pin off and on again does not make the incremental global router route a net whose
+# pins are as they were, so such a net gets guides on M2 to M4 over its pins instead.
+proc eco_guide_pins {block names} {
   set tech [[ord::get_db] getTech]
   set drawn 0
   foreach name $names {
@@ -44,29 +70,21 @@ proc eco_mark_dirty {block names} {
     incr drawn
   }
   puts "ECO route: $drawn nets guided over their pins on M2 to M4"
+}
+rename eco_mark_dirty eco_mark_dirty_global
+proc eco_mark_dirty {block names} {
+  set marked [eco_mark_dirty_global $block $names]
+  eco_guide_pins $block $names
   return $marked
 }
 
-# Route the nets without wires in rounds
-# A marker between a net routed here and a base net that has no guide cannot be mended, because
-# the router keeps every wire that it did not route. After each round, the nets of every such
-# marker lose their wires and get guides, and the next round routes them with the rest.
-set ::eco_route_iterations 8
-set drc_report $::env(REPORTS_DIR)/5_2_route_drc.rpt
-set log_stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "5_2_eco_route"}]
-set rerouted {}
-for {set round 1} {1} {incr round} {
-  if {![catch {eco_detailed_route $block "ECO route" $drc_report $::env(LOG_DIR)/$log_stem.log} message]} {
-    break
-  }
-  if {![string match *FLW-0525* $message] || $round >= 4} {
-    utl::error FLW 551 "ECO route: round $round stopped: $message"
-  }
-  set file [open $drc_report]
+# Route again the nets of the last round's markers
+if {$round > 1} {
+  set file [open $round_markers]
   set text [read $file]
   close $file
 
-  # Take the nets of every marker, and the signal nets of every cell within 2 um of one
+  # Take the nets of every marker, and the signal nets of every cell under one
   set names {}
   foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
     set net [$block findNet $name]
@@ -74,7 +92,7 @@ for {set round 1} {1} {incr round} {
       dict set names $name 1
     }
   }
-  set margin 2000
+  set margin 500
   set boxes {}
   foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text] {
     lappend boxes [list [expr {round($x0 * 1000) - $margin}] [expr {round($y0 * 1000) - $margin}] \
@@ -98,34 +116,44 @@ for {set round 1} {1} {incr round} {
       }
     }
   }
-  foreach name [dict keys $names] {
-    if {![dict exists $::eco_routed_nets $name] && ![dict exists $rerouted $name]} {
-      dict set rerouted $name $round
-    }
-  }
 
-  # Route every net globally, and keep the guides of the nets to route again
-  # Guides drawn over a net's pins stalled r32's second round at 377 markers. A global route of
-  # the whole block gives these nets guides that fit the wires kept around them. Every other net
-  # keeps its wire and loses its guides in the detailed route.
+  # Route the whole block globally, then take the wires of these nets
   source $::env(FASTROUTE_TCL)
-  global_route -congestion_iterations 30
+  global_route -congestion_iterations 30 -verbose
+  set guided 0
   dict for {name unused} $names {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    if {[llength [$net getGuides]] > 0} {
+      incr guided
+    }
   }
-  puts "ECO route: round $round left markers on nets of [dict size $names] nets near them, routed again"
+  eco_guide_pins $block [dict keys $names]
+  set file [open $rerouted_file a]
+  foreach name [dict keys $names] {
+    puts $file "$name\t$round"
+  }
+  close $file
+  puts "ECO route: round $round routes again [dict size $names] nets at the last round's markers, $guided of them on global guides"
 }
 
-# Record the base nets that the rounds routed again
-set file [open $::env(RESULTS_DIR)/5_2_route_rerouted.txt w]
-dict for {name round} $rerouted {
-  puts $file "$name\t$round"
+# Route, and hand the markers to a fresh session
+set drc_report $::env(REPORTS_DIR)/5_2_route_drc.rpt
+set log_stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "5_2_eco_route"}]
+if {[catch {eco_detailed_route $block "ECO route" $drc_report $::env(LOG_DIR)/$log_stem.log} message]} {
+  if {![string match *FLW-0525* $message]} {
+    utl::error FLW 552 "ECO route: round $round stopped: $message"
+  }
+  file copy -force $drc_report $round_markers
+  write_db $round_db
+  set file [open $round_file w]
+  puts $file $round
+  close $file
+  utl::error FLW 553 "ECO route: round $round left markers, the next session routes their nets again."
 }
-close $file
-puts "ECO route: [dict size $rerouted] base nets outside the patch routed again to clear markers"
+puts "ECO route: round $round left no marker on a net routed here"
 
 # Fill the rows again
 filler_placement $::env(FILL_CELLS)

@@ -116,3 +116,26 @@ Attempts on the reuse of base wires
    drivers that the timing repair of the new logic had sized.
 3. Every existing cell is held in the repairs, and a design repair that resizes one is undone. All
    694 changed nets got guides.
+
+The detailed route of these nets, with every other wire kept, then stalled, as ``r22`` had. Its
+first round of eight passes went from 2,052 markers to 375, 242 of them on nets routed here, most of
+them M2 shorts against base wires that the router could not move::
+
+  [INFO DRT-0199]   Number of violations = 2052.
+  [INFO DRT-0199]   Number of violations = 680.
+  ...
+  [INFO DRT-0199]   Number of violations = 375.
+  ECO route: routed, 242 router markers on nets routed here, 133 on nets routed before
+
+A second round that routed the 279 nets of these markers again, base nets included, on guides drawn
+over their pins ended at 377. The markers sat where the new cells had gathered: 131 in one 10 um
+window of pipe 1's bin table, which held 42.6 um2 of base cells, 16.3 um2 of new ones and about
+3,000 pins, against about 1,800 in an ordinary window. A global placement of the new cells at a
+target density of 0.55, with routability on, and padding of four sites on each new cell left 15 to
+17 um2 of new cells in that window. The plan now spreads the new cells itself: a window of 10 um
+takes new cells only up to 50% of cell area and 2,200 pins, and the rest go to the nearest window
+with room, except the gates between base nets, which stay where their nets are. That left 9.1 um2
+of new cells in the window, setup at placement +5.8 ps at SS (+20.6 ps after the repair of the new
+cells), and a first round that ended at 322 markers (211 on nets routed here). The later rounds
+route the whole block globally and route again in detail the nets of each marker and of every cell
+within 2 um of one, on those global guides, with every other wire kept.
