@@ -3,9 +3,8 @@
 # Each round runs in a session of its own
 # The first round routes the nets that the patch stage left without wires. A round that leaves
 # markers on nets that it routed writes its database and marker report, and the next session
-# routes the whole block globally, which gives every net guides only in a fresh session, and then
-# routes again in detail the nets of each marker and of every cell under one, with every other
-# wire kept.
+# routes again the nets of each marker and of every cell under one, globally and in detail, with
+# every other wire kept.
 set round_db $::env(RESULTS_DIR)/5_2_eco_round.odb
 set round_markers $::env(RESULTS_DIR)/5_2_eco_round_markers.rpt
 set round_file $::env(RESULTS_DIR)/5_2_eco_round.txt
@@ -117,16 +116,20 @@ if {$round > 1} {
     }
   }
 
-  # Route the whole block globally, then take the wires of these nets
-  source $::env(FASTROUTE_TCL)
-  global_route -congestion_iterations 30 -verbose
-  set guided 0
+  # Take the wires of these nets, then route them globally
+  # The global router routes only nets without wires, so the wires go first.
   dict for {name unused} $names {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    if {[llength [$net getGuides]] > 0} {
+    $net clearGuides
+  }
+  source $::env(FASTROUTE_TCL)
+  global_route -congestion_iterations 30 -verbose
+  set guided 0
+  dict for {name unused} $names {
+    if {[llength [[$block findNet $name] getGuides]] > 0} {
       incr guided
     }
   }
