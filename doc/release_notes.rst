@@ -40,7 +40,63 @@ Other changes:
 * ``scripts/eco_remap.py`` and ``scripts/eco_xtrace.py`` are gone, because no gate is mapped again.
 * The README is short again. The history of the ECO runs is in 1.0's notes below and in ``runs/``.
 
-{{REL11_RESULTS}}
+Results
+~~~~~~~
+
+Run s19 is one ``make signoff`` from a clean checkout. The clone was made at commit 60c7648 and
+rebuilt the base layout r21 there. It was then brought to commit 31b7470, which changes no input
+of the base stages, and ``make signoff`` ran the ECO stages and both sign-off runs. While the ECO
+route ran, the route script of commit 2127e40 was brought in for its rounds after the first. The
+base revision's figures are those of release 1.0 (s10) again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``trp`` (r21, s19)
+     - ``trp_eco`` (r32, s19)
+   * - Verdict
+     - SIGNOFF PASS, 27 checks passed
+     - SIGNOFF OPEN, 27 checks passed, utilization open
+   * - Setup slack at SS / FF
+     - +21.3 / +205.9 ps
+     - +6.4 / +205.2 ps
+   * - Hold slack at SS / FF
+     - +25.0 / +5.36 ps
+     - +24.2 / +5.63 ps
+   * - Utilization
+     - 52.434%
+     - 52.568% (goal at most 52.5%)
+   * - ``gpu_clk`` insertion and skew at SS (own check)
+     - 301.4 and 69.2 ps
+     - 302.1 and 68.1 ps
+   * - Clock-pin slew at TT, port skew
+     - 43.2 ps, 27.2 ps
+     - 42.7 ps, 27.1 ps
+   * - Power and static drop
+     - 75.36 mW, 0.73%
+     - 75.45 mW, 0.73%
+   * - ECO patch (stage report)
+     -
+     - 186 gates in pipe 0, 194 in pipe 1, 19 copied gates, 28 flops, 48.2 um2
+   * - Existing cells (sign-off ``frozen`` figures)
+     -
+     - 0 moved, 0 removed, 63 resized (SLVT swaps), 437 added
+   * - Nets routed again (sign-off ``nets_rerouted``)
+     -
+     - 1,902, against 28,382 in release 1.0
+
+The ECO revision is not signed off. Its utilization stands in ``signoff/pending`` with its cause:
+the patch needs 48.2 um2 where the base leaves 24.3 um2 under 52.5%, and a recovery of that area
+would resize over a thousand base cells, which this release avoids. The patch is about four times
+the requirements' estimate of 100 gates and 10 flops, because the rule as written needs 14 registers
+and an oldest-of-ten choice over the age matrix in each pipe.
+
+What was run and what was not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+{{REL11_RUN}}
 
 Release 1.0
 -----------

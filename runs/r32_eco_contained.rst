@@ -136,6 +136,72 @@ target density of 0.55, with routability on, and padding of four sites on each n
 takes new cells only up to 50% of cell area and 2,200 pins, and the rest go to the nearest window
 with room, except the gates between base nets, which stay where their nets are. That left 9.1 um2
 of new cells in the window, setup at placement +5.8 ps at SS (+20.6 ps after the repair of the new
-cells), and a first round that ended at 322 markers (211 on nets routed here). The later rounds
-route the whole block globally and route again in detail the nets of each marker and of every cell
-within 2 um of one, on those global guides, with every other wire kept.
+cells), and a first round that ended at 322 markers (211 on nets routed here).
+
+A later round needs guides for the base nets that it takes up, and the global router gave them in
+only one way. In the session of the first round, a global route of the block wrote no guide, and
+4,812 base nets were left without guides. In a fresh session it routed nothing either (``Total
+wirelength: 0 um``), because the global router routes only nets without wires: a test on the r32
+database gave guides to 200 of 200 nets whose wires it had destroyed and to none of the others. So
+each later round runs in a session of its own, takes the wires of the nets of every marker and of
+every cell within 0.5 um of one (1,907 nets after the first round), routes those nets globally, and
+routes them in detail with every other wire kept::
+
+  ECO route: round 2 routes again 1907 nets at the last round's markers, 1907 of them on global guides
+  [INFO DRT-0199]   Number of violations = 6085.
+  [INFO DRT-0199]   Number of violations = 532.
+  [INFO DRT-0199]   Number of violations = 299.
+  [INFO DRT-0199]   Number of violations = 35.
+  [INFO DRT-0199]   Number of violations = 9.
+  [INFO DRT-0199]   Number of violations = 8.
+  [INFO DRT-0199]   Number of violations = 8.
+  [INFO DRT-0199]   Number of violations = 0.
+  ECO route: routed, 0 router markers on nets routed here, 0 on nets routed before
+
+=============================================  ===========  ==========  ===========================
+Route                                          Nets routed  Markers     Where
+=============================================  ===========  ==========  ===========================
+``r22`` (1.0 patch, changed nets only)         3,423        330 to 661  stopped
+Round 1, new cells clustered                   710          375         stalled in a second round
+Round 1, new cells spread                      696          322
+Round 2 on global guides                       1,907        0           the release layout
+=============================================  ===========  ==========  ===========================
+
+Results
+-------
+
+The figures are those of run ``s19``, one ``make signoff`` from a clean checkout (commit
+``31b7470``, with the route stage's script of ``2127e40`` from its second round on, which changes
+only how a later round finds guides). The stage-by-stage runs of the patch stage gave the same
+reports.
+
+===========================================  =====================  ==========================
+Figure                                       1.0 (``r31``, ``s18``)  1.1 (``r32``, ``s19``)
+===========================================  =====================  ==========================
+New gates, pipe 0 / pipe 1 / copied          1,307 in all           186 / 194 / 19
+New flops                                    28                     28 (14 a pipe)
+Patch area                                   136.0 um2              48.2 um2
+Base pins moved to the patch                 137 (and cuts)         283
+Base cells removed / moved / resized         1,028 / 2 / 1,872      0 / 0 / 63 (SLVT swaps)
+Nets routed again (sign-off ``nets_rerouted``)  28,382 (every net)  1,902
+SLVT swaps after the route                   201                    66
+Setup at SS / hold at FF (sign-off)          +7.2 / +5.35 ps        +6.4 / +5.63 ps
+Utilization (sign-off)                       52.498%                52.568%
+Verdict                                      SIGNOFF PASS           SIGNOFF OPEN (utilization)
+===========================================  =====================  ==========================
+
+The setup stage read -14.87 ps at SS on the routed layout and swapped 66 LVT cells to SLVT, which
+gave +6.41 ps in the flow's timing (``Setup ECO: 66 cells swapped to SLVT``). Three of the 66 are
+new cells, so sign-off counts 63 existing cells resized. The frozen check passes: the clock tree,
+pins, pin order and outline are the base's, and the 28 new registers are its listed exceptions.
+
+Not met
+-------
+
+* Utilization is 52.568%, over the band of 51.5 to 52.5% (``signoff/pending``). The patch takes
+  48.2 um2 where the base's 52.434% leaves 24.3 um2, and one size down for every base cell that has
+  a smaller allowed size would give back only about 24 um2 (a count over the routed base database).
+  The stage recovers no area, as the job asks, so the ECO revision is not signed off.
+* The patch is about four times the requirements' estimate of 100 gates and 10 flops.
+* 1,902 nets are routed again, against the 699 that the patch connects. The rest are base nets of
+  the first round's markers and of the cells under them.

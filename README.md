@@ -22,11 +22,45 @@ change (layout r32).
 SS is 0.63 V and 100 C with 5% OCV. Each figure names the sign-off run, or the stage run, that made
 it, and the commit of that run.
 
-{{RESULTS_TABLE}}
+Both columns come from run s19: one `make signoff` from a clean checkout, which rebuilt the base
+layout r21 at commit 60c7648 and the ECO layout r32 at commit 31b7470 (its route rounds after the
+first with the script of 2127e40), and ran `signoff run --record` and the own checks on each. In
+that clone `lock` is not applicable, because the locked limits lie outside it.
+
+| Target | Specification | `trp` (r21) | `trp_eco` (r32) | Source |
+|---|---|---|---|---|
+| Tile of single-tag quads | at most 256 cycles | 256 | 256 | s19, bench `test=workload` |
+| `pass_ack` after the last beat of a pass | 9 + N cycles | 11 with N = 5 | 11 | s19, bench `test=workload` |
+| Setup slack at SS, FF | at least 0 | +21.3, +205.9 ps | +6.4, +205.2 ps | s19 |
+| Hold slack at SS, FF | at least 0 | +25.0, +5.36 ps | +24.2, +5.63 ps | s19 |
+| Utilization on the routed layout | 52%, within half a point | 52.434% | 52.568% (open) | s19 |
+| Die area | at most 38,700 um2, 1.25:1 | 38,566 um2 | 38,566 um2 | s19 |
+| `gpu_clk` insertion and skew at SS | at most 350 and 80 ps | 301.4 and 69.2 ps | 302.1 and 68.1 ps | s19, own check |
+| Port skew | at most 50 ps | 27.2 ps | 27.1 ps | s19 |
+| Clock-pin slew at TT | at most 60 ps | 43.2 ps | 42.7 ps | s19 |
+| Static drop | at most 3% per rail | 0.73% | 0.73% | s19 |
+| SLVT share | at most 35% of cells | 9.09% | 9.21% | s19, own check |
+| DRC, LVS, routing | none | clean | clean | s19 |
+| Coverage, mutants | 90%, 26/30 and 14/20 | 100%, 30/30 and 20/20 | 100%, 30/30 and 20/20 | s19 |
+| Scan shift, four-state outputs after reset | every chain, none unknown | pass | pass | s19, own checks |
+| ECO patch | about 100 gates and 10 flops | | 399 gates, 28 flops, 48.2 um2 | s19, patch report |
+| Existing instances moved by the ECO | at most 400 | | 0 moved, 0 removed, 63 swapped to SLVT | s19 |
+| Nets routed again by the ECO | the patch's own | | 1,902 (699 connected by the patch) | s19 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks | SIGNOFF OPEN, 27 checks pass, goals open | s19 |
 
 ## Closed and open
 
-{{CLOSED_OPEN}}
+The base revision `trp` is signed off, as in release 1.0, and s19 rebuilt it from a clean checkout
+to the same figures.
+
+The ECO revision `trp_eco` is not signed off. Every sign-off check passes but the utilization goal,
+which stands in `signoff/pending`: the patch takes 48.2 um2 where the base leaves 24.3 um2 under
+52.5%, and the stage recovers no area from base cells. Its own checks pass. The patch is a module
+joined to base nets of equal function (`eco/trp_starvation_patch.sv`, proved equal to the ECO
+netlist at every endpoint), it moves, removes or resizes no existing cell, and only the nets that it
+connects and the nets of the first route round's markers are routed again. It is still about four
+times the requirements' estimate of 100 gates and 10 flops. The causes and the attempts are in
+`runs/r32_eco_contained.rst`, and release 1.1's notes say what was run and what was not.
 
 ## Using the repository
 
