@@ -181,7 +181,7 @@ contained change.
      - Medium
      - No leaf that clocks a port-facing flop is used. Each pipe uses the leaf of ``close_valid``, and pipe 0's leaf buffer is resized in place if its arrival moves by more than 10 ps. The ECO script reports the leaf arrivals, insertion delay, skew and ``warp{p}_valid`` setup slack before and after the edit.
      - ``make eco-clock-report`` (``warp{p}_valid`` slack, leaf arrival, skew), ``trp_eco`` sign-off run
-     - met in part: no leaf of a port-facing flop is used, and each new flop takes a leaf near its estimated place, at most three new and nine flops a leaf, instead of the leaf of ``close_valid``. No leaf buffer is resized, because the clock tree is frozen. The leaf arrivals, insertion, skew and ``warp{p}_valid`` slack are measured again on the release 1.1 layout by ``make eco-clock-report``, and the figures are in TRP release notes
+     - met in part (s19 on r32, ``make eco-clock-report``): no leaf of a port-facing flop is used, and each new flop takes a leaf near its place (18 leaves, at most three new and nine flops a leaf) instead of the leaf of ``close_valid``. No leaf arrival moves by 10 ps or more (at most +8.5 ps), so no leaf buffer needs resizing. Insertion 301.4 to 302.1 ps, skew 69.2 to 68.1 ps, ``warp0_valid`` setup slack 103.9 to 111.9 ps and ``warp1_valid`` 136.1 to 137.7 ps
    * - E6
      - The cell table was short by about 10 cells a pipe. The terms of the chosen entry alone take 10 AND cells.
      - Low

@@ -96,7 +96,33 @@ and an oldest-of-ten choice over the age matrix in each pipe.
 What was run and what was not
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-{{REL11_RUN}}
+* ``make signoff`` from a clean checkout (s19, as described above). The ECO stage's own wire
+  comparison (``make eco-wires``) did not run in it: the route script had changed during the run,
+  so ``make`` would have routed the ECO revision again, and the step was stopped. The comparison was
+  run afterwards on the same layout, as listed below.
+* ``signoff run --release`` in the same clone, one revision after the other. ``trp``: SIGNOFF PASS,
+  28 checks passed, in 998 s. ``trp_eco``: SIGNOFF FAIL, 28 checks passed and the goals failed
+  on utilization, because a release run allows nothing open.
+* ``make views VIEWS_REVISION=trp_eco`` on r32, whose views pass ``scripts/check_views.py``. The
+  views of ``trp`` are those of release 1.0 (r21, unchanged).
+* ``make eco-clock-report`` on r32: no new flop is on a leaf that clocks a port-facing flop, no leaf
+  arrival moves by 10 ps or more (at most +8.5 ps), and ``warp0_valid`` and ``warp1_valid`` gain
+  8.0 and 1.6 ps of setup slack (review finding E5).
+* The comparison of every wire of r32 with r21 (``make eco-wires``) was not finished for this
+  record. The sign-off figure ``nets_rerouted`` (1,902) stands for it, and the lists that give
+  each rerouted net its reason are written by the route stage.
+* The Murphi models of both revisions (``make model``, ``make model-eco``), outside CI: every model
+  passes (run record *Murphi models on both revisions*). The models' three-slot variants and the
+  altered copies that show each check failing were not run again.
+* CI (``.ci/run``) from a clean clone of commit 31b7470 passed in 900 s, run at a low priority
+  beside the clean ``make signoff``.
+* ``lock`` is not applicable in the clean clone. ``signoff lock`` passes in the working checkout.
+
+The routed ECO revision, drawn by ``make picture`` from r32, with the base outline, macros and
+pins, and the new cells in the colour of the unit whose logic they connect to:
+
+.. image:: trp_eco_routed.png
+   :width: 600
 
 Release 1.0
 -----------

@@ -53,3 +53,4 @@ r31,eco_final,10,214.758x171.720,7.2,0,5.35,0,0,7668,45146,52.50,ECO revision as
 s18,signoff,10,214.758x171.720,7.2,0,5.35,0,0,7668,45146,52.50,make signoff from a clean clone of 9186bd9 (2 h 37 min): SIGNOFF PASS on trp (r21 rebuilt; 27 passed) and trp_eco (r31 rebuilt; 28 passed; lock not applicable in the clone); every own check passes on both; --release passes on trp_eco (29) and on trp (28; its first run beside the trp_eco one was killed for memory in routing)
 r32,eco_final,10,214.758x171.720,6.4,0,5.63,0,0,7694,45128,52.57,ECO revision as a contained change: the rule as a module joined to base nets of equal function (399 gates and 28 flops; 48.2 um2; 283 base pins moved; no base cell removed moved or resized by the patch stage); new cells spread over 10 um windows; 699 nets routed again globally; route round 1 on 696 nets left 322 markers; round 2 on 1907 nets at those markers on global guides reached 0; 66 cells to SLVT after the route (-14.87 to +6.41 ps)
 s19,signoff,10,214.758x171.720,6.4,0,5.63,0,0,7694,45128,52.57,make signoff from a clean checkout (base at 60c7648; ECO stages at 31b7470 with the route rounds after the first at 2127e40): trp SIGNOFF PASS (27 passed; figures of s10 again); trp_eco SIGNOFF OPEN (27 passed; utilisation 52.568% over 52.5 and pending); own checks pass on both; the stage's wire comparison was stopped when make signoff reran the route stage for a script change
+s20,release,10,214.758x171.720,6.4,0,5.63,0,0,7694,45128,52.57,signoff run --release in the s19 clone one revision after the other: trp SIGNOFF PASS (28 passed; 998 s); trp_eco SIGNOFF FAIL (28 passed; goals fail on utilisation 52.568%; 956 s)

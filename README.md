@@ -57,8 +57,9 @@ The ECO revision `trp_eco` is not signed off. Every sign-off check passes but th
 which stands in `signoff/pending`: the patch takes 48.2 um2 where the base leaves 24.3 um2 under
 52.5%, and the stage recovers no area from base cells. Its own checks pass. The patch is a module
 joined to base nets of equal function (`eco/trp_starvation_patch.sv`, proved equal to the ECO
-netlist at every endpoint), it moves, removes or resizes no existing cell, and only the nets that it
-connects and the nets of the first route round's markers are routed again. It is still about four
+netlist at every endpoint), the patch stage moves, removes or resizes no existing cell (the setup
+stage after the route swaps 63 to SLVT), and only the nets that it connects and the nets of the
+first route round's markers are routed again. It is still about four
 times the requirements' estimate of 100 gates and 10 flops. The causes and the attempts are in
 `runs/r32_eco_contained.rst`, and release 1.1's notes say what was run and what was not.
 
@@ -85,6 +86,7 @@ the ECO revision, the lock, design and bench checks, the flow's synthesis and th
 | `make eco-synth`, `eco-patch`, `eco-route`, `eco-final` | the ECO revision's stages on the base revision's routed database |
 | `make signoff` | both revisions to GDS, the whole sign-off run and the own checks on each |
 | `make own-checks` | scan shift, unknown outputs after reset, SLVT share, ECO room, insertion delay and skew |
+| `make eco-wires` | every net whose wires differ between the two revisions, with its reason |
 | `make eco-clock-report` | the clock leaves of the ECO's new flops, with arrivals, insertion delay, skew and link slack, before and after |
 | `make views` | hand-off views in `build/views/<revision>` (`VIEWS_REVISION=trp` or `trp_eco`) |
 | `make picture` | the layout picture of the final layout, by unit |
