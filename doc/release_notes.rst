@@ -74,6 +74,9 @@ base revision's figures are those of release 1.0 (s10) again.
    * - Clock-pin slew at TT, port skew
      - 43.2 ps, 27.2 ps
      - 42.7 ps, 27.1 ps
+   * - Mean ``gpu_clk`` arrival at the port registers, SS / FF
+     - 267.4 / 176.4 ps
+     - 268.3 / 177.0 ps
    * - Power and static drop
      - 75.36 mW, 0.73%
      - 75.45 mW, 0.73%
