@@ -111,9 +111,13 @@ What was run and what was not
 * ``make eco-clock-report`` on r32: no new flop is on a leaf that clocks a port-facing flop, no leaf
   arrival moves by 10 ps or more (at most +8.5 ps), and ``warp0_valid`` and ``warp1_valid`` gain
   8.0 and 1.6 ps of setup slack (review finding E5).
-* The comparison of every wire of r32 with r21 (``make eco-wires``) was not finished for this
-  record. The sign-off figure ``nets_rerouted`` (1,902) stands for it, and the lists that give
-  each rerouted net its reason are written by the route stage.
+* ``scripts/wire_compare.py`` on r21 and r32, with the patch stage's list of changed nets and the
+  list of the second route round's nets (reproduced by running the same two rounds again on the same
+  database): 1,882 of 46,451 nets differ. 437 are new, 257 had their pins changed by the patch, 5
+  lost all their loads to the patch, and 1,176 are base nets that the second round took up at the
+  first round's markers. Seven base nets differ with no reason known: six have one shape more, most
+  likely a patch that the router added to a kept wire, and pipe 0's ``_15854_`` was routed again.
+  They stand in ``signoff/pending``.
 * The Murphi models of both revisions (``make model``, ``make model-eco``), outside CI: every model
   passes (run record *Murphi models on both revisions*). The models' three-slot variants and the
   altered copies that show each check failing were not run again.

@@ -203,5 +203,11 @@ Not met
   a smaller allowed size would give back only about 24 um2 (a count over the routed base database).
   The stage recovers no area, as the job asks, so the ECO revision is not signed off.
 * The patch is about four times the requirements' estimate of 100 gates and 10 flops.
-* 1,902 nets are routed again, against the 699 that the patch connects. The rest are base nets of
-  the first round's markers and of the cells under them.
+* 1,902 nets are routed again (sign-off ``nets_rerouted``), against the 699 that the patch
+  connects. ``scripts/wire_compare.py`` on r21 and r32 finds 1,882 nets whose wires differ: 437
+  new, 257 with pins changed by the patch, 5 that lost all their loads to it, and 1,176 base nets of
+  the second round. Seven base nets differ with no reason known: six have one shape more, most likely
+  a patch that the router added to a kept wire, and ``_15854_`` (pipe 0's ``macro_idle``, which the
+  patch reads through another net of the same function) was routed again. The second round's list
+  came from running the two rounds again on the same database, because ``make signoff`` was stopped
+  before its own comparison, and that run's round 2 wrote the same 1,907 nets.

@@ -119,7 +119,7 @@ for name in sorted(set(first) | set(second)):
     if name not in first:
         reason = "new net"
     elif name not in second:
-        reason = "removed net"
+        reason = "no wire left, its loads moved to the patch or the net removed"
     elif name in reasons:
         reason = reasons[name]
     else:
