@@ -113,11 +113,10 @@ What was run and what was not
   8.0 and 1.6 ps of setup slack (review finding E5).
 * ``scripts/wire_compare.py`` on r21 and r32, with the patch stage's list of changed nets and the
   list of the second route round's nets (reproduced by running the same two rounds again on the same
-  database): 1,882 of 46,451 nets differ. 437 are new, 257 had their pins changed by the patch, 5
-  lost all their loads to the patch, and 1,176 are base nets that the second round took up at the
-  first round's markers. Seven base nets differ with no reason known: six have one shape more, most
-  likely a patch that the router added to a kept wire, and pipe 0's ``_15854_`` was routed again.
-  They stand in ``signoff/pending``.
+  database): 1,882 of 46,451 nets differ. 437 are new, 259 had their pins changed by the patch, 5
+  lost all their loads to the patch, and 1,175 are base nets that the second round took up at the
+  first round's markers. Six base nets differ with no reason known, each by one patch rectangle on
+  M2 or M3 that the router added to a kept wire. They stand in ``signoff/pending``.
 * The Murphi models of both revisions (``make model``, ``make model-eco``), outside CI: every model
   passes (run record *Murphi models on both revisions*). The models' three-slot variants and the
   altered copies that show each check failing were not run again.

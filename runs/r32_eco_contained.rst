@@ -205,9 +205,11 @@ Not met
 * The patch is about four times the requirements' estimate of 100 gates and 10 flops.
 * 1,902 nets are routed again (sign-off ``nets_rerouted``), against the 699 that the patch
   connects. ``scripts/wire_compare.py`` on r21 and r32 finds 1,882 nets whose wires differ: 437
-  new, 257 with pins changed by the patch, 5 that lost all their loads to it, and 1,176 base nets of
-  the second round. Seven base nets differ with no reason known: six have one shape more, most likely
-  a patch that the router added to a kept wire, and ``_15854_`` (pipe 0's ``macro_idle``, which the
-  patch reads through another net of the same function) was routed again. The second round's list
-  came from running the two rounds again on the same database, because ``make signoff`` was stopped
-  before its own comparison, and that run's round 2 wrote the same 1,907 nets.
+  new, 259 with pins changed by the patch, 5 that lost all their loads to it, and 1,175 base nets of
+  the second round. Six base nets differ with no reason known, each by one patch rectangle on M2 or
+  M3 that the router added to a kept wire (``patch M3 at 77265 115749`` on ``net6325``, for
+  example). The patch stage's own list of changed nets misses ``_15854_`` (pipe 0's ``macro_idle``),
+  which a patch input joins, so ``make eco-wires`` also reads the plan's changed nets. The second
+  round's list came from running the two rounds again on the same database, because ``make
+  signoff`` was stopped before its own comparison, and that run's round 2 wrote the same 1,907
+  nets.

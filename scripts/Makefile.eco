@@ -182,8 +182,9 @@ ci-eco:
 .PHONY: eco-wires
 eco-wires: $(ECO_STAMPS)/route.done
 	mkdir -p build/checks/trp_eco
+	grep -P '^dirty\t' $(ECO_RESULTS)/5_4_patch_plan.txt | cut -f2 >build/checks/trp_eco/plan_nets.txt
 	openroad -python -no_init -exit -threads 2 scripts/wire_compare.py $(ECO_BASE_RESULTS)/5_route.odb \
-	  $(ECO_RESULTS)/5_route.odb --touched $(ECO_RESULTS)/5_5_patch_nets.txt \
+	  $(ECO_RESULTS)/5_route.odb --touched $(ECO_RESULTS)/5_5_patch_nets.txt --touched build/checks/trp_eco/plan_nets.txt \
 	  --rerouted $(ECO_RESULTS)/5_2_route_rerouted.txt --report build/checks/trp_eco/wires.txt \
 	  >build/checks/trp_eco/wires.log 2>&1 || { tail -20 build/checks/trp_eco/wires.log; exit 1; }
 	tail -8 build/checks/trp_eco/wires.log
