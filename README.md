@@ -50,8 +50,8 @@ that clone `lock` is not applicable, because the locked limits lie outside it.
 
 ## Closed and open
 
-The base revision `trp` is signed off, as in release 1.0, and s19 rebuilt it from a clean checkout
-to the same figures.
+The base revision `trp` is signed off, as in release 1.0. s19 rebuilt it from a clean checkout to
+the same figures, and `signoff run --release` passes on it (s20, 28 checks).
 
 The ECO revision `trp_eco` is not signed off. Every sign-off check passes but the utilization goal,
 which stands in `signoff/pending`: the patch takes 48.2 um2 where the base leaves 24.3 um2 under
@@ -59,9 +59,12 @@ which stands in `signoff/pending`: the patch takes 48.2 um2 where the base leave
 joined to base nets of equal function (`eco/trp_starvation_patch.sv`, proved equal to the ECO
 netlist at every endpoint), the patch stage moves, removes or resizes no existing cell (the setup
 stage after the route swaps 63 to SLVT), and only the nets that it connects and the nets of the
-first route round's markers are routed again. It is still about four
-times the requirements' estimate of 100 gates and 10 flops. The causes and the attempts are in
-`runs/r32_eco_contained.rst`, and release 1.1's notes say what was run and what was not.
+first route round's markers are routed again. Of the 1,882 nets whose wires differ from r21, six
+base nets have no reason known, each one patch rectangle that the router added to a kept wire, and
+they stand in `signoff/pending` too. The patch is still about four times the requirements' estimate
+of 100 gates and 10 flops. `signoff run --release` fails on `trp_eco` (s20), because the
+utilization goal is open. The causes and the attempts are in `runs/r32_eco_contained.rst`, and
+release 1.1's notes say what was run and what was not.
 
 ## Using the repository
 
