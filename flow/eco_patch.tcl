@@ -234,6 +234,23 @@ proc design_cell_area {block} {
   return [expr {$area / 1e6}]
 }
 
+proc macro_area {block} {
+  set area 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK"} {
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / 1e6}]
+    }
+  }
+  return $area
+}
+
+proc utilization {block} {
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / 1e6}]
+  return [expr {100.0 * ([design_cell_area $block] + [macro_area $block]) / $core_area}]
+}
+
 proc legalize_new {block before masters} {
   set locked {}
   foreach inst [$block getInsts] {
@@ -363,6 +380,155 @@ report_slack "placed, after the hold delays"
 lassign [patch_slack $endpoints] patch_setup patch_hold
 puts [format "ECO patch: patch pins after the hold delays, setup %.2f ps, hold %.2f ps" $patch_setup $patch_hold]
 
+# Make room for the patch in the utilization band
+# The patch needs more area than the band leaves above the base, so base cells with ample slack
+# take a smaller size of the same function and Vt until the block is back under its target. The
+# largest saving comes first, which puts the oversized slew and wire buffers ahead of the gates.
+# A size is kept only if its paths keep 80 ps of setup, its nets' pins do not lose hold below 10 ps,
+# and its load pins stay under 200 ps of slew, so that the routed wire still has margin. The target
+# sits 0.01 point under the band's upper edge of 52.5%, since the later stages add no cell area.
+set area_target 52.49
+set family {}
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(.*?)(x[0-9p]+f?)_ASAP7_75t_(L|SL|R)$} [$master getName] -> base drive vt]} {
+      dict lappend family "$base/$vt" $master
+    }
+  }
+}
+proc master_area {master} {
+  return [expr {double([$master getWidth]) * [$master getHeight] / 1e6}]
+}
+proc signal_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+proc net_pin_names {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names [$iterm getName /]
+  }
+  return $names
+}
+proc pins_hold {names} {
+  set hold 1e9
+  foreach name $names {
+    set pin [sta::find_pin $name]
+    if {$pin ne "NULL" && $pin ne ""} {
+      set slack [get_property $pin slack_min]
+      if {$slack ne "INF"} {
+        set hold [expr {min($hold, $slack)}]
+      }
+    }
+  }
+  return $hold
+}
+proc loads_slew {net} {
+  set slew 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slew [expr {max($slew, [get_property [sta::find_pin [$iterm getName /]] slew_max])}]
+    }
+  }
+  return $slew
+}
+
+estimate_parasitics -placement
+set candidates {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {![dict exists $before $name] || [$master getType] ne "CORE" || [$master isFiller]} {
+    continue
+  }
+  if {[regexp {^(SDF|DFF|ICG|DLL|DHL|TAP|DECAP|FILL|TIE|HB)} [$master getName]]} {
+    continue
+  }
+  if {![regexp {^(.*?)(x[0-9p]+f?)_ASAP7_75t_(L|SL|R)$} [$master getName] -> base drive vt]} {
+    continue
+  }
+  set skip 0
+  set output ""
+  foreach iterm [signal_pins $inst] {
+    set net [$iterm getNet]
+    if {[$net getSigType] ne "SIGNAL" || [dict exists $new_nets [$net getName]]} {
+      set skip 1
+    }
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  if {$skip || $output eq ""} {
+    continue
+  }
+  set setup [get_property [sta::find_pin [$output getName /]] slack_max]
+  if {$setup eq "INF" || $setup < 100} {
+    continue
+  }
+  set smaller {}
+  foreach other [dict get $family "$base/$vt"] {
+    if {[master_area $other] < [master_area $master] - 1e-6} {
+      lappend smaller [list [master_area $other] $other]
+    }
+  }
+  if {[llength $smaller] == 0} {
+    continue
+  }
+  set smaller [lsort -real -index 0 $smaller]
+  set saving [expr {[master_area $master] - [lindex $smaller 0 0]}]
+  lappend candidates [list $saving $name [lmap item $smaller {lindex $item 1}]]
+}
+set candidates [lsort -real -decreasing -index 0 $candidates]
+puts "ECO patch: [llength $candidates] base cells could take a smaller size, utilization [format %.4f [utilization $block]]%"
+
+set downsized {}
+set cap_violations [sta::max_capacitance_violation_count]
+foreach candidate $candidates {
+  if {[utilization $block] <= $area_target} {
+    break
+  }
+  lassign $candidate saving name smaller
+  set inst [$block findInst $name]
+  set original [$inst getMaster]
+  set output ""
+  set names {}
+  foreach iterm [signal_pins $inst] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+    lappend names {*}[net_pin_names [$iterm getNet]]
+  }
+  set hold_floor [expr {min(10.0, [pins_hold $names])}]
+  set slew_floor [expr {max(200.0, [loads_slew [$output getNet]])}]
+  set kept ""
+  foreach master $smaller {
+    $inst swapMaster $master
+    set setup [get_property [sta::find_pin [$output getName /]] slack_max]
+    if {$setup >= 80 && [pins_hold $names] >= $hold_floor && [loads_slew [$output getNet]] <= $slew_floor
+        && [sta::max_capacitance_violation_count] <= $cap_violations} {
+      set kept $master
+      break
+    }
+  }
+  if {$kept eq ""} {
+    $inst swapMaster $original
+    continue
+  }
+  lappend downsized "$name [$original getName] [$kept getName]"
+}
+puts [format "ECO patch: %d base cells take a smaller size, utilization %.4f%% (target %.2f%%)" \
+  [llength $downsized] [utilization $block] $area_target]
+set file [open $::env(REPORTS_DIR)/5_5_patch_downsized.txt w]
+puts $file [join $downsized "\n"]
+close $file
+report_slack "placed, after the downsizing"
+
 # Route the nets that the patch touches
 # Every other net keeps its wire. A net whose pins changed loses its wire and is marked for the
 # incremental global route by taking one pin off and on again, so that it gets guides. The
@@ -415,14 +581,33 @@ dict for {name unused} $touched {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_patch.rpt
 set unguided {}
+set global_later {}
+set downsized_nets {}
+foreach line $downsized {
+  foreach iterm [signal_pins [$block findInst [lindex $line 0]]] {
+    dict set downsized_nets [[$iterm getNet] getName] 1
+  }
+}
 dict for {name unused} $touched {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
       && [llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend unguided $name
+    if {[dict exists $downsized_nets $name]} {
+      lappend global_later $name
+    } else {
+      lappend unguided $name
+    }
   }
 }
 puts "ECO patch: $marked nets routed again globally, [llength $unguided] of them without guides"
+
+# Leave the nets of the downsized cells to the route stage
+# The incremental global route gives no guides to a net whose cells only changed size, so the
+# route stage routes every net without wires globally in a session of its own.
+puts "ECO patch: [llength $global_later] nets of downsized cells are routed globally in the route stage"
+set file [open $::env(RESULTS_DIR)/5_5_patch_downsized_nets.txt w]
+puts $file [join [lsort [dict keys $downsized_nets]] "\n"]
+close $file
 
 # Guide a short net that the incremental global route left without guides
 # Such a net gets guides on M2 to M4 over its pins. A longer one stops the stage.
@@ -466,17 +651,8 @@ lassign [patch_slack $endpoints] patch_setup patch_hold
 puts [format "ECO patch: patch pins on global route, setup %.2f ps, hold %.2f ps" $patch_setup $patch_hold]
 
 # Report the utilization, as sign-off counts it
-set macro_area 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    set master [$inst getMaster]
-    set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / 1e6}]
-  }
-}
-set core [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy] / 1e6}]
 puts [format "ECO patch: cell area %.2f um2, macros %.2f um2, utilization %.4f%%" [design_cell_area $block] \
-  $macro_area [expr {100.0 * ([design_cell_area $block] + $macro_area) / $core_area}]]
+  [macro_area $block] [utilization $block]]
 
 # Report the slew at the clock pins of the new registers
 set clock_slew 0

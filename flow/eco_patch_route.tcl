@@ -77,6 +77,32 @@ proc eco_mark_dirty {block names} {
   return $marked
 }
 
+# Route globally the nets that the patch stage left without wires and guides
+# These are the nets of the base cells that the patch stage downsized. The global router routes
+# only nets without wires, so the patch's nets are routed again with them and every other net keeps
+# its wire.
+if {$round == 1} {
+  set open_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend open_nets [$net getName]
+    }
+  }
+  if {[llength $open_nets] > 0} {
+    source $::env(FASTROUTE_TCL)
+    global_route -congestion_iterations 30 -verbose
+    set guided 0
+    foreach name $open_nets {
+      if {[llength [[$block findNet $name] getGuides]] > 0} {
+        incr guided
+      }
+    }
+    eco_guide_pins $block $open_nets
+    puts "ECO route: round 1 routes globally [llength $open_nets] nets without guides, $guided of them on global guides"
+  }
+}
+
 # Route again the nets of the last round's markers
 if {$round > 1} {
   set file [open $round_markers]

@@ -32,6 +32,9 @@ ECO_STAMPS = $(FLOW_WORK)/stamps/$(ECO_VARIANT)
 ECO_KEEP ?= build/eco/keep
 ECO_PATCH_RTL = eco/trp_starvation_patch.sv
 ECO_PATCH_MAP = eco/trp_starvation_patch.map
+# The patch is mapped with the kit's small-drive cells too, which the flow leaves out, because its
+# area must fit the utilization band. The patch stage's repair sizes up any of them that are too weak.
+ECO_PATCH_DONT_USE = SDF* ICG* DFFHQx4_ASAP7_75t_*
 ECO_LIBERTY = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)) \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
@@ -95,7 +98,7 @@ $(ECO_STAMPS)/patch.done: $(ECO_STAMPS)/patch.hash $(ECO_STAMPS)/synth.done
 	  $(call eco_flow_make,$(ECO_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch_read.tcl RUN_LOG_NAME_STEM=5_4_patch_read
 	$(PYTHON) scripts/eco_patch.py --dump $(ECO_RESULTS)/5_4_patch_base.txt --eco $(ECO_RESULTS)/1_2_yosys.v \
 	  --keep-base $(FLOW_WORK)/results/asap7/trp/$(ECO_VARIANT)_keep_base/1_2_yosys.v \
-	  --patch-rtl $(ECO_PATCH_RTL) --map $(ECO_PATCH_MAP) --dont-use $(foreach pattern,$(FLOW_DONT_USE),'$(pattern)') \
+	  --patch-rtl $(ECO_PATCH_RTL) --map $(ECO_PATCH_MAP) --dont-use $(foreach pattern,$(ECO_PATCH_DONT_USE),'$(pattern)') \
 	  --liberty $(ECO_LIBERTY) --workdir $(ECO_RESULTS)/patch \
 	  --plan $(ECO_RESULTS)/5_4_patch_plan.txt --report $(ECO_RESULTS)/5_4_patch_report.txt \
 	  >$(ECO_LOGS)/5_4_patch.log 2>&1 || { cat $(ECO_LOGS)/5_4_patch.log; exit 1; }
@@ -177,14 +180,16 @@ ci-eco:
 	  --out build/signoff/ci-eco-early
 
 # Compare the ECO revision's wires with the base revision's
-# Every net whose wires differ must be a net of the patch, a net whose pins the patch changed, or a
-# net that the route rounds took up again to clear a marker. Any other fails the check.
+# Every net whose wires differ must be a net of the patch, a net whose pins the patch changed, a net
+# of a downsized base cell, or a net that the route rounds took up again to clear a marker. Any other
+# fails the check.
 .PHONY: eco-wires
 eco-wires: $(ECO_STAMPS)/route.done
 	mkdir -p build/checks/trp_eco
 	grep -P '^dirty\t' $(ECO_RESULTS)/5_4_patch_plan.txt | cut -f2 >build/checks/trp_eco/plan_nets.txt
 	openroad -python -no_init -exit -threads 2 scripts/wire_compare.py $(ECO_BASE_RESULTS)/5_route.odb \
-	  $(ECO_RESULTS)/5_route.odb --touched $(ECO_RESULTS)/5_5_patch_nets.txt --touched build/checks/trp_eco/plan_nets.txt \
+	  $(ECO_RESULTS)/5_route.odb --downsized $(ECO_RESULTS)/5_5_patch_downsized_nets.txt \
+	  --touched $(ECO_RESULTS)/5_5_patch_nets.txt --touched build/checks/trp_eco/plan_nets.txt \
 	  --rerouted $(ECO_RESULTS)/5_2_route_rerouted.txt --report build/checks/trp_eco/wires.txt \
 	  >build/checks/trp_eco/wires.log 2>&1 || { tail -20 build/checks/trp_eco/wires.log; exit 1; }
 	tail -8 build/checks/trp_eco/wires.log

@@ -1,7 +1,7 @@
 # Routed wire comparison
 #
 # Usage: openroad -python -no_init -exit scripts/wire_compare.py FIRST.odb SECOND.odb
-#          [--touched NETS.txt] [--rerouted NETS.txt] [--report TABLE.txt]
+#          [--downsized NETS.txt] [--touched NETS.txt] [--rerouted NETS.txt] [--report TABLE.txt]
 
 import sys
 
@@ -79,7 +79,12 @@ reasons = {}
 report_path = None
 # Read the nets that the patch touched and that the route rounds took up again
 for option, value in zip(arguments[2::2], arguments[3::2]):
-    if option == "--touched":
+    if option == "--downsized":
+        with open(value) as file:
+            for line in file:
+                if line.strip():
+                    reasons.setdefault(line.strip(), "a cell on it took a smaller size to make room for the patch")
+    elif option == "--touched":
         with open(value) as file:
             for line in file:
                 if line.strip():
