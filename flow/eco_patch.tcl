@@ -380,13 +380,118 @@ report_slack "placed, after the hold delays"
 lassign [patch_slack $endpoints] patch_setup patch_hold
 puts [format "ECO patch: patch pins after the hold delays, setup %.2f ps, hold %.2f ps" $patch_setup $patch_hold]
 
+# Route the nets that the patch touches
+# Every other net keeps its wire. A net whose pins changed loses its wire and is marked for the
+# incremental global route by taking one pin off and on again, so that it gets guides. The
+# detailed route of the route stage then routes only the nets without wires.
+set touched {}
+foreach name $new_insts {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach item $plan {
+  lassign $item kind first second third
+  if {$kind eq "move"} {
+    dict set touched $third 1
+    set name [dict get $moved_from "$first/$second"]
+    if {[$block findNet $name] ne "NULL"} {
+      dict set touched $name 1
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
+set marked 0
+dict for {name unused} $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] > 0} {
+    set iterm [lindex $iterms 0]
+    $iterm disconnect
+    $iterm connect $net
+    incr marked
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_patch.rpt
+set unguided {}
+dict for {name unused} $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+      && [llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unguided $name
+  }
+}
+puts "ECO patch: $marked nets routed again globally, [llength $unguided] of them without guides"
+
+# Guide a short net that the incremental global route left without guides
+# Such a net gets guides on M2 to M4 over its pins. A longer one stops the stage.
+set tech [$db getTech]
+foreach name $unguided {
+  set net [$block findNet $name]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set margin 2000
+  set x0 [expr {[tcl::mathfunc::min {*}$xs] - $margin}]
+  set y0 [expr {[tcl::mathfunc::min {*}$ys] - $margin}]
+  set x1 [expr {[tcl::mathfunc::max {*}$xs] + $margin}]
+  set y1 [expr {[tcl::mathfunc::max {*}$ys] + $margin}]
+  if {$x1 - $x0 + $y1 - $y0 > 80000} {
+    utl::error FLW 509 "ECO patch: net $name spans [expr {($x1 - $x0 + $y1 - $y0) / 1000}] um and has no guides."
+  }
+  set box [odb::Rect]
+  $box init $x0 $y0 $x1 $y1
+  foreach layer_name {M2 M3 M4} {
+    set layer [$tech findLayer $layer_name]
+    odb::dbGuide_create $net $layer $layer $box 0
+  }
+  puts "ECO patch: $name had no guides after the global route, guides over its pins on M2 to M4"
+}
+set file [open $::env(RESULTS_DIR)/5_5_patch_nets.txt w]
+puts $file [join [lsort [dict keys $touched]] "\n"]
+close $file
+estimate_parasitics -global_routing
+report_slack "global route"
+lassign [patch_slack $endpoints] patch_setup patch_hold
+puts [format "ECO patch: patch pins on global route, setup %.2f ps, hold %.2f ps" $patch_setup $patch_hold]
+
 # Make room for the patch in the utilization band
 # The patch needs more area than the band leaves above the base, so base cells with ample slack
 # take a smaller size of the same function and Vt until the block is back under its target. The
 # largest saving comes first, which puts the oversized slew and wire buffers ahead of the gates.
-# A size is kept only if its paths keep 80 ps of setup, its nets' pins do not lose hold below 10 ps,
-# and its load pins stay under 200 ps of slew, so that the routed wire still has margin. The target
-# sits 0.01 point under the band's upper edge of 52.5%, since the later stages add no cell area.
+# It runs after the incremental global route has ended, because that route takes the wires of every
+# net of a cell whose master changed in it, even of a cell that has its first master back, and gives
+# them no guides. The base nets have no global route, so the step times on placement wires. A size
+# is kept only if its paths keep 80 ps of setup, its nets' pins do not lose hold below 10 ps, and its
+# load pins stay under 200 ps of slew, so that the routed wire still has margin. The target sits
+# 0.01 point under the band's upper edge of 52.5%, since the later stages add no cell area.
 set area_target 52.49
 set family {}
 foreach lib [$db getLibs] {
@@ -529,126 +634,27 @@ puts $file [join $downsized "\n"]
 close $file
 report_slack "placed, after the downsizing"
 
-# Route the nets that the patch touches
-# Every other net keeps its wire. A net whose pins changed loses its wire and is marked for the
-# incremental global route by taking one pin off and on again, so that it gets guides. The
-# detailed route of the route stage then routes only the nets without wires.
-set touched {}
-foreach name $new_insts {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
-foreach item $plan {
-  lassign $item kind first second third
-  if {$kind eq "move"} {
-    dict set touched $third 1
-    set name [dict get $moved_from "$first/$second"]
-    if {[$block findNet $name] ne "NULL"} {
-      dict set touched $name 1
-    }
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-        dict set touched [[$iterm getNet] getName] 1
-      }
-    }
-  }
-}
-set marked 0
-dict for {name unused} $touched {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  set iterms [$net getITerms]
-  if {[llength $iterms] > 0} {
-    set iterm [lindex $iterms 0]
-    $iterm disconnect
-    $iterm connect $net
-    incr marked
-  }
-}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_patch.rpt
-set unguided {}
-set global_later {}
+# Take the wires of the downsized cells' nets
+# The route stage routes every net without wires globally in a session of its own, since the
+# global router gives guides only to nets without wires.
 set downsized_nets {}
 foreach line $downsized {
   foreach iterm [signal_pins [$block findInst [lindex $line 0]]] {
     dict set downsized_nets [[$iterm getNet] getName] 1
   }
 }
-dict for {name unused} $touched {
+dict for {name unused} $downsized_nets {
   set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
-      && [llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    if {[dict exists $downsized_nets $name]} {
-      lappend global_later $name
-    } else {
-      lappend unguided $name
-    }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
+  $net clearGuides
 }
-puts "ECO patch: $marked nets routed again globally, [llength $unguided] of them without guides"
-
-# Leave the nets of the downsized cells to the route stage
-# The incremental global route gives no guides to a net whose cells only changed size, so the
-# route stage routes every net without wires globally in a session of its own.
-puts "ECO patch: [llength $global_later] nets of downsized cells are routed globally in the route stage"
 set file [open $::env(RESULTS_DIR)/5_5_patch_downsized_nets.txt w]
 puts $file [join [lsort [dict keys $downsized_nets]] "\n"]
 close $file
+puts "ECO patch: [dict size $downsized_nets] nets of downsized cells are left to the route stage's global route"
 
-# Guide a short net that the incremental global route left without guides
-# Such a net gets guides on M2 to M4 over its pins. A longer one stops the stage.
-set tech [$db getTech]
-foreach name $unguided {
-  set net [$block findNet $name]
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
-  }
-  set margin 2000
-  set x0 [expr {[tcl::mathfunc::min {*}$xs] - $margin}]
-  set y0 [expr {[tcl::mathfunc::min {*}$ys] - $margin}]
-  set x1 [expr {[tcl::mathfunc::max {*}$xs] + $margin}]
-  set y1 [expr {[tcl::mathfunc::max {*}$ys] + $margin}]
-  if {$x1 - $x0 + $y1 - $y0 > 80000} {
-    utl::error FLW 509 "ECO patch: net $name spans [expr {($x1 - $x0 + $y1 - $y0) / 1000}] um and has no guides."
-  }
-  set box [odb::Rect]
-  $box init $x0 $y0 $x1 $y1
-  foreach layer_name {M2 M3 M4} {
-    set layer [$tech findLayer $layer_name]
-    odb::dbGuide_create $net $layer $layer $box 0
-  }
-  puts "ECO patch: $name had no guides after the global route, guides over its pins on M2 to M4"
-}
-set file [open $::env(RESULTS_DIR)/5_5_patch_nets.txt w]
-puts $file [join [lsort [dict keys $touched]] "\n"]
-close $file
-estimate_parasitics -global_routing
-report_slack "global route"
-lassign [patch_slack $endpoints] patch_setup patch_hold
-puts [format "ECO patch: patch pins on global route, setup %.2f ps, hold %.2f ps" $patch_setup $patch_hold]
 
 # Report the utilization, as sign-off counts it
 puts [format "ECO patch: cell area %.2f um2, macros %.2f um2, utilization %.4f%%" [design_cell_area $block] \
