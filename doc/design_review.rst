@@ -187,7 +187,7 @@ contained change.
      - Low
      - The table is restated for the registered choice: about 115 cells and 14 flops a pipe, about 230 cells and 28 flops over both pipes, against the requirements' estimate of about 100 gates and 10 flops.
      - patch stage's report (``5_4_patch_report.txt``: gates, flops and area by pipe), ``trp_eco`` sign-off run
-     - met for the table: the patch of run r32 holds 399 gates and 28 flops (48.2 um²), against 1,307 gates in r31 and 2,004 in r22 to r26. The goal leaves about 24 um² and no base cell is removed or resized, so utilization rises over the goal of 52.5%. Release 1.1's figures are in TRP release notes
+     - met for the table: the patch of run r33 holds 370 gates and 28 flops (39.3 um²), against 399 gates (48.2 um²) in r32, 1,307 gates in r31 and 2,004 in r22 to r26. The goal leaves about 24 um², so the patch stage downsizes 140 base cells with ample slack to stay under 52.5%. Release 1.1's figures are in TRP release notes
    * - E7
      - The count flops were left ungated because they were said to change in every cycle, but they hold at 0 while the queue is busy and at their top value once saturated.
      - Low
@@ -199,7 +199,7 @@ contained change.
      - Low
      - About 160 moved existing instances are expected (about 80 changed cells and one neighbour each), and the new cells go into free rows. The ECO script reports the count, and a count over 400 fails the stage.
      - patch stage's moved and resized report (``5_5_patch_moved.txt``), ``scripts/wire_compare.py`` for the nets routed again
-     - the patch stage holds every existing instance, so none is expected to move or change size, and only the setup swaps to SLVT after the route change existing masters. Release 1.1's counts are in TRP release notes
+     - the patch stage moves no existing instance and changes the size only of the base cells that it downsizes for area (140 in run r33), each listed by name, and the setup swaps to SLVT after the route change some more masters. Release 1.1's counts are in TRP release notes
    * - E9
      - Five new inverting scan flops after ``close_valid`` would invert every later flop and ``scan_out`` and lengthen the chain by five, and in pipe 1 the link into them crossed clock leaves. Neither the scan shift test nor the hold check was told.
      - Low

@@ -905,12 +905,13 @@ loads of five base signals to the copy's outputs.
 logic shares the close-now gate with the patched logic, so the stage copies
 the 19 gates of their cone that read a moved pin and connects the copies to
 the old nets. The stage proves the database with the plan applied equal to the
-ECO netlist at every endpoint pin (ABC fraig) and stops if the proof fails. In
-run r32 the patch holds 399 gates (380 in the two copies and 19 copied gates)
-and 28 flops, 48.2 um² in all, and 283 pins of existing cells move to its
-outputs.
+ECO netlist at every endpoint pin (ABC fraig) and stops if the proof fails.
+The copies are mapped with the kit's small-drive cells as well as the flow's,
+because the patch must fit the utilization band. In run r33 the patch holds 370
+gates (351 in the two copies and 19 copied gates) and 28 flops, 39.3 um² in
+all, and 283 pins of existing cells move to its outputs.
 
-The patch stage removes, moves and resizes no existing cell. The plan spreads
+The patch stage removes and moves no existing cell. The plan spreads
 the new cells over windows of 10 um, each of which takes new cells only up to
 50% of cell area and 2,200 pins, and the legalizer places them with every
 existing cell locked. The gates between base nets stay where their nets are.
@@ -922,10 +923,10 @@ incremental global route starts before the first edit, so that it sees every
 edit, and a net that it leaves without guides gets guides on M2 to M4 over its
 pins. ``flow/eco_patch_route.tcl`` then routes these nets in detail, with every
 other wire kept, and fills the rows. The router cannot mend a marker between a
-net that it routed and a wire that it kept, so it works in rounds. After each
-round, the whole block is routed globally, and the nets of every marker that
-is left and of every cell within 2 um of one, base nets included, lose their
-wires and are routed again on those guides. ``scripts/wire_compare.py`` lists
+net that it routed and a wire that it kept, so it works in rounds, each in a
+session of its own. The nets of every marker that is left and of every cell
+within 0.5 um of one, base nets included, lose their wires, and the global
+router, which routes only nets without wires, gives them new guides. ``scripts/wire_compare.py`` lists
 every net whose wires differ from the base, with the reason. Last, the paths
 that the route leaves with less than 5 ps of setup at SS have their LVT cells
 swapped to SLVT, which has the same footprint and pins, so no wire changes.
@@ -934,10 +935,21 @@ swaps. Registers, clock gates, macros and every cell on a clock net keep their
 masters.
 
 The base revision routes at 52.43%, which leaves about 24 um² under the
-utilization goal of at most 52.5%. The patch takes 48.2 um² (run r32), and the
-stage recovers no area from base cells, so the ECO revision exceeds the goal.
-Release 1.1's utilization is given in TRP release notes and in the run record
-ECO layout as a contained change.
+utilization goal of at most 52.5%. The patch and the repair of its cells take
+about 41 um² (run r33), and the rule's 28 registers and oldest-of-ten choice
+alone need about 30 um², so the stage takes the rest from base cells. After
+the incremental global route has ended, it downsizes existing combinational
+cells outside the clock network, largest saving first, until utilization is
+at most 52.49%. A cell needs 100 ps of setup slack at its output to be a
+candidate, and a smaller master is kept only if the output keeps 80 ps of
+setup, the pins of its nets keep 10 ps of hold, its loads stay under 200 ps of
+slew and no capacitance limit is broken. The downsizing runs after the
+incremental route because that route takes the wires of every net of a cell
+whose master changed inside it, even one that got its master back, and gives
+them no guides. The nets of the downsized cells lose their wires, and the
+route stage's first round routes them globally. In run r33, 140 base cells
+take a smaller size, 101 of them buffers of the base's repairs, and the stage
+lists each with both masters.
 
 The stage maps no gate again, and the four-state check after reset
 (``x_after_reset``) runs on the final layout as one of the own checks.

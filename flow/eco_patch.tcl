@@ -488,11 +488,15 @@ puts [format "ECO patch: patch pins on global route, setup %.2f ps, hold %.2f ps
 # largest saving comes first, which puts the oversized slew and wire buffers ahead of the gates.
 # It runs after the incremental global route has ended, because that route takes the wires of every
 # net of a cell whose master changed in it, even of a cell that has its first master back, and gives
-# them no guides. The base nets have no global route, so the step times on placement wires. A size
-# is kept only if its paths keep 80 ps of setup, its nets' pins do not lose hold below 10 ps, and its
-# load pins stay under 200 ps of slew, so that the routed wire still has margin. The target sits
-# 0.01 point under the band's upper edge of 52.5%, since the later stages add no cell area.
-set area_target 52.49
+# them no guides. The step times the base nets on the base's routed parasitics, because placement
+# wires read a long net's slew far too low (200 ps on placement wires was 327 ps routed). A cell is a
+# candidate only with 100 to 900 ps of setup slack in the functional mode, because more than that
+# marks a net that is constant there, such as the scan enable tree, and is timed only in shift. A
+# cell on a port's net keeps its size, so that the ports' views stay as they are. A size is kept
+# only if its paths keep 80 ps of setup, its nets' pins do not lose hold below 10 ps, and its load
+# pins stay under 240 ps of slew (three quarters of the limit). The target sits 0.005 point under
+# the band's upper edge of 52.5%, since the later stages add no cell area.
+set area_target 52.495
 set family {}
 foreach lib [$db getLibs] {
   foreach master [$lib getMasters] {
@@ -545,6 +549,10 @@ proc loads_slew {net} {
 }
 
 estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_BASE_SPEF)
+}
+report_slack "before the downsizing, base nets on their routed parasitics"
 set candidates {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -562,7 +570,8 @@ foreach inst [$block getInsts] {
   set output ""
   foreach iterm [signal_pins $inst] {
     set net [$iterm getNet]
-    if {[$net getSigType] ne "SIGNAL" || [dict exists $new_nets [$net getName]]} {
+    if {[$net getSigType] ne "SIGNAL" || [dict exists $new_nets [$net getName]]
+        || [llength [$net getBTerms]] > 0} {
       set skip 1
     }
     if {[$iterm isOutputSignal]} {
@@ -573,7 +582,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set setup [get_property [sta::find_pin [$output getName /]] slack_max]
-  if {$setup eq "INF" || $setup < 100} {
+  if {$setup eq "INF" || $setup < 100 || $setup > 900} {
     continue
   }
   set smaller {}
@@ -610,7 +619,7 @@ foreach candidate $candidates {
     lappend names {*}[net_pin_names [$iterm getNet]]
   }
   set hold_floor [expr {min(10.0, [pins_hold $names])}]
-  set slew_floor [expr {max(200.0, [loads_slew [$output getNet]])}]
+  set slew_floor [expr {max(240.0, [loads_slew [$output getNet]])}]
   set kept ""
   foreach master $smaller {
     $inst swapMaster $master
@@ -627,12 +636,12 @@ foreach candidate $candidates {
   }
   lappend downsized "$name [$original getName] [$kept getName]"
 }
-puts [format "ECO patch: %d base cells take a smaller size, utilization %.4f%% (target %.2f%%)" \
+puts [format "ECO patch: %d base cells take a smaller size, utilization %.4f%% (target %.3f%%)" \
   [llength $downsized] [utilization $block] $area_target]
 set file [open $::env(REPORTS_DIR)/5_5_patch_downsized.txt w]
 puts $file [join $downsized "\n"]
 close $file
-report_slack "placed, after the downsizing"
+report_slack "after the downsizing, base nets on their routed parasitics"
 
 # Take the wires of the downsized cells' nets
 # The route stage routes every net without wires globally in a session of its own, since the

@@ -26,6 +26,7 @@ ECO_VARIANT ?= trp_eco
 ECO_CORES ?= 8
 ECO_BASE_RESULTS ?= $(FLOW_RESULTS)
 ECO_BASE_STAMP ?= $(FLOW_STAMPS)/eco.done
+ECO_BASE_FINAL_STAMP ?= $(FLOW_STAMPS)/final.done
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/trp/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/trp/$(ECO_VARIANT)
 ECO_STAMPS = $(FLOW_WORK)/stamps/$(ECO_VARIANT)
@@ -89,7 +90,8 @@ $(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.hash
 	touch $@
 
 # Compute the patch, apply it to a copy of the base database and route its nets globally
-$(ECO_STAMPS)/patch.done: $(ECO_STAMPS)/patch.hash $(ECO_STAMPS)/synth.done
+# The downsizing times the base nets on the base's final parasitics.
+$(ECO_STAMPS)/patch.done: $(ECO_STAMPS)/patch.hash $(ECO_STAMPS)/synth.done $(ECO_BASE_FINAL_STAMP)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_RESULTS)/patch
 	rm -f $(ECO_RESULTS)/5_1_grt.odb $(ECO_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_4_patch_plan.txt
 	cp $(ECO_BASE_RESULTS)/5_route.odb $(ECO_RESULTS)/5_4_patch_base.odb
@@ -103,7 +105,8 @@ $(ECO_STAMPS)/patch.done: $(ECO_STAMPS)/patch.hash $(ECO_STAMPS)/synth.done
 	  --plan $(ECO_RESULTS)/5_4_patch_plan.txt --report $(ECO_RESULTS)/5_4_patch_report.txt \
 	  >$(ECO_LOGS)/5_4_patch.log 2>&1 || { cat $(ECO_LOGS)/5_4_patch.log; exit 1; }
 	cat $(ECO_LOGS)/5_4_patch.log
-	$(call eco_flow_make,$(ECO_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=5_5_patch
+	ECO_BASE_SPEF=$(ECO_BASE_RESULTS)/6_final.spef \
+	  $(call eco_flow_make,$(ECO_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=5_5_patch
 	test -s $(ECO_RESULTS)/5_1_grt.odb
 	cp $(ECO_BASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_1_grt.sdc
 	touch $@
