@@ -23,11 +23,23 @@ port map (``eco/trp_starvation_patch.map``) by their function, synthesizes one c
 for each pipe, and moves the loads of five base signals (``leaving_any``, ``oldest_leaving``, the
 live and tag-equal term of each entry, and the live and not complete term or the live input of the
 next-live gate of each entry) to the copy's outputs. It proves the database with the patch equal to
-the ECO netlist at every endpoint, as in 1.0. The layout stage keeps every existing cell where and
-as it is, spreads the new cells over windows that have room, and routes again only the nets whose
-pins change, together with the base nets of any router marker that the first round leaves. The
+the ECO netlist at every endpoint, as in 1.0. The layout stage moves and removes no existing cell,
+spreads the new cells over windows that have room, and routes again only the nets whose pins
+change, together with the base nets of any router marker that the first round leaves. The
 reasons, from the runs, are in the run records *ECO layout as a contained change* and *Causes of the
 open nets and the markers in the incremental route of r22*.
+
+The patch is mapped with the kit's small-drive cells as well as the flow's, which takes it from
+48.2 to 39.3 um2. The rule needs about 30 um2 at the least (14 registers and an oldest-of-ten choice
+over the age matrix in each pipe), and the base's 52.434% leaves 24.3 um2 under the utilization
+band's edge of 52.5%. So the stage downsizes existing combinational cells with 100 to 900 ps of
+setup slack, largest saving first, until utilization is at most 52.495%, and lists each by name.
+A size is kept only if the cell's paths keep 80 ps of setup and 10 ps of hold and its loads stay
+under 240 ps of slew, all on the base's routed parasitics. The downsizing runs after the
+incremental global route, which takes the wires of every net of a cell whose master changed inside
+it, and the route stage routes the downsized cells' nets globally in its first round. The reasons
+and the first attempt, which failed on slew, are in the run record *ECO area within the
+utilization band*.
 
 Other changes:
 

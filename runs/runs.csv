@@ -54,3 +54,6 @@ s18,signoff,10,214.758x171.720,7.2,0,5.35,0,0,7668,45146,52.50,make signoff from
 r32,eco_final,10,214.758x171.720,6.4,0,5.63,0,0,7694,45128,52.57,ECO revision as a contained change: the rule as a module joined to base nets of equal function (399 gates and 28 flops; 48.2 um2; 283 base pins moved; no base cell removed moved or resized by the patch stage); new cells spread over 10 um windows; 699 nets routed again globally; route round 1 on 696 nets left 322 markers; round 2 on 1907 nets at those markers on global guides reached 0; 66 cells to SLVT after the route (-14.87 to +6.41 ps)
 s19,signoff,10,214.758x171.720,6.4,0,5.63,0,0,7694,45128,52.57,make signoff from a clean checkout (base at 60c7648; ECO stages at 31b7470 with the route rounds after the first at 2127e40): trp SIGNOFF PASS (27 passed; figures of s10 again); trp_eco SIGNOFF OPEN (27 passed; utilisation 52.568% over 52.5 and pending); own checks pass on both; the stage's wire comparison was stopped when make signoff reran the route stage for a script change
 s20,release,10,214.758x171.720,6.4,0,5.63,0,0,7694,45128,52.57,signoff run --release in the s19 clone one revision after the other: trp SIGNOFF PASS (28 passed; 998 s); trp_eco SIGNOFF FAIL (28 passed; goals fail on utilisation 52.568%; 956 s)
+s21,signoff,10,214.758x171.720,16.6,0,5.62,0,0,7665,45038,52.49,make signoff from a clean clone of efbc9d1: trp SIGNOFF PASS (27 passed; r21 rebuilt to the figures of s10); trp_eco on the first r33 layout SIGNOFF FAIL (26 passed; 140 base cells downsized on placement wires left 12 scan-enable pins at 327 ps of slew; nets_rerouted 2138 over 2000; utilisation 52.490% in the band); own checks pass on both; views of trp_eco fail check_views at scan_out[0]; wire comparison 2120 nets with 1 unexplained
+r33,eco_final,10,214.758x171.720,19.4,0,5.60,0,0,7667,45110,52.49,ECO patch in small-drive cells too (370 gates and 28 flops; 39.3 um2) and 237 base cells downsized on the base's routed parasitics to 52.495%; route round 1 on 1323 nets, round 2 on 1967, round 3 on 81 nets left no marker on nets routed in it; 104 cells to SLVT after the route (-31.68 to +18.87 ps)
+s22,signoff,10,214.758x171.720,19.4,0,5.60,0,0,7667,45110,52.49,ECO half of make signoff again in the s21 clone at 0d4e59a: trp_eco SIGNOFF FAIL (26 passed; slew 346.9 ps on 3 loads of a new NOR5xp2; 24.47 fF on the downsized _50002_; nets_rerouted 2541 over 2000); own checks pass; views pass check_views; eco-clock-report at most +8.0 ps a leaf; wire comparison 2527 nets with 5 unexplained

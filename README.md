@@ -14,57 +14,59 @@ There are two revisions. The base revision `trp` is the RTL in `rtl/` taken to G
 `flow/` (layout r21). The ECO revision `trp_eco` adds the starvation rule of the TRP specification
 (ECO revision): when a pipe's queue has been empty for 16 cycles, the oldest open warp holding at
 least two quads closes. Its RTL and test changes are patches in `eco/`, and its layout is a scripted
-stage on the routed base database that adds the rule's logic and routes only the nets whose pins
-change (layout r32).
+stage on the routed base database that adds the rule's logic, downsizes a listed set of base cells
+with ample slack to stay in the utilization band, and routes only the nets whose pins change
+(layout r33).
 
 ## Targets and results
 
 SS is 0.63 V and 100 C with 5% OCV. Each figure names the sign-off run, or the stage run, that made
-it, and the commit of that run.
+it. Runs s21 and s22 ran in one clean clone: `make signoff` at commit efbc9d1 rebuilt the base
+layout r21 and signed it off (s21), and the ECO half of `make signoff` then ran again at commit
+0d4e59a, which changes only the ECO stages, and rebuilt the ECO layout r33 (s22). In that clone
+`lock` is not applicable, because the locked limits lie outside it.
 
-Both columns come from run s19: one `make signoff` from a clean checkout, which rebuilt the base
-layout r21 at commit 60c7648 and the ECO layout r32 at commit 31b7470 (its route rounds after the
-first with the script of 2127e40), and ran `signoff run --record` and the own checks on each. In
-that clone `lock` is not applicable, because the locked limits lie outside it.
-
-| Target | Specification | `trp` (r21) | `trp_eco` (r32) | Source |
+| Target | Specification | `trp` (r21) | `trp_eco` (r33) | Source |
 |---|---|---|---|---|
-| Tile of single-tag quads | at most 256 cycles | 256 | 256 | s19, bench `test=workload` |
-| `pass_ack` after the last beat of a pass | 9 + N cycles | 11 with N = 5 | 11 | s19, bench `test=workload` |
-| Setup slack at SS, FF | at least 0 | +21.3, +205.9 ps | +6.4, +205.2 ps | s19 |
-| Hold slack at SS, FF | at least 0 | +25.0, +5.36 ps | +24.2, +5.63 ps | s19 |
-| Utilization on the routed layout | 52%, within half a point | 52.434% | 52.568% (open) | s19 |
-| Die area | at most 38,700 um2, 1.25:1 | 38,566 um2 | 38,566 um2 | s19 |
-| `gpu_clk` insertion and skew at SS | at most 350 and 80 ps | 301.4 and 69.2 ps | 302.1 and 68.1 ps | s19, own check |
-| Port skew | at most 50 ps | 27.2 ps | 27.1 ps | s19 |
-| Clock-pin slew at TT | at most 60 ps | 43.2 ps | 42.7 ps | s19 |
-| Static drop | at most 3% per rail | 0.73% | 0.73% | s19 |
-| SLVT share | at most 35% of cells | 9.09% | 9.21% | s19, own check |
-| DRC, LVS, routing | none | clean | clean | s19 |
-| Coverage, mutants | 90%, 26/30 and 14/20 | 100%, 30/30 and 20/20 | 100%, 30/30 and 20/20 | s19 |
-| Scan shift, four-state outputs after reset | every chain, none unknown | pass | pass | s19, own checks |
-| ECO patch | about 100 gates and 10 flops | | 399 gates, 28 flops, 48.2 um2 | s19, patch report |
-| Existing instances moved by the ECO | at most 400 | | 0 moved, 0 removed, 63 swapped to SLVT | s19 |
-| Nets routed again by the ECO | the patch's own | | 1,902 (699 connected by the patch) | s19 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks | SIGNOFF OPEN, 27 checks pass, goals open | s19 |
+| Tile of single-tag quads | at most 256 cycles | 256 | 256 | s21, s22, bench `test=workload` |
+| `pass_ack` after the last beat of a pass | 9 + N cycles | 11 with N = 5 | 11 | s21, s22, bench `test=workload` |
+| Setup slack at SS, FF | at least 0 | +21.3, +205.9 ps | +19.4, +205.9 ps | s21, s22 |
+| Hold slack at SS, FF | at least 0 | +25.0, +5.36 ps | +24.8, +5.60 ps | s21, s22 |
+| Utilization on the routed layout | 52%, within half a point | 52.434% | 52.495% | s21, s22 |
+| Die area | at most 38,700 um2, 1.25:1 | 38,566 um2 | 38,566 um2 | s21, s22 |
+| `gpu_clk` insertion and skew at SS | at most 350 and 80 ps | 301.4 and 69.2 ps | 302.3 and 68.9 ps | s21, s22, own check |
+| Port skew | at most 50 ps | 27.2 ps | 27.3 ps | s21, s22 |
+| Clock-pin slew at TT | at most 60 ps | 43.2 ps | 43.5 ps | s21, s22 |
+| Static drop | at most 3% per rail | 0.73% | 0.73% | s21, s22 |
+| SLVT share | at most 35% of cells | 9.09% | 9.29% | s21, s22, own check |
+| DRC, LVS, routing | none | clean | clean | s21, s22 |
+| Coverage, mutants | 90%, 26/30 and 14/20 | 100%, 30/30 and 20/20 | 100%, 30/30 and 20/20 | s21, s22 |
+| Scan shift, four-state outputs after reset | every chain, none unknown | pass | pass | s21, s22, own checks |
+| ECO patch | about 100 gates and 10 flops | | 370 gates, 28 flops, 39.3 um2 | r33, patch report |
+| Existing instances changed by the ECO | at most 400 moved | | 0 moved, 0 removed, 339 resized (237 downsized for area, 102 swapped to SLVT) | s22 |
+| Nets routed again by the ECO | the patch's own | | 2,541 (open, at most 2,000) | s22 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks | SIGNOFF FAIL, 26 checks pass, electrical and goals open | s21, s22 |
 
 ## Closed and open
 
-The base revision `trp` is signed off, as in release 1.0. s19 rebuilt it from a clean checkout to
-the same figures, and `signoff run --release` passes on it (s20, 28 checks).
+The base revision `trp` is signed off, as in release 1.0. s21 rebuilt it from a clean checkout to
+the same figures.
 
-The ECO revision `trp_eco` is not signed off. Every sign-off check passes but the utilization goal,
-which stands in `signoff/pending`: the patch takes 48.2 um2 where the base leaves 24.3 um2 under
-52.5%, and the stage recovers no area from base cells. Its own checks pass. The patch is a module
-joined to base nets of equal function (`eco/trp_starvation_patch.sv`, proved equal to the ECO
-netlist at every endpoint), the patch stage moves, removes or resizes no existing cell (the setup
-stage after the route swaps 63 to SLVT), and only the nets that it connects and the nets of the
-first route round's markers are routed again. Of the 1,882 nets whose wires differ from r21, six
-base nets have no reason known, each one patch rectangle that the router added to a kept wire, and
-they stand in `signoff/pending` too. The patch is still about four times the requirements' estimate
-of 100 gates and 10 flops. `signoff run --release` fails on `trp_eco` (s20), because the
-utilization goal is open. The causes and the attempts are in `runs/r32_eco_contained.rst`, and
-release 1.1's notes say what was run and what was not.
+The ECO revision `trp_eco` is not signed off. Its utilization is now in the band (52.495%), because
+the patch is mapped with the kit's small-drive cells too (39.3 um2 against 48.2 in r32) and the
+patch stage downsizes 237 base cells with ample slack, each listed by name. Three misses stand in
+`signoff/pending` with their cause. Three pins of one new small-drive cell's net read 346.9 ps of
+slew at SS against 320, and one downsized base cell (`_50002_`) drives 24.47 fF at FF against
+23.04, because the patch's repair and the downsizing judged on placement wires and on the base's
+parasitics, and the routed nets came out longer. The downsized cells' nets are routed again with
+the patch's, so 2,541 nets are routed again against the goal of 2,000. Every other check passes,
+the own checks pass, and the views pass their check. Of the 2,527 nets whose wires differ from
+r21, five base nets have no reason known, each one patch rectangle that the router added to a kept
+wire (`signoff/pending`). The patch is still about four times the requirements' estimate of 100
+gates and 10 flops, because the rule as written needs 14 registers and an oldest-of-ten choice over
+the age matrix in each pipe. `signoff run --release` was not run on this layout. The causes, the
+attempts and the first run of this change are in `runs/r33_eco_area.rst`, and release 1.1's notes
+say what was run and what was not.
 
 ## Using the repository
 
