@@ -55,89 +55,91 @@ Other changes:
 Results
 ~~~~~~~
 
-Run s19 is one ``make signoff`` from a clean checkout. The clone was made at commit 60c7648 and
-rebuilt the base layout r21 there. It was then brought to commit 31b7470, which changes no input
-of the base stages, and ``make signoff`` ran the ECO stages and both sign-off runs. While the ECO
-route ran, the route script of commit 2127e40 was brought in for its rounds after the first. The
-base revision's figures are those of release 1.0 (s10) again.
+Runs s21 and s22 ran in one clean clone. ``make signoff`` at commit efbc9d1 rebuilt the base layout
+r21 and signed it off again (s21) with the figures of release 1.0. Its ECO half built a first
+version of r33, which failed on slew. The ECO half of ``make signoff`` then ran again in the same
+clone at commit 0d4e59a, which changes only the ECO stages, and built r33 (s22).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - ``trp`` (r21, s19)
-     - ``trp_eco`` (r32, s19)
+     - ``trp`` (r21, s21)
+     - ``trp_eco`` (r33, s22)
    * - Verdict
      - SIGNOFF PASS, 27 checks passed
-     - SIGNOFF OPEN, 27 checks passed, utilization open
+     - SIGNOFF FAIL, 26 checks passed, electrical and goals open
    * - Setup slack at SS / FF
      - +21.3 / +205.9 ps
-     - +6.4 / +205.2 ps
+     - +19.4 / +205.9 ps
    * - Hold slack at SS / FF
      - +25.0 / +5.36 ps
-     - +24.2 / +5.63 ps
+     - +24.8 / +5.60 ps
    * - Utilization
      - 52.434%
-     - 52.568% (goal at most 52.5%)
+     - 52.495% (goal at most 52.5%)
    * - ``gpu_clk`` insertion and skew at SS (own check)
      - 301.4 and 69.2 ps
-     - 302.1 and 68.1 ps
+     - 302.3 and 68.9 ps
    * - Clock-pin slew at TT, port skew
      - 43.2 ps, 27.2 ps
-     - 42.7 ps, 27.1 ps
+     - 43.5 ps, 27.3 ps
    * - Mean ``gpu_clk`` arrival at the port registers, SS / FF
      - 267.4 / 176.4 ps
-     - 268.3 / 177.0 ps
+     - 268.2 / 176.9 ps
    * - Power and static drop
      - 75.36 mW, 0.73%
-     - 75.45 mW, 0.73%
+     - 75.44 mW, 0.73%
    * - ECO patch (stage report)
      -
-     - 186 gates in pipe 0, 194 in pipe 1, 19 copied gates, 28 flops, 48.2 um2
+     - 177 gates in pipe 0, 174 in pipe 1, 19 copied gates, 28 flops, 39.3 um2
    * - Existing cells (sign-off ``frozen`` figures)
      -
-     - 0 moved, 0 removed, 63 resized (SLVT swaps), 437 added
+     - 0 moved, 0 removed, 339 resized (237 downsized for area, 102 swapped to SLVT), 419 added
    * - Nets routed again (sign-off ``nets_rerouted``)
      -
-     - 1,902, against 28,382 in release 1.0
+     - 2,541 (goal at most 2,000), against 28,382 in release 1.0
 
-The ECO revision is not signed off. Its utilization stands in ``signoff/pending`` with its cause:
-the patch needs 48.2 um2 where the base leaves 24.3 um2 under 52.5%, and a recovery of that area
-would resize over a thousand base cells, which this release avoids. The patch is about four times
-the requirements' estimate of 100 gates and 10 flops, because the rule as written needs 14 registers
-and an oldest-of-ten choice over the age matrix in each pipe.
+The ECO revision is not signed off. Three misses stand in ``signoff/pending``. Three loads of one
+new ``NOR5xp2`` read 346.9 ps of slew at SS against 320 ps, and the downsized ``_50002_`` drives
+24.47 fF at FF against 23.04 fF. Both nets came out longer when routed than the patch stage had
+judged them, on placement wires and on the base's parasitics. The nets of the downsized cells are
+routed again with the patch's, which takes the count over the goal of 2,000 that was set from
+r32. The patch is still about four times the requirements' estimate of 100 gates and 10 flops,
+because the rule as written needs 14 registers and an oldest-of-ten choice over the age matrix in
+each pipe.
 
 What was run and what was not
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* ``make signoff`` from a clean checkout (s19, as described above). The ECO stage's own wire
-  comparison (``make eco-wires``) did not run in it: the route script had changed during the run,
-  so ``make`` would have routed the ECO revision again, and the step was stopped. The comparison was
-  run afterwards on the same layout, as listed below.
-* ``signoff run --release`` in the same clone, one revision after the other. ``trp``: SIGNOFF PASS,
-  28 checks passed, in 998 s. ``trp_eco``: SIGNOFF FAIL, 28 checks passed and the goals failed
-  on utilization, because a release run allows nothing open.
-* ``make views VIEWS_REVISION=trp_eco`` on r32, whose views pass ``scripts/check_views.py``. The
+* ``make signoff`` from a clean clone at efbc9d1 (s21): ``trp`` SIGNOFF PASS with 27 checks and
+  every own check, on the rebuilt r21. Its ``trp_eco`` half failed on slew (12 clock-gate enables at
+  327 ps behind a downsized buffer of the scan enable tree) and on ``nets_rerouted`` (2,138). The
+  views of that layout failed ``check_views.py`` at ``scan_out[0]``.
+* The ECO half of ``make signoff`` again in the same clone at 0d4e59a (s22), as listed above: the
+  ECO stages, ``signoff run --record``, the own checks and ``make eco-wires``. A fresh clone at
+  0d4e59a was not run.
+* ``make views VIEWS_REVISION=trp_eco`` on r33, whose views pass ``scripts/check_views.py``. The
   views of ``trp`` are those of release 1.0 (r21, unchanged).
-* ``make eco-clock-report`` on r32: no new flop is on a leaf that clocks a port-facing flop, no leaf
-  arrival moves by 10 ps or more (at most +8.5 ps), and ``warp0_valid`` and ``warp1_valid`` gain
-  8.0 and 1.6 ps of setup slack (review finding E5).
-* ``scripts/wire_compare.py`` on r21 and r32, with the patch stage's list of changed nets and the
-  list of the second route round's nets (reproduced by running the same two rounds again on the same
-  database): 1,882 of 46,451 nets differ. 437 are new, 259 had their pins changed by the patch, 5
-  lost all their loads to the patch, and 1,175 are base nets that the second round took up at the
-  first round's markers. Six base nets differ with no reason known, each by one patch rectangle on
-  M2 or M3 that the router added to a kept wire. They stand in ``signoff/pending``.
+* ``make eco-clock-report`` on r33: no new flop is on a leaf that clocks a port-facing flop, no
+  leaf arrival moves by more than +8.0 ps, and ``warp0_valid`` and ``warp1_valid`` read 102.6 and
+  132.7 ps of setup slack, against 103.9 and 136.1 ps before (review finding E5).
+* ``scripts/wire_compare.py`` on r21 and r33 (``make eco-wires``): 2,527 of 46,433 nets differ.
+  419 are new, 253 had their pins changed by the patch, 649 belong to downsized cells, 5 lost all
+  their loads to the patch, and 1,196 are base nets that the later route rounds took up at
+  markers. Five base nets differ with no reason known, each by one patch rectangle that the router
+  added to a kept wire. They stand in ``signoff/pending``.
+* ``signoff run --release`` was not run in this release's clone. On r32 (s20) it passed on
+  ``trp`` (28 checks) and failed on ``trp_eco`` (utilization), and r33 fails its own sign-off run.
 * The Murphi models of both revisions (``make model``, ``make model-eco``), outside CI: every model
   passes (run record *Murphi models on both revisions*). The models' three-slot variants and the
   altered copies that show each check failing were not run again.
-* CI (``.ci/run``) from a clean clone of commit 31b7470 passed in 900 s, run at a low priority
-  beside the clean ``make signoff``.
+* CI (``.ci/run``) from a clean clone of commit 0d4e59a passed in 1,032 s.
 * ``lock`` is not applicable in the clean clone. ``signoff lock`` passes in the working checkout.
 
-The routed ECO revision, drawn by ``make picture`` from r32, with the base outline, macros and
-pins, and the new cells in the colour of the unit whose logic they connect to:
+The routed ECO revision r33, drawn by ``make picture`` from the layout of s22, with the base
+outline, macros and pins, and the new cells in the colour of the unit whose logic they connect to.
 
 .. image:: trp_eco_routed.png
    :width: 600
