@@ -166,8 +166,23 @@ The slew is on the three loads of ``eco_starve0__300_``, a ``NOR5xp2`` of the pa
 larger size. The patch stage's design repair judged it on placement wires and passed it. The
 capacitance is on ``_50002_``, a ``NAND2x2`` that the downsizing made a ``NAND2x1p5``: on the base's
 parasitics its 21-load net was under the limit, and the net grew when it was routed again. Both
-need a margin: ``repair_design -slew_margin`` and ``-cap_margin`` on the patch's nets, and a
-capacitance bound of three quarters of the limit on a downsized cell's output. Neither has been run.
+need a margin on the patch stage's side.
+
+A further patch stage was run in the working build (not committed) with ``repair_design
+-slew_margin 25 -cap_margin 25`` on the patch's nets and with every cell that drives more than eight
+pins kept at its size. The tighter repair made the patch larger (52.5505% before the downsizing,
+against 52.5463%), and the fanout bound left smaller savings, so 342 cells had to be downsized,
+which with about 100 swaps to SLVT after the route would exceed the goal of 399 resized cells. The
+stage's own report after the downsizing also read -352.72 ps of setup at SS on the mixed
+parasitics, which was not traced. The run was stopped before routing::
+
+  ECO patch: 8133 base cells could take a smaller size, utilization 52.5505%
+  ECO patch: 342 base cells take a smaller size, utilization 52.4949% (target 52.495%)
+  ECO patch: after the downsizing, base nets on their routed parasitics, setup -352.72 ps at slow, hold -7.20 ps at fast
+
+A margin on the one ``NOR5xp2`` (a stronger cell or a buffer on its net) and a capacitance bound of
+three quarters of the limit on a downsized cell's own output would touch far fewer cells. Neither
+has been run.
 
 The routed count rises by the 651 nets of the downsized cells. The goal of 2,000 was set from
 ``r32``, which downsized nothing, and it stays as a listed miss.
