@@ -939,17 +939,19 @@ utilization goal of at most 52.5%. The patch and the repair of its cells take
 about 41 um² (run r33), and the rule's 28 registers and oldest-of-ten choice
 alone need about 30 um², so the stage takes the rest from base cells. After
 the incremental global route has ended, it downsizes existing combinational
-cells outside the clock network, largest saving first, until utilization is
-at most 52.49%. A cell needs 100 ps of setup slack at its output to be a
-candidate, and a smaller master is kept only if the output keeps 80 ps of
-setup, the pins of its nets keep 10 ps of hold, its loads stay under 200 ps of
-slew and no capacitance limit is broken. The downsizing runs after the
-incremental route because that route takes the wires of every net of a cell
-whose master changed inside it, even one that got its master back, and gives
-them no guides. The nets of the downsized cells lose their wires, and the
-route stage's first round routes them globally. In run r33, 140 base cells
-take a smaller size, 101 of them buffers of the base's repairs, and the stage
-lists each with both masters.
+cells outside the clock network and off the patch's and the ports' nets,
+largest saving first, until utilization is at most 52.495%. A cell needs 100 to
+900 ps of setup slack at its output in the functional mode to be a candidate,
+since more marks a net that is constant there, such as the scan enable tree. A
+smaller master is kept only if the output keeps 80 ps of setup, the pins of its
+nets keep 10 ps of hold, its loads stay under 240 ps of slew and no capacitance
+limit is broken, all on the base's routed parasitics. The downsizing runs
+after the incremental route because that route takes the wires of every net of
+a cell whose master changed inside it, even one that got its master back, and
+gives them no guides. The nets of the downsized cells lose their wires, and the
+route stage's first round routes them globally. In run r33, 237 base cells
+take a smaller size, 101 of them buffers of the base's repairs and 85 of them
+``OAI22x1`` gates, and the stage lists each with both masters.
 
 The stage maps no gate again, and the four-state check after reset
 (``x_after_reset``) runs on the final layout as one of the own checks.
