@@ -139,8 +139,8 @@ coverage, mutants and the Murphi model of the ECO copy have been run and
 passed on the ECO tree. In release 1.1 the ECO stage joins the starvation
 logic to the routed base database as a module of its own (runs r32 and r33). A row
 that rests on the layout gives the check that measures it, and release 1.1's
-figures are in TRP release notes and in the run record ECO layout as a
-contained change.
+figures are in TRP release notes and in the run records ECO layout as a
+contained change and ECO area within the utilization band.
 
 .. list-table::
    :header-rows: 1
