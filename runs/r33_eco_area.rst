@@ -180,9 +180,20 @@ parasitics, which was not traced. The run was stopped before routing::
   ECO patch: 342 base cells take a smaller size, utilization 52.4949% (target 52.495%)
   ECO patch: after the downsizing, base nets on their routed parasitics, setup -352.72 ps at slow, hold -7.20 ps at fast
 
-A margin on the one ``NOR5xp2`` (a stronger cell or a buffer on its net) and a capacitance bound of
-three quarters of the limit on a downsized cell's own output would touch far fewer cells. Neither
-has been run.
+A second uncommitted patch stage kept the weak five-input cells (``NOR5xp2``, ``NAND5xp2``) out of
+the patch's mapping instead, and kept at its size every cell that drives more than 16 pins. The
+patch stage's repair then grew the patch to 52.5585%, 362 cells had to be downsized, and the same
+-352.72 ps appeared after the downsizing (and -57.63 ps before it). This run was stopped before
+routing too::
+
+  ECO patch: before the downsizing, base nets on their routed parasitics, setup -57.63 ps at slow, hold -7.20 ps at fast
+  ECO patch: 362 base cells take a smaller size, utilization 52.4949% (target 52.495%)
+  ECO patch: after the downsizing, base nets on their routed parasitics, setup -352.72 ps at slow, hold -7.20 ps at fast
+
+Two ways remain that touch few cells and were not run: a stronger cell or a buffer on the one
+``NOR5xp2`` net after the route, and a capacitance bound of three quarters of the limit on a
+downsized cell's own output. The -352.72 ps of the two stopped runs was not traced, and a committed
+change to the downsizing needs it explained first.
 
 The routed count rises by the 651 nets of the downsized cells. The goal of 2,000 was set from
 ``r32``, which downsized nothing, and it stays as a listed miss.
