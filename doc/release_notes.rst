@@ -130,8 +130,11 @@ What was run and what was not
   their loads to the patch, and 1,196 are base nets that the later route rounds took up at
   markers. Five base nets differ with no reason known, each by one patch rectangle that the router
   added to a kept wire. They stand in ``signoff/pending``.
-* ``signoff run --release`` was not run in this release's clone. On r32 (s20) it passed on
-  ``trp`` (28 checks) and failed on ``trp_eco`` (utilization), and r33 fails its own sign-off run.
+* ``signoff run --release`` in the same clone, one revision after the other (s23). ``trp``:
+  SIGNOFF PASS, 28 checks passed, in about 600 s. ``trp_eco``: SIGNOFF FAIL, 27 checks passed,
+  failed on the slew, capacitance and ``nets_rerouted`` misses above, because a release run allows
+  nothing open. The clone's ``signoff/pending`` still held the utilization row of commit 0d4e59a,
+  which that run reports as a row to remove.
 * The Murphi models of both revisions (``make model``, ``make model-eco``), outside CI: every model
   passes (run record *Murphi models on both revisions*). The models' three-slot variants and the
   altered copies that show each check failing were not run again.

@@ -57,3 +57,4 @@ s20,release,10,214.758x171.720,6.4,0,5.63,0,0,7694,45128,52.57,signoff run --rel
 s21,signoff,10,214.758x171.720,16.6,0,5.62,0,0,7665,45038,52.49,make signoff from a clean clone of efbc9d1: trp SIGNOFF PASS (27 passed; r21 rebuilt to the figures of s10); trp_eco on the first r33 layout SIGNOFF FAIL (26 passed; 140 base cells downsized on placement wires left 12 scan-enable pins at 327 ps of slew; nets_rerouted 2138 over 2000; utilisation 52.490% in the band); own checks pass on both; views of trp_eco fail check_views at scan_out[0]; wire comparison 2120 nets with 1 unexplained
 r33,eco_final,10,214.758x171.720,19.4,0,5.60,0,0,7667,45110,52.49,ECO patch in small-drive cells too (370 gates and 28 flops; 39.3 um2) and 237 base cells downsized on the base's routed parasitics to 52.495%; route round 1 on 1323 nets, round 2 on 1967, round 3 on 81 nets left no marker on nets routed in it; 104 cells to SLVT after the route (-31.68 to +18.87 ps)
 s22,signoff,10,214.758x171.720,19.4,0,5.60,0,0,7667,45110,52.49,ECO half of make signoff again in the s21 clone at 0d4e59a: trp_eco SIGNOFF FAIL (26 passed; slew 346.9 ps on 3 loads of a new NOR5xp2; 24.47 fF on the downsized _50002_; nets_rerouted 2541 over 2000); own checks pass; views pass check_views; eco-clock-report at most +8.0 ps a leaf; wire comparison 2527 nets with 5 unexplained
+s23,release,10,214.758x171.720,19.4,0,5.60,0,0,7667,45110,52.49,signoff run --release in the s21 clone one revision after the other: trp SIGNOFF PASS (28 passed; about 600 s); trp_eco on r33 SIGNOFF FAIL (27 passed; slew on 3 loads of a new NOR5xp2, capacitance on the downsized _50002_, nets_rerouted 2541; 668 s)

@@ -50,7 +50,7 @@ layout r21 and signed it off (s21), and the ECO half of `make signoff` then ran 
 ## Closed and open
 
 The base revision `trp` is signed off, as in release 1.0. s21 rebuilt it from a clean checkout to
-the same figures.
+the same figures, and `signoff run --release` passes on it in that clone (s23, 28 checks).
 
 The ECO revision `trp_eco` is not signed off. Its utilization is now in the band (52.495%), because
 the patch is mapped with the kit's small-drive cells too (39.3 um2 against 48.2 in r32) and the
@@ -64,7 +64,7 @@ the own checks pass, and the views pass their check. Of the 2,527 nets whose wir
 r21, five base nets have no reason known, each one patch rectangle that the router added to a kept
 wire (`signoff/pending`). The patch is still about four times the requirements' estimate of 100
 gates and 10 flops, because the rule as written needs 14 registers and an oldest-of-ten choice over
-the age matrix in each pipe. `signoff run --release` was not run on this layout. The causes, the
+the age matrix in each pipe. `signoff run --release` fails on this layout (s23) on the same misses. The causes, the
 attempts and the first run of this change are in `runs/r33_eco_area.rst`, and release 1.1's notes
 say what was run and what was not.
 
