@@ -1,8 +1,10 @@
 ECO area within the utilization band
 ====================================
 
-Run ``r33`` builds the ECO revision ``trp_eco`` again on the routed base database of ``r21``, as one
-``make signoff`` from a clean checkout of commit ``efbc9d1`` (sign-off run ``s21``). The ECO RTL,
+Run ``r33`` builds the ECO revision ``trp_eco`` again on the routed base database of ``r21``. A clean
+clone of commit ``efbc9d1`` ran ``make signoff`` (sign-off run ``s21``), which rebuilt and signed off
+the base and built a first version of the ECO layout. The ECO half then ran again in the same clone
+at commit ``0d4e59a`` and built ``r33`` (sign-off run ``s22``). The ECO RTL,
 testbench, models and limits are those of release 1.0, and the patch enters the base at the same
 nets as in ``r32``. Two things changed in the patch stage: the patch is mapped with the kit's
 small-drive cells as well, and the stage takes the area that the band still lacks from base cells
@@ -45,7 +47,7 @@ That is 39.3 um2 against 48.2, and after the repair of the new cells the stage r
 Downsizing of base cells
 ------------------------
 
-The remaining 0.056 point comes from base cells. After the patch is placed, repaired and routed
+The remaining 0.051 point comes from base cells. After the patch is placed, repaired and routed
 globally, the stage lists the existing combinational cells outside the clock network, off the
 patch's nets and off every port's net, whose output has 100 to 900 ps of setup slack in the
 functional mode, together with the smaller masters of the same function and Vt. More than 900 ps
