@@ -8,7 +8,10 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# The timer keeps its worst slack up incrementally, and through the downsizing's trial swaps that
+# reading went wrong (-352.72 ps where a full update read +12.58 ps), so each report times afresh.
 proc report_slack {label} {
+  sta::find_timing -full_update
   puts [format "ECO patch: %s, setup %.2f ps at slow, hold %.2f ps at fast" $label \
     [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 }
@@ -251,6 +254,41 @@ proc utilization {block} {
   return [expr {100.0 * ([design_cell_area $block] + [macro_area $block]) / $core_area}]
 }
 
+proc master_area {master} {
+  return [expr {double([$master getWidth]) * [$master getHeight] / 1e6}]
+}
+proc signal_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+# The largest slew at the loads of a net
+proc loads_slew {net} {
+  set slew 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slew [expr {max($slew, [get_property [sta::find_pin [$iterm getName /]] slew_max])}]
+    }
+  }
+  return $slew
+}
+
+# The instance that now drives a load pin, to find a buffer that insert_buffer named
+proc load_driver {pin_name} {
+  set net [[sta::sta_to_db_pin [sta::find_pin $pin_name]] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  utl::error FLW 513 "ECO patch: no driver of $pin_name after the buffer."
+}
+
 proc legalize_new {block before masters} {
   set locked {}
   foreach inst [$block getInsts] {
@@ -284,8 +322,11 @@ foreach inst [$block getInsts] {
     lappend released $inst
   }
 }
+# The repair works to three quarters of the slew and capacitance limits, because placement wires
+# read a patch net's slew low: in r33, a NOR5xp2 of the patch that passed here drove its three loads
+# at 346.9 ps once routed, against the limit of 320 ps.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 25 -cap_margin 25
 foreach inst $released {
   $inst setDoNotTouch 1
 }
@@ -369,7 +410,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     insert_buffer -buffer_cell $delay_cell -load_pins [list [sta::find_pin $pin]] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name eco_patch_delay_$delay_count -net_name eco_patch_delay_${delay_count}_net
-    lappend new_insts eco_patch_delay_$delay_count
+    lappend new_insts [load_driver $pin]
     incr delay_count
   }
   legalize_new $block $before $masters
@@ -481,6 +522,141 @@ estimate_parasitics -global_routing
 report_slack "global route"
 lassign [patch_slack $endpoints] patch_setup patch_hold
 puts [format "ECO patch: patch pins on global route, setup %.2f ps, hold %.2f ps" $patch_setup $patch_hold]
+# Strengthen the patch's drivers of slow nets on the global route
+# Placement wires read a patch net's slew low: the repair above passes nets at 240 ps there, and
+# in r33 a NOR5xp2 of the patch drove its loads at 346.9 ps once routed. On the global route, a new
+# cell whose loads see more than 200 ps takes the smallest larger size of its function that brings
+# them under 200 ps, or else its largest size; a cell with no larger size gets a buffer beside it
+# that drives its loads. New cells then legalize again, and the nets of every new cell that changed
+# or moved lose their guides, so that the route stage's first round routes them globally again.
+set patch_slew_bound 200.0
+set patch_slew_buffer BUFx4f_ASAP7_75t_L
+set sizes {}
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(.*?)(x[0-9p]+f?)_ASAP7_75t_(L|SL|R)$} [$master getName] -> base drive vt]} {
+      dict lappend sizes "$base/$vt" $master
+    }
+  }
+}
+set new_state {}
+foreach name $new_insts {
+  set inst [$block findInst $name]
+  dict set new_state $name [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set strengthened {}
+set to_buffer {}
+set slew_buffers 0
+foreach name $new_insts {
+  set inst [$block findInst $name]
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      set output $iterm
+    }
+  }
+  if {$output eq ""} {
+    continue
+  }
+  set net [$output getNet]
+  set slew [loads_slew $net]
+  if {$slew <= $patch_slew_bound} {
+    continue
+  }
+  set master [$inst getMaster]
+  set larger {}
+  if {[regexp {^(.*?)(x[0-9p]+f?)_ASAP7_75t_(L|SL|R)$} [$master getName] -> base drive vt]} {
+    foreach other [dict get $sizes "$base/$vt"] {
+      if {[master_area $other] > [master_area $master] + 1e-6} {
+        lappend larger [list [master_area $other] $other]
+      }
+    }
+  }
+  if {[llength $larger] > 0} {
+    foreach item [lsort -real -index 0 $larger] {
+      $inst swapMaster [lindex $item 1]
+      if {[loads_slew $net] <= $patch_slew_bound} {
+        break
+      }
+    }
+    lappend strengthened [format "%s %s %s %.1f %.1f" $name [$master getName] [[$inst getMaster] getName] \
+      $slew [loads_slew $net]]
+  } else {
+    lappend to_buffer [list $name [$master getName] $slew]
+  }
+}
+# The buffers go in on placement parasitics: with the global route's loaded, the first run of this
+# step stopped in this loop with EST-0104 (inconsistent parasitics state)
+if {[llength $to_buffer] > 0} {
+  estimate_parasitics -placement
+}
+foreach item $to_buffer {
+  lassign $item name master_name slew
+  set inst [$block findInst $name]
+  set net ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+    }
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [sta::find_pin [$iterm getName /]]
+    }
+  }
+  set box [$inst getBBox]
+  insert_buffer -buffer_cell $patch_slew_buffer -load_pins $loads \
+    -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+    -buffer_name eco_patch_slew_$slew_buffers -net_name eco_patch_slew_${slew_buffers}_net
+  lappend new_insts [load_driver [get_full_name [lindex $loads 0]]]
+  lappend strengthened [format "%s %s buffered %.1f" $name $master_name $slew]
+  incr slew_buffers
+}
+foreach line $strengthened {
+  puts "ECO patch: slow patch net on the global route: $line"
+}
+if {[llength $strengthened] > 0} {
+  legalize_new $block $before $masters
+  set unguided_again {}
+  foreach name $new_insts {
+    set inst [$block findInst $name]
+    if {[dict exists $new_state $name]
+        && [dict get $new_state $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [signal_pins $inst] {
+      set net [$iterm getNet]
+      dict set touched [$net getName] 1
+      if {[$net getWire] ne "NULL"} {
+        utl::error FLW 512 "ECO patch: patch net [$net getName] has a wire."
+      }
+      $net clearGuides
+      dict set unguided_again [$net getName] 1
+    }
+  }
+  set file [open $::env(RESULTS_DIR)/5_5_patch_nets.txt w]
+  puts $file [join [lsort [dict keys $touched]] "\n"]
+  close $file
+  estimate_parasitics -global_routing
+  puts "ECO patch: [llength $strengthened] slow patch nets strengthened ($slew_buffers buffers),\
+    [dict size $unguided_again] nets of changed or moved new cells are left to the route stage's global route"
+  report_slack "global route, after the strengthening"
+  lassign [patch_slack $endpoints] patch_setup patch_hold
+  puts [format "ECO patch: patch pins after the strengthening, setup %.2f ps, hold %.2f ps" $patch_setup $patch_hold]
+}
+
+set worst_slew 0
+set worst_slew_pin ""
+foreach pin $endpoints {
+  set object [sta::find_pin $pin]
+  if {$object ne "NULL" && $object ne "" && [get_property $object slew_max] > $worst_slew} {
+    set worst_slew [get_property $object slew_max]
+    set worst_slew_pin $pin
+  }
+}
+puts [format "ECO patch: patch pins on global route, slew at most %.1f ps (%s)" $worst_slew $worst_slew_pin]
 
 # Make room for the patch in the utilization band
 # The patch needs more area than the band leaves above the base, so base cells with ample slack
@@ -494,8 +670,12 @@ puts [format "ECO patch: patch pins on global route, setup %.2f ps, hold %.2f ps
 # marks a net that is constant there, such as the scan enable tree, and is timed only in shift. A
 # cell on a port's net keeps its size, so that the ports' views stay as they are. A size is kept
 # only if its paths keep 80 ps of setup, its nets' pins do not lose hold below 10 ps, and its load
-# pins stay under 240 ps of slew (three quarters of the limit). The target sits 0.005 point under
-# the band's upper edge of 52.5%, since the later stages add no cell area.
+# pins stay under 240 ps of slew (three quarters of the limit). Every net of a downsized cell is
+# routed again, and a net routed again can grow: in r33 the 21-load net of a NAND2x1p5 read
+# 23.29 fF on the base's wires and 24.47 fF routed, against a limit of 23.04 fF at FF. So the driver
+# of each of the cell's nets must keep a quarter of its capacitance limit at both corners, and the
+# loads of its input nets must also be under 240 ps. The target sits 0.005 point under the band's
+# upper edge of 52.5%, since the later stages add no cell area.
 set area_target 52.495
 set family {}
 foreach lib [$db getLibs] {
@@ -504,19 +684,6 @@ foreach lib [$db getLibs] {
       dict lappend family "$base/$vt" $master
     }
   }
-}
-proc master_area {master} {
-  return [expr {double([$master getWidth]) * [$master getHeight] / 1e6}]
-}
-proc signal_pins {inst} {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend pins $iterm
-    }
-  }
-  return $pins
 }
 proc net_pin_names {net} {
   set names {}
@@ -538,14 +705,32 @@ proc pins_hold {names} {
   }
   return $hold
 }
-proc loads_slew {net} {
-  set slew 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set slew [expr {max($slew, [get_property [sta::find_pin [$iterm getName /]] slew_max])}]
+# The driver's capacitance against its limit on a pin's net, the larger ratio of the two corners
+# The figures come from the timer's capacitance check of the net. A driver without a limit (a tie
+# cell) gives an empty report and a ratio of 0, and any other report that cannot be read stops the
+# stage.
+proc cap_ratio {pin_name} {
+  set net [get_nets -of_objects [sta::find_pin $pin_name]]
+  set ratio 0
+  foreach corner {slow fast} {
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -net $net -corner $corner -no_line_splits
+    set text [sta::redirect_string_end]
+    if {[string trim $text] eq ""} {
+      continue
+    }
+    set found 0
+    foreach line [split $text "\n"] {
+      if {[regexp {^(\S+/\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((MET|VIOLATED)\)} $line -> pin limit cap]} {
+        set ratio [expr {max($ratio, $cap / $limit)}]
+        set found 1
+      }
+    }
+    if {!$found} {
+      utl::error FLW 510 "ECO patch: the capacitance check of the net of $pin_name at $corner cannot be read:\n$text"
     }
   }
-  return $slew
+  return $ratio
 }
 
 estimate_parasitics -placement
@@ -602,6 +787,8 @@ set candidates [lsort -real -decreasing -index 0 $candidates]
 puts "ECO patch: [llength $candidates] base cells could take a smaller size, utilization [format %.4f [utilization $block]]%"
 
 set downsized {}
+set cap_share 0.75
+set skipped_inputs 0
 set cap_violations [sta::max_capacitance_violation_count]
 foreach candidate $candidates {
   if {[utilization $block] <= $area_target} {
@@ -618,6 +805,17 @@ foreach candidate $candidates {
     }
     lappend names {*}[net_pin_names [$iterm getNet]]
   }
+  set inputs_fit 1
+  foreach iterm [signal_pins $inst] {
+    if {![$iterm isOutputSignal] && ([cap_ratio [$iterm getName /]] > $cap_share
+        || [loads_slew [$iterm getNet]] > 240.0)} {
+      set inputs_fit 0
+    }
+  }
+  if {!$inputs_fit} {
+    incr skipped_inputs
+    continue
+  }
   set hold_floor [expr {min(10.0, [pins_hold $names])}]
   set slew_floor [expr {max(240.0, [loads_slew [$output getNet]])}]
   set kept ""
@@ -625,6 +823,7 @@ foreach candidate $candidates {
     $inst swapMaster $master
     set setup [get_property [sta::find_pin [$output getName /]] slack_max]
     if {$setup >= 80 && [pins_hold $names] >= $hold_floor && [loads_slew [$output getNet]] <= $slew_floor
+        && [cap_ratio [$output getName /]] <= $cap_share
         && [sta::max_capacitance_violation_count] <= $cap_violations} {
       set kept $master
       break
@@ -638,10 +837,31 @@ foreach candidate $candidates {
 }
 puts [format "ECO patch: %d base cells take a smaller size, utilization %.4f%% (target %.3f%%)" \
   [llength $downsized] [utilization $block] $area_target]
+puts "ECO patch: $skipped_inputs candidates kept their size for the capacitance or slew of an input net"
+if {[utilization $block] > $area_target} {
+  utl::error FLW 511 "ECO patch: the downsizing ends at [format %.4f [utilization $block]]%, over the target."
+}
 set file [open $::env(REPORTS_DIR)/5_5_patch_downsized.txt w]
 puts $file [join $downsized "\n"]
 close $file
 report_slack "after the downsizing, base nets on their routed parasitics"
+report_checks -path_delay max -corner slow -group_path_count 1 -digits 1 -fields {fanout cap slew}
+set short 0
+set worst_output 1e9
+foreach line $downsized {
+  foreach iterm [signal_pins [$block findInst [lindex $line 0]]] {
+    if {[$iterm isOutputSignal]} {
+      set slack [get_property [sta::find_pin [$iterm getName /]] slack_max]
+      set worst_output [expr {min($worst_output, $slack)}]
+      if {$slack < 80} {
+        incr short
+      }
+    }
+  }
+}
+puts [format "ECO patch: %d downsized cells under 80 ps of setup at their output, worst %.2f ps" \
+  $short $worst_output]
+report_checks -path_delay max -corner slow -group_path_count 1 -digits 1 -fields {fanout cap slew}
 
 # Take the wires of the downsized cells' nets
 # The route stage routes every net without wires globally in a session of its own, since the
@@ -693,6 +913,14 @@ foreach inst [$block getInsts] {
     lappend resized "$name [dict get $masters $name] [[$inst getMaster] getName]"
   }
 }
+# List the new instances, for the setup stage after the route
+set file [open $::env(RESULTS_DIR)/5_5_patch_new_insts.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] && ![[$inst getMaster] isFiller]} {
+    puts $file [$inst getName]
+  }
+}
+close $file
 set report [open $::env(REPORTS_DIR)/5_5_patch_moved.txt w]
 foreach name $moved {
   puts $report "moved $name"
