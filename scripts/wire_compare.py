@@ -3,6 +3,7 @@
 # Usage: openroad -python -no_init -exit scripts/wire_compare.py FIRST.odb SECOND.odb
 #          [--downsized NETS.txt] [--touched NETS.txt] [--rerouted NETS.txt] [--report TABLE.txt]
 
+import re
 import sys
 
 import odb
@@ -66,7 +67,18 @@ def read_wires(path):
                 shapes.append("patch %s at %d %d" % (layer, point[0], point[1]))
         shapes.sort()
         wires[net.getName()] = shapes
-    return wires, entries
+    cells = {}
+    for inst in block.getInsts():
+        if not inst.getMaster().isFiller():
+            box = inst.getBBox()
+            cells[inst.getName()] = (inst.getMaster().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+    return wires, entries, cells
+
+
+# The distance from a point to the nearest cell of a list, in database units
+def nearest(point, boxes):
+    x, y = point
+    return min((max(0, x0 - x, x - x1) + max(0, y0 - y, y - y1) for x0, y0, x1, y1 in boxes), default=None)
 
 
 def count(wires, prefix):
@@ -105,13 +117,31 @@ if len(arguments) % 2:
     sys.exit(2)
 
 tables = []
+instances = []
 for path in (first_path, second_path):
     print("Wire compare: reading %s" % path, flush=True)
-    wires, entries = read_wires(path)
+    wires, entries, cells = read_wires(path)
     print("Wire compare: %d nets, %d wire entries, %d segments, %d vias, %d patches" % (len(wires), entries,
           count(wires, "wire"), count(wires, "via"), count(wires, "patch")), flush=True)
     tables.append(wires)
+    instances.append(cells)
 first, second = tables
+
+# The cells that the ECO added or gave another size
+# The detailed router adds patch rectangles (minimum area and end of line) to wires in the windows
+# where it routes. A net that kept every entry and gained only such rectangles, each within
+# PATCH_REACH of a changed cell, is put down to that. In r33 the five such nets lay 1.4 to 6.2 um
+# from a downsized cell.
+PATCH_REACH = 10000
+# A swap to a twin of another threshold voltage keeps the footprint and comes after the route, so it
+# does not count.
+def footprint(master):
+    return re.sub(r"_ASAP7_75t_(L|SL|R)$", "", master)
+
+
+changed_boxes = [box[1:] for name, box in instances[1].items()
+                 if name not in instances[0] or footprint(instances[0][name][0]) != footprint(box[0])]
+print("Wire compare: %d cells added or given another size" % len(changed_boxes))
 
 # Compare net by net
 rows = []
@@ -129,9 +159,18 @@ for name in sorted(set(first) | set(second)):
         reason = reasons[name]
     else:
         reason = "no reason known"
-        unexplained += 1
     lost = len(set(first_shapes) - set(second_shapes))
-    added = len(set(second_shapes) - set(first_shapes))
+    added_shapes = set(second_shapes) - set(first_shapes)
+    added = len(added_shapes)
+    if reason == "no reason known" and lost == 0 and added_shapes \
+            and all(shape.startswith("patch ") for shape in added_shapes):
+        distances = [nearest(tuple(int(value) for value in shape.split()[-2:]), changed_boxes)
+                     for shape in added_shapes]
+        if all(distance is not None and distance <= PATCH_REACH for distance in distances):
+            reason = "kept wire with patch rectangles only, which the detailed router added %.1f um from a changed cell" % (
+                max(distances) / 1000.0)
+    if reason == "no reason known":
+        unexplained += 1
     rows.append((name, lost, added, reason))
     if reason == "no reason known" and unexplained <= 10:
         print("Wire compare: %s differs with no reason known, %d entries only in the first, %d only in the second" % (
@@ -146,7 +185,8 @@ if report_path:
             file.write("%s\t%d\t%d\t%s\n" % row)
 kinds = {}
 for row in rows:
-    kinds[row[3].split(" in round")[0]] = kinds.get(row[3].split(" in round")[0], 0) + 1
+    kind = row[3].split(" in round")[0].split(", which the detailed router")[0]
+    kinds[kind] = kinds.get(kind, 0) + 1
 for kind, number in sorted(kinds.items()):
     print("Wire compare: %d nets differ, %s" % (number, kind))
 print("Wire compare: %d of %d nets differ, %d of them with no reason known" % (len(rows),
