@@ -377,7 +377,7 @@ marker, differ from the base. Every other wire is the base's.
    * - Function
      - starvation close in each pipe, TRP interface (ECO revision)
    * - Cells
-     - a patch of new gates and 28 flops joined to base nets of equal function. The patch stage removes and moves no base cell. It downsizes a listed set of base cells with ample slack to keep utilization in its band, and the setup swaps to SLVT after the route change some more masters. Release 1.1's cell counts are in TRP release notes and in the run record ECO area within the utilization band
+     - a patch of new gates and 28 flops joined to base nets of equal function. The patch stage removes and moves no base cell. It downsizes a listed set of base cells with ample slack to keep utilization in its band, and the setup swaps to SLVT after the route change some more masters. Release 1.1's cell counts are in TRP release notes and in the run record ECO with electrical margins and fewer swaps
    * - Clock
      - the 14 new flops of each pipe join ungated ``gpu_clk`` leaves near their place that clock no port-facing flop, at most three new and nine flops a leaf
    * - Scan
@@ -387,9 +387,10 @@ marker, differ from the base. Every other wire is the base's.
    * - Views
      - the ECO revision's own files, built with ``VIEWS_REVISION=trp_eco``
 
-The ECO revision of release 1.1 is built by the patch stage of run r33. Its
+The ECO revision of release 1.1 is built by the patch stage of run r34. Its
 figures, of the kinds that this document gives for the base revision, are in
-TRP release notes and in the run record ECO area within the utilization band.
+TRP release notes and in the run record ECO with electrical margins and fewer
+swaps.
 The table shows where each one stands.
 
 .. list-table:: ECO revision figures

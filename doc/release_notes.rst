@@ -34,12 +34,20 @@ The patch is mapped with the kit's small-drive cells as well as the flow's, whic
 over the age matrix in each pipe), and the base's 52.434% leaves 24.3 um2 under the utilization
 band's edge of 52.5%. So the stage downsizes existing combinational cells with 100 to 900 ps of
 setup slack, largest saving first, until utilization is at most 52.495%, and lists each by name.
-A size is kept only if the cell's paths keep 80 ps of setup and 10 ps of hold and its loads stay
-under 240 ps of slew, all on the base's routed parasitics. The downsizing runs after the
-incremental global route, which takes the wires of every net of a cell whose master changed inside
-it, and the route stage routes the downsized cells' nets globally in its first round. The reasons
-and the first attempt, which failed on slew, are in the run record *ECO area within the
-utilization band*.
+A size is kept only if the cell's paths keep 80 ps of setup and 10 ps of hold, its loads stay
+under 240 ps of slew, and the driver of each of its nets keeps a quarter of its capacitance limit
+at both corners, all on the base's routed parasitics. The downsizing runs after the incremental
+global route, which takes the wires of every net of a cell whose master changed inside it, and the
+route stage routes the downsized cells' nets globally in its first round. The patch's own nets are
+repaired to three quarters of the slew and capacitance limits on placement wires and judged again
+on the global route, where a new cell whose loads see more than 200 ps takes a larger size or a
+buffer. The reasons, and the runs that failed on slew and capacitance without these margins, are
+in the run records *ECO area within the utilization band* and *ECO with electrical margins and
+fewer swaps*.
+
+The setup stage after the route swaps one cell a late path in each pass, preferring the patch's
+own cells, where 1.0's stage swapped every LVT cell on every late path. On r34 it swapped four
+cells, one of them an existing cell; r33's stage swapped 104, 102 of them existing cells.
 
 Other changes:
 
@@ -49,99 +57,116 @@ Other changes:
   reason, and fails on a net without one. ``make signoff`` runs it.
 * The SLVT swaps after the route are applied by their own stage, which prints ``Setup ECO: N cells
   swapped to SLVT`` (1.0 printed them as ``Hold ECO``).
+* ``scripts/wire_compare.py`` puts a base net that kept its wire and gained only patch rectangles
+  within 10 um of an added or resized cell down to the detailed router's patches. The reason rests
+  on where the rectangles lie, not on the router's log.
 * ``scripts/eco_remap.py`` and ``scripts/eco_xtrace.py`` are gone, because no gate is mapped again.
 * The README is short again. The history of the ECO runs is in 1.0's notes below and in ``runs/``.
 
 Results
 ~~~~~~~
 
-Runs s21 and s22 ran in one clean clone. ``make signoff`` at commit efbc9d1 rebuilt the base layout
-r21 and signed it off again (s21) with the figures of release 1.0. Its ECO half built a first
-version of r33, which failed on slew. The ECO half of ``make signoff`` then ran again in the same
-clone at commit 0d4e59a, which changes only the ECO stages, and built r33 (s22).
+Run s24 is ``make signoff`` in a fresh clone. ``make final`` built the base at commit 052717f,
+whose base stages are those of release 1.0, and ``make signoff`` then ran at commit 8737ed5. It
+rebuilt r21 and signed it off with the figures of release 1.0 (``runs/signoff.csv`` unchanged for
+``trp``), and built the ECO layout r34.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - ``trp`` (r21, s21)
-     - ``trp_eco`` (r33, s22)
+     - ``trp`` (r21, s24)
+     - ``trp_eco`` (r34, s24)
    * - Verdict
      - SIGNOFF PASS, 27 checks passed
-     - SIGNOFF FAIL, 26 checks passed, electrical and goals open
+     - SIGNOFF OPEN with the pending list of commit 561f78a (s25), goal ``nets_rerouted`` open
    * - Setup slack at SS / FF
      - +21.3 / +205.9 ps
-     - +19.4 / +205.9 ps
+     - +5.9 / +205.1 ps
    * - Hold slack at SS / FF
      - +25.0 / +5.36 ps
-     - +24.8 / +5.60 ps
+     - +25.2 / +5.49 ps
    * - Utilization
      - 52.434%
      - 52.495% (goal at most 52.5%)
+   * - Slew and capacitance limits
+     - pass
+     - pass
    * - ``gpu_clk`` insertion and skew at SS (own check)
      - 301.4 and 69.2 ps
-     - 302.3 and 68.9 ps
+     - 302.2 and 68.7 ps
    * - Clock-pin slew at TT, port skew
      - 43.2 ps, 27.2 ps
-     - 43.5 ps, 27.3 ps
+     - 43.3 ps, 27.0 ps
    * - Mean ``gpu_clk`` arrival at the port registers, SS / FF
      - 267.4 / 176.4 ps
-     - 268.2 / 176.9 ps
+     - 268.5 / 177.1 ps
    * - Power and static drop
      - 75.36 mW, 0.73%
      - 75.44 mW, 0.73%
    * - ECO patch (stage report)
      -
-     - 177 gates in pipe 0, 174 in pipe 1, 19 copied gates, 28 flops, 39.3 um2
+     - 177 gates in pipe 0, 174 in pipe 1, 19 copied gates, 28 flops, 39.3 um2 before repair
    * - Existing cells (sign-off ``frozen`` figures)
      -
-     - 0 moved, 0 removed, 339 resized (237 downsized for area, 102 swapped to SLVT), 419 added
+     - 0 moved, 0 removed, 303 resized (302 downsized for area, 1 swapped to SLVT), 437 added
    * - Nets routed again (sign-off ``nets_rerouted``)
      -
-     - 2,541 (goal at most 2,000), against 28,382 in release 1.0
+     - 2,682 (goal at most 2,000), against 28,382 in release 1.0
 
-The ECO revision is not signed off. Three misses stand in ``signoff/pending``. Three loads of one
-new ``NOR5xp2`` read 346.9 ps of slew at SS against 320 ps, and the downsized ``_50002_`` drives
-24.47 fF at FF against 23.04 fF. Both nets came out longer when routed than the patch stage had
-judged them, on placement wires and on the base's parasitics. The nets of the downsized cells are
-routed again with the patch's, which takes the count over the goal of 2,000 that was set from
-r32. The patch is still about four times the requirements' estimate of 100 gates and 10 flops,
-because the rule as written needs 14 registers and an oldest-of-ten choice over the age matrix in
-each pipe.
+The ECO revision is not signed off. One goal stays open in ``signoff/pending``: 2,682 nets are
+routed again against the goal of 2,000, which was set from r32 before any base cell was
+downsized. ``make eco-wires`` finds 2,669 nets whose wires differ from r21: 437 new nets, 253 nets
+whose pins the patch changed, 808 nets of downsized cells, 1,159 base nets that the route rounds
+took up at markers (the nets of each marker and of every cell within 0.5 um of one), 7 base nets
+that kept their wires and gained only router patch rectangles beside an added or resized cell, and 5 that
+lost all their loads to the patch. The patch is still about four times the requirements' estimate
+of 100 gates and 10 flops, because the rule as written needs 14 registers and an oldest-of-ten
+choice over the age matrix in each pipe.
 
 What was run and what was not
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* ``make signoff`` from a clean clone at efbc9d1 (s21): ``trp`` SIGNOFF PASS with 27 checks and
-  every own check, on the rebuilt r21. Its ``trp_eco`` half failed on slew (12 clock-gate enables at
-  327 ps behind a downsized buffer of the scan enable tree) and on ``nets_rerouted`` (2,138). The
-  views of that layout failed ``check_views.py`` at ``scan_out[0]``.
-* The ECO half of ``make signoff`` again in the same clone at 0d4e59a (s22), as listed above: the
-  ECO stages, ``signoff run --record``, the own checks and ``make eco-wires``. A fresh clone at
-  0d4e59a was not run.
-* ``make views VIEWS_REVISION=trp_eco`` on r33, whose views pass ``scripts/check_views.py``. The
-  views of ``trp`` are those of release 1.0 (r21, unchanged).
-* ``make eco-clock-report`` on r33: no new flop is on a leaf that clocks a port-facing flop, no
-  leaf arrival moves by more than +8.0 ps, and ``warp0_valid`` and ``warp1_valid`` read 102.6 and
-  132.7 ps of setup slack, against 103.9 and 136.1 ps before (review finding E5).
-* ``scripts/wire_compare.py`` on r21 and r33 (``make eco-wires``): 2,527 of 46,433 nets differ.
-  419 are new, 253 had their pins changed by the patch, 649 belong to downsized cells, 5 lost all
-  their loads to the patch, and 1,196 are base nets that the later route rounds took up at
-  markers. Five base nets differ with no reason known, each by one patch rectangle that the router
-  added to a kept wire. They stand in ``signoff/pending``.
-* ``signoff run --release`` in the same clone, one revision after the other (s23). ``trp``:
-  SIGNOFF PASS, 28 checks passed, in about 600 s. ``trp_eco``: SIGNOFF FAIL, 27 checks passed,
-  failed on the slew, capacitance and ``nets_rerouted`` misses above, because a release run allows
-  nothing open. The clone's ``signoff/pending`` still held the utilization row of commit 0d4e59a,
-  which that run reports as a row to remove.
-* The Murphi models of both revisions (``make model``, ``make model-eco``), outside CI: every model
-  passes (run record *Murphi models on both revisions*). The models' three-slot variants and the
-  altered copies that show each check failing were not run again.
-* CI (``.ci/run``) from a clean clone of commit 0d4e59a passed in 1,032 s.
+* ``make final`` and then ``make signoff`` in a fresh clone (s24), as above: the ECO stages,
+  ``signoff run --record`` on both revisions, the own checks on both, and ``make eco-wires``.
+  ``trp``: SIGNOFF PASS, 27 checks, and every own check. ``trp_eco``: every check passed but
+  electrical and goals; electrical failed only because the pending list of commit 8737ed5 still
+  held r33's slew and capacitance rows, which nothing failed under, and goals was open on
+  ``nets_rerouted``. Every own check passed on ``trp_eco`` (scan shift through all eight chains,
+  no unknown output after reset, SLVT share 9.10%, insertion 302.2 ps and skew 68.7 ps), and
+  ``make eco-wires`` found a reason for every net. ``make signoff`` exited with a failure, since
+  ``trp_eco`` was not signed off.
+* ``signoff run --release`` in the same clone, one revision after the other (s25), each beside
+  another sign-off run. ``trp`` at commit 8737ed5: SIGNOFF PASS, 28 checks passed, in 1,065 s.
+  ``trp_eco`` at commit 561f78a, whose pending list drops r33's rows: SIGNOFF FAIL, 28 checks
+  passed, failed on goals (``nets_rerouted``), because a release run allows nothing open. Beside it,
+  a plain ``signoff run`` on ``trp_eco`` at 561f78a gave SIGNOFF OPEN, 28 checks passed, goals
+  open.
+* ``make views VIEWS_REVISION=trp_eco`` on r34 in the clone, whose views pass
+  ``scripts/check_views.py``. The views of ``trp`` are those of release 1.0 (r21, unchanged).
+* ``make eco-clock-report`` on r34 (review finding E5), in the clone.
+* The setup stage's new pass order, first on r33's routed database in a scratch folder (9 swaps, 5
+  existing cells, -31.68 to +10.04 ps), then in r34.
+* ``scripts/wire_compare.py`` again on r21 and r33: the five base nets of s22 without a reason are
+  nets with router patch rectangles only, and the comparison passes; given only the downsized and
+  patch nets as reasons, it fails with 1,197 nets without one.
+* The Murphi models of both revisions (``make model``, ``make model-eco``), outside CI, earlier in
+  this release; the models and the RTL did not change since. Every model passes (run record *Murphi
+  models on both revisions*). The models' three-slot variants and the altered copies that show each
+  check failing were not run again.
+* Earlier in this release, on the ECO layout r33: ``make signoff`` from a clean clone at efbc9d1
+  (s21, ``trp`` SIGNOFF PASS), the ECO half again at 0d4e59a (s22, ``trp_eco`` SIGNOFF FAIL on slew,
+  capacitance and ``nets_rerouted``), and ``signoff run --release`` on each revision (s23: ``trp``
+  SIGNOFF PASS, ``trp_eco`` SIGNOFF FAIL). The run record *ECO area within the utilization band*
+  has them.
+* CI (``.ci/run``) passed on commit 052717f in 928 s, and runs again on this release's last
+  commit.
 * ``lock`` is not applicable in the clean clone. ``signoff lock`` passes in the working checkout.
+* Not run: a route that takes up fewer base nets at markers, which the open goal would need; the
+  base revision's views (unchanged from 1.0).
 
-The routed ECO revision r33, drawn by ``make picture`` from the layout of s22, with the base
+The routed ECO revision r34, drawn by ``make picture`` from the layout of s24, with the base
 outline, macros and pins, and the new cells in the colour of the unit whose logic they connect to.
 
 .. image:: trp_eco_routed.png

@@ -907,9 +907,10 @@ the 19 gates of their cone that read a moved pin and connects the copies to
 the old nets. The stage proves the database with the plan applied equal to the
 ECO netlist at every endpoint pin (ABC fraig) and stops if the proof fails.
 The copies are mapped with the kit's small-drive cells as well as the flow's,
-because the patch must fit the utilization band. In run r33 the patch holds 370
-gates (351 in the two copies and 19 copied gates) and 28 flops, 39.3 um² in
-all, and 283 pins of existing cells move to its outputs.
+because the patch must fit the utilization band. In runs r33 and r34 the patch
+holds 370 gates (351 in the two copies and 19 copied gates) and 28 flops,
+39.3 um² in all before its repair, and 283 pins of existing cells move to its
+outputs.
 
 The patch stage removes and moves no existing cell. The plan spreads
 the new cells over windows of 10 um, each of which takes new cells only up to
@@ -926,17 +927,31 @@ other wire kept, and fills the rows. The router cannot mend a marker between a
 net that it routed and a wire that it kept, so it works in rounds, each in a
 session of its own. The nets of every marker that is left and of every cell
 within 0.5 um of one, base nets included, lose their wires, and the global
-router, which routes only nets without wires, gives them new guides. ``scripts/wire_compare.py`` lists
-every net whose wires differ from the base, with the reason. Last, the paths
-that the route leaves with less than 5 ps of setup at SS have their LVT cells
-swapped to SLVT, which has the same footprint and pins, so no wire changes.
+router, which routes only nets without wires, gives them new guides.
+``scripts/wire_compare.py`` lists every net whose wires differ from the base,
+with the reason. Last, the paths that the route leaves with less than 5 ps of
+setup at SS get LVT cells swapped to SLVT, which has the same footprint and
+pins, so no wire changes. Each pass swaps one cell on each such path: the one
+with the largest delay on it, or a cell of the patch if one has at least half
+that delay, and never a cell whose output holds by less than 25 ps. Only if
+30 such passes leave a late path are all LVT cells of the late paths swapped.
 ``flow/eco_setup.tcl`` picks the cells and ``flow/eco_swap.tcl`` applies the
 swaps. Registers, clock gates, macros and every cell on a clock net keep their
 masters.
 
+The patch's own nets are judged twice. Its repair on placement parasitics
+works to three quarters of the slew and capacitance limits. On the global
+route, a new cell whose loads see more than 200 ps of slew at SS takes the
+smallest larger size of its function that brings them under 200 ps, and a
+cell with no larger size gets a buffer beside it that drives its loads. The
+nets of every new cell that changed or moved then lose their guides, and the
+route stage's first round routes them globally. In run r33 a ``NOR5xp2`` that
+passed the placement-parasitics repair drove its loads at 346.9 ps once
+routed.
+
 The base revision routes at 52.43%, which leaves about 24 um² under the
 utilization goal of at most 52.5%. The patch and the repair of its cells take
-about 41 um² (run r33), and the rule's 28 registers and oldest-of-ten choice
+about 44 um² (run r34), and the rule's 28 registers and oldest-of-ten choice
 alone need about 30 um², so the stage takes the rest from base cells. After
 the incremental global route has ended, it downsizes existing combinational
 cells outside the clock network and off the patch's and the ports' nets,
@@ -945,12 +960,16 @@ largest saving first, until utilization is at most 52.495%. A cell needs 100 to
 since more marks a net that is constant there, such as the scan enable tree. A
 smaller master is kept only if the output keeps 80 ps of setup, the pins of its
 nets keep 10 ps of hold, its loads stay under 240 ps of slew and no capacitance
-limit is broken, all on the base's routed parasitics. The downsizing runs
+limit is broken, all on the base's routed parasitics. Since each of its nets is
+routed again, the driver of each of them must also keep a quarter of its
+capacitance limit at both corners, and the loads of its input nets must be
+under 240 ps. In run r33 a ``NAND2x1p5`` that passed without that margin drove
+24.47 fF at FF against its limit of 23.04 fF once its net was routed again. The downsizing runs
 after the incremental route because that route takes the wires of every net of
 a cell whose master changed inside it, even one that got its master back, and
 gives them no guides. The nets of the downsized cells lose their wires, and the
-route stage's first round routes them globally. In run r33, 237 base cells
-take a smaller size, 101 of them buffers of the base's repairs and 85 of them
+route stage's first round routes them globally. In run r34, 302 base cells
+take a smaller size, 144 of them buffers of the base's repairs and 75 of them
 ``OAI22x1`` gates, and the stage lists each with both masters.
 
 The stage maps no gate again, and the four-state check after reset

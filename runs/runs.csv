@@ -58,3 +58,6 @@ s21,signoff,10,214.758x171.720,16.6,0,5.62,0,0,7665,45038,52.49,make signoff fro
 r33,eco_final,10,214.758x171.720,19.4,0,5.60,0,0,7667,45110,52.49,ECO patch in small-drive cells too (370 gates and 28 flops; 39.3 um2) and 237 base cells downsized on the base's routed parasitics to 52.495%; route round 1 on 1323 nets, round 2 on 1967, round 3 on 81 nets left no marker on nets routed in it; 104 cells to SLVT after the route (-31.68 to +18.87 ps)
 s22,signoff,10,214.758x171.720,19.4,0,5.60,0,0,7667,45110,52.49,ECO half of make signoff again in the s21 clone at 0d4e59a: trp_eco SIGNOFF FAIL (26 passed; slew 346.9 ps on 3 loads of a new NOR5xp2; 24.47 fF on the downsized _50002_; nets_rerouted 2541 over 2000); own checks pass; views pass check_views; eco-clock-report at most +8.0 ps a leaf; wire comparison 2527 nets with 5 unexplained
 s23,release,10,214.758x171.720,19.4,0,5.60,0,0,7667,45110,52.49,signoff run --release in the s21 clone one revision after the other: trp SIGNOFF PASS (28 passed; about 600 s); trp_eco on r33 SIGNOFF FAIL (27 passed; slew on 3 loads of a new NOR5xp2, capacitance on the downsized _50002_, nets_rerouted 2541; 668 s)
+r34,eco_final,10,214.758x171.720,5.9,0,5.49,0,0,7667,45128,52.49,ECO patch as in r33 with its repair to three quarters of the slew and capacitance limits and 13 slow nets strengthened on the global route (10 larger drivers, 3 buffers); 302 base cells downsized with a capacitance margin to 52.495%; route round 1 on 1506 nets, round 2 on 1922, round 3 on 21 nets (two sessions stopped on DRT-1231 at scan enable pins) left no marker on nets routed in it; 4 cells to SLVT after the route (1 existing; -34.42 to +5.92 ps)
+s24,signoff,10,214.758x171.720,5.9,0,5.49,0,0,7667,45128,52.49,make final at 052717f then make signoff at 8737ed5 in a fresh clone: trp SIGNOFF PASS (27 passed; r21 rebuilt to the figures of s10); trp_eco on r34 SIGNOFF FAIL (26 passed; electrical failed only on the stale pending rows of r33's slew and capacitance; goals open on nets_rerouted 2682); own checks pass on both; make eco-wires 2669 nets each with a reason; views of trp_eco pass check_views; eco-clock-report at most +9.2 ps a leaf
+s25,release,10,214.758x171.720,5.9,0,5.49,0,0,7667,45128,52.49,in the s24 clone: signoff run --release on trp at 8737ed5 beside s24's own sign-off runs: SIGNOFF PASS (28 passed; 1065 s); then at 561f78a (pending list without r33's rows) signoff run on trp_eco SIGNOFF OPEN (28 passed; goals open on nets_rerouted 2682) and beside it signoff run --release on trp_eco SIGNOFF FAIL (28 passed; goals fail on nets_rerouted, since a release run allows nothing open; 1064 s)

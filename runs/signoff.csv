@@ -16,16 +16,16 @@ trp,timed_endpoints,50458
 trp,wire_length_um,377901
 trp_eco,bench_pass_ack_cycles,11
 trp_eco,bench_tile_cycles,256
-trp_eco,cell_area_um2,7666.91
+trp_eco,cell_area_um2,7666.94
 trp_eco,core_area_um2,36878.2
 trp_eco,die_area_um2,38566.5
 trp_eco,excepted_endpoints,1824
 trp_eco,exceptions,30
-trp_eco,hold_slack_ns,0.005603
+trp_eco,hold_slack_ns,0.005489
 trp_eco,max_delays_ns,1
 trp_eco,period_ns,1
-trp_eco,power_mw,75.4388
-trp_eco,setup_slack_ns,0.019446
+trp_eco,power_mw,75.4427
+trp_eco,setup_slack_ns,0.005923
 trp_eco,synth_cells,40359
 trp_eco,timed_endpoints,50570
-trp_eco,wire_length_um,384220
+trp_eco,wire_length_um,384193

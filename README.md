@@ -16,57 +16,61 @@ There are two revisions. The base revision `trp` is the RTL in `rtl/` taken to G
 least two quads closes. Its RTL and test changes are patches in `eco/`, and its layout is a scripted
 stage on the routed base database that adds the rule's logic, downsizes a listed set of base cells
 with ample slack to stay in the utilization band, and routes only the nets whose pins change
-(layout r33).
+(layout r34).
 
 ## Targets and results
 
 SS is 0.63 V and 100 C with 5% OCV. Each figure names the sign-off run, or the stage run, that made
-it. Runs s21 and s22 ran in one clean clone: `make signoff` at commit efbc9d1 rebuilt the base
-layout r21 and signed it off (s21), and the ECO half of `make signoff` then ran again at commit
-0d4e59a, which changes only the ECO stages, and rebuilt the ECO layout r33 (s22). In that clone
-`lock` is not applicable, because the locked limits lie outside it.
+it. Run s24 is `make signoff` in a fresh clone: `make final` built the base at commit 052717f, and
+`make signoff` then ran at commit 8737ed5, which changes only the ECO stages and the wire
+comparison. It rebuilt the base layout r21 to the figures of release 1.0 and built the ECO layout
+r34. In that clone `lock` is not applicable, because the locked limits lie outside it.
 
-| Target | Specification | `trp` (r21) | `trp_eco` (r33) | Source |
+| Target | Specification | `trp` (r21) | `trp_eco` (r34) | Source |
 |---|---|---|---|---|
-| Tile of single-tag quads | at most 256 cycles | 256 | 256 | s21, s22, bench `test=workload` |
-| `pass_ack` after the last beat of a pass | 9 + N cycles | 11 with N = 5 | 11 | s21, s22, bench `test=workload` |
-| Setup slack at SS, FF | at least 0 | +21.3, +205.9 ps | +19.4, +205.9 ps | s21, s22 |
-| Hold slack at SS, FF | at least 0 | +25.0, +5.36 ps | +24.8, +5.60 ps | s21, s22 |
-| Utilization on the routed layout | 52%, within half a point | 52.434% | 52.495% | s21, s22 |
-| Die area | at most 38,700 um2, 1.25:1 | 38,566 um2 | 38,566 um2 | s21, s22 |
-| `gpu_clk` insertion and skew at SS | at most 350 and 80 ps | 301.4 and 69.2 ps | 302.3 and 68.9 ps | s21, s22, own check |
-| Port skew | at most 50 ps | 27.2 ps | 27.3 ps | s21, s22 |
-| Clock-pin slew at TT | at most 60 ps | 43.2 ps | 43.5 ps | s21, s22 |
-| Static drop | at most 3% per rail | 0.73% | 0.73% | s21, s22 |
-| SLVT share | at most 35% of cells | 9.09% | 9.29% | s21, s22, own check |
-| DRC, LVS, routing | none | clean | clean | s21, s22 |
-| Coverage, mutants | 90%, 26/30 and 14/20 | 100%, 30/30 and 20/20 | 100%, 30/30 and 20/20 | s21, s22 |
-| Scan shift, four-state outputs after reset | every chain, none unknown | pass | pass | s21, s22, own checks |
-| ECO patch | about 100 gates and 10 flops | | 370 gates, 28 flops, 39.3 um2 | r33, patch report |
-| Existing instances changed by the ECO | at most 400 moved | | 0 moved, 0 removed, 339 resized (237 downsized for area, 102 swapped to SLVT) | s22 |
-| Nets routed again by the ECO | the patch's own | | 2,541 (open, at most 2,000) | s22 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks | SIGNOFF FAIL, 26 checks pass, electrical and goals open | s21, s22 |
+| Tile of single-tag quads | at most 256 cycles | 256 | 256 | s24, bench `test=workload` |
+| `pass_ack` after the last beat of a pass | 9 + N cycles | 11 with N = 5 | 11 | s24, bench `test=workload` |
+| Setup slack at SS, FF | at least 0 | +21.3, +205.9 ps | +5.9, +205.1 ps | s24 |
+| Hold slack at SS, FF | at least 0 | +25.0, +5.36 ps | +25.2, +5.49 ps | s24 |
+| Utilization on the routed layout | 52%, within half a point | 52.434% | 52.495% | s24 |
+| Die area | at most 38,700 um2, 1.25:1 | 38,566 um2 | 38,566 um2 | s24 |
+| `gpu_clk` insertion and skew at SS | at most 350 and 80 ps | 301.4 and 69.2 ps | 302.2 and 68.7 ps | s24, own check |
+| Port skew | at most 50 ps | 27.2 ps | 27.0 ps | s24 |
+| Clock-pin slew at TT | at most 60 ps | 43.2 ps | 43.3 ps | s24 |
+| Static drop | at most 3% per rail | 0.73% | 0.73% | s24 |
+| SLVT share | at most 35% of cells | 9.09% | 9.10% | s24, own check |
+| Slew and capacitance limits | none over | pass | pass | s24 |
+| DRC, LVS, routing | none | clean | clean | s24 |
+| Coverage, mutants | 90%, 26/30 and 14/20 | 100%, 30/30 and 20/20 | 100%, 30/30 and 20/20 | s24 |
+| Scan shift, four-state outputs after reset | every chain, none unknown | pass | pass | s24, own checks |
+| ECO patch | about 100 gates and 10 flops | | 370 gates, 28 flops, 39.3 um2 before repair | r34, patch report |
+| Existing instances changed by the ECO | at most 400 moved | | 0 moved, 0 removed, 303 resized (302 downsized for area, 1 swapped to SLVT) | s24 |
+| Nets whose wires differ from r21 | a reason for each | | 2,669, each with a reason | r34, `make eco-wires` |
+| Nets routed again by the ECO | the patch's own | | 2,682 (open, at most 2,000) | s24 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks | SIGNOFF OPEN, 28 checks pass, goals open | s25 |
 
 ## Closed and open
 
-The base revision `trp` is signed off, as in release 1.0. s21 rebuilt it from a clean checkout to
-the same figures, and `signoff run --release` passes on it in that clone (s23, 28 checks).
+The base revision `trp` is signed off, as in release 1.0. s24 rebuilt it from a fresh clone to the
+same figures, and `signoff run --release` passes on it in that clone (s25, 28 checks).
 
-The ECO revision `trp_eco` is not signed off. Its utilization is now in the band (52.495%), because
-the patch is mapped with the kit's small-drive cells too (39.3 um2 against 48.2 in r32) and the
-patch stage downsizes 237 base cells with ample slack, each listed by name. Three misses stand in
-`signoff/pending` with their cause. Three pins of one new small-drive cell's net read 346.9 ps of
-slew at SS against 320, and one downsized base cell (`_50002_`) drives 24.47 fF at FF against
-23.04, because the patch's repair and the downsizing judged on placement wires and on the base's
-parasitics, and the routed nets came out longer. The downsized cells' nets are routed again with
-the patch's, so 2,541 nets are routed again against the goal of 2,000. Every other check passes,
-the own checks pass, and the views pass their check. Of the 2,527 nets whose wires differ from
-r21, five base nets have no reason known, each one patch rectangle that the router added to a kept
-wire (`signoff/pending`). The patch is still about four times the requirements' estimate of 100
-gates and 10 flops, because the rule as written needs 14 registers and an oldest-of-ten choice over
-the age matrix in each pipe. `signoff run --release` fails on this layout (s23) on the same misses. The causes, the
-attempts and the first run of this change are in `runs/r33_eco_area.rst`, and release 1.1's notes
-say what was run and what was not.
+The ECO revision `trp_eco` passes every sign-off check but one goal of its own, and every own
+check. Its utilization is in the band (52.495%), because the patch is mapped with the kit's
+small-drive cells too and the patch stage downsizes 302 base cells with ample slack, each listed
+by name. The slew and capacitance misses of r33 are closed: the patch's nets are repaired to three
+quarters of the limits and judged again on the global route, and a downsized cell must leave a
+quarter of its drivers' capacitance limits. The setup swaps after the route now change one
+existing cell instead of 102. One goal stays open in `signoff/pending`: 2,682 nets are routed
+again against the goal of 2,000 set from r32, because the downsized cells' 808 nets and the base
+nets that the route rounds take up at markers are routed with the patch's. So `trp_eco` is
+SIGNOFF OPEN, not signed off, and `signoff run --release` fails on it (s25). Every one of the
+2,669 nets whose wires differ from r21 has a reason in `make eco-wires`; seven of them kept their
+wires and gained only patch rectangles that the router added beside an added or resized cell, a reason
+that rests on where the rectangles lie. The patch is still about four times the requirements'
+estimate of 100 gates and 10 flops, because the rule as written needs 14 registers and an
+oldest-of-ten choice over the age matrix in each pipe. The causes, the attempts and the runs are
+in `runs/r33_eco_area.rst` and `runs/r34_eco_margins.rst`, and release 1.1's notes say what was
+run and what was not.
 
 ## Using the repository
 
