@@ -160,8 +160,8 @@ What was run and what was not
   capacitance and ``nets_rerouted``), and ``signoff run --release`` on each revision (s23: ``trp``
   SIGNOFF PASS, ``trp_eco`` SIGNOFF FAIL). The run record *ECO area within the utilization band*
   has them.
-* CI (``.ci/run``) passed on commit 052717f in 928 s, and runs again on this release's last
-  commit.
+* CI (``.ci/run``) passed on commit 052717f in 928 s, and ``.ci/run`` in a fresh clone of commit
+  7457d65, which holds every change of this release but this line, passed in 780 s.
 * ``lock`` is not applicable in the clean clone. ``signoff lock`` passes in the working checkout.
 * Not run: a route that takes up fewer base nets at markers, which the open goal would need; the
   base revision's views (unchanged from 1.0).
