@@ -3,8 +3,9 @@
 # Each round runs in a session of its own
 # The first round routes the nets that the patch stage left without wires. A round that leaves
 # markers on nets that it routed writes its database and marker report, and the next session
-# routes again the nets of each marker and of every cell under one, globally and in detail, with
-# every other wire kept.
+# routes again the nets that each marker names, globally and in detail, with every other wire
+# kept. Only the fourth round also takes the signal nets of every cell under a marker, since that
+# takes up many base nets that no marker names (1,922 nets for 355 markers in r34).
 set round_db $::env(RESULTS_DIR)/5_2_eco_round.odb
 set round_markers $::env(RESULTS_DIR)/5_2_eco_round_markers.rpt
 set round_file $::env(RESULTS_DIR)/5_2_eco_round.txt
@@ -109,7 +110,7 @@ if {$round > 1} {
   set text [read $file]
   close $file
 
-  # Take the nets of every marker, and the signal nets of every cell under one
+  # Take the nets of every marker, and in the fourth round the signal nets of every cell under one
   set names {}
   foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
     set net [$block findNet $name]
@@ -119,28 +120,31 @@ if {$round > 1} {
   }
   set margin 500
   set boxes {}
-  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text] {
-    lappend boxes [list [expr {round($x0 * 1000) - $margin}] [expr {round($y0 * 1000) - $margin}] \
-      [expr {round($x1 * 1000) + $margin}] [expr {round($y1 * 1000) + $margin}]]
-  }
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isFiller]} {
-      continue
+  if {$round >= 4} {
+    foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text] {
+      lappend boxes [list [expr {round($x0 * 1000) - $margin}] [expr {round($y0 * 1000) - $margin}] \
+        [expr {round($x1 * 1000) + $margin}] [expr {round($y1 * 1000) + $margin}]]
     }
-    set cell [$inst getBBox]
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      if {[$cell xMax] >= $x0 && [$cell xMin] <= $x1 && [$cell yMax] >= $y0 && [$cell yMin] <= $y1} {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            dict set names [$net getName] 1
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isFiller]} {
+        continue
+      }
+      set cell [$inst getBBox]
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {[$cell xMax] >= $x0 && [$cell xMin] <= $x1 && [$cell yMax] >= $y0 && [$cell yMin] <= $y1} {
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+              dict set names [$net getName] 1
+            }
           }
+          break
         }
-        break
       }
     }
   }
+  set cells [expr {$round >= 4 ? "and of the cells under them" : "named by them"}]
 
   # Take the wires of these nets, then route them globally
   # The global router routes only nets without wires, so the wires go first.
@@ -165,7 +169,7 @@ if {$round > 1} {
     puts $file "$name\t$round"
   }
   close $file
-  puts "ECO route: round $round routes again [dict size $names] nets at the last round's markers, $guided of them on global guides"
+  puts "ECO route: round $round routes again [dict size $names] nets of the last round's markers ($cells), $guided of them on global guides"
 }
 
 # Route, and hand the markers to a fresh session

@@ -117,12 +117,13 @@ $(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.hash $(ECO_STAMPS)/patch.done
 	  $(ECO_RESULTS)/5_4_eco_swaps.txt $(ECO_RESULTS)/5_4_eco_delays.txt
 	rm -f $(ECO_RESULTS)/5_5_eco_access.txt $(ECO_RESULTS)/5_2_eco_round.odb $(ECO_RESULTS)/5_2_eco_round.txt \
 	  $(ECO_RESULTS)/5_2_eco_round_markers.rpt $(ECO_RESULTS)/5_2_route_rerouted.txt
-	@# Each session routes one round, or routes a round again after a pin without access
-	@for session in 1 2 3 4 5 6; do \
+	@# Each session routes one round, or routes a round again after a pin without access: four rounds and
+	@# their restarts fit in eight sessions
+	@for session in 1 2 3 4 5 6 7 8; do \
 	  echo "ECO route, session $$session"; \
 	  $(call eco_flow_make,$(ECO_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route_$$session && break; \
 	  test -s $(ECO_RESULTS)/5_5_eco_access.txt || test -s $(ECO_RESULTS)/5_2_eco_round.txt || exit 1; \
-	  test $$session -lt 6 || exit 1; \
+	  test $$session -lt 8 || exit 1; \
 	done
 	test -s $(ECO_RESULTS)/5_3_fillcell.odb
 	$(call eco_flow_make,$(ECO_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco
