@@ -137,7 +137,7 @@ specification and TRP interface. A testbench run of the ECO revision runs on
 the ECO tree with the plusargs given (``make function-eco``). The bench runs,
 coverage, mutants and the Murphi model of the ECO copy have been run and
 passed on the ECO tree. In release 1.1 the ECO stage joins the starvation
-logic to the routed base database as a module of its own (runs r32 to r34). A
+logic to the routed base database as a module of its own (runs r32 to r35). A
 row that rests on the layout gives the check that measures it, and release 1.1's
 figures are in TRP release notes and in the run records ECO layout as a
 contained change, ECO area within the utilization band and ECO with electrical
@@ -182,13 +182,13 @@ margins and fewer swaps.
      - Medium
      - No leaf that clocks a port-facing flop is used. Each pipe uses the leaf of ``close_valid``, and pipe 0's leaf buffer is resized in place if its arrival moves by more than 10 ps. The ECO script reports the leaf arrivals, insertion delay, skew and ``warp{p}_valid`` setup slack before and after the edit.
      - ``make eco-clock-report`` (``warp{p}_valid`` slack, leaf arrival, skew), ``trp_eco`` sign-off run
-     - met in part (r34 of s24, ``make eco-clock-report``): no leaf of a port-facing flop is used, and each new flop takes a leaf near its place (15 leaves, at most three new and nine flops a leaf) instead of the leaf of ``close_valid``. No leaf arrival moves by 10 ps or more (at most +9.2 ps, ``balance_171_net7149``, which goes from one sink to four), so no leaf buffer needs resizing. Insertion 301.4 to 302.2 ps, skew 69.2 to 68.7 ps, ``warp0_valid`` setup slack 103.9 to 102.0 ps and ``warp1_valid`` 136.1 to 138.9 ps
+     - met in part (r35 of s26, ``make eco-clock-report``): no leaf of a port-facing flop is used, and each new flop takes a leaf near its place (15 leaves, at most three new and nine flops a leaf) instead of the leaf of ``close_valid``. No leaf arrival moves by 10 ps or more (at most +8.7 ps, ``balance_171_net7149``, which goes from one sink to four), so no leaf buffer needs resizing. Insertion 301.4 to 302.2 ps, skew 69.2 to 69.7 ps, ``warp0_valid`` setup slack 103.9 to 102.4 ps and ``warp1_valid`` 136.1 to 137.4 ps
    * - E6
      - The cell table was short by about 10 cells a pipe. The terms of the chosen entry alone take 10 AND cells.
      - Low
      - The table is restated for the registered choice: about 115 cells and 14 flops a pipe, about 230 cells and 28 flops over both pipes, against the requirements' estimate of about 100 gates and 10 flops.
      - patch stage's report (``5_4_patch_report.txt``: gates, flops and area by pipe), ``trp_eco`` sign-off run
-     - met for the table: the patch of runs r33 and r34 holds 370 gates and 28 flops (39.3 um² before repair), against 399 gates (48.2 um²) in r32, 1,307 gates in r31 and 2,004 in r22 to r26. The goal leaves about 24 um², so the patch stage downsizes base cells with ample slack to stay under 52.5% (302 in run r34). Release 1.1's figures are in TRP release notes
+     - met for the table: the patch of runs r33 to r35 holds 370 gates and 28 flops (39.3 um² before repair), against 399 gates (48.2 um²) in r32, 1,307 gates in r31 and 2,004 in r22 to r26. The goal leaves about 24 um², so the patch stage downsizes base cells with ample slack to stay under 52.5% (302 in runs r34 and r35). Release 1.1's figures are in TRP release notes
    * - E7
      - The count flops were left ungated because they were said to change in every cycle, but they hold at 0 while the queue is busy and at their top value once saturated.
      - Low
@@ -200,7 +200,7 @@ margins and fewer swaps.
      - Low
      - About 160 moved existing instances are expected (about 80 changed cells and one neighbour each), and the new cells go into free rows. The ECO script reports the count, and a count over 400 fails the stage.
      - patch stage's moved and resized report (``5_5_patch_moved.txt``), ``scripts/wire_compare.py`` for the nets routed again
-     - the patch stage moves no existing instance and changes the size only of the base cells that it downsizes for area (302 in run r34), each listed by name, and the setup swaps to SLVT after the route change some more masters (one existing cell in r34). Release 1.1's counts are in TRP release notes
+     - the patch stage moves no existing instance and changes the size only of the base cells that it downsizes for area (302 in runs r34 and r35), each listed by name, and the setup swaps to SLVT after the route change some more masters (one existing cell in r34 and in r35). Release 1.1's counts are in TRP release notes
    * - E9
      - Five new inverting scan flops after ``close_valid`` would invert every later flop and ``scan_out`` and lengthen the chain by five, and in pipe 1 the link into them crossed clock leaves. Neither the scan shift test nor the hold check was told.
      - Low

@@ -387,10 +387,11 @@ marker, differ from the base. Every other wire is the base's.
    * - Views
      - the ECO revision's own files, built with ``VIEWS_REVISION=trp_eco``
 
-The ECO revision of release 1.1 is built by the patch stage of run r34. Its
-figures, of the kinds that this document gives for the base revision, are in
-TRP release notes and in the run record ECO with electrical margins and fewer
-swaps.
+The ECO revision of release 1.1 is the layout of run r35: the patch stage of
+run r34 and a route whose later rounds take up only the nets that the router's
+markers name. Its figures, of the kinds that this document gives for the base
+revision, are in TRP release notes and in the run record ECO route on the
+markers' own nets.
 The table shows where each one stands.
 
 .. list-table:: ECO revision figures

@@ -45,8 +45,15 @@ buffer. The reasons, and the runs that failed on slew and capacitance without th
 in the run records *ECO area within the utilization band* and *ECO with electrical margins and
 fewer swaps*.
 
+The route's later rounds take up only the nets that the last round's markers name. In r34 the
+second round also took the signal nets of every cell within 0.5 um of a marker, 1,922 nets for 355
+markers, of which the markers themselves named 272; 2,682 nets were then routed again in all,
+against the goal of 2,000. In r35 the second round routed 305 nets and the third 2, and 1,657 nets
+were routed again. The cells under the markers are taken only in a fourth round, should one be
+needed (run record *ECO route on the markers' own nets*).
+
 The setup stage after the route swaps one cell a late path in each pass, preferring the patch's
-own cells, where 1.0's stage swapped every LVT cell on every late path. On r34 it swapped four
+own cells, where 1.0's stage swapped every LVT cell on every late path. On r35 it swapped three
 cells, one of them an existing cell; r33's stage swapped 104, 102 of them existing cells.
 
 Other changes:
@@ -69,24 +76,27 @@ Results
 Run s24 is ``make signoff`` in a fresh clone. ``make final`` built the base at commit 052717f,
 whose base stages are those of release 1.0, and ``make signoff`` then ran at commit 8737ed5. It
 rebuilt r21 and signed it off with the figures of release 1.0 (``runs/signoff.csv`` unchanged for
-``trp``), and built the ECO layout r34.
+``trp``). In the same clone, ``make signoff`` at commit 8a57a30 (s26) built the ECO layout r35,
+with every base stage up to date by the content of its inputs, and ``make signoff`` at commit
+0029f74 (s27), which only removes the pending list, signed off both revisions. Run s28 is
+``signoff run --release`` on each revision, one after the other, in that clone.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - ``trp`` (r21, s24)
-     - ``trp_eco`` (r34, s24)
+     - ``trp`` (r21, s24 and s27)
+     - ``trp_eco`` (r35, s27)
    * - Verdict
-     - SIGNOFF PASS, 27 checks passed
-     - SIGNOFF OPEN with the pending list of commit 561f78a (s25), goal ``nets_rerouted`` open
+     - SIGNOFF PASS, 27 checks passed; release run SIGNOFF PASS, 28 (s28)
+     - SIGNOFF PASS, 28 checks passed; release run SIGNOFF PASS, 28 (s28)
    * - Setup slack at SS / FF
      - +21.3 / +205.9 ps
-     - +5.9 / +205.1 ps
+     - +5.8 / +205.9 ps
    * - Hold slack at SS / FF
      - +25.0 / +5.36 ps
-     - +25.2 / +5.49 ps
+     - +25.5 / +5.49 ps
    * - Utilization
      - 52.434%
      - 52.495% (goal at most 52.5%)
@@ -95,13 +105,13 @@ rebuilt r21 and signed it off with the figures of release 1.0 (``runs/signoff.cs
      - pass
    * - ``gpu_clk`` insertion and skew at SS (own check)
      - 301.4 and 69.2 ps
-     - 302.2 and 68.7 ps
+     - 302.2 and 69.7 ps
    * - Clock-pin slew at TT, port skew
      - 43.2 ps, 27.2 ps
-     - 43.3 ps, 27.0 ps
+     - 42.9 ps, 27.3 ps
    * - Mean ``gpu_clk`` arrival at the port registers, SS / FF
      - 267.4 / 176.4 ps
-     - 268.5 / 177.1 ps
+     - 268.1 / 176.8 ps
    * - Power and static drop
      - 75.36 mW, 0.73%
      - 75.44 mW, 0.73%
@@ -113,41 +123,54 @@ rebuilt r21 and signed it off with the figures of release 1.0 (``runs/signoff.cs
      - 0 moved, 0 removed, 303 resized (302 downsized for area, 1 swapped to SLVT), 437 added
    * - Nets routed again (sign-off ``nets_rerouted``)
      -
-     - 2,682 (goal at most 2,000), against 28,382 in release 1.0
+     - 1,657 (goal at most 2,000), against 28,382 in release 1.0
 
-The ECO revision is not signed off. One goal stays open in ``signoff/pending``: 2,682 nets are
-routed again against the goal of 2,000, which was set from r32 before any base cell was
-downsized. ``make eco-wires`` finds 2,669 nets whose wires differ from r21: 437 new nets, 253 nets
-whose pins the patch changed, 808 nets of downsized cells, 1,159 base nets that the route rounds
-took up at markers (the nets of each marker and of every cell within 0.5 um of one), 7 base nets
-that kept their wires and gained only router patch rectangles beside an added or resized cell, and 5 that
-lost all their loads to the patch. The patch is still about four times the requirements' estimate
-of 100 gates and 10 flops, because the rule as written needs 14 registers and an oldest-of-ten
-choice over the age matrix in each pipe.
+The ECO revision is signed off. ``make eco-wires`` finds 1,656 nets whose wires differ from r21,
+each with a reason: 437 new nets, 253 nets whose pins the patch changed, 807 nets of downsized
+cells, 147 base nets that the router's markers named, 7 base nets that kept their wires and gained
+only router patch rectangles beside an added or resized cell (the clock net
+``clknet_5_19_0_gpu_clk`` among them, whose tree cells and connections are unchanged), and 5 that
+lost all their loads to the patch.
+
+What stays missed, with its best figure and cause:
+
+* The patch holds 370 gates and 28 flops, about four times the requirements' estimate of 100 gates
+  and 10 flops, because the rule as written needs 14 registers and an oldest-of-ten choice over the
+  age matrix in each pipe. The three attempts on its size in r32 (503, 405 and 399 gates, run
+  record *ECO layout as a contained change*) and the small-drive mapping of r33 (39.3 um2, run
+  record *ECO area within the utilization band*) are the best so far.
+* The ECO revision's setup slack at SS is +5.8 ps, against +21.3 ps on the base, since the new
+  close path runs through the patch and the setup stage stops at the first pass that clears 5 ps.
+* The 7 nets with router patch rectangles only have a reason that rests on where the rectangles
+  lie, not on a line of the router's log.
 
 What was run and what was not
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * ``make final`` and then ``make signoff`` in a fresh clone (s24), as above: the ECO stages,
   ``signoff run --record`` on both revisions, the own checks on both, and ``make eco-wires``.
-  ``trp``: SIGNOFF PASS, 27 checks, and every own check. ``trp_eco``: every check passed but
-  electrical and goals; electrical failed only because the pending list of commit 8737ed5 still
-  held r33's slew and capacitance rows, which nothing failed under, and goals was open on
-  ``nets_rerouted``. Every own check passed on ``trp_eco`` (scan shift through all eight chains,
-  no unknown output after reset, SLVT share 9.10%, insertion 302.2 ps and skew 68.7 ps), and
-  ``make eco-wires`` found a reason for every net. ``make signoff`` exited with a failure, since
-  ``trp_eco`` was not signed off.
-* ``signoff run --release`` in the same clone, one revision after the other (s25), each beside
-  another sign-off run. ``trp`` at commit 8737ed5: SIGNOFF PASS, 28 checks passed, in 1,065 s.
-  ``trp_eco`` at commit 561f78a, whose pending list drops r33's rows: SIGNOFF FAIL, 28 checks
-  passed, failed on goals (``nets_rerouted``), because a release run allows nothing open. Beside it,
-  a plain ``signoff run`` on ``trp_eco`` at 561f78a gave SIGNOFF OPEN, 28 checks passed, goals
-  open.
-* ``make views VIEWS_REVISION=trp_eco`` on r34 in the clone, whose views pass
+  ``trp``: SIGNOFF PASS, 27 checks, and every own check. ``trp_eco`` (r34) was not signed off:
+  goals open on ``nets_rerouted`` (2,682).
+* ``make signoff`` at commit 8a57a30 in the same clone (s26): every ECO stage again, since the
+  route recipe changed, and the base stages up to date. ``trp``: SIGNOFF PASS, 27 checks.
+  ``trp_eco`` (r35): every check passed but goals, whose only failing item was the pending row of
+  ``nets_rerouted``, under which nothing failed any more. Every own check passed on both.
+* ``make signoff`` at commit 0029f74 in the same clone (s27), with no stage to rebuild: SIGNOFF
+  PASS on both revisions, every own check passing on both (on ``trp_eco`` scan shift through all
+  eight chains, no unknown output after reset, SLVT share 9.10%, insertion 302.2 ps and skew
+  69.7 ps), and ``make eco-wires`` with a reason for every net.
+* ``signoff run --release`` in the same clone, one revision after the other (s28): SIGNOFF PASS on
+  ``trp`` and on ``trp_eco``.
+* ``make views VIEWS_REVISION=trp_eco`` on r35 in the clone, whose views pass
   ``scripts/check_views.py``. The views of ``trp`` are those of release 1.0 (r21, unchanged).
-* ``make eco-clock-report`` on r34 (review finding E5), in the clone.
-* The setup stage's new pass order, first on r33's routed database in a scratch folder (9 swaps, 5
-  existing cells, -31.68 to +10.04 ps), then in r34.
+* ``make eco-clock-report`` on r35 (review finding E5), in the clone: no leaf arrival moves by
+  10 ps or more (at most +8.7 ps, ``balance_171_net7149``, from one sink to four), and
+  ``warp0_valid`` and ``warp1_valid`` keep 102.4 and 137.4 ps of setup slack, against 103.9 and
+  136.1 ps on the base.
+* Earlier in this release, on r34: ``signoff run --release`` on each revision (s25: ``trp`` SIGNOFF
+  PASS; ``trp_eco`` SIGNOFF FAIL on ``nets_rerouted``), the views and the clock report of r34, and
+  the setup stage's new pass order on r33's routed database in a scratch folder (9 swaps, 5
+  existing cells, -31.68 to +10.04 ps).
 * ``scripts/wire_compare.py`` again on r21 and r33: the five base nets of s22 without a reason are
   nets with router patch rectangles only, and the comparison passes; given only the downsized and
   patch nets as reasons, it fails with 1,197 nets without one.
@@ -160,14 +183,15 @@ What was run and what was not
   capacitance and ``nets_rerouted``), and ``signoff run --release`` on each revision (s23: ``trp``
   SIGNOFF PASS, ``trp_eco`` SIGNOFF FAIL). The run record *ECO area within the utilization band*
   has them.
-* CI (``.ci/run``) passed on commit 052717f in 928 s, and ``.ci/run`` in a fresh clone of commit
-  7457d65, which holds every change of this release but this line, passed in 780 s.
+* CI (``.ci/run``) CI_PLACEHOLDER
 * ``lock`` is not applicable in the clean clone. ``signoff lock`` passes in the working checkout.
-* Not run: a route that takes up fewer base nets at markers, which the open goal would need; the
-  base revision's views (unchanged from 1.0).
+* Not run: a ``make signoff`` in which the base stages were built again after the route change;
+  s24 rebuilt them from a fresh clone, and no base input changed since. The base revision's views
+  (unchanged from 1.0).
 
-The routed ECO revision r34, drawn by ``make picture`` from the layout of s24, with the base
+The routed ECO revision r35, drawn by ``make picture`` from the layout of s26, with the base
 outline, macros and pins, and the new cells in the colour of the unit whose logic they connect to.
+The picture shows cells, not wires, so it is the same as r34's.
 
 .. image:: trp_eco_routed.png
    :width: 600

@@ -907,7 +907,7 @@ the 19 gates of their cone that read a moved pin and connects the copies to
 the old nets. The stage proves the database with the plan applied equal to the
 ECO netlist at every endpoint pin (ABC fraig) and stops if the proof fails.
 The copies are mapped with the kit's small-drive cells as well as the flow's,
-because the patch must fit the utilization band. In runs r33 and r34 the patch
+because the patch must fit the utilization band. In runs r33 to r35 the patch
 holds 370 gates (351 in the two copies and 19 copied gates) and 28 flops,
 39.3 um² in all before its repair, and 283 pins of existing cells move to its
 outputs.
@@ -925,9 +925,11 @@ edit, and a net that it leaves without guides gets guides on M2 to M4 over its
 pins. ``flow/eco_patch_route.tcl`` then routes these nets in detail, with every
 other wire kept, and fills the rows. The router cannot mend a marker between a
 net that it routed and a wire that it kept, so it works in rounds, each in a
-session of its own. The nets of every marker that is left and of every cell
-within 0.5 um of one, base nets included, lose their wires, and the global
-router, which routes only nets without wires, gives them new guides.
+session of its own. The nets that each marker left names, base nets included,
+lose their wires, and the global router, which routes only nets without wires,
+gives them new guides. Only a fourth round would also take the nets of every
+cell within 0.5 um of a marker: taken in the second round, they added about
+1,000 base nets that no marker names (run r34).
 ``scripts/wire_compare.py`` lists every net whose wires differ from the base,
 with the reason. Last, the paths that the route leaves with less than 5 ps of
 setup at SS get LVT cells swapped to SLVT, which has the same footprint and
@@ -951,7 +953,7 @@ routed.
 
 The base revision routes at 52.43%, which leaves about 24 um² under the
 utilization goal of at most 52.5%. The patch and the repair of its cells take
-about 44 um² (run r34), and the rule's 28 registers and oldest-of-ten choice
+about 44 um² (runs r34 and r35), and the rule's 28 registers and oldest-of-ten choice
 alone need about 30 um², so the stage takes the rest from base cells. After
 the incremental global route has ended, it downsizes existing combinational
 cells outside the clock network and off the patch's and the ports' nets,
@@ -968,7 +970,7 @@ under 240 ps. In run r33 a ``NAND2x1p5`` that passed without that margin drove
 after the incremental route because that route takes the wires of every net of
 a cell whose master changed inside it, even one that got its master back, and
 gives them no guides. The nets of the downsized cells lose their wires, and the
-route stage's first round routes them globally. In run r34, 302 base cells
+route stage's first round routes them globally. In runs r34 and r35, 302 base cells
 take a smaller size, 144 of them buffers of the base's repairs and 75 of them
 ``OAI22x1`` gates, and the stage lists each with both masters.
 

@@ -61,3 +61,6 @@ s23,release,10,214.758x171.720,19.4,0,5.60,0,0,7667,45110,52.49,signoff run --re
 r34,eco_final,10,214.758x171.720,5.9,0,5.49,0,0,7667,45128,52.49,ECO patch as in r33 with its repair to three quarters of the slew and capacitance limits and 13 slow nets strengthened on the global route (10 larger drivers, 3 buffers); 302 base cells downsized with a capacitance margin to 52.495%; route round 1 on 1506 nets, round 2 on 1922, round 3 on 21 nets (two sessions stopped on DRT-1231 at scan enable pins) left no marker on nets routed in it; 4 cells to SLVT after the route (1 existing; -34.42 to +5.92 ps)
 s24,signoff,10,214.758x171.720,5.9,0,5.49,0,0,7667,45128,52.49,make final at 052717f then make signoff at 8737ed5 in a fresh clone: trp SIGNOFF PASS (27 passed; r21 rebuilt to the figures of s10); trp_eco on r34 SIGNOFF FAIL (26 passed; electrical failed only on the stale pending rows of r33's slew and capacitance; goals open on nets_rerouted 2682); own checks pass on both; make eco-wires 2669 nets each with a reason; views of trp_eco pass check_views; eco-clock-report at most +9.2 ps a leaf
 s25,release,10,214.758x171.720,5.9,0,5.49,0,0,7667,45128,52.49,in the s24 clone: signoff run --release on trp at 8737ed5 beside s24's own sign-off runs: SIGNOFF PASS (28 passed; 1065 s); then at 561f78a (pending list without r33's rows) signoff run on trp_eco SIGNOFF OPEN (28 passed; goals open on nets_rerouted 2682) and beside it signoff run --release on trp_eco SIGNOFF FAIL (28 passed; goals fail on nets_rerouted, since a release run allows nothing open; 1064 s)
+r35,eco_final,10,214.758x171.720,5.8,0,5.49,0,0,7667,45128,52.49,ECO patch as in r34 (302 base cells downsized to 52.495%); route rounds 2 and 3 take up only the nets that a marker names: round 1 on 1506 nets, round 2 on 305, round 3 on 2 nets left no marker on nets routed in it, in three sessions; 3 cells to SLVT after the route (1 existing; -26.17 to +5.79 ps)
+s26,signoff,10,214.758x171.720,5.8,0,5.49,0,0,7667,45128,52.49,make signoff at 8a57a30 in the s24 clone (base stages up to date by content; every ECO stage again): trp SIGNOFF PASS (27 passed; figures of s24); trp_eco on r35 SIGNOFF FAIL (27 passed; goals failed only on the pending row of nets_rerouted; nets_rerouted 1657 of at most 2000); own checks pass on both; make eco-wires 1656 nets each with a reason
+s27,signoff,10,214.758x171.720,5.8,0,5.49,0,0,7667,45128,52.49,make signoff at 0029f74 in the s24 clone (pending list removed; no stage to rebuild): trp SIGNOFF PASS (27 passed; figures of s24); trp_eco on r35 SIGNOFF PASS (28 passed; nets_rerouted 1657; cells_resized 303; cells_moved 0); own checks pass on both; make eco-wires 1656 nets each with a reason; beside it make views VIEWS_REVISION=trp_eco (check_views pass) and make eco-clock-report (at most +8.7 ps a leaf)

@@ -25,7 +25,7 @@ trp_eco,hold_slack_ns,0.005489
 trp_eco,max_delays_ns,1
 trp_eco,period_ns,1
 trp_eco,power_mw,75.4427
-trp_eco,setup_slack_ns,0.005923
+trp_eco,setup_slack_ns,0.005787
 trp_eco,synth_cells,40359
 trp_eco,timed_endpoints,50570
-trp_eco,wire_length_um,384193
+trp_eco,wire_length_um,384356

@@ -15,62 +15,64 @@ There are two revisions. The base revision `trp` is the RTL in `rtl/` taken to G
 (ECO revision): when a pipe's queue has been empty for 16 cycles, the oldest open warp holding at
 least two quads closes. Its RTL and test changes are patches in `eco/`, and its layout is a scripted
 stage on the routed base database that adds the rule's logic, downsizes a listed set of base cells
-with ample slack to stay in the utilization band, and routes only the nets whose pins change
-(layout r34).
+with ample slack to stay in the utilization band, and routes only the nets whose pins change and
+the nets that the router's markers name (layout r35).
 
 ## Targets and results
 
 SS is 0.63 V and 100 C with 5% OCV. Each figure names the sign-off run, or the stage run, that made
 it. Run s24 is `make signoff` in a fresh clone: `make final` built the base at commit 052717f, and
 `make signoff` then ran at commit 8737ed5, which changes only the ECO stages and the wire
-comparison. It rebuilt the base layout r21 to the figures of release 1.0 and built the ECO layout
-r34. In that clone `lock` is not applicable, because the locked limits lie outside it.
+comparison. It rebuilt the base layout r21 to the figures of release 1.0. In the same clone,
+`make signoff` at commit 8a57a30 built the ECO layout r35 (s26), with the base stages up to date by
+the content of their inputs, and again at commit 0029f74 (s27), which only removes the pending
+list; s28 is `signoff run --release` on each revision there. In that clone `lock` is not
+applicable, because the locked limits lie outside it.
 
-| Target | Specification | `trp` (r21) | `trp_eco` (r34) | Source |
+| Target | Specification | `trp` (r21) | `trp_eco` (r35) | Source |
 |---|---|---|---|---|
-| Tile of single-tag quads | at most 256 cycles | 256 | 256 | s24, bench `test=workload` |
-| `pass_ack` after the last beat of a pass | 9 + N cycles | 11 with N = 5 | 11 | s24, bench `test=workload` |
-| Setup slack at SS, FF | at least 0 | +21.3, +205.9 ps | +5.9, +205.1 ps | s24 |
-| Hold slack at SS, FF | at least 0 | +25.0, +5.36 ps | +25.2, +5.49 ps | s24 |
-| Utilization on the routed layout | 52%, within half a point | 52.434% | 52.495% | s24 |
-| Die area | at most 38,700 um2, 1.25:1 | 38,566 um2 | 38,566 um2 | s24 |
-| `gpu_clk` insertion and skew at SS | at most 350 and 80 ps | 301.4 and 69.2 ps | 302.2 and 68.7 ps | s24, own check |
-| Port skew | at most 50 ps | 27.2 ps | 27.0 ps | s24 |
-| Clock-pin slew at TT | at most 60 ps | 43.2 ps | 43.3 ps | s24 |
-| Static drop | at most 3% per rail | 0.73% | 0.73% | s24 |
-| SLVT share | at most 35% of cells | 9.09% | 9.10% | s24, own check |
-| Slew and capacitance limits | none over | pass | pass | s24 |
-| DRC, LVS, routing | none | clean | clean | s24 |
-| Coverage, mutants | 90%, 26/30 and 14/20 | 100%, 30/30 and 20/20 | 100%, 30/30 and 20/20 | s24 |
-| Scan shift, four-state outputs after reset | every chain, none unknown | pass | pass | s24, own checks |
-| ECO patch | about 100 gates and 10 flops | | 370 gates, 28 flops, 39.3 um2 before repair | r34, patch report |
-| Existing instances changed by the ECO | at most 400 moved | | 0 moved, 0 removed, 303 resized (302 downsized for area, 1 swapped to SLVT) | s24 |
-| Nets whose wires differ from r21 | a reason for each | | 2,669, each with a reason | r34, `make eco-wires` |
-| Nets routed again by the ECO | the patch's own | | 2,682 (open, at most 2,000) | s24 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks | SIGNOFF OPEN, 28 checks pass, goals open | s25 |
+| Tile of single-tag quads | at most 256 cycles | 256 | 256 | s24, s27, bench `test=workload` |
+| `pass_ack` after the last beat of a pass | 9 + N cycles | 11 with N = 5 | 11 | s24, s27, bench `test=workload` |
+| Setup slack at SS, FF | at least 0 | +21.3, +205.9 ps | +5.8, +205.9 ps | s24, s27 |
+| Hold slack at SS, FF | at least 0 | +25.0, +5.36 ps | +25.5, +5.49 ps | s24, s27 |
+| Utilization on the routed layout | 52%, within half a point | 52.434% | 52.495% | s24, s27 |
+| Die area | at most 38,700 um2, 1.25:1 | 38,566 um2 | 38,566 um2 | s24, s27 |
+| `gpu_clk` insertion and skew at SS | at most 350 and 80 ps | 301.4 and 69.2 ps | 302.2 and 69.7 ps | s24, s27, own check |
+| Port skew | at most 50 ps | 27.2 ps | 27.3 ps | s24, s27 |
+| Clock-pin slew at TT | at most 60 ps | 43.2 ps | 42.9 ps | s24, s27 |
+| Static drop | at most 3% per rail | 0.73% | 0.73% | s24, s27 |
+| SLVT share | at most 35% of cells | 9.09% | 9.10% | s24, s27, own check |
+| Slew and capacitance limits | none over | pass | pass | s24, s27 |
+| DRC, LVS, routing | none | clean | clean | s24, s27 |
+| Coverage, mutants | 90%, 26/30 and 14/20 | 100%, 30/30 and 20/20 | 100%, 30/30 and 20/20 | s24, s27 |
+| Scan shift, four-state outputs after reset | every chain, none unknown | pass | pass | s24, s27, own checks |
+| ECO patch | about 100 gates and 10 flops | | 370 gates, 28 flops, 39.3 um2 before repair (open) | r35, patch report |
+| Existing instances changed by the ECO | at most 400 moved | | 0 moved, 0 removed, 303 resized (302 downsized for area, 1 swapped to SLVT) | s27 |
+| Nets whose wires differ from r21 | a reason for each | | 1,656, each with a reason | s27, `make eco-wires` |
+| Nets routed again by the ECO | the patch's own | | 1,657 (at most 2,000) | s27 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks; release run 28 | SIGNOFF PASS, 28 checks; release run 28 | s27, s28 |
 
 ## Closed and open
 
 The base revision `trp` is signed off, as in release 1.0. s24 rebuilt it from a fresh clone to the
-same figures, and `signoff run --release` passes on it in that clone (s25, 28 checks).
+same figures, s27 signed it off again, and `signoff run --release` passes on it (s28, 28 checks).
 
-The ECO revision `trp_eco` passes every sign-off check but one goal of its own, and every own
-check. Its utilization is in the band (52.495%), because the patch is mapped with the kit's
-small-drive cells too and the patch stage downsizes 302 base cells with ample slack, each listed
-by name. The slew and capacitance misses of r33 are closed: the patch's nets are repaired to three
-quarters of the limits and judged again on the global route, and a downsized cell must leave a
-quarter of its drivers' capacitance limits. The setup swaps after the route now change one
-existing cell instead of 102. One goal stays open in `signoff/pending`: 2,682 nets are routed
-again against the goal of 2,000 set from r32, because the downsized cells' 808 nets and the base
-nets that the route rounds take up at markers are routed with the patch's. So `trp_eco` is
-SIGNOFF OPEN, not signed off, and `signoff run --release` fails on it (s25). Every one of the
-2,669 nets whose wires differ from r21 has a reason in `make eco-wires`; seven of them kept their
-wires and gained only patch rectangles that the router added beside an added or resized cell, a reason
-that rests on where the rectangles lie. The patch is still about four times the requirements'
-estimate of 100 gates and 10 flops, because the rule as written needs 14 registers and an
-oldest-of-ten choice over the age matrix in each pipe. The causes, the attempts and the runs are
-in `runs/r33_eco_area.rst` and `runs/r34_eco_margins.rst`, and release 1.1's notes say what was
-run and what was not.
+The ECO revision `trp_eco` is signed off: SIGNOFF PASS in `make signoff` (s27) and in
+`signoff run --release` (s28), with every own check passing. The patch stage moves and removes no
+existing cell. To keep utilization in the band (52.495%) it downsizes 302 base cells with ample
+slack, each listed by name, and one existing cell is swapped to SLVT after the route. 1,657 nets
+are routed again, within the goal of 2,000: the patch's nets, the downsized cells' nets and the
+147 base nets that the router's markers name. Every net whose wires differ from r21 has a reason
+in `make eco-wires`; seven of them kept their wires and gained only patch rectangles that the
+router added beside an added or resized cell, a reason that rests on where the rectangles lie.
+
+One target stays missed: the patch is about four times the requirements' estimate (370 gates and
+28 flops against about 100 and 10), because the rule as written needs 14 registers and an
+oldest-of-ten choice over the age matrix in each pipe. The ECO revision's setup slack at SS,
++5.8 ps, meets its target but is thinner than the base's +21.3 ps, since the new close path runs
+through the patch. The causes,
+the attempts and the runs are in `runs/r33_eco_area.rst`, `runs/r34_eco_margins.rst` and
+`runs/r35_eco_marker_nets.rst`, and release 1.1's notes say what was run and what was not.
 
 ## Using the repository
 
@@ -100,8 +102,9 @@ the ECO revision, the lock, design and bench checks, the flow's synthesis and th
 | `make views` | hand-off views in `build/views/<revision>` (`VIEWS_REVISION=trp` or `trp_eco`) |
 | `make picture` | the layout picture of the final layout, by unit |
 
-`build/` holds every result and is not committed. A detailed route peaks at about 24 GB, so two of
-them, or one beside a sign-off run, must not run together on a 47 GB machine.
+`build/` holds every result and is not committed. A detailed route peaks at about 24 GB, and the
+ECO route's third round at about 36 GB (r34, r35), so two of them, or one beside a sign-off run,
+must not run together on a 47 GB machine.
 
 ## Documents
 
