@@ -90,7 +90,7 @@ with every base stage up to date by the content of its inputs, and ``make signof
      - ``trp_eco`` (r35, s27)
    * - Verdict
      - SIGNOFF PASS, 27 checks passed; release run SIGNOFF PASS, 28 (s28)
-     - SIGNOFF PASS, 28 checks passed; release run SIGNOFF PASS, 28 (s28)
+     - SIGNOFF PASS, 28 checks passed; release run SIGNOFF PASS, 29 (s28)
    * - Setup slack at SS / FF
      - +21.3 / +205.9 ps
      - +5.8 / +205.9 ps
@@ -159,8 +159,11 @@ What was run and what was not
   PASS on both revisions, every own check passing on both (on ``trp_eco`` scan shift through all
   eight chains, no unknown output after reset, SLVT share 9.10%, insertion 302.2 ps and skew
   69.7 ps), and ``make eco-wires`` with a reason for every net.
-* ``signoff run --release`` in the same clone, one revision after the other (s28): SIGNOFF PASS on
-  ``trp`` and on ``trp_eco``.
+* ``signoff run --release`` in the same clone at commit 0029f74, one revision after the other
+  (s28): ``trp`` SIGNOFF PASS, 28 checks passed, in about 10 minutes; ``trp_eco`` SIGNOFF PASS,
+  29 checks passed, in about 11 minutes. A first release run on ``trp``, started beside s27 and
+  the views, was stopped by the kernel for lack of memory after its macros check, and was run
+  again alone.
 * ``make views VIEWS_REVISION=trp_eco`` on r35 in the clone, whose views pass
   ``scripts/check_views.py``. The views of ``trp`` are those of release 1.0 (r21, unchanged).
 * ``make eco-clock-report`` on r35 (review finding E5), in the clone: no leaf arrival moves by

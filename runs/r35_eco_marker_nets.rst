@@ -119,3 +119,8 @@ at 102.4 and 137.4 ps of setup slack, against 103.9 and 136.1 ps before. A ``sig
 --release`` on ``trp`` started beside ``s27`` and the views was stopped by the kernel for lack of
 memory after its macros check (a ``python3`` of 7.2 GB was killed), so two sign-off runs and the
 views do not fit beside each other on this machine; the release runs of ``s28`` ran one at a time.
+
+Release run ``s28``, in the same clone at commit ``0029f74``, one revision after the other::
+
+  SIGNOFF PASS trp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS trp_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults

@@ -64,3 +64,4 @@ s25,release,10,214.758x171.720,5.9,0,5.49,0,0,7667,45128,52.49,in the s24 clone:
 r35,eco_final,10,214.758x171.720,5.8,0,5.49,0,0,7667,45128,52.49,ECO patch as in r34 (302 base cells downsized to 52.495%); route rounds 2 and 3 take up only the nets that a marker names: round 1 on 1506 nets, round 2 on 305, round 3 on 2 nets left no marker on nets routed in it, in three sessions; 3 cells to SLVT after the route (1 existing; -26.17 to +5.79 ps)
 s26,signoff,10,214.758x171.720,5.8,0,5.49,0,0,7667,45128,52.49,make signoff at 8a57a30 in the s24 clone (base stages up to date by content; every ECO stage again): trp SIGNOFF PASS (27 passed; figures of s24); trp_eco on r35 SIGNOFF FAIL (27 passed; goals failed only on the pending row of nets_rerouted; nets_rerouted 1657 of at most 2000); own checks pass on both; make eco-wires 1656 nets each with a reason
 s27,signoff,10,214.758x171.720,5.8,0,5.49,0,0,7667,45128,52.49,make signoff at 0029f74 in the s24 clone (pending list removed; no stage to rebuild): trp SIGNOFF PASS (27 passed; figures of s24); trp_eco on r35 SIGNOFF PASS (28 passed; nets_rerouted 1657; cells_resized 303; cells_moved 0); own checks pass on both; make eco-wires 1656 nets each with a reason; beside it make views VIEWS_REVISION=trp_eco (check_views pass) and make eco-clock-report (at most +8.7 ps a leaf)
+s28,release,10,214.758x171.720,5.8,0,5.49,0,0,7667,45128,52.49,in the s24 clone at 0029f74: signoff run --release on trp SIGNOFF PASS (28 passed; 608 s) then on trp_eco (r35) SIGNOFF PASS (29 passed; 671 s); a first release run on trp beside s27 and make views was killed by the kernel for lack of memory after its macros check

@@ -50,7 +50,7 @@ applicable, because the locked limits lie outside it.
 | Existing instances changed by the ECO | at most 400 moved | | 0 moved, 0 removed, 303 resized (302 downsized for area, 1 swapped to SLVT) | s27 |
 | Nets whose wires differ from r21 | a reason for each | | 1,656, each with a reason | s27, `make eco-wires` |
 | Nets routed again by the ECO | the patch's own | | 1,657 (at most 2,000) | s27 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks; release run 28 | SIGNOFF PASS, 28 checks; release run 28 | s27, s28 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks; release run 28 | SIGNOFF PASS, 28 checks; release run 29 | s27, s28 |
 
 ## Closed and open
 
@@ -70,9 +70,9 @@ One target stays missed: the patch is about four times the requirements' estimat
 28 flops against about 100 and 10), because the rule as written needs 14 registers and an
 oldest-of-ten choice over the age matrix in each pipe. The ECO revision's setup slack at SS,
 +5.8 ps, meets its target but is thinner than the base's +21.3 ps, since the new close path runs
-through the patch. The causes,
-the attempts and the runs are in `runs/r33_eco_area.rst`, `runs/r34_eco_margins.rst` and
-`runs/r35_eco_marker_nets.rst`, and release 1.1's notes say what was run and what was not.
+through the patch. The causes, the attempts and the runs are in `runs/r32_eco_contained.rst`,
+`runs/r33_eco_area.rst`, `runs/r34_eco_margins.rst` and `runs/r35_eco_marker_nets.rst`, and
+release 1.1's notes say what was run and what was not.
 
 ## Using the repository
 
@@ -104,7 +104,8 @@ the ECO revision, the lock, design and bench checks, the flow's synthesis and th
 
 `build/` holds every result and is not committed. A detailed route peaks at about 24 GB, and the
 ECO route's third round at about 36 GB (r34, r35), so two of them, or one beside a sign-off run,
-must not run together on a 47 GB machine.
+must not run together on a 47 GB machine. Two sign-off runs beside `make views` ran out of memory
+there (s27).
 
 ## Documents
 
