@@ -186,15 +186,18 @@ What was run and what was not
   capacitance and ``nets_rerouted``), and ``signoff run --release`` on each revision (s23: ``trp``
   SIGNOFF PASS, ``trp_eco`` SIGNOFF FAIL). The run record *ECO area within the utilization band*
   has them.
-* CI (``.ci/run``) CI_PLACEHOLDER
+* CI (``.ci/run``) passed on commit e3d55c0 in 827 s, and ``.ci/run`` in a fresh clone of commit
+  29b7433, which holds every change of this release but the last lines of these notes, passed in
+  1,051 s.
 * ``lock`` is not applicable in the clean clone. ``signoff lock`` passes in the working checkout.
 * Not run: a ``make signoff`` in which the base stages were built again after the route change;
   s24 rebuilt them from a fresh clone, and no base input changed since. The base revision's views
   (unchanged from 1.0).
 
-The routed ECO revision r35, drawn by ``make picture`` from the layout of s26, with the base
-outline, macros and pins, and the new cells in the colour of the unit whose logic they connect to.
-The picture shows cells, not wires, so it is the same as r34's.
+The routed ECO revision r35, drawn by ``scripts/layout_picture.sh`` (which ``make picture`` runs)
+from the layout of s26, with the base outline, macros and pins, and the new cells in the colour of
+the unit whose logic they connect to. The picture shows cells, not wires, so it is the same as
+r34's.
 
 .. image:: trp_eco_routed.png
    :width: 600
