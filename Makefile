@@ -21,6 +21,7 @@ help:
 	@echo "make signoff   both revisions to GDS, every sign-off check and the own checks on each"
 	@echo "make own-checks  scan shift, unknown outputs after reset, SLVT share, ECO room, insertion delay and skew"
 	@echo "make eco-wires  the nets whose wires differ between the two revisions, each with its reason"
+	@echo "make ring-report  where the ring-side cells lie and the per-pipe figures of the base layout"
 	@echo "make views     hand-off views of the final layout: LEF, Liberty at SS and FF, netlists, SPEF, SDC"
 
 # Function checks

@@ -1,6 +1,51 @@
 TRP release notes
 =================
 
+After 1.1: ring-side placement study, no release
+------------------------------------------------
+
+No release follows 1.1. A floorplan change was studied and not taken, so release 1.1 (commit
+``e1f419b``) stays the released design of both revisions, with layout ``r21`` under ``trp`` and
+``r35`` under ``trp_eco``. The flow's inputs are those of 1.1 byte for byte, so ``make signoff``
+rebuilds 1.1 to its figures.
+
+The routed picture of ``r21`` shows the event counters, their hold register and the ring-side copy
+as a block in pipe 1's half, between pipe 1's scanner and bin table, where the specification's
+floorplan section described the two pipes as mirror images. Run ``r36`` measured it: 4,481 cells
+and 798 um² of both pipes lie in pipe 1's half, but pipe 1 does not pay in timing; routed, its
+scanner to bin table setup slack at SS is +68.3 ps against pipe 0's +39.2 ps, set by the clock
+latencies. Three trials placed the cells by a floorplan script on ``r21``'s netlist and floorplan,
+judged at placement and global route (``r37`` to ``r39``):
+
+==========================  =============  =============  ===============  ==============
+Global route                r21            r37 (gaps)     r38 (spread)     r39 (slices)
+==========================  =============  =============  ===============  ==============
+Wire                        467,478 um     503,893 um     not routed       470,220 um
+Worst setup (flow)          +8.04 ps       +3.35 ps                        +12.74 ps
+Worst hold (flow)           +8.93 ps       +9.00 ps                        +9.00 ps
+Overflow                    0              0                               0
+Scanner to bin table setup  +63.1 / +77.7  +46.8 / +75.3  +122.9 / +125.6  +64.1 / +102.7
+==========================  =============  =============  ===============  ==============
+
+The last row is the scanner to bin table setup slack at SS in ps, pipe 0 / pipe 1, at the global
+route (``r38`` at placement). None met the bar of no worse wire length, setup, hold and overflow
+than ``r21`` with pipe 1's figures coming to pipe 0's: ``r39``, the best, has 0.59% more wire and leaves pipe 1 further ahead.
+
+What changed:
+
+* ``doc/spec.rst``, Floorplan: the logic is not a mirror image in ``r21``; a new subsection,
+  Ring-side cells, says where these cells lie, what they cost and what the trials found.
+* ``scripts/ring_groups.tcl`` and ``scripts/ring_report.tcl``, with ``make ring-report``: the
+  query that finds the ring-side cells and the per-pipe figures of a placed, globally routed or
+  routed database. They change no result of the flow.
+* The trials' placement scripts are kept at commit ``ca32da8``, not in the flow.
+
+What was run and what was not: ``r36``'s figures on the databases of ``r21`` rebuilt by ``s24``
+and sign-off's extraction of it; the three trials through placement, ``r37`` and ``r39`` through the
+global route; the floorplan check's section for the trials on ``r39``, on ``r21`` and on a changed
+copy of ``r39`` (it failed on both, as it should). No trial was routed in detail or signed off, no
+ECO revision was built on a trial, and no sign-off run was made, since no design input changed.
+
 Release 1.1
 -----------
 

@@ -366,8 +366,10 @@ Floorplan
 ---------
 
 The outline is rectangular at 1.25:1, wider east-west. Pipe 0 is the north
-half and pipe 1 the south half, mirror images about the horizontal center
-line.
+half and pipe 1 the south half. Their macros, pin spans and power grid are
+mirror images about the horizontal center line; their logic is placed by the
+tool, and the layout ``r21`` of both revisions is not a mirror image in it (see
+Ring-side cells below).
 
 * The tag macros of pipe 0 form a row along the north edge, and those of
   pipe 1 along the south edge, from about 15 um east of the west edge. They
@@ -382,10 +384,49 @@ line.
 * The center band holds both pipes' logic along the data flow. The input
   registers are at the west end, each scanner under its tag row, the bin
   tables east of center, and queue control and output stages at the east end.
-  The ring node sits at the south edge, in the gap between pipe 1's tag row
-  and its queue macro, next to the ring pins.
+  The ring node's registers sit at the south edge, in the gap between pipe 1's
+  tag row and its queue macro, next to the ring pins.
 * Pin channels narrower than about 10 um get a hard placement blockage and
   channel mouths a soft one. Every macro gets a halo.
+
+Ring-side cells
+~~~~~~~~~~~~~~~
+
+No script places the event counters, their hold register or the ring-side
+copy. In ``r21`` they are 4,481 cells and 798 um², about a tenth of the
+standard cells, and the placer puts both pipes' counters, the hold register
+and the copy in one block in pipe 1's half: from the ring node at the south
+edge up to the center line, between x = 95 and 179 um, between pipe 1's
+scanner and its bin table, which wraps around it (run ``r36``). Pipe 1 does not
+pay for the block in timing. Routed, its scanner to bin table setup slack at SS
+is +68.3 ps against pipe 0's +39.2 ps, and its bin table loop +137.3 ps
+against +97.4 ps; the difference comes from the clock latencies at the two
+ends of the paths. Its scanner to bin table nets are 2% longer than pipe 0's.
+The block's worst setup path, +21.3 ps at SS, is an input path at the east
+edge that these cells do not touch.
+
+Three placements of these cells by a floorplan script were tried on the
+netlist and floorplan of ``r21`` and judged at placement and global route
+(runs ``r37`` to ``r39``). The ring node reads the copy through a pipe select
+that pairs copy bit k of pipe 0 with copy bit k of pipe 1, so the 448 bits
+meet in one place:
+
+* Each pipe's cells in the gap beside its queue macro (``r37``): pipe 0's 224
+  copy bits then cross the block, and the global route has 7.8% more wire and
+  4.7 ps less setup slack than ``r21``'s.
+* Two boxes that meet on the center line between the two scanners, from the
+  west end of the tag rows, with the registers fixed in bit slices, copy words
+  next to the line, then hold, then counter words (``r39``; ``r38`` spread the
+  cells instead and lost 7% of wire at placement): the pipes become near mirror
+  images and setup after the global route gains 4.7 ps (+12.74 against
+  +8.04 ps), with the same hold, no overflow and 112 fewer hold buffers, but the
+  wire is 0.59% longer and pipe 1 ends further ahead of pipe 0 (+38.6 ps on the
+  scanner to bin table paths against +14.6 ps).
+
+None met the bar of no worse wire length and hold, setup and overflow than
+``r21`` with pipe 1's figures coming to pipe 0's, so the layout stays ``r21``.
+The global placer's own fences cannot serve here: it counts the macros as
+fixed area in each region and diverges (``r37``).
 
 Sizes
 ~~~~~

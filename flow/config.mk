@@ -49,10 +49,7 @@ export PDN_TCL = $(TRP_FLOW)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.50
-# The ring-side registers are fixed in their boxes for the global placement (flow/ring_groups.tcl),
-# then set free, and the scan chains are stitched.
-export PRE_GLOBAL_PLACE_TCL = $(TRP_FLOW)/ring_place.tcl
-export POST_GLOBAL_PLACE_TCL = $(TRP_FLOW)/ring_release.tcl
+export POST_GLOBAL_PLACE_TCL = $(TRP_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TRP_FLOW)/supply_connect.tcl
 
 # Clock tree

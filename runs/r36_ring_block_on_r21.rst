@@ -10,8 +10,10 @@ pipe 1's bin table wrapped around it; no script of the flow placed them.
 How it was measured
 -------------------
 
-``scripts/ring_report.tcl`` reads a database and prints ``FIGURE`` lines. It finds the cells by
-query with ``flow/ring_groups.tcl``: the registers by instance name (``u_pipe<p>.u_counters``,
+``scripts/ring_report.tcl`` reads a database and prints ``FIGURE`` lines; ``make ring-report``
+runs it on the base layout's placed, globally routed and routed databases, the last with
+sign-off's extraction; it gave the figures below on the databases of ``s24``'s fresh clone (with
+``RING_RESULTS`` and ``RING_SPEF`` pointed there). It finds the cells by query with ``scripts/ring_groups.tcl``: the registers by instance name (``u_pipe<p>.u_counters``,
 ``u_counter_link.hold[k]``, ``u_ring_node.copy[k]``, the rest of ``u_ring_node`` and
 ``u_ring_reset``), split by pipe at bit 224, then every logic cell whose outputs reach only cells of
 one group (the incrementers and the load and clear logic), walking back from the registers; buffers
@@ -30,9 +32,9 @@ those that sign-off run ``s24`` rebuilt from the commit of release 1.0's base, e
 Where the cells lie (routed)
 ----------------------------
 
-=========  =====  =========  ========  ======================  ================
+=========  =====  =========  ========  =======================  ===============
 Group      Cells  Registers  Area um²  Box of the cells (x, y)  Centroid (x, y)
-=========  =====  =========  ========  ======================  ================
+=========  =====  =========  ========  =======================  ===============
 counters0  901    224        145.90    105.2-178.9, 4.7-96.0    132.7, 63.7
 counters1  892    224        145.26    93.9-175.4, 5.8-93.6     129.1, 61.8
 hold0      672    224        127.37    106.4-178.6, 4.2-95.2    133.5, 62.6
@@ -42,7 +44,7 @@ copy1      672    224        124.63    97.5-173.6, 4.7-92.2     131.2, 61.2
 ring       61     61         22.23     155.6-177.1, 0.4-18.5    166.9, 3.3
 link       4      4          1.46      154.4-157.3, 18.5-29.3   155.4, 24.0
 control    4      4          1.46      139.5-161.5, 6.1-43.6    155.3, 18.7
-=========  =====  =========  ========  ======================  ================
+=========  =====  =========  ========  =======================  ===============
 
 Together the counters, hold register and copy are 4,481 cells and 798 um², about a tenth of the
 block's standard cells. Both pipes' counters lie in pipe 1's half: pipe 0's counters have their
@@ -53,18 +55,17 @@ edge by the ring pins.
 Does pipe 1 pay for it
 ----------------------
 
-================================  =========  =========  =========  =========
-Figure                            Pipe 0     Pipe 1     Pipe 0     Pipe 1
-                                  routed     routed     placed     placed
-================================  =========  =========  =========  =========
-Scanner to bin table, setup SS    +39.2 ps   +68.3 ps   +134.8 ps  +147.9 ps
-Bin table loop, setup SS          +97.4 ps   +137.3 ps  +192.4 ps  +186.2 ps
-Scanner to bin table, hold FF     +24.2 ps   +19.6 ps   +35.0 ps   +20.2 ps
-Bin table loop, hold FF           +7.2 ps    +6.8 ps    +13.0 ps   +13.0 ps
-Scanner to bin table wire         2,036.7 um 2,078.2 um 1,374.8 um 1,353.4 um
-================================  =========  =========  =========  =========
+==============================  ==========  ==========  ==========  ==========
+Figure                          P0 routed   P1 routed   P0 placed   P1 placed
+==============================  ==========  ==========  ==========  ==========
+Scanner to bin table, setup SS  +39.2 ps    +68.3 ps    +134.8 ps   +147.9 ps
+Bin table loop, setup SS        +97.4 ps    +137.3 ps   +192.4 ps   +186.2 ps
+Scanner to bin table, hold FF   +24.2 ps    +19.6 ps    +35.0 ps    +20.2 ps
+Bin table loop, hold FF         +7.2 ps     +6.8 ps     +13.0 ps    +13.0 ps
+Scanner to bin table wire       2,036.7 um  2,078.2 um  1,374.8 um  1,353.4 um
+==============================  ==========  ==========  ==========  ==========
 
-By these figures pipe 1 does not pay in timing: its scanner to bin table setup slack at SS is
+P0 and P1 are pipe 0 and pipe 1. By these figures pipe 1 does not pay in timing: its scanner to bin table setup slack at SS is
 29 ps better than pipe 0's, and its bin table loop 40 ps better. Its scanner to bin table nets are
 2% longer routed. The worst setup path at SS of the whole block (+21.3 ps in sign-off) is an input
 path from ``warp0_ready`` to pipe 0's warp queue read pointer, which the ring-side cells do not

@@ -11,10 +11,12 @@ the layout of both revisions, and the specification's floorplan section now desc
 All three ran in work folders of their own, from the synthesized netlist and floorplan of ``r21``
 (the floorplan stage ran again on its unchanged inputs), with the flow's eight threads, and changed
 nothing but the placement stage: RTL, testbench, constraints, synthesis, outline, macros, pins,
-power grid and clock-tree settings are those of release 1.1. The scripts of ``r39`` are at the
-commit that adds this record (``flow/ring_groups.tcl``, ``flow/ring_place.tcl``,
-``flow/ring_release.tcl`` and the ring-side section of ``scripts/check_floorplan.tcl``); the
-commit after it takes them out of the flow again. The figures come from the flow's logs and
+power grid and clock-tree settings are those of release 1.1. The scripts of ``r39`` are at commit
+``ca32da8`` (``flow/ring_groups.tcl``, ``flow/ring_place.tcl``, ``flow/ring_release.tcl``, their
+hooks in ``flow/config.mk`` and the ring-side section of ``scripts/check_floorplan.tcl``); the
+stage hash of ``r39``'s placement equals that of these files. The commit after it takes them out of
+the flow again and keeps the query in ``scripts/ring_groups.tcl``. Those of ``r37`` and ``r38``
+differed only in the boxes and the placement procedure described below, and were not committed. The figures come from the flow's logs and
 reports and from ``scripts/ring_report.tcl`` (``r36``), with the same settings as for ``r21``.
 
 The global placer's fences
@@ -89,32 +91,31 @@ The picture (placed database, drawn by ``scripts/layout_picture.sh``) shows the 
 near mirror images, with the ring-side block between the two scanners at the west and the ring
 node at the south edge; pipe 1's bin table no longer wraps around a block.
 
-==========================================  ============  ============  ============
-Figure                                      r21           r37           r39
-==========================================  ============  ============  ============
-Placement, half-perimeter wire, all nets    332,233 um    367,222 um    336,626 um
-Placement, ring-side nets                   14,571 um     26,350 um     16,161 um
-Placement, other nets                       317,662 um    340,872 um    320,465 um
-Global route, wire                          467,478 um    503,893 um    470,220 um
-Global route, overflow                      0             0             0
-Global route, worst setup (flow)            +8.04 ps      +3.35 ps      +12.74 ps
-Global route, worst hold (flow)             +8.93 ps      +9.00 ps      +9.00 ps
-Hold buffers at the global route            877           408           765
-==========================================  ============  ============  ============
+========================================  ==========  ==========  ==========
+Figure                                    r21         r37         r39
+========================================  ==========  ==========  ==========
+Placement, half-perimeter wire, all nets  332,233 um  367,222 um  336,626 um
+Placement, ring-side nets                 14,571 um   26,350 um   16,161 um
+Placement, other nets                     317,662 um  340,872 um  320,465 um
+Global route, wire                        467,478 um  503,893 um  470,220 um
+Global route, overflow                    0           0           0
+Global route, worst setup (flow)          +8.04 ps    +3.35 ps    +12.74 ps
+Global route, worst hold (flow)           +8.93 ps    +9.00 ps    +9.00 ps
+Hold buffers at the global route          877         408         765
+========================================  ==========  ==========  ==========
 
 Per pipe at the global route, parasitics estimated from placement with clocks propagated, slow
 corner for setup and fast for hold (``scripts/ring_report.tcl``), pipe 0 / pipe 1:
 
-==========================================  ==============  ==============  ==============
-Figure                                      r21             r37             r39
-==========================================  ==============  ==============  ==============
-Scanner to bin table, setup SS              +63.1 / +77.7   +46.8 / +75.3   +64.1 / +102.7
-Bin table loop, setup SS                    +136.1 / +143.3 +129.7 / +136.7 +137.0 / +168.8
-Scanner to bin table, hold FF               +31.5 / +19.7   +13.7 / +14.5   +15.2 / +24.6
-Bin table loop, hold FF                     +6.9 / +3.7     +7.1 / +2.6     +6.5 / +7.4
-Scanner to bin table nets, half perimeter   1,373.8 /       1,344.7 /       1,363.4 /
-                                            1,353.5 um      1,345.2 um      1,466.4 um
-==========================================  ==============  ==============  ==============
+=========================================  ====================  ====================  ====================
+Figure                                     r21                   r37                   r39
+=========================================  ====================  ====================  ====================
+Scanner to bin table, setup SS             +63.1 / +77.7         +46.8 / +75.3         +64.1 / +102.7
+Bin table loop, setup SS                   +136.1 / +143.3       +129.7 / +136.7       +137.0 / +168.8
+Scanner to bin table, hold FF              +31.5 / +19.7         +13.7 / +14.5         +15.2 / +24.6
+Bin table loop, hold FF                    +6.9 / +3.7           +7.1 / +2.6           +6.5 / +7.4
+Scanner to bin table nets, half perimeter  1,373.8 / 1,353.5 um  1,344.7 / 1,345.2 um  1,363.4 / 1,466.4 um
+=========================================  ====================  ====================  ====================
 
 Why none stands
 ---------------

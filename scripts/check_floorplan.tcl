@@ -344,67 +344,6 @@ if {$failures == $layer_failures} {
   pass "signals up to $top_layer, supply pins on $top_supply_layer, every supply pin and grid shape connected"
 }
 
-# Ring-side regions
-# The placement put the counters, their hold register, the ring-side copy and the ring node in the
-# boxes of flow/ring_groups.tcl and left each box on the block. The two center boxes must start at
-# the west end of the tag rows and be mirror images about the center line, the ring box must span
-# the gap between pipe 1's tag row and queue macro from the south edge, and every cell of each
-# region must still lie in its box, within the legalization tolerance.
-set ring_failures $failures
-source flow/ring_groups.tcl
-set ring_tolerance 1.0
-set ring_members [trp_ring_groups $block]
-set ring_derived [trp_ring_boxes $block $ring_members]
-set ring_box {}
-foreach {region groups} $trp_ring_regions {
-  set property [odb::dbStringProperty_find $block trp_ring_$region]
-  if {$property eq "NULL"} {
-    fail "no trp_ring_$region box on the block: the placement ran without flow/ring_place.tcl"
-    continue
-  }
-  if {[scan [$property getValue] "%d %d %d %d" x0 y0 x1 y1] != 4} {
-    fail "cannot read the trp_ring_$region box '[$property getValue]'"
-    continue
-  }
-  dict set ring_box $region [list $x0 $y0 $x1 $y1]
-  lassign [dict get $ring_derived $region] dx0 dy0 dx1 dy1
-  if {$region eq "ring"} {
-    if {$x0 != $dx0 || $x1 != $dx1 || $y0 != [$core yMin]} {
-      fail "ring box [um $x0] [um $y0] [um $x1] [um $y1] does not span the gap [um $dx0] to [um $dx1] um from the south edge"
-    }
-  } elseif {$x0 != $dx0 || $y0 != $dy0 || $y1 != $dy1} {
-    fail "$region ring box [um $x0] [um $y0] [um $x1] [um $y1] is not at [um $dx0] [um $dy0] to [um $dy1] um"
-  }
-  set grow [expr {round($ring_tolerance * [$block getDbUnitsPerMicron])}]
-  set count 0
-  set outside {}
-  foreach group $groups {
-    foreach inst [dict get $ring_members $group] {
-      incr count
-      set b [$inst getBBox]
-      if {[$b xMin] < $x0 - $grow || [$b xMax] > $x1 + $grow || [$b yMin] < $y0 - $grow || [$b yMax] > $y1 + $grow} {
-        lappend outside "[$inst getName] at [um [$b xMin]] [um [$b yMin]]"
-      }
-    }
-  }
-  if {[llength $outside] > 0} {
-    fail "[llength $outside] of $count cells of the $region ring region lie outside its box by more than $ring_tolerance um, first [lindex $outside 0]"
-  } else {
-    pass [format "%s ring region: %d cells in %.2f x %.2f um at %.2f %.2f" $region $count \
-      [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]] [um $x0] [um $y0]]
-  }
-}
-if {[dict exists $ring_box north] && [dict exists $ring_box south]} {
-  lassign [dict get $ring_box north] nx0 ny0 nx1 ny1
-  lassign [dict get $ring_box south] sx0 sy0 sx1 sy1
-  if {$nx0 != $sx0 || $ny0 != $sy1 || $ny1 - $ny0 != $sy1 - $sy0 || $nx1 != $sx1} {
-    fail "the north and south ring boxes are not mirror images about the center line"
-  }
-}
-if {$failures == $ring_failures} {
-  pass "ring-side regions held: center boxes mirrored about the center line, ring node at the south edge"
-}
-
 # Scan chains
 set chain_failures $failures
 proc load_pins {net} {

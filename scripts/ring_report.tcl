@@ -4,7 +4,7 @@
 #        openroad -no_init -exit scripts/ring_report.tcl
 #
 # Prints, as FIGURE lines:
-#   - for each ring-side group of flow/ring_groups.tcl: cells, area, the box of its cells and their
+#   - for each ring-side group of scripts/ring_groups.tcl: cells, area, the box of its cells and their
 #     centroid, in um from the core's lower left corner
 #   - for each pipe: the worst slack at the corner (setup at SS, hold at FF) of the paths from the
 #     scanner's registers to the bin table's, and of the bin table's paths to itself, with the path
@@ -14,7 +14,7 @@
 # the database has a clock tree, else ideal. One corner per session. Only register to register
 # paths are reported, so the port budgets of the constraints do not enter.
 
-source [file join [file dirname [info script]] .. flow ring_groups.tcl]
+source [file join [file dirname [info script]] ring_groups.tcl]
 
 proc fail {message} {
   puts "ring_report: FAIL, $message"

@@ -74,6 +74,15 @@ through the patch. The causes, the attempts and the runs are in `runs/r32_eco_co
 `runs/r33_eco_area.rst`, `runs/r34_eco_margins.rst` and `runs/r35_eco_marker_nets.rst`, and
 release 1.1's notes say what was run and what was not.
 
+The layout r21 is not a mirror image in its logic: no script places the event counters, their hold
+register and the ring-side copy, and the placer puts them in one block in pipe 1's half. Pipe 1
+does not pay for it in timing (r36, `make ring-report`). Three placements of these cells by script
+were tried and judged at placement and global route (r37 to r39, `runs/r37_ring_placement_trials.rst`);
+the best made the pipes near mirror images and gained 4.7 ps of setup at the global route, but had
+0.59% more wire than r21 and left pipe 1 further ahead of pipe 0, so none was taken. The layout of
+both revisions stays r21, and no release followed; the specification's floorplan section describes
+r21 as it is.
+
 ## Using the repository
 
 The tools come from the machine: the sign-off command `signoff` (the project's sign-off, configured in
@@ -101,6 +110,7 @@ the ECO revision, the lock, design and bench checks, the flow's synthesis and th
 | `make eco-clock-report` | the clock leaves of the ECO's new flops, with arrivals, insertion delay, skew and link slack, before and after |
 | `make views` | hand-off views in `build/views/<revision>` (`VIEWS_REVISION=trp` or `trp_eco`) |
 | `make picture` | the layout picture of the final layout, by unit |
+| `make ring-report` | where the ring-side cells lie and the per-pipe figures of the base layout, placed, globally routed and routed (after `make signoff`) |
 
 `build/` holds every result and is not committed. A detailed route peaks at about 24 GB, and the
 ECO route's third round at about 36 GB (r34, r35), so two of them, or one beside a sign-off run,
