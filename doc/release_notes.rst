@@ -43,8 +43,11 @@ What changed:
 What was run and what was not: ``r36``'s figures on the databases of ``r21`` rebuilt by ``s24``
 and sign-off's extraction of it; the three trials through placement, ``r37`` and ``r39`` through the
 global route; the floorplan check's section for the trials on ``r39``, on ``r21`` and on a changed
-copy of ``r39`` (it failed on both, as it should). No trial was routed in detail or signed off, no
-ECO revision was built on a trial, and no sign-off run was made, since no design input changed.
+copy of ``r39`` (it failed on both, as it should); after the judgement a detailed route of ``r39``
+for information (0.88% more wire than ``r21``, no violation). No trial was signed off, no ECO
+revision was built on a trial, and no sign-off run was made, since no design input changed.
+``.ci/run`` passed in a fresh clone of ``e6a81c9`` (1,074 s), and sign-off's ``lock`` check passes
+on both revisions in the working checkout.
 
 Release 1.1
 -----------

@@ -8,9 +8,12 @@ route against ``r21``, on the bar set for the change: no worse than ``r21`` on s
 overflow and wire length, with pipe 1's figures coming to pipe 0's. None stands, so ``r21`` stays
 the layout of both revisions, and the specification's floorplan section now describes it as it is.
 
-All three ran in work folders of their own, from the synthesized netlist and floorplan of ``r21``
-(the floorplan stage ran again on its unchanged inputs), with the flow's eight threads, and changed
-nothing but the placement stage: RTL, testbench, constraints, synthesis, outline, macros, pins,
+All three ran in work folders of their own, from the synthesized netlist and floorplan of ``r21``,
+with the flow's eight threads, and changed nothing but the placement stage. Synthesis did not run:
+its stage hash matched, and ``1_2_yosys.v`` and ``1_synth.odb`` are the files of ``s24``'s clone,
+equal byte for byte (MD5 compared in ``r39``'s folder). The floorplan stage ran again, since its
+stage hash names the folder, and wrote a ``2_floorplan.odb`` equal byte for byte to ``s24``'s.
+RTL, testbench, constraints, synthesis, outline, macros, pins,
 power grid and clock-tree settings are those of release 1.1. The scripts of ``r39`` are at commit
 ``ca32da8`` (``flow/ring_groups.tcl``, ``flow/ring_place.tcl``, ``flow/ring_release.tcl``, their
 hooks in ``flow/config.mk`` and the ring-side section of ``scripts/check_floorplan.tcl``); the
@@ -131,8 +134,13 @@ Why none stands
   ring-side cells. So ``r39`` misses the bar on wire length and on the pipes' figures, by small
   margins, and is not taken.
 
-What was not run: no trial was routed in detail, signed off, or given the ECO revision; ``r38``
-has no global route. The floorplan check's new section (ring-side boxes held, mirror images) passed
+After the judgement ``r39``'s global-routed database was routed in detail, for information only, by
+the flow's route stage run from a work tree of commit ``ca32da8``: 381,234 um of wire and 498,583
+vias with no violation left after the third optimization pass, in 30 minutes and 23.4 GB, against
+``r21``'s 377,896 um and 500,322 vias. The routed wire is 0.88% longer, so the judgement stands.
+
+What was not run: no trial was signed off, given the hold ECO or the ECO revision; ``r37`` and
+``r38`` were not routed in detail, and ``r38`` has no global route. The floorplan check's new section (ring-side boxes held, mirror images) passed
 on ``r39``'s placed database and failed, as it should, on ``r21``'s (no box on the block, two
 failures) and on a copy of ``r39``'s in which one counter register was moved 100 um east and the
 south box record 2.7 um down (four failures: the moved register outside its box, the south box off

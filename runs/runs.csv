@@ -68,4 +68,4 @@ s28,release,10,214.758x171.720,5.8,0,5.49,0,0,7667,45128,52.49,in the s24 clone 
 r36,measure,10,214.758x171.720,21.3,0,5.36,0,0,7644,44691,52.43,ring-side cells on r21: counters hold register and copy of both pipes (4481 cells 798 um2) in pipe 1's half from the south edge to the center line; pipe 1 does not pay in timing (scanner to bin table setup at SS +68.3 ps against pipe 0's +39.2 ps routed; difference set by clock latency); layout figures of s10
 r37,grt,10,214.758x171.720,3.35,0,9.00,0,,,,,ring-side trial: counters hold and copy per pipe in the gaps beside the queue macros (ring node in the south gap); placer fences diverge (GPL-0305); cells dealt to rows then a second global placement; global route 503893 um (r21 467478) setup +3.35 ps (r21 +8.04); not taken
 r38,place,10,214.758x171.720,,,,,,,,,ring-side trial: two boxes about the center line between the scanners and the ring node at the south edge; cells spread then a second global placement; placement half perimeter 355673 um (r21 332233); stopped in the clock tree stage; not taken
-r39,grt,10,214.758x171.720,12.74,0,9.00,0,,,,,ring-side trial: boxes of r38 with the registers fixed in bit slices before one global placement; global route 470220 um (+0.59% on r21) setup +12.74 ps (r21 +8.04) hold +9.00 ps 765 hold buffers (r21 877); pipe 1 further ahead of pipe 0; not taken (wire length and pipe figures)
+r39,grt,10,214.758x171.720,12.74,0,9.00,0,,,,,ring-side trial: boxes of r38 with the registers fixed in bit slices before one global placement; global route 470220 um (+0.59% on r21) setup +12.74 ps (r21 +8.04) hold +9.00 ps 765 hold buffers (r21 877); pipe 1 further ahead of pipe 0; not taken (wire length and pipe figures); routed in detail afterwards for information: 381234 um (r21 377896) and 0 violations
