@@ -396,7 +396,7 @@ No script places the event counters, their hold register or the ring-side
 copy. In ``r21`` they are 4,481 cells and 798 um², about a tenth of the
 standard cells, and the placer puts both pipes' counters, the hold register
 and the copy in one block in pipe 1's half: from the ring node at the south
-edge up to the center line, between x = 95 and 179 um, between pipe 1's
+edge up to the center line, between x = 94 and 179 um, between pipe 1's
 scanner and its bin table, which wraps around it (run ``r36``). Pipe 1 does not
 pay for the block in timing. Routed, its scanner to bin table setup slack at SS
 is +68.3 ps against pipe 0's +39.2 ps, and its bin table loop +137.3 ps

@@ -49,7 +49,7 @@ control    4      4          1.46      139.5-161.5, 6.1-43.6    155.3, 18.7
 Together the counters, hold register and copy are 4,481 cells and 798 um², about a tenth of the
 block's standard cells. Both pipes' counters lie in pipe 1's half: pipe 0's counters have their
 centroid 22 um south of the center line. The block reaches from the ring node at the south edge up
-to the center line, between x = 95 and 179 um. The ring node's registers are already at the south
+to the center line, between x = 94 and 179 um. The ring node's registers are already at the south
 edge by the ring pins.
 
 Does pipe 1 pay for it
