@@ -11,10 +11,11 @@ include flow/Makefile.flow
 include scripts/Makefile.checks
 include scripts/Makefile.views
 include scripts/Makefile.eco
+include scripts/Makefile.grade
 
 help:
 	@echo "make ci        function checks, flow through placement, early sign-off, floorplan check"
-	@echo "make function  sign-off lock, design, bench, coverage and mutants on the RTL"
+	@echo "make function  sign-off lock, design, bench, coverage and mutants on the RTL (make function-grade: of the 1.1 GHz grade)"
 	@echo "make model     Murphi models of the transfer protocol and the bin-table pipeline (make model-eco: of the ECO revision)"
 	@echo "make cases     regenerate tests/cases from the reference model"
 	@echo "make synth|floorplan|place|cts|route|final   flow stages"
@@ -29,9 +30,16 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Continuous integration
-ci: function
-	scripts/ci_flow.sh
-	$(MAKE) --no-print-directory ci-eco
+# The base's and the grade's flows through placement run side by side, eight threads each.
+ci: function function-grade
+	@mkdir -p build/ci
+	@status=0; \
+	scripts/ci_flow.sh >build/ci/flow_base.log 2>&1 & base=$$!; \
+	CI_GRADE=trp_1100 scripts/ci_flow.sh >build/ci/flow_grade.log 2>&1 & grade=$$!; \
+	wait $$base || status=1; wait $$grade || status=1; \
+	cat build/ci/flow_base.log build/ci/flow_grade.log; \
+	$(MAKE) --no-print-directory ci-eco || status=1; \
+	exit $$status
 
 # Models
 model:

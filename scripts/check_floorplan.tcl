@@ -18,20 +18,32 @@ proc um {value} {
 }
 
 # Read the flow settings and the locked limits
+# A speed grade names its own settings, outline, limits and configuration (CHECK_GRADE=trp_1100). Its
+# settings file includes the base's, whose values it overrides.
+set grade [expr {[info exists ::env(CHECK_GRADE)] ? $::env(CHECK_GRADE) : ""}]
+set config_files [expr {$grade eq "" ? {flow/config.mk} : {flow/config.mk grade/config.mk}}]
+set outline_script [expr {$grade eq "" ? "flow/outline.tcl" : "grade/outline.tcl"}]
+set limits_file [expr {$grade eq "" ? "signoff/trp.limits.toml" : "signoff/$grade.limits.toml"}]
+set goals_file [expr {$grade eq "" ? $limits_file : "signoff/$grade.toml"}]
 set settings {}
-set file [open flow/config.mk]
-foreach line [split [read $file] \n] {
-  if {[regexp {^export\s+(\w+)\s*\??=\s*(.*)$} $line -> name value]} {
-    dict set settings $name [string trim $value]
+foreach config $config_files {
+  set file [open $config]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^export\s+(\w+)\s*\??:?=\s*(.*)$} $line -> name value]} {
+      dict set settings $name [string trim $value]
+    }
   }
+  close $file
 }
-close $file
-set file [open signoff/trp.limits.toml]
+set file [open $limits_file]
 set limits [read $file]
+close $file
+set file [open $goals_file]
+set goals [read $file]
 close $file
 if {![regexp {\[routing\][^\[]*top_layer\s*=\s*"(\w+)"} $limits -> top_layer] ||
     ![regexp {\[routing\][^\[]*top_supply_layer\s*=\s*"(\w+)"} $limits -> top_supply_layer]} {
-  puts "FAIL: cannot read the routing layers from signoff/trp.limits.toml"
+  puts "FAIL: cannot read the routing layers from $limits_file"
   exit 1
 }
 
@@ -53,12 +65,12 @@ if {$aspect < 1.2 || $aspect > 1.3} {
 
 # Die against the outline and the area goal
 set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
-set outline [exec tclsh flow/outline.tcl die]
+set outline [exec tclsh $outline_script die]
 if {[format "0 0 %.3f %.3f" [um [$die dx]] [um [$die dy]]] ne $outline} {
-  fail "die [format "%.3f x %.3f" [um [$die dx]] [um [$die dy]]] um differs from flow/outline.tcl ($outline)"
+  fail "die [format "%.3f x %.3f" [um [$die dx]] [um [$die dy]]] um differs from $outline_script ($outline)"
 }
-if {![regexp {figure\s*=\s*"die_area_um2"\s*\n\s*max\s*=\s*([0-9.]+)} $limits -> die_goal]} {
-  fail "cannot read the die_area_um2 goal from signoff/trp.limits.toml"
+if {![regexp {figure\s*=\s*"die_area_um2"\s*\n\s*max\s*=\s*([0-9.]+)} $goals -> die_goal]} {
+  fail "cannot read the die_area_um2 goal from $goals_file"
 } elseif {$die_area > $die_goal} {
   fail "die area [format %.0f $die_area] um2 exceeds the goal of $die_goal um2"
 } else {

@@ -4,7 +4,11 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 flow_work=${FLOW_WORK:-$PWD/build/flow}
-flow_variant=${FLOW_VARIANT:-base}
+# CI_GRADE names a speed grade (trp_1100), which has its own variant, constraints and configuration
+grade=${CI_GRADE:-}
+flow_variant=${FLOW_VARIANT:-${grade:-base}}
+sdc_prefix=constraints/${grade:-trp}
+config=signoff/${grade:-trp}.toml
 logs=$flow_work/ci/$flow_variant
 placed=$flow_work/results/asap7/trp/$flow_variant/3_place.odb
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
@@ -13,8 +17,12 @@ mkdir -p "$logs"
 start=$(date +%s)
 
 echo "ci_flow: synthesis, floorplan and placement ($flow_variant)"
-make --no-print-directory -f flow/Makefile.flow place FLOW_WORK="$flow_work" FLOW_VARIANT="$flow_variant" \
-  ${FLOW_ARGS:+FLOW_ARGS="$FLOW_ARGS"} >"$logs/flow.log" 2>&1 || {
+if [[ -n $grade ]]; then
+  place=(make --no-print-directory grade-place FLOW_WORK="$flow_work" GRADE_VARIANT="$flow_variant")
+else
+  place=(make --no-print-directory -f flow/Makefile.flow place FLOW_WORK="$flow_work" FLOW_VARIANT="$flow_variant")
+fi
+"${place[@]}" ${FLOW_ARGS:+FLOW_ARGS="$FLOW_ARGS"} >"$logs/flow.log" 2>&1 || {
   tail -20 "$logs/flow.log"
   echo "ci_flow: FAIL, the flow stopped (log $logs/flow.log)"
   exit 1
@@ -28,7 +36,7 @@ failed=0
 for mode in func flow shift; do
   echo "ci_flow: constraints and timing, $mode"
   log=$logs/report_$mode.log
-  if ! REPORT_DB=$placed REPORT_SDC=constraints/trp_$mode.sdc TRP_CONSTRAINTS=$PWD/constraints \
+  if ! REPORT_DB=$placed REPORT_SDC=${sdc_prefix}_$mode.sdc TRP_CONSTRAINTS=$PWD/constraints \
       openroad -no_init -exit scripts/flow_report.tcl >"$log" 2>&1; then
     echo "ci_flow: FAIL, the $mode report did not finish (log $log)"
     failed=1
@@ -47,7 +55,7 @@ for mode in func flow shift; do
 done
 
 echo "ci_flow: floorplan and scan targets"
-if ! CHECK_DB=$placed openroad -no_init -exit scripts/check_floorplan.tcl >"$logs/check.log" 2>&1; then
+if ! CHECK_DB=$placed CHECK_GRADE=$grade openroad -no_init -exit scripts/check_floorplan.tcl >"$logs/check.log" 2>&1; then
   grep -E '^(ok|FAIL)' "$logs/check.log" || tail -5 "$logs/check.log"
   echo "ci_flow: FAIL, floorplan check (log $logs/check.log)"
   failed=1
@@ -56,10 +64,10 @@ else
 fi
 
 echo "ci_flow: sign-off early checks"
-if [[ ! -f signoff/trp.toml ]]; then
-  echo "ci_flow: FAIL, signoff/trp.toml is missing"
+if [[ ! -f $config ]]; then
+  echo "ci_flow: FAIL, $config is missing"
   failed=1
-elif ! signoff run signoff/trp.toml --early "$placed" >"$logs/early.log" 2>&1; then
+elif ! signoff run "$config" --early "$placed" --out "$flow_work/ci/$flow_variant/early" >"$logs/early.log" 2>&1; then
   tail -20 "$logs/early.log"
   echo "ci_flow: FAIL, sign-off early checks"
   failed=1

@@ -17,3 +17,12 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/trp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trp_shift.sdc"]

@@ -1,15 +1,8 @@
-# TRP sign-off configuration: the part that both revisions share
-# Included by signoff/trp.toml (the base revision) and signoff/trp_eco.toml (the ECO revision).
-# It holds what follows the implementation: modes, port budgets, the utilization goal, the allowed
+# TRP sign-off configuration: the part that every level shares
+# Included by signoff/trp.toml (the base revision), signoff/trp_eco.toml (the ECO revision) and
+# signoff/trp_1100.toml (the 1.1 GHz speed grade), each of which names its own modes.
+# It holds what follows the implementation: port budgets, the utilization goal, the allowed
 # constant outputs, the inserted scan ports and the clock-domain crossings.
-
-[[mode]]
-name = "func"
-sdc = ["constraints/trp_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/trp_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
