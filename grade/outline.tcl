@@ -1,9 +1,9 @@
 # Block outline, 1.1 GHz speed grade
 
 # The core holds the grade's routed cells, taps and macros at the planned density and aspect ratio,
-# and the die adds eight rows on every side. Both are snapped to the site and row grid. Until the
-# grade has a routed layout, the filled area is the base's (s07).
-set filled_area 19191.0
+# and the die adds eight rows on every side. Both are snapped to the site and row grid. The filled
+# area is that of the grade's first routed layout (r41), laid out in the base's outline.
+set filled_area 19357.1
 set density 0.52
 set aspect 1.25
 set margin 2.16

@@ -1,6 +1,7 @@
 # TRP 1.1 GHz speed grade sign-off configuration: the implementation's part
-# The grade is the base revision's function with its own RTL patches (grade/), constraints, outline
-# and flow settings (grade/config.mk), built in its own flow variant by make grade-final.
+# The grade is the base revision's RTL with its own constraints, outline and flow settings
+# (grade/config.mk), built in its own flow variant by make grade-final. Patches in grade/, of which
+# there are none, would be applied to a copy of the RTL.
 include = ["signoff/trp_1100.limits.toml", "signoff/trp_shared.toml"]
 design = "grade/design.json"
 
@@ -23,11 +24,11 @@ name = "shift"
 sdc = ["constraints/trp_1100_shift.sdc"]
 
 # Die area
-# The outline holds the grade's routed area at 52% and 1.25:1 (grade/outline.tcl). Until the grade's
-# first routed area fixes it, the goal is the base's.
+# The outline holds the grade's first routed area (r41, 19,357 um2 of cells, taps and macros) at
+# 52% and 1.25:1, snapped to 38,916 um2 (grade/outline.tcl).
 [[goal]]
 figure = "die_area_um2"
-max = 38700
+max = 39000
 
 [[macro]]
 name = "fakeram_256x64"
