@@ -19,7 +19,7 @@ help:
 	@echo "make model     Murphi models of the transfer protocol and the bin-table pipeline (make model-eco: of the ECO revision)"
 	@echo "make cases     regenerate tests/cases from the reference model"
 	@echo "make synth|floorplan|place|cts|route|final   flow stages"
-	@echo "make signoff   both revisions to GDS, every sign-off check and the own checks on each"
+	@echo "make signoff   every level (trp, trp_eco, trp_1100) to GDS, every sign-off check and the own checks on each"
 	@echo "make own-checks  scan shift, unknown outputs after reset, SLVT share, ECO room, insertion delay and skew"
 	@echo "make eco-wires  the nets whose wires differ between the two revisions, each with its reason"
 	@echo "make ring-report  where the ring-side cells lie and the per-pipe figures of the base layout"
@@ -32,6 +32,7 @@ function:
 # Continuous integration
 # The base's and the grade's flows through placement run side by side, eight threads each.
 ci: function function-grade
+	scripts/grade_sdc.sh --check
 	@mkdir -p build/ci
 	@status=0; \
 	scripts/ci_flow.sh >build/ci/flow_base.log 2>&1 & base=$$!; \
@@ -49,8 +50,8 @@ cases:
 	$(PYTHON) tests/gen_cases.py
 
 # Sign-off
-# Build both revisions, run the command and the project's own checks on each, and fail if any fails.
-signoff: final eco-final
+# Build every level, run the command and the project's own checks on each, and fail if any fails.
+signoff: final eco-final grade-final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -58,4 +59,7 @@ signoff: final eco-final
 	signoff run $(ECO_SIGNOFF_CONFIG) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECKS_RESULTS=$(ECO_RESULTS) CHECKS_WORK=build/checks/trp_eco || status=1; \
 	$(MAKE) --no-print-directory eco-wires || status=1; \
+	$(MAKE) --no-print-directory grade-tree || status=1; \
+	signoff run $(GRADE_SIGNOFF_CONFIG) --record || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECKS_RESULTS=$(GRADE_RESULTS) CHECKS_WORK=build/checks/trp_1100 || status=1; \
 	exit $$status

@@ -1186,3 +1186,139 @@ cell and flop counts of the table above are the plan's estimates. The patch
 that the ECO stage builds is larger (see Size, clock and scan). Release
 1.1's figures measured on the layout are in TRP release notes and in the run
 record ECO layout as a contained change.
+
+Speed grade
+-----------
+
+A faster part of the GPU resolves 35.2 Gpixel/s over four engines at two
+quads per cycle, so its ``gpu_clk`` runs at 1.1 GHz (909 ps). The speed grade
+``trp_1100`` is a third level beside ``trp`` and ``trp_eco``. It has the base
+revision's function, without the starvation rule, and it behaves at its ports
+exactly as the base does, cycle by cycle. TRP interface applies to it
+unchanged.
+
+The grade is the base's RTL laid out again under constraints of its own. What
+it changes lies in its own files, so the base's netlist, layout and figures
+stay those of release 1.1:
+
+.. list-table:: What the grade changes
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Base
+     - Grade
+   * - ``gpu_clk`` period
+     - 1,000 ps
+     - 909 ps
+   * - Bounds of one ``gpu_clk`` period (reset wires, crossings)
+     - 1,000 ps
+     - 909 ps
+   * - External delays
+     - 400 ps transfer, 500 ps warp links, 4 ns ring
+     - the same, in ps, since the neighbours' clock-to-output and wires do not scale
+   * - Port register window
+     - 50 ps
+     - 45 ps (5% of the period)
+   * - Macro power
+     - 1.5 and 2.0 mW
+     - 1.65 and 2.2 mW
+   * - Outline
+     - 219.078 x 176.040 um
+     - 220.050 x 176.850 um, from its own routed area
+   * - Files
+     - ``constraints/trp_func.sdc``, ``flow/config.mk``, ``signoff/trp.toml``
+     - ``constraints/trp_1100_*.sdc``, ``grade/config.mk``, ``signoff/trp_1100.toml``
+
+Scan shift and ``ring_clk`` stay at 100 MHz. Uncertainty, OCV, the limits on
+insertion delay, skew and clock-pin slew, the SLVT share, the IR drop, the
+routing layers and the cell ceiling are the base's. The grade's constraints
+are generated from the base's by ``scripts/grade_sdc.sh``, which changes only
+the period and the bounds of one period, and CI fails if they differ from what
+it writes.
+
+No RTL change
+~~~~~~~~~~~~~
+
+The base layout ``r21`` timed at 909 ps misses by up to 69.7 ps on the
+``warp{p}_ready`` paths and by up to 51.8 ps on the scanner to bin table
+paths (run r40). Both classes keep their slack at placement, so the loss
+comes from layout made for 1,000 ps. At 909 ps the hold repair put a 92 ps
+delay cell on the shared part of a ready path, and the tree launched pipe 0's
+group register 39 ps after it captured the close register. A layout built at
+909 ps with the base's RTL closes both classes (run r41, trial A). Two RTL
+changes were tried against it and set aside. Using ready late and copying the
+group tag register gained 9 ps of setup at the global route for 77 um² and
+88 flops. Building the close word as two whole words cost 16% more wire. The
+grade therefore keeps the base's RTL, and an RTL change would have to follow
+review case S1, which allows no added cycle.
+
+Budgets at 909 ps
+~~~~~~~~~~~~~~~~~
+
+Every internal budget of Timing budget loses 91 ps. The bin table loop has
+707 ps to a gate enable and 767 ps to a flop, the splitter pick and S2
+767 ps, the S1 read 654 ps and the buffer write 702 ps.
+
+Port budgets count from the mean clock arrival at the registers, as the
+constraints and sign-off count them, not from the ``gpu_clk`` pin. A port
+path then has the period less the external delay and the setup uncertainty,
+with the capture register's setup or the launch register's clock-to-output
+inside it, and the difference between its register's clock arrival and the
+mean adds to it or takes from it. The port register window of 45 ps bounds
+that difference.
+
+.. list-table:: Port budgets at 909 ps, from the mean arrival
+   :header-rows: 1
+   :widths: 24 14 22 40
+
+   * - Ports
+     - External
+     - Left in TRP
+     - Path
+   * - ``xfer{p}_`` inputs
+     - 400 ps
+     - 479 ps
+     - pin straight into the IR at the west edge, 25 ps setup
+   * - ``xfer{p}_ready``, ``xfer{p}_pass_ack``
+     - 400 ps
+     - 479 ps
+     - 87 ps clock-to-output, reset AND and wire
+   * - ``warp{p}_data``, ``warp{p}_valid``
+     - 500 ps
+     - 379 ps
+     - 87 ps clock-to-output, buffer and wire; ``valid`` also passes the reset AND
+   * - ``warp{p}_ready``
+     - 500 ps
+     - 379 ps
+     - the queue's pointers (25 ps setup), gate enables (about 40 ps) and the queue macro's chip enable and address (50 ps setup)
+
+``warp{p}_valid`` is a near-critical path. It passes the reset AND after its
+register and crosses from the output stage to the east pins, so the output
+stages stay at the east edge. The minimum input delay is 0 ps, so each input
+needs the capture register's clock arrival less the mean, plus 10 ps of hold
+uncertainty and the register's hold time, of its own delay at FF.
+
+Outline
+~~~~~~~
+
+The grade's first routed layout, trial A of run r41 in the base's outline,
+held 19,357 um² of cells, taps and macros (52.489% of the base's core). That
+area at 52% and 1.25:1 gives a core of 215.72 x 172.58 um (37,225 um²),
+snapped to 215.730 x 172.530 um, and with eight rows (2.16 um) on each side a
+die of 220.050 x 176.850 um (38,916 um²). The goal on ``die_area_um2`` in
+``signoff/trp_1100.toml`` is 39,000 um². The derivation lives in
+``grade/outline.tcl``. The macro arrangement, pin sides and pin order, the
+``gpu_clk`` pin at the south-west corner and the clock tree method are the
+base's, placed relative to the grade's core.
+
+Testbench period
+~~~~~~~~~~~~~~~~
+
+The testbench is the base's, as released in 1.1. It assumes that no
+``ring_clk`` edge meets a ``gpu_clk`` edge. With ``+period_ns=0.909`` its 1 ps
+time step gives a 455 ps half period, and a ring edge meets a ``gpu_clk`` edge
+about every 910 ns. The grade's runs use ``+period_ns=0.912`` instead, a
+456 ps half period that no ring edge at 3.3 ns + 5k ns meets, within 1% of
+909 ps (review case S5). Timing is judged by sign-off at 909 ps, and each run
+prints its period.

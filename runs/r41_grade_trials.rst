@@ -84,5 +84,7 @@ stays in ``runs/`` as the record of the trial.
 What was not run
 ----------------
 
-B2 was not routed. A was not run through the whole sign-off command, only the checks named above,
-because its outline is not the grade's.
+B2 was not routed. B1's detailed route was started and stopped in its third optimization
+iteration, so that the grade's own route would not run beside it, and B1 has no routed figure. A
+was not run through the whole sign-off command, only the checks named above, because its outline
+is not the grade's.

@@ -479,6 +479,49 @@ if {$failures == $chain_failures} {
   pass "8 chains of $lengths flops, one clock each, every scan flop on a chain"
 }
 
+# Bin table loop and output stages
+# Each pipe's bin table loop registers (entry classes, fill masks, age order, entry tags) stay in a
+# compact group, and its output stage registers at the east edge, where the warp pins are.
+set group_failures $failures
+set core_right [um [$core xMax]]
+set loop_spans {}
+set stage_depths {}
+foreach pipe {0 1} {
+  set loop_pattern "^u_pipe$pipe\[./\]u_bin_table\[./\](entry_live|entry_leaving|entry_fill|age_order|g_entry.*tag_q)"
+  set stage_pattern "^u_pipe$pipe\[./\]u_warp_queue\[./\](head_data|second_data|warp_valid|head_valid|second_valid)"
+  set loop_x {}
+  set loop_y {}
+  set stage_west {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[regexp $loop_pattern $name]} {
+      lappend loop_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      lappend loop_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    } elseif {[regexp $stage_pattern $name]} {
+      lappend stage_west [um [$box xMin]]
+    }
+  }
+  if {[llength $loop_x] < 200 || [llength $stage_west] < 400} {
+    fail "pipe $pipe: found [llength $loop_x] bin table loop and [llength $stage_west] output stage registers"
+    continue
+  }
+  set span [expr {[tcl::mathfunc::max {*}$loop_x] - [tcl::mathfunc::min {*}$loop_x] +
+                  [tcl::mathfunc::max {*}$loop_y] - [tcl::mathfunc::min {*}$loop_y]}]
+  set depth [expr {$core_right - [tcl::mathfunc::min {*}$stage_west]}]
+  lappend loop_spans [format %.1f $span]
+  lappend stage_depths [format %.1f $depth]
+  if {$span > 80.0} {
+    fail "pipe $pipe: bin table loop registers span [format %.1f $span] um (half perimeter), more than 80 um"
+  }
+  if {$depth > 45.0} {
+    fail "pipe $pipe: output stage registers reach [format %.1f $depth] um west of the core's east edge, more than 45 um"
+  }
+}
+if {$failures == $group_failures} {
+  pass "bin table loop registers within [join $loop_spans { and }] um, output stages within [join $stage_depths { and }] um of the east edge"
+}
+
 if {$failures > 0} {
   puts "check_floorplan: $failures failures"
   exit 1

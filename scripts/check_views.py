@@ -7,7 +7,7 @@ from pathlib import Path
 
 VIEWS = [".gds", ".lef", "_SS.lib", "_FF.lib", "_FF_min.lib", ".v", "_pwr.v", ".spef", "_func.sdc", "_shift.sdc",
          "_pins.txt"]
-REVISIONS = ["trp", "trp_eco"]
+REVISIONS = ["trp", "trp_eco", "trp_1100"]
 CLOCKS = ["gpu_clk", "ring_clk"]
 EDGES = {"W": "west", "S": "south", "E": "east", "N": "north"}
 
