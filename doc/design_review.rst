@@ -207,3 +207,59 @@ margins and fewer swaps.
      - Each pipe's 14 flops are stitched right after ``close_valid`` on its own leaf. Chains 1 and 2 grow to 1,567 and 1,568 flops with their polarity unchanged, and the four chain links that cross leaves are listed for the hold check at FF.
      - Scan shift check of the ECO revision, ``trp_eco`` sign-off run (hold at FF)
      - the scan shift check and hold at FF of the release 1.1 layout are in TRP release notes
+
+Speed grade
+-----------
+
+The plan of the 1.1 GHz speed grade ``trp_1100`` and its limits were read once
+against the released specification, constraints, testbench and run records,
+and the reading gave cases S1 to S5. The fixes are in the section Speed grade
+of TRP specification. The grade keeps the base's RTL (runs r40 and r41), so no
+RTL change of the grade has a row. The patch of trial B1 in r41 was reviewed
+once against the specification alone before it was set aside: the review found
+no case in which the ports behave differently, and its other findings (a late
+select left inside the close word's cone by the slot-seven override, a
+behavioural select where kit cells were meant, the area of a second close word,
+the renamed close select that the ECO's port map names, and X on an unknown
+``warp{p}_ready`` through the AO22 selects) apply only to that trial.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 29 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix adopted
+     - Covered by
+     - Status
+   * - S1
+     - Any added cycle breaks the locked testbench. The evict-backlog run expects beat 0 of the next transfer exactly six cycles before the warp of row 255 leaves, so a register stage between scanner and bin table, or a skid register in series after the output stage, fails it. Counter events taken at a skid's input instead of the port fail the exact counter check of the random runs.
+     - High
+     - The grade has no RTL change, so its ports behave as the base's cycle by cycle. Its synthesized netlist equals the base's but for the source paths in its attributes.
+     - Locked testbench on the grade's RTL at a 912 ps period (``make function-grade``), coverage and mutants, gate-level runs in the grade's sign-off
+     - passed (s30): bench, coverage 100%, mutants 30/30 and 20/20, gate-level runs on the synthesized and final netlists
+   * - S2
+     - The scanner to bin table path cannot close by the clock tree alone. Timed at 909 ps, ``r21`` misses by 51.8 ps in pipe 0 (39 ps of it clock skew) and by 22.7 ps in pipe 1.
+     - High
+     - A layout built at 909 ps, whose repair and tree work to the grade's period, closes it without an RTL change (trial A of r41). The duplicated group tag register was tried (B1) and gained 9 ps at the global route, and was not needed.
+     - r40 (``r21`` at 909 ps by class), r41 (trials), the grade's sign-off by class (``make path-classes``)
+     - met by layout (r42, s30): scanner to bin table +31.2 ps in pipe 0 and +19.7 ps in pipe 1 at SS, against -51.8 and -22.7 ps for ``r21`` at 909 ps
+   * - S3
+     - The specification's port budget counted from the ``gpu_clk`` pin and left ``warp{p}_valid`` 130 ps short at 909 ps, while the constraints and sign-off count from the mean arrival. The port register window becomes 45 ps, while the integration notes gave 50 ps.
+     - Medium
+     - The grade's port budgets count from the mean arrival, ``warp{p}_valid`` is named a near-critical path, the floorplan check holds the output stages within 45 um of the east edge, and the integration notes give 45 ps for the grade.
+     - Grade's sign-off (setup and port skew), floorplan check in CI, TRP integration notes
+     - met (s30): setup +13.5 ps at SS, output paths to ``warp{p}_valid`` +66.8 ps, port skew 30.8 ps against 45.5 ps; output stages within 45 um of the east edge in CI
+   * - S4
+     - The first draft of the grade's limits raised the cell ceiling to 90,000 for the same function, where the base's is 82,000.
+     - Low
+     - The ceiling stays at 82,000 with the base's basis.
+     - ``signoff validate`` on the locked limits, the grade's size check
+     - passed: ``signoff validate`` and the size check of s30 (36,956 cells, 82,000 planned)
+   * - S5
+     - With ``+period_ns=0.909`` the testbench's 1 ps step gives a 455 ps half period, and a ``ring_clk`` edge meets a ``gpu_clk`` edge about every 910 ns, so a crossing test may race.
+     - Medium
+     - The grade's runs use ``+period_ns=0.912``, a 456 ps half period that no ring edge meets, and each run prints its period.
+     - Every testbench run of ``grade/design.json`` (``gpu_clk 0.912 ns`` in each log)
+     - passed (s30): each run prints ``gpu_clk 0.912 ns``

@@ -411,6 +411,56 @@ The table shows where each one stands.
    * - Power and IR drop
      - in TRP release notes
 
+Speed grade
+-----------
+
+The speed grade ``trp_1100`` is the base revision's RTL laid out for a
+1.1 GHz part. It has the module and cell name ``trp``, the same ports, pin
+sides, pin layers and pin order as the base, and the function of the base
+(without the starvation rule), so a top instantiates it in place of ``trp``.
+You build its views with::
+
+   make views VIEWS_REVISION=trp_1100
+
+They read ``build/flow/results/asap7/trp/trp_1100`` and the grade's
+constraints, ``constraints/trp_1100_func.sdc`` and ``trp_1100_shift.sdc``.
+
+.. list-table:: What differs at the top (run r42, sign-off run s30)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - ``trp``, ``trp_eco``
+     - ``trp_1100``
+   * - ``gpu_clk``
+     - 1.0 GHz (1,000 ps)
+     - 1.1 GHz (909 ps)
+   * - Die
+     - 219.078 x 176.040 um
+     - 220.050 x 176.850 um
+   * - Port registers about the block's mean clock arrival
+     - within 50 ps
+     - within 45 ps (5% of the period)
+   * - Mean ``gpu_clk`` arrival at the registers, SS and FF
+     - 267.4 and 176.4 ps (r21, sign-off run s28)
+     - 285.6 and 190.1 ps
+   * - Worst setup and hold inside the block (SS, FF)
+     - +21.3 ps, +5.36 ps
+     - +13.5 ps, +2.96 ps
+
+The pins keep their order along each edge, but the edges are longer, so
+every pin's position moves with the core; take it from ``trp_1100.lef`` or
+``trp_1100_pins.txt``. The external delays that the block was closed against
+are those of the base, in ps: 400 ps on the transfer ports and 500 ps on the
+warp links, from the mean clock arrival at the block's registers. Counted so,
+the block leaves 479 ps of each transfer cycle and 379 ps of each warp-link
+cycle to its own paths, less the setup uncertainty of 30 ps already taken.
+
+Hold inside the grade is 2.96 ps at FF, against 5.36 ps in the base. The top,
+which times the block flat, has read hold a few ps worse than the block alone
+(TRP specification, Clocks), so time the grade's hold flat with its SPEF
+before tape-out, with the top's own OCV.
+
 What the top must check
 -----------------------
 
@@ -421,7 +471,7 @@ The views do not cover the following, so the top must check them itself:
 * setup with the SS view, with the top's own driver at the clock and input
   pins and its own OCV,
 * the skew between its port registers and the block's mean clock arrival,
-  within 50 ps,
+  within 50 ps (45 ps for ``trp_1100``),
 * its own static drop to the M9 pins, within 2.32% of ``VDD`` and 2.27% of
   ``VSS``,
 * its own chain stitching and ``scan_en`` across the block,

@@ -1,6 +1,82 @@
 TRP release notes
 =================
 
+After 1.1: the 1.1 GHz speed grade, release 1.2 in preparation
+---------------------------------------------------------------
+
+The speed grade ``trp_1100`` is a third level beside ``trp`` and ``trp_eco``: the base revision's
+RTL and function, without the starvation rule, laid out again for a part whose ``gpu_clk`` runs at
+1.1 GHz (909 ps). It is signed off in the working build (run ``s30`` on layout ``r42``, pictured
+in ``doc/trp_1100_routed.png`` by ``make picture``), but not yet released: the fresh-clone ``make signoff`` of all three levels, the ``--release`` runs, the
+grade's hand-off views from that clone and the release itself are still to come. Release 1.1
+(commit ``e1f419b``) stays the released design of ``trp`` and ``trp_eco``.
+
+What the grade changes from the base, and why:
+
+* Constraints: ``constraints/trp_1100_func.sdc`` and ``trp_1100_shift.sdc``, generated from the
+  base's by ``scripts/grade_sdc.sh``. ``gpu_clk`` is 909 ps, and the bounds written as one
+  ``gpu_clk`` period (the reset wires and the crossings) are 909 ps. The external delays stay in ps
+  as the requirements give them, because the neighbours' clock-to-output and wires do not shrink
+  with the period. CI fails if the committed files differ from what the script writes.
+* No RTL change. Run ``r40`` timed the base layout ``r21`` at 909 ps: 106 failing endpoints at SS,
+  on the ``warp{p}_ready`` paths (-69.7 ps) and the scanner to bin table paths (-51.8 ps), both
+  with slack at placement. Run ``r41`` laid the grade out three ways; the base RTL (trial A)
+  closed at sign-off extraction (+8.1 ps), a patch that uses ready late and copies the group tag
+  register (B1) gained 9 ps at the global route, and a second close word (B2) cost 16% more wire.
+  The grade keeps the base RTL; B1's patch is kept in ``runs/`` as the record.
+* Outline: 220.050 x 176.850 um (38,916 um²), from trial A's routed area of 19,357 um² at 52% and
+  1.25:1 (``grade/outline.tcl``), with the goal ``die_area_um2`` at most 39,000 um² in
+  ``signoff/trp_1100.toml``. The macro arrangement, pin sides and order and the clock method are
+  the base's.
+* Flow: ``grade/config.mk`` includes the base's settings and changes the sources, constraints and
+  outline. After the base's hold ECO, a slew repair on the routed database
+  (``grade/slew_pick.tcl``, ``grade/slew_apply.tcl``) swaps the driver of each pin within 10 ps of
+  the kit's 320 ps slew limit at SS to its SLVT twin, which changes no wire. In ``r42`` it swapped
+  one scan flop, whose scan link read 321.4 ps in sign-off run ``s29``.
+* Testbench period: the locked bench runs at ``+period_ns=0.912`` (a 456 ps half period that no
+  ``ring_clk`` edge meets), within 1% of 909 ps; timing is judged by sign-off at 909 ps.
+* Checks: the floorplan check now also holds each pipe's bin table loop registers within 80 um
+  (half perimeter) and its output stage within 45 um of the east edge, for both levels; it was seen
+  to fail on a placed database with one register of each moved. ``make path-classes`` reports the
+  setup paths by class.
+
+Shared files that changed without changing the base: ``flow/Makefile.flow`` (a variant may name its
+own settings file, extra stage inputs and a post-ECO stage; every default leaves the base's stage
+hashes as they were, checked against the 1.1 rebuild), ``signoff/trp_shared.toml`` (the modes moved
+into each level's own file), ``scripts/ci_flow.sh``, ``scripts/check_floorplan.tcl``,
+``scripts/Makefile.views`` and ``scripts/check_views.py`` (the grade as a level).
+
+Before and after by path class, setup at SS in ps with failing endpoints, from ``make
+path-classes``: ``r21`` timed at 909 ps with its sign-off extraction (``r40``), and the grade's
+layout ``r42`` with the extraction of ``s30``:
+
+=================================== =============== ===============
+Class                               r21 at 909 ps   r42
+=================================== =============== ===============
+``warp0_ready``                     -69.7 (16)      +13.5 (0)
+``warp1_ready``                     -60.3 (11)      +16.7 (0)
+queue macro writes, pipe 0, 1       -54.7, -60.3    +31.1, +19.9
+scanner to bin table, pipe 0        -51.8 (69)      +31.2 (0)
+scanner to bin table, pipe 1        -22.7 (10)      +19.7 (0)
+bin table loop, pipe 0              +6.4            40 or more
+``warp0_valid`` and data            +12.5           40 or more
+=================================== =============== ===============
+
+The grade's sign-off run ``s30`` gives SIGNOFF PASS with 28 checks: setup +13.5 ps at SS and
++153.3 ps at FF, hold +17.4 and +2.96 ps, port skew 30.8 ps (at most 45.5), clock-pin slew
+48.1 ps, static drop 0.91%, utilization 51.959%, die 38,916 um², 82.6 mW on the workload. Its own
+checks pass (scan shift, unknown outputs after reset, insertion 323.3 ps and skew 72.5 ps, SLVT
+9.22%). ``s29``, the run before the slew repair, failed only ``electrical`` on the one pin.
+
+What was run and what was not: ``r40``; the three trials of ``r41`` through the global route and
+trial A through sign-off's timing checks; ``r42`` stage by stage in the working checkout, with
+``s29`` and ``s30`` on it, the grade's own checks and its hand-off views (``make views
+VIEWS_REVISION=trp_1100``, checked by ``scripts/check_views.py``); the grade's function checks;
+``.ci/run`` in a fresh clone of ``5345627`` (1,425 s, before the slew repair). Not run yet: ``make
+signoff`` of all three levels in a fresh clone, ``signoff run --release`` on ``trp_1100``, and the
+views from that clone. ``trp`` and ``trp_eco`` were not rebuilt or signed off again, since none of
+their inputs changed; their stage hashes were compared with those of the 1.1 rebuild and are equal.
+
 After 1.1: ring-side placement study, no release
 ------------------------------------------------
 

@@ -1310,7 +1310,14 @@ die of 220.050 x 176.850 um (38,916 um²). The goal on ``die_area_um2`` in
 ``signoff/trp_1100.toml`` is 39,000 um². The derivation lives in
 ``grade/outline.tcl``. The macro arrangement, pin sides and pin order, the
 ``gpu_clk`` pin at the south-west corner and the clock tree method are the
-base's, placed relative to the grade's core.
+base's, placed relative to the grade's core. The grade's layout in this
+outline, r42, is at 51.959% (sign-off run s30).
+
+After the base's hold ECO, the grade's flow repairs slew on the routed
+database. Each pin within 10 ps of the kit's 320 ps limit at SS gets its
+driver swapped to the SLVT cell of the same size, which changes no wire. In
+r42 this was one scan flop, whose scan link read 321.4 ps (s29) and then
+281.0 ps.
 
 Testbench period
 ~~~~~~~~~~~~~~~~

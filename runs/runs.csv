@@ -71,3 +71,4 @@ r38,place,10,214.758x171.720,,,,,,,,,ring-side trial: two boxes about the center
 r39,grt,10,214.758x171.720,12.74,0,9.00,0,,,,,ring-side trial: boxes of r38 with the registers fixed in bit slices before one global placement; global route 470220 um (+0.59% on r21) setup +12.74 ps (r21 +8.04) hold +9.00 ps 765 hold buffers (r21 877); pipe 1 further ahead of pipe 0; not taken (wire length and pipe figures); routed in detail afterwards for information: 381234 um (r21 377896) and 0 violations
 r40,route,10,214.758x171.720,-69.7,,25.0,,,,,,r21 timed at 909 ps (trp_1100 constraints) with sign-off extraction: 106 failing endpoints at SS (warp ready 27 with queue macro writes; scanner to bin table 69 in pipe 0 and 10 in pipe 1); FF +114.9; placed +3.7 ps
 r41,route,10,214.758x171.720,8.1,0,5.2,0,,19357,44938,52.489,speed grade trials at 909 ps in the base outline: A base RTL routed and timed by sign-off extraction (setup +8.1 SS / hold +5.2 FF / port skew 28.1 ps); B1 late ready and tag copies +9.82 at global route; B2 with the close word +1.22 and +16% wire; A taken, grade keeps the base RTL
+r42,route,10,215.730x172.530,13.5,0,2.96,0,0,19339,44748,51.959,speed grade trp_1100 in its own outline: base RTL at 909 ps; placed -17.1; grt +3.5/+9.0 467829 um; hold ECO 4 swaps 3 delays; slew repair 1 flop to SLVT after s29 failed one pin (321.4 ps); s30 SIGNOFF PASS

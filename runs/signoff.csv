@@ -14,6 +14,21 @@ trp,setup_slack_ns,0.021293
 trp,synth_cells,40065
 trp,timed_endpoints,50458
 trp,wire_length_um,377901
+trp_1100,bench_pass_ack_cycles,11
+trp_1100,bench_tile_cycles,256
+trp_1100,cell_area_um2,7646.48
+trp_1100,core_area_um2,37219.9
+trp_1100,die_area_um2,38915.8
+trp_1100,excepted_endpoints,1824
+trp_1100,exceptions,30
+trp_1100,hold_slack_ns,0.002959
+trp_1100,max_delays_ns,0.909
+trp_1100,period_ns,0.909
+trp_1100,power_mw,82.6312
+trp_1100,setup_slack_ns,0.01347
+trp_1100,synth_cells,40065
+trp_1100,timed_endpoints,50404
+trp_1100,wire_length_um,378115
 trp_eco,bench_pass_ack_cycles,11
 trp_eco,bench_tile_cycles,256
 trp_eco,cell_area_um2,7666.94

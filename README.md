@@ -7,6 +7,7 @@ a bin table of ten open warps, and sends the warps to its shader core over a 256
 the configuration register ring holds the identity, control, status and fourteen event counters.
 The block is one flat level in ASAP7 at 1.0 GHz, with 12 `fakeram_256x64` tag-buffer macros and
 2 `fakeram7_64x256` warp-queue macros, about 45,000 placed cells on a die of 219.078 x 176.040 um.
+A speed grade runs the same RTL at 1.1 GHz on a die of 220.050 x 176.850 um.
 
 <img src="doc/trp_routed.png" width="420" alt="TRP routed (run r21): pipe 0 north, pipe 1 south, tag-buffer macros along both long edges, warp queues in the east corners, cells coloured by unit">
 
@@ -18,6 +19,17 @@ stage on the routed base database that adds the rule's logic, downsizes a listed
 with ample slack to stay in the utilization band, and routes only the nets whose pins change and
 the nets that the router's markers name (layout r35).
 
+The speed grade `trp_1100` is the base revision's RTL, without the starvation rule, laid out again
+for a faster part of the GPU whose `gpu_clk` runs at 1.1 GHz (909 ps). It behaves at its ports as
+the base does, cycle by cycle. What it changes is its own: the constraints
+`constraints/trp_1100_func.sdc` and `trp_1100_shift.sdc` (generated from the base's by
+`scripts/grade_sdc.sh`), the flow settings `grade/config.mk`, its outline `grade/outline.tcl`, a
+slew repair on its routed database (`grade/slew_eco.tcl`) and `signoff/trp_1100.toml`. It is built
+in its own flow variant by `make grade-final` (layout r42). The base's timed at 909 ps missed by up
+to 69.7 ps (r40), but a layout built at 909 ps closes without an RTL change (r41), so the grade
+keeps the base's RTL; its synthesized netlist equals the base's but for the source paths in its
+attributes.
+
 ## Targets and results
 
 SS is 0.63 V and 100 C with 5% OCV. Each figure names the sign-off run, or the stage run, that made
@@ -27,30 +39,33 @@ comparison. It rebuilt the base layout r21 to the figures of release 1.0. In the
 `make signoff` at commit 8a57a30 built the ECO layout r35 (s26), with the base stages up to date by
 the content of their inputs, and again at commit 0029f74 (s27), which only removes the pending
 list; s28 is `signoff run --release` on each revision there. In that clone `lock` is not
-applicable, because the locked limits lie outside it.
+applicable, because the locked limits lie outside it. The speed grade's figures are from s30,
+`signoff run signoff/trp_1100.toml --record` in the working checkout at commit COMMIT_S30 on
+layout r42, which `make grade-final` built stage by stage there; s30 has not yet been repeated in a
+fresh clone.
 
-| Target | Specification | `trp` (r21) | `trp_eco` (r35) | Source |
-|---|---|---|---|---|
-| Tile of single-tag quads | at most 256 cycles | 256 | 256 | s24, s27, bench `test=workload` |
-| `pass_ack` after the last beat of a pass | 9 + N cycles | 11 with N = 5 | 11 | s24, s27, bench `test=workload` |
-| Setup slack at SS, FF | at least 0 | +21.3, +205.9 ps | +5.8, +205.9 ps | s24, s27 |
-| Hold slack at SS, FF | at least 0 | +25.0, +5.36 ps | +25.5, +5.49 ps | s24, s27 |
-| Utilization on the routed layout | 52%, within half a point | 52.434% | 52.495% | s24, s27 |
-| Die area | at most 38,700 um2, 1.25:1 | 38,566 um2 | 38,566 um2 | s24, s27 |
-| `gpu_clk` insertion and skew at SS | at most 350 and 80 ps | 301.4 and 69.2 ps | 302.2 and 69.7 ps | s24, s27, own check |
-| Port skew | at most 50 ps | 27.2 ps | 27.3 ps | s24, s27 |
-| Clock-pin slew at TT | at most 60 ps | 43.2 ps | 42.9 ps | s24, s27 |
-| Static drop | at most 3% per rail | 0.73% | 0.73% | s24, s27 |
-| SLVT share | at most 35% of cells | 9.09% | 9.10% | s24, s27, own check |
-| Slew and capacitance limits | none over | pass | pass | s24, s27 |
-| DRC, LVS, routing | none | clean | clean | s24, s27 |
-| Coverage, mutants | 90%, 26/30 and 14/20 | 100%, 30/30 and 20/20 | 100%, 30/30 and 20/20 | s24, s27 |
-| Scan shift, four-state outputs after reset | every chain, none unknown | pass | pass | s24, s27, own checks |
-| ECO patch | about 100 gates and 10 flops | | 370 gates, 28 flops, 39.3 um2 before repair (open) | r35, patch report |
-| Existing instances changed by the ECO | at most 400 moved | | 0 moved, 0 removed, 303 resized (302 downsized for area, 1 swapped to SLVT) | s27 |
-| Nets whose wires differ from r21 | a reason for each | | 1,656, each with a reason | s27, `make eco-wires` |
-| Nets routed again by the ECO | the patch's own | | 1,657 (at most 2,000) | s27 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks; release run 28 | SIGNOFF PASS, 28 checks; release run 29 | s27, s28 |
+| Target | Specification | `trp` (r21) | `trp_eco` (r35) | `trp_1100` (r42) | Source |
+|---|---|---|---|---|---|
+| Tile of single-tag quads | at most 256 cycles | 256 | 256 | 256 | s24, s27, s30, bench `test=workload` |
+| `pass_ack` after the last beat of a pass | 9 + N cycles | 11 with N = 5 | 11 | 11 | s24, s27, s30, bench `test=workload` |
+| Setup slack at SS, FF | at least 0 (`trp_1100` at 909 ps) | +21.3, +205.9 ps | +5.8, +205.9 ps | +13.5, +153.3 ps | s24, s27, s30 |
+| Hold slack at SS, FF | at least 0 | +25.0, +5.36 ps | +25.5, +5.49 ps | +17.4, +2.96 ps | s24, s27, s30 |
+| Utilization on the routed layout | 52%, within half a point | 52.434% | 52.495% | 51.959% | s24, s27, s30 |
+| Die area | at most 38,700 um2 (`trp_1100` 39,000), 1.25:1 | 38,566 um2 | 38,566 um2 | 38,916 um2 | s24, s27, s30 |
+| `gpu_clk` insertion and skew at SS | at most 350 and 80 ps | 301.4 and 69.2 ps | 302.2 and 69.7 ps | 323.3 and 72.5 ps | s24, s27, s30, own check |
+| Port skew | at most 50 ps (`trp_1100` 45 ps) | 27.2 ps | 27.3 ps | 30.8 ps | s24, s27, s30 |
+| Clock-pin slew at TT | at most 60 ps | 43.2 ps | 42.9 ps | 48.1 ps | s24, s27, s30 |
+| Static drop | at most 3% per rail | 0.73% | 0.73% | 0.91% | s24, s27, s30 |
+| SLVT share | at most 35% of cells | 9.09% | 9.10% | 9.22% | s24, s27, s30, own check |
+| Slew and capacitance limits | none over | pass | pass | pass | s24, s27, s30 |
+| DRC, LVS, routing | none | clean | clean | clean | s24, s27, s30 |
+| Coverage, mutants | 90%, 26/30 and 14/20 | 100%, 30/30 and 20/20 | 100%, 30/30 and 20/20 | 100%, 30/30 and 20/20 | s24, s27, s30 |
+| Scan shift, four-state outputs after reset | every chain, none unknown | pass | pass | pass | s24, s27, s30, own checks |
+| ECO patch | about 100 gates and 10 flops | | 370 gates, 28 flops, 39.3 um2 before repair (open) | | r35, patch report |
+| Existing instances changed by the ECO | at most 400 moved | | 0 moved, 0 removed, 303 resized (302 downsized for area, 1 swapped to SLVT) | | s27 |
+| Nets whose wires differ from r21 | a reason for each | | 1,656, each with a reason | | s27, `make eco-wires` |
+| Nets routed again by the ECO | the patch's own | | 1,657 (at most 2,000) | | s27 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks; release run 28 | SIGNOFF PASS, 28 checks; release run 29 | SIGNOFF PASS, 28 checks; no release run yet | s27, s28, s30 |
 
 ## Closed and open
 
@@ -74,6 +89,15 @@ through the patch. The causes, the attempts and the runs are in `runs/r32_eco_co
 `runs/r33_eco_area.rst`, `runs/r34_eco_margins.rst` and `runs/r35_eco_marker_nets.rst`, and
 release 1.1's notes say what was run and what was not.
 
+The speed grade `trp_1100` is signed off in the working checkout: SIGNOFF PASS in s30, 28 checks,
+with its own checks passing. Its thinnest margins are hold at FF, +2.96 ps on a queue macro's
+address pin, and setup at SS, +13.5 ps from `warp0_ready` to the queue's read pointer (r42). Its
+first sign-off run, s29, failed on one pin: a scan link read 321.4 ps of slew at SS against 320 ps,
+and the grade's slew repair after the hold ECO now swaps that link's driver to SLVT (281.0 ps). It
+is not yet released: `make signoff` of all three levels in a fresh clone, `signoff run --release`
+on the grade and the grade's hand-off views from that clone are still to run, and release 1.1
+stays the released design of `trp` and `trp_eco`.
+
 The layout r21 is not a mirror image in its logic: no script places the event counters, their hold
 register and the ring-side copy, and the placer puts them in one block in pipe 1's half. Pipe 1
 does not pay for it in timing (r36, `make ring-report`). Three placements of these cells by script
@@ -86,7 +110,7 @@ r21 as it is.
 ## Using the repository
 
 The tools come from the machine: the sign-off command `signoff` (the project's sign-off, configured in
-`signoff/trp.toml` and `signoff/trp_eco.toml`), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7
+`signoff/trp.toml`, `signoff/trp_eco.toml` and `signoff/trp_1100.toml`), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7
 platform, Yosys with `read_slang`, OpenROAD, Verilator and Icarus Verilog. `make model` also needs
 the Debian package `rumur`.
 
@@ -94,21 +118,26 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutants checks on the RTL, the flow through
-placement, the floorplan and scan check on the placed database and sign-off's early checks, and, for
-the ECO revision, the lock, design and bench checks, the flow's synthesis and the early checks.
+It runs sign-off's lock, design, bench, coverage and mutants checks on the RTL of the base and of
+the speed grade, checks that the grade's constraints are what `scripts/grade_sdc.sh` writes, runs
+the flow of both through placement side by side with the floorplan and scan check on each placed
+database and sign-off's early checks, and, for the ECO revision, the lock, design and bench checks,
+the flow's synthesis and the early checks. It took 1,425 s in a fresh clone of 5345627 with a
+detailed route running beside it.
 
 | Command | What it does |
 |---|---|
-| `make function`, `make function-eco` | sign-off lock, design, bench, coverage and mutants on the RTL of either revision |
+| `make function`, `make function-eco`, `make function-grade` | sign-off lock, design, bench, coverage and mutants on the RTL of each level (the grade's bench at a 912 ps period) |
 | `make model`, `make model-eco` | the Murphi models of the transfer protocol and the bin-table pipeline (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | base flow stages under `build/flow`; a stage runs again when the content of its inputs changes |
 | `make eco-synth`, `eco-patch`, `eco-route`, `eco-final` | the ECO revision's stages on the base revision's routed database |
-| `make signoff` | both revisions to GDS, the whole sign-off run and the own checks on each |
+| `make grade-synth`, `grade-floorplan`, `grade-place`, `grade-cts`, `grade-grt`, `grade-route`, `grade-final` | the speed grade's flow stages in the variant `trp_1100`, on a copy of the RTL in `build/grade/tree` |
+| `make path-classes` | the setup paths by class at SS and FF of a sign-off run's layout and of a placed database, at 909 ps (`CLASSES_SIGNOFF`, `CLASSES_PLACED`) |
+| `make signoff` | all three levels to GDS, the whole sign-off run and the own checks on each |
 | `make own-checks` | scan shift, unknown outputs after reset, SLVT share, ECO room, insertion delay and skew |
 | `make eco-wires` | every net whose wires differ between the two revisions, with its reason |
 | `make eco-clock-report` | the clock leaves of the ECO's new flops, with arrivals, insertion delay, skew and link slack, before and after |
-| `make views` | hand-off views in `build/views/<revision>` (`VIEWS_REVISION=trp` or `trp_eco`) |
+| `make views` | hand-off views in `build/views/<revision>` (`VIEWS_REVISION=trp`, `trp_eco` or `trp_1100`) |
 | `make picture` | the layout picture of the final layout, by unit |
 | `make ring-report` | where the ring-side cells lie and the per-pipe figures of the base layout, placed, globally routed and routed (after `make signoff`) |
 
