@@ -40,9 +40,9 @@ comparison. It rebuilt the base layout r21 to the figures of release 1.0. In the
 the content of their inputs, and again at commit 0029f74 (s27), which only removes the pending
 list; s28 is `signoff run --release` on each revision there. In that clone `lock` is not
 applicable, because the locked limits lie outside it. The speed grade's figures are from s30,
-`signoff run signoff/trp_1100.toml --record` in the working checkout at commit COMMIT_S30 on
-layout r42, which `make grade-final` built stage by stage there; s30 has not yet been repeated in a
-fresh clone.
+`signoff run signoff/trp_1100.toml --record` in the working checkout, whose design and flow files
+were those of commit 3d34c24, on layout r42, which `make grade-final` built stage by stage there;
+s30 has not yet been repeated in a fresh clone.
 
 | Target | Specification | `trp` (r21) | `trp_eco` (r35) | `trp_1100` (r42) | Source |
 |---|---|---|---|---|---|
