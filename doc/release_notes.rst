@@ -72,9 +72,10 @@ What was run and what was not: ``r40``; the three trials of ``r41`` through the 
 trial A through sign-off's timing checks; ``r42`` stage by stage in the working checkout, with
 ``s29`` and ``s30`` on it, the grade's own checks and its hand-off views (``make views
 VIEWS_REVISION=trp_1100``, checked by ``scripts/check_views.py``); the grade's function checks;
-``.ci/run`` in a fresh clone of ``5345627`` (1,425 s, before the slew repair). Not run yet: ``make
-signoff`` of all three levels in a fresh clone, ``signoff run --release`` on ``trp_1100``, and the
-views from that clone. ``trp`` and ``trp_eco`` were not rebuilt or signed off again, since none of
+``signoff run --release`` on ``trp_1100`` in the working checkout (``s31``, SIGNOFF PASS with 29
+checks); ``.ci/run`` in fresh clones of ``5345627`` (1,425 s, before the slew repair) and ``3d34c24``
+(1,353 s). Not run yet: ``make signoff`` of all three levels in a fresh clone, and the
+``--release`` runs and views from that clone. ``trp`` and ``trp_eco`` were not rebuilt or signed off again, since none of
 their inputs changed; their stage hashes were compared with those of the 1.1 rebuild and are equal.
 
 After 1.1: ring-side placement study, no release

@@ -53,7 +53,9 @@ and +153.3 ps at FF, hold +17.4 ps at SS and +2.96 ps at FF, port skew 30.8 ps a
 clock-pin slew 48.1 ps at TT, static drop 0.91%, utilization 51.959%, die 38,916 um², 44,748
 placed cells, 378,115 um of wire, 82.6 mW on the workload at TT. The own checks passed: scan shift
 through all 8 chains, no unknown output after reset, insertion 323.3 ps and skew 72.5 ps at SS,
-SLVT share 9.22%.
+SLVT share 9.22%. ``signoff run --release`` on the same layout (``s31``) passed 29 checks, the
+record check among them, and ``make views VIEWS_REVISION=trp_1100`` wrote the hand-off views,
+which ``scripts/check_views.py`` passed.
 
 By class
 --------
@@ -91,6 +93,5 @@ clone builds every stage from the committed files.
 What was not run
 ----------------
 
-The layout was not rebuilt in a fresh clone, and ``signoff run --release`` was not run on it. The
-grade's hold at FF (+2.96 ps) leaves less than the few ps by which a top level that times the block
+The layout was not rebuilt in a fresh clone. The grade's hold at FF (+2.96 ps) leaves less than the few ps by which a top level that times the block
 flat reads hold worse (TRP specification, Clocks); the integration notes say so.

@@ -65,7 +65,7 @@ s30 has not yet been repeated in a fresh clone.
 | Existing instances changed by the ECO | at most 400 moved | | 0 moved, 0 removed, 303 resized (302 downsized for area, 1 swapped to SLVT) | | s27 |
 | Nets whose wires differ from r21 | a reason for each | | 1,656, each with a reason | | s27, `make eco-wires` |
 | Nets routed again by the ECO | the patch's own | | 1,657 (at most 2,000) | | s27 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks; release run 28 | SIGNOFF PASS, 28 checks; release run 29 | SIGNOFF PASS, 28 checks; no release run yet | s27, s28, s30 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks; release run 28 | SIGNOFF PASS, 28 checks; release run 29 | SIGNOFF PASS, 28 checks; release run 29 checks in the working checkout | s27, s28, s30, s31 |
 
 ## Closed and open
 
@@ -94,9 +94,10 @@ with its own checks passing. Its thinnest margins are hold at FF, +2.96 ps on a 
 address pin, and setup at SS, +13.5 ps from `warp0_ready` to the queue's read pointer (r42). Its
 first sign-off run, s29, failed on one pin: a scan link read 321.4 ps of slew at SS against 320 ps,
 and the grade's slew repair after the hold ECO now swaps that link's driver to SLVT (281.0 ps). It
-is not yet released: `make signoff` of all three levels in a fresh clone, `signoff run --release`
-on the grade and the grade's hand-off views from that clone are still to run, and release 1.1
-stays the released design of `trp` and `trp_eco`.
+passes `signoff run --release` in the working checkout (s31, 29 checks), and its hand-off views
+were written and checked there. It is not yet released: `make signoff` of all three levels in a
+fresh clone, and the `--release` runs and the grade's views from that clone, are still to run, and
+release 1.1 stays the released design of `trp` and `trp_eco`.
 
 The layout r21 is not a mirror image in its logic: no script places the event counters, their hold
 register and the ring-side copy, and the placer puts them in one block in pipe 1's half. Pipe 1
@@ -122,8 +123,7 @@ It runs sign-off's lock, design, bench, coverage and mutants checks on the RTL o
 the speed grade, checks that the grade's constraints are what `scripts/grade_sdc.sh` writes, runs
 the flow of both through placement side by side with the floorplan and scan check on each placed
 database and sign-off's early checks, and, for the ECO revision, the lock, design and bench checks,
-the flow's synthesis and the early checks. It took 1,425 s in a fresh clone of 5345627 with a
-detailed route running beside it.
+the flow's synthesis and the early checks. It took 1,353 s in a fresh clone of 3d34c24.
 
 | Command | What it does |
 |---|---|
