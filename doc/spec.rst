@@ -1243,9 +1243,10 @@ No RTL change
 The base layout ``r21`` timed at 909 ps misses by up to 69.7 ps on the
 ``warp{p}_ready`` paths and by up to 51.8 ps on the scanner to bin table
 paths (run r40). Both classes keep their slack at placement, so the loss
-comes from layout made for 1,000 ps. At 909 ps the hold repair put a 92 ps
-delay cell on the shared part of a ready path, and the tree launched pipe 0's
-group register 39 ps after it captured the close register. A layout built at
+comes from a layout made for 1,000 ps. In ``r21`` the hold repair, made at
+1,000 ps, put a 92 ps delay cell on the shared part of a ready path, and the
+tree clocked pipe 0's group register 39 ps later than the close register that
+captures its paths. A layout built at
 909 ps with the base's RTL closes both classes (run r41, trial A). Two RTL
 changes were tried against it and set aside. Using ready late and copying the
 group tag register gained 9 ps of setup at the global route for 77 um² and
@@ -1304,7 +1305,7 @@ Outline
 
 The grade's first routed layout, trial A of run r41 in the base's outline,
 held 19,357 um² of cells, taps and macros (52.489% of the base's core). That
-area at 52% and 1.25:1 gives a core of 215.72 x 172.58 um (37,225 um²),
+area at 52% and 1.25:1 gives a core of 215.71 x 172.57 um (37,225 um²),
 snapped to 215.730 x 172.530 um, and with eight rows (2.16 um) on each side a
 die of 220.050 x 176.850 um (38,916 um²). The goal on ``die_area_um2`` in
 ``signoff/trp_1100.toml`` is 39,000 um². The derivation lives in
