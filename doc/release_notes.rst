@@ -6,10 +6,11 @@ After 1.1: the 1.1 GHz speed grade, release 1.2 in preparation
 
 The speed grade ``trp_1100`` is a third level beside ``trp`` and ``trp_eco``: the base revision's
 RTL and function, without the starvation rule, laid out again for a part whose ``gpu_clk`` runs at
-1.1 GHz (909 ps). It is signed off in the working build (run ``s30`` on layout ``r42``, pictured
-in ``doc/trp_1100_routed.png`` by ``make picture``), but not yet released: the fresh-clone ``make signoff`` of all three levels, the ``--release`` runs, the
-grade's hand-off views from that clone and the release itself are still to come. Release 1.1
-(commit ``e1f419b``) stays the released design of ``trp`` and ``trp_eco``.
+1.1 GHz (909 ps). It is signed off in the working build (run ``s30`` on layout ``r42``, pictured in
+``doc/trp_1100_routed.png`` by ``make picture``), but not yet released: the fresh-clone ``make
+signoff`` of all three levels, the ``--release`` runs, the grade's hand-off views from that clone
+and the release itself are still to come. Release 1.1 (commit ``e1f419b``) stays the released design
+of ``trp`` and ``trp_eco``.
 
 What the grade changes from the base, and why:
 
@@ -73,10 +74,11 @@ trial A through sign-off's timing checks; ``r42`` stage by stage in the working 
 ``s29`` and ``s30`` on it, the grade's own checks and its hand-off views (``make views
 VIEWS_REVISION=trp_1100``, checked by ``scripts/check_views.py``); the grade's function checks;
 ``signoff run --release`` on ``trp_1100`` in the working checkout (``s31``, SIGNOFF PASS with 29
-checks); ``.ci/run`` in fresh clones of ``5345627`` (1,425 s, before the slew repair) and ``3d34c24``
-(1,353 s). Not run yet: ``make signoff`` of all three levels in a fresh clone, and the
-``--release`` runs and views from that clone. ``trp`` and ``trp_eco`` were not rebuilt or signed off again, since none of
-their inputs changed; their stage hashes were compared with those of the 1.1 rebuild and are equal.
+checks); ``.ci/run`` in fresh clones of ``5345627`` (1,425 s, before the slew repair) and
+``3d34c24`` (1,353 s). Not run yet: ``make signoff`` of all three levels in a fresh clone, and the
+``--release`` runs and views from that clone. ``trp`` and ``trp_eco`` were not rebuilt or signed off
+again, since none of their inputs changed; their stage hashes were compared with those of the 1.1
+rebuild and are equal.
 
 After 1.1: ring-side placement study, no release
 ------------------------------------------------
