@@ -1314,6 +1314,11 @@ die of 220.050 x 176.850 um (38,916 um²). The goal on ``die_area_um2`` in
 base's, placed relative to the grade's core. The grade's layout in this
 outline, r42, is at 51.959% (sign-off run s30).
 
+The grade's clock tree is built by the base's method, with no useful skew:
+the ungated registers are brought to the median arrival of the gated ones,
+and no register is clocked early or late on purpose. In r42 the insertion
+delay is 323.3 ps and the skew 72.5 ps at SS.
+
 After the base's hold ECO, the grade's flow repairs slew on the routed
 database. Each pin within 10 ps of the kit's 320 ps limit at SS gets its
 driver swapped to the SLVT cell of the same size, which changes no wire. In

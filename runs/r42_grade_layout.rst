@@ -15,7 +15,7 @@ Stage              Result
 ================== ======================================================================
 Synthesis          40,079 cells, equal to the base's netlist but for source paths
 Placement          18,789 um², worst setup -17.1 ps at SS (``warp{p}_valid``), ideal clocks
-Clock tree         setup +2.6 ps, hold +1.6 ps after repair (88 hold buffers)
+Clock tree         the base's method, no useful skew; setup +2.6 ps, hold +1.6 ps (88 hold buffers)
 Global route       467,829 um, no overflow; setup +3.5 ps, hold +9.0 ps (776 hold buffers)
 Detailed route     0 violations
 Hold ECO           4 clock gates to LVT, 3 delay buffers; setup +16.5 ps, hold +1.5 ps (flow)
