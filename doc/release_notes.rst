@@ -75,10 +75,12 @@ trial A through sign-off's timing checks; ``r42`` stage by stage in the working 
 VIEWS_REVISION=trp_1100``, checked by ``scripts/check_views.py``); the grade's function checks;
 ``signoff run --release`` on ``trp_1100`` in the working checkout (``s31``, SIGNOFF PASS with 29
 checks); ``.ci/run`` in fresh clones of ``5345627`` (1,425 s, before the slew repair) and
-``3d34c24`` (1,353 s). Not run yet: ``make signoff`` of all three levels in a fresh clone, and the
-``--release`` runs and views from that clone. ``trp`` and ``trp_eco`` were not rebuilt or signed off
-again, since none of their inputs changed; their stage hashes were compared with those of the 1.1
-rebuild and are equal.
+``3d34c24`` (1,353 s). In a fresh clone of ``5b358bc``, ``make grade-final`` rebuilt ``r42``
+(``6_final.odb`` equal byte for byte) and ``signoff run signoff/trp_1100.toml`` gave SIGNOFF PASS
+with the same figures (``s32``, record check passing). Not run yet: ``make signoff`` of all three
+levels in a fresh clone, and the ``--release`` runs and views from that clone. ``trp`` and
+``trp_eco`` were not rebuilt or signed off again, since none of their inputs changed; their stage
+hashes were compared with those of the 1.1 rebuild and are equal.
 
 After 1.1: ring-side placement study, no release
 ------------------------------------------------

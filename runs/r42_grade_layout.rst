@@ -93,5 +93,9 @@ clone builds every stage from the committed files.
 What was not run
 ----------------
 
-The layout was not rebuilt in a fresh clone. The grade's hold at FF (+2.96 ps) leaves less than the few ps by which a top level that times the block
+In a fresh clone of ``5b358bc``, ``make grade-final`` rebuilt the layout: the placed database, the
+ECO's database and ``6_final.odb`` are equal byte for byte to this run's, and ``signoff run
+signoff/trp_1100.toml`` there (``s32``) gave SIGNOFF PASS, 28 checks, with the same figures and
+its record check (17 figures within 2% of ``s30``'s) passing. The base and ECO levels were not
+rebuilt in that clone beyond the base's global route. The grade's hold at FF (+2.96 ps) leaves less than the few ps by which a top level that times the block
 flat reads hold worse (TRP specification, Clocks); the integration notes say so.

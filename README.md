@@ -41,8 +41,10 @@ the content of their inputs, and again at commit 0029f74 (s27), which only remov
 list; s28 is `signoff run --release` on each revision there. In that clone `lock` is not
 applicable, because the locked limits lie outside it. The speed grade's figures are from s30,
 `signoff run signoff/trp_1100.toml --record` in the working checkout, whose design and flow files
-were those of commit 3d34c24, on layout r42, which `make grade-final` built stage by stage there;
-s30 has not yet been repeated in a fresh clone.
+were those of commit 3d34c24, on layout r42, which `make grade-final` built stage by stage there.
+In a fresh clone of 5b358bc, `make grade-final` rebuilt r42 with a `6_final.odb` equal byte for
+byte, and `signoff run signoff/trp_1100.toml` there (s32) gave SIGNOFF PASS with the same figures
+and its record check passing.
 
 | Target | Specification | `trp` (r21) | `trp_eco` (r35) | `trp_1100` (r42) | Source |
 |---|---|---|---|---|---|
@@ -95,9 +97,10 @@ address pin, and setup at SS, +13.5 ps from `warp0_ready` to the queue's read po
 first sign-off run, s29, failed on one pin: a scan link read 321.4 ps of slew at SS against 320 ps,
 and the grade's slew repair after the hold ECO now swaps that link's driver to SLVT (281.0 ps). It
 passes `signoff run --release` in the working checkout (s31, 29 checks), and its hand-off views
-were written and checked there. It is not yet released: `make signoff` of all three levels in a
-fresh clone, and the `--release` runs and the grade's views from that clone, are still to run, and
-release 1.1 stays the released design of `trp` and `trp_eco`.
+were written and checked there; a fresh clone rebuilt it to the same database and sign-off figures
+(s32). It is not yet released: `make signoff` of all three levels in one fresh clone, and the
+`--release` runs and the grade's views from that clone, are still to run, and release 1.1 stays the
+released design of `trp` and `trp_eco`.
 
 The layout r21 is not a mirror image in its logic: no script places the event counters, their hold
 register and the ring-side copy, and the placer puts them in one block in pipe 1's half. Pipe 1
