@@ -162,7 +162,8 @@ A transfer is one layer of one tile. It is exactly 256 beats, and beat k
 carries quad k in the HSU's order, so the quad's position is its beat number.
 
 * A beat is accepted at an edge at which ``xfer{p}_valid`` and
-  ``xfer{p}_ready`` are both high.
+  ``xfer{p}_ready`` are both high. ``xfer{p}_valid`` may fall again without a
+  handshake.
 * ``xfer{p}_first`` marks beat 0. ``xfer{p}_tile`` is taken from beat 0 and
   ``xfer{p}_pass_end`` from beat 255. Both are ignored on every other beat.
 * After a reset and after every beat 255 the pipe expects beat 0. While it
@@ -257,8 +258,10 @@ Order and pass acknowledge
   transfer whose beat 255 has ``pass_end`` set. When it is high, every warp of
   that transfer has left the bin table and has been taken by the queue.
 * After beat 255 of a pass-end transfer the HSU must not send beat 0 of its
-  next transfer to that pipe before ``pass_ack``. If it does, a later pass end
-  that reaches the bin table before the pending ``pass_ack`` shares that pulse.
+  next transfer to that pipe before ``pass_ack``. It may offer beat 0 in the
+  cycle in which ``pass_ack`` is high. If it sends beat 0 earlier, a later pass
+  end that reaches the bin table before the pending ``pass_ack`` shares that
+  pulse.
 * Cycle 0 of a pass end is the cycle in which the transfer's last quad is in
   the scanner's read register (S1), from a macro or by write-through. N is the
   number of warps that the pass end closes, which are the warps open after the
@@ -520,7 +523,7 @@ a synchronizer samples the change.
      - unaffected, every frame leaves one cycle later with its hop count decremented
    * - Frame execution
      - unaffected, see Ring access during a ``gpu_clk`` reset
-     - none, every frame passes on not done
+     - none from the fourth ``ring_clk`` edge after the pin falls. A frame captured at an earlier edge may be executed.
    * - Control register
      - kept
      - reset to 0
@@ -843,14 +846,17 @@ readings apart:
 
 * A warp that is either a starvation close or an eviction is a starvation
   close when ``warp{p}_valid`` was low in each of the 18 cycles before it is
-  offered. Otherwise it is an eviction, and the evictions counter counts it.
-  An eviction in cycle t needs the queue not empty in some cycle from t - 16
-  to t, so a warp ahead of it is offered within those 18 cycles. The one
-  exception is a warp that gained its second quad from the group just before
-  the group that takes its entry. If the bin table took these two groups in
-  consecutive cycles, that warp is evicted and counted although
-  ``warp{p}_valid`` was low for 18 cycles. Where you do not know the group
-  cycles, such a warp leaves the evictions counter uncertain by one.
+  offered, but for the two exceptions below. Otherwise it is an eviction, and
+  the evictions counter counts it. An eviction in cycle t needs the queue not
+  empty in some cycle from t - 16 to t, so a warp ahead of it is offered
+  within those 18 cycles. One exception is a warp that gained its second quad
+  from the group just before the group that takes its entry. If the bin table
+  took these two groups in consecutive cycles, that warp is evicted and
+  counted although ``warp{p}_valid`` was low for 18 cycles. Where you do not
+  know the group cycles, such a warp leaves the evictions counter uncertain
+  by one. A warp evicted while a pass window holds warps in the macro can also
+  follow 18 cycles of ``warp{p}_valid`` low. Where you do not know the group
+  cycles, it too leaves the evictions counter uncertain by one.
 * A warp that is either a starvation close or the first close of a tile end
   that ends a pass makes the replay's N of that pass end one less than the
   design's, or equal to it. Check only the bound of 7 + N for that pass end

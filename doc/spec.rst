@@ -543,10 +543,8 @@ only the two nets that the buffer splits are routed again (r21).
 At SS the insertion delay must not exceed 350 ps and the skew 80 ps, over
 every sink, which means every flop and macro clock pin. Clock gates are not
 sinks. A clock gate sits about 35 ps ahead of its flops at SS, and counting
-it would widen the skew window for no reason (review case R9). The warp link outputs set a
-tighter limit of about 310 ps at the east output stage (see Timing budget). If
-the insertion delay forecast at placement exceeds 300 ps, the clock buffers
-go to SLVT.
+it would widen the skew window for no reason (review case R9). If the insertion delay forecast at
+placement exceeds 300 ps, the clock buffers go to SLVT.
 
 The macro clock pins are taken off the tool's macro tree and hung on the
 register tree, each through a buffer of its own at the chosen tree point, so
@@ -596,60 +594,46 @@ r01 (``OPEN_WARPS`` = 8), placed timing at SS with ideal clocks met with
      - 793 ps (1000 - 30 - 87 - 50 - 40)
      - repeated wire
 
-Port delays count from the clock edge at the ``gpu_clk`` pin, so the
-insertion delay counts against every output and against the hold of every
-input.
+Port delays count from the mean clock arrival at the registers, as the
+constraints and sign-off count them, not from the ``gpu_clk`` pin. A port path
+has the period less the external delay and the 30 ps setup uncertainty, with
+the capture register's setup or the launch register's clock-to-output inside
+it, and the difference between its register's clock arrival and the mean adds
+to it or takes from it. The port register window of 50 ps bounds that
+difference.
 
-.. list-table:: Ports
+.. list-table:: Ports, from the mean arrival
    :header-rows: 1
-   :widths: 22 14 20 24 20
+   :widths: 24 14 22 40
 
    * - Ports
      - External
      - Left in TRP
-     - TRP path
-     - At 350 ps insertion
+     - Path
    * - ``xfer{p}_`` inputs
-     - 0 to 400 ps
-     - 570 ps and the capture insertion
-     - pin to IR at the west edge
-     - wide margin
+     - 400 ps
+     - 570 ps
+     - pin straight into the IR at the west edge, 25 ps setup
    * - ``xfer{p}_ready``, ``xfer{p}_pass_ack``
      - 400 ps
      - 570 ps
-     - insertion x 1.05, 87 ps, reset AND and wire 55 ps
-     - 510 ps, 60 ps margin
-   * - ``warp{p}_data``
+     - 87 ps clock-to-output, reset AND and wire
+   * - ``warp{p}_data``, ``warp{p}_valid``
      - 500 ps
      - 470 ps
-     - insertion x 1.05, 87 ps, buffer and wire 30 ps
-     - 485 ps, 15 ps short
-   * - ``warp{p}_valid``
-     - 500 ps
-     - 470 ps
-     - as above with the reset AND, 55 ps
-     - 510 ps, 40 ps short
+     - 87 ps clock-to-output, buffer and wire; ``valid`` also passes the reset AND
    * - ``warp{p}_ready``
-     - 0 to 500 ps
-     - 470 ps and the capture insertion
+     - 500 ps
+     - 470 ps
      - output stage and the selected queue choice, macro enable (50 ps setup)
-     - wide margin
    * - ``ring_in_``, ``ring_out_``
      - 4 ns
      - 6 ns less uncertainty
      - pin to forwarding register, register to pin
-     - wide margin
 
-The warp link outputs meet their budget only if the east output stage is
-clocked within (470 - 87 - 55) / 1.05 = 312 ps. This is the real limit on the
-tree's insertion delay. SLVT output-stage flops (about 71 ps clock-to-output)
-give back about 16 ps.
-
-The minimum input delay is 0 ps. At FF the insertion delay is about 0.55 of
-the SS figure (the kit's buffer delays), about 170 ps, so every ``gpu_clk``
-input needs about 180 ps of hold delay. That is about five HB4xp67 (35 ps
-each at FF) on each of the 416 inputs, about 2,100 cells and 210 um², which
-the growth to routing includes.
+The minimum input delay is 0 ps, so each input needs the capture register's
+clock arrival less the mean, plus 10 ps of hold uncertainty and the register's
+hold time, of its own delay at FF.
 
 Pass acknowledge budget
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1030,8 +1014,7 @@ and it would add a branch to a clock tree that the ECO leaves in place. The
 new flops join existing ungated ``gpu_clk`` leaves. A leaf that clocks a flop
 with a path through gates alone from an input port or to an output port is
 never used, because the warp link outputs and inputs have the least margin of
-the tree (``warp{p}_valid`` is 40 ps short at 350 ps insertion, see Timing
-budget). A leaf takes at most three new flops and nine flops in all, so that
+the tree. A leaf takes at most three new flops and nine flops in all, so that
 no leaf buffer needs a new size and the clock pin slew stays within its limit.
 
 The ECO script estimates where each new flop will stand, at the centre of the
@@ -1261,13 +1244,9 @@ Every internal budget of Timing budget loses 91 ps. The bin table loop has
 707 ps to a gate enable and 767 ps to a flop, the splitter pick and S2
 767 ps, the S1 read 654 ps and the buffer write 702 ps.
 
-Port budgets count from the mean clock arrival at the registers, as the
-constraints and sign-off count them, not from the ``gpu_clk`` pin. A port
-path then has the period less the external delay and the setup uncertainty,
-with the capture register's setup or the launch register's clock-to-output
-inside it, and the difference between its register's clock arrival and the
-mean adds to it or takes from it. The port register window of 45 ps bounds
-that difference.
+Port budgets count from the mean clock arrival at the registers, as in
+Timing budget, and the port register window of 45 ps bounds the difference
+between a port register's clock arrival and that mean.
 
 .. list-table:: Port budgets at 909 ps, from the mean arrival
    :header-rows: 1
@@ -1296,9 +1275,7 @@ that difference.
 
 ``warp{p}_valid`` is a near-critical path. It passes the reset AND after its
 register and crosses from the output stage to the east pins, so the output
-stages stay at the east edge. The minimum input delay is 0 ps, so each input
-needs the capture register's clock arrival less the mean, plus 10 ps of hold
-uncertainty and the register's hold time, of its own delay at FF.
+stages stay at the east edge.
 
 Outline
 ~~~~~~~
