@@ -28,6 +28,7 @@ help:
 # Function checks
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	$(MAKE) --no-print-directory check-control-word
 
 # Continuous integration
 # The base's and the grade's flows through placement run side by side, eight threads each.

@@ -103,8 +103,9 @@ set request_first [get_pins {u_counter_link.u_request_sync.stage1*/D}]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $request_first
 set_false_path -hold -from [get_clocks ring_clk] -to $request_first
 
-# The counter clear and freeze bits enter their own two-flop synchronizers, one a bit, which act
-# independently. Bound each wire to one gpu_clk period and drop the hold check.
+# The counter clear and freeze bits enter two-flop synchronizers, one a bit. The ring node changes
+# one bit at a ring_clk edge, so each bit crosses alone. Bound each wire to one gpu_clk period and
+# drop the hold check.
 set control_first [get_pins {u_control_sync.stage1*/D}]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $control_first
 set_false_path -hold -from [get_clocks ring_clk] -to $control_first

@@ -482,7 +482,11 @@ such read during traffic to 100 ns. A read that leaves with stale set carries
 0.
 
 A write of the control word reaches the counters at most 3 ``gpu_clk`` cycles
-after the ``ring_clk`` edge that executes it. A counter read executed 10 or
+after the ``ring_clk`` edge that executes it. At every ``gpu_clk`` edge the
+counters act as under either the old word or the new one. A write that changes
+both bits reaches them in two steps one ``ring_clk`` cycle apart (0 to 1 to 3,
+1 to 3 to 2, 2 to 3 to 1), and the first step already gives the counters the
+values that the new word gives them. A counter read executed 10 or
 more ``ring_clk`` cycles after the write that sets clear returns 0 for as long
 as clear stays set (13 cycles by the bound that allows late acknowledge
 crossings). The testbench reads 11 cycles after the write. An earlier read

@@ -183,6 +183,12 @@ quad carries ``tile_end`` and the transfer's ``pass_end``. The bin table's
 ready is a late signal, so S3 advances on registered space, with a skid
 register behind the group register.
 
+S3 tells the transfer port one cycle ahead when it will pop, so that
+``ready`` falls in time for catch-up. It pops in the next cycle when it has
+space and at most two leaders left in the head, or when a full skid drains
+into the group register in this cycle, which only the bin table's ready
+tells, and the head has one leader left.
+
 Bin table
 ~~~~~~~~~
 
@@ -318,9 +324,17 @@ and passes the synchronizer first.
 From a reset until the first refresh after it the copy is marked stale, and
 counter reads return 0.
 
-The control bits (clear, freeze) reach ``gpu_clk`` through a two-bit
-synchronizer. The frame, the registers, the copy's age and the reset rules are
-given in TRP interface.
+The control bits (clear, freeze) reach ``gpu_clk`` through a two-flop
+synchronizer a bit. The ring node keeps the control register that frames read
+and write, and a second two-bit register, the word that crosses, which follows
+it one bit at a ``ring_clk`` edge. So the counters see, at every ``gpu_clk``
+edge, a word that the crossing word held. A change of both bits goes through
+clear alone (0 to 3) or through both set (1 to 2 and 2 to 1), a step a
+``ring_clk`` cycle, and each step holds the counters as the old word or the
+new one does. From both set to both clear the bits fall together, since clear
+alone and freeze alone both hold the counters at 0. A ring reset clears the
+crossing word at once for the same reason. The frame, the registers, the
+copy's age and the reset rules are given in TRP interface.
 
 Reset
 -----

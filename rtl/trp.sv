@@ -76,7 +76,8 @@ module trp #(
     .q   (ring_rst_sync_n)
   );
 
-  // Bring the control bits into gpu_clk
+  // Bring the control word into gpu_clk
+  // The ring node changes the word that crosses one bit at a ring_clk edge, so each bit crosses alone.
   trp_sync #(
     .WIDTH (2)
   ) u_control_sync (

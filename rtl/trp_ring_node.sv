@@ -46,6 +46,11 @@ module trp_ring_node #(
   logic [31:0] read_data;
   logic [47:0] frame;
 
+  logic [1:0]  control;
+  logic [1:0]  control_next;
+  logic [1:0]  crossing;
+  logic [1:0]  crossing_next;
+
   logic [447:0] copy;
   logic         copy_stale;
   logic         copy_load;
@@ -116,7 +121,7 @@ module trp_ring_node #(
     if (in_address == ADDRESS_IDENTITY) begin
       read_data = IDENTITY;
     end else if (in_address == ADDRESS_CONTROL) begin
-      read_data = {30'd0, counter_freeze, counter_clear};
+      read_data = {30'd0, control};
     end else if (in_address == ADDRESS_STATUS) begin
       read_data = {30'd0, copy_stale, gpu_reset_seen};
     end
@@ -144,13 +149,36 @@ module trp_ring_node #(
   end
 
   // Update the control register
+  // Bit 0 is clear and bit 1 freeze.
+  assign control_next = !rst_n ? 2'b00 : (execute && is_write && !error) ? in_control : control;
+
+  always_ff @(posedge clk) begin
+    control <= control_next;
+  end
+
+  // Step the word that crosses into gpu_clk
+  // Each bit passes a synchronizer of its own, so the word that crosses changes one bit at an edge,
+  // and each step leaves the counters as the old word or the new one holds them. A change of both
+  // bits goes through clear alone (00 to 11) or through both set (01 to 10 and 10 to 01), one
+  // ring_clk cycle a step. From both set to both clear either bit may fall first, because clear
+  // alone and freeze alone both keep the counters at 0.
+  always_comb begin
+    crossing = {counter_freeze, counter_clear};
+    unique case ({crossing, control_next})
+      {2'b00, 2'b11}: crossing_next = 2'b01;
+      {2'b01, 2'b10},
+      {2'b10, 2'b01}: crossing_next = 2'b11;
+      default: crossing_next = control_next;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       counter_clear <= 1'b0;
       counter_freeze <= 1'b0;
-    end else if (execute && is_write && !error) begin
-      counter_clear <= in_control[0];
-      counter_freeze <= in_control[1];
+    end else begin
+      counter_clear <= crossing_next[0];
+      counter_freeze <= crossing_next[1];
     end
   end
 
@@ -193,8 +221,9 @@ module trp_ring_node #(
     end
   end
 
-  // Check the hop rule and the handshake order
+  // Check the hop rule, the crossing word and the handshake order
   assert property (@(posedge clk) !$past(ring_in_valid) || (ring_out_data[41:38] == $past(ring_in_data[41:38]) - 4'd1));
   assert property (@(posedge clk) disable iff (!rst_n) !(request && !$past(request)) || !$past(acknowledge_seen));
+  assert property (@(posedge clk) disable iff (!rst_n) ($countones(crossing ^ $past(crossing)) <= 1) || ($past(crossing) == 2'b11));
 
 endmodule

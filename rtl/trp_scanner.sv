@@ -144,6 +144,7 @@ module trp_scanner (
   logic              emit;
   logic              pop;
   logic              pop_soon;
+  logic              pop_after_drain;
   logic [15:0][10:0] head_tags;
   logic [15:0][15:0] head_coverage;
   logic [10:0]       picked_tag;
@@ -186,7 +187,7 @@ module trp_scanner (
   // and the late pop passes few gates.
   assign pending_next = pending + {2'd0, deliver} - {2'd0, pop};
   assign next_scan_credit = (pending < 3'd3) | ((pending == 3'd3) & (!deliver | pop)) | ((pending == 3'd4) & pop);
-  assign scan_credit_soon = next_scan_credit | pop_soon;
+  assign scan_credit_soon = next_scan_credit | pop_soon | (pop_after_drain & grp_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -321,7 +322,10 @@ module trp_scanner (
   assign pop = head_valid & last_pick & (space | !needs_slot);
 
   // Hint a pop in the next cycle
+  // A full skid that drains into the group register in this cycle, which only the late grp_ready
+  // tells, gives the splitter space in the next one, where a head with one leader left pops.
   assign pop_soon = head_valid & space & head_control.two_left;
+  assign pop_after_drain = head_valid & skid_valid & needs_slot & head_control.one_left;
 
   // Clear the picked leader
   // The count flags of the remaining leaders shift down by one, so the pop decision always

@@ -175,6 +175,8 @@ def case_evict_backlog(open_warps):
                   layer(0x410 + pipe, 0, cycling_quads(base, 3)),
                   layer(0x420 + pipe, 1, cycling_quads(base, 5)),
                   layer(0x430 + pipe, 1, cycling_quads(base, 7))]
+        # Then link stalls released into catch-up: every group evicts, and no pass end.
+        layers += [layer(0x440 + 0x10 * index + pipe, 0, cycling_quads(base, 2 * index)) for index in range(8)]
         pipes[pipe] = layers
     return pipes
 
