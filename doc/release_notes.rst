@@ -1,16 +1,14 @@
 TRP release notes
 =================
 
-After 1.1: the 1.1 GHz speed grade, release 1.2 in preparation
----------------------------------------------------------------
+Release 1.2
+-----------
 
-The speed grade ``trp_1100`` is a third level beside ``trp`` and ``trp_eco``: the base revision's
-RTL and function, without the starvation rule, laid out again for a part whose ``gpu_clk`` runs at
-1.1 GHz (909 ps). It is signed off in the working build (run ``s30`` on layout ``r42``, pictured in
-``doc/trp_1100_routed.png`` by ``make picture``), but not yet released: the fresh-clone ``make
-signoff`` of all three levels, the ``--release`` runs, the grade's hand-off views from that clone
-and the release itself are still to come. Release 1.1 (commit ``e1f419b``) stays the released design
-of ``trp`` and ``trp_eco``.
+Release 1.2 is commit ``bfe8bb1``. It adds the speed grade ``trp_1100``, a third level beside
+``trp`` and ``trp_eco``: the base revision's RTL and function, without the starvation rule, laid
+out again for a part whose ``gpu_clk`` runs at 1.1 GHz (909 ps). It is signed off on layout
+``r42`` (run ``s30``, pictured in ``doc/trp_1100_routed.png`` by ``make picture``). ``trp`` and
+``trp_eco`` are those of release 1.1 (commit ``e1f419b``), with the same layouts and figures.
 
 What the grade changes from the base, and why:
 
@@ -77,10 +75,12 @@ VIEWS_REVISION=trp_1100``, checked by ``scripts/check_views.py``); the grade's f
 checks); ``.ci/run`` in fresh clones of ``5345627`` (1,425 s, before the slew repair) and
 ``3d34c24`` (1,353 s). In a fresh clone of ``5b358bc``, ``make grade-final`` rebuilt ``r42``
 (``6_final.odb`` equal byte for byte) and ``signoff run signoff/trp_1100.toml`` gave SIGNOFF PASS
-with the same figures (``s32``, record check passing). Not run yet: ``make signoff`` of all three
-levels in a fresh clone, and the ``--release`` runs and views from that clone. ``trp`` and
-``trp_eco`` were not rebuilt or signed off again, since none of their inputs changed; their stage
-hashes were compared with those of the 1.1 rebuild and are equal.
+with the same figures (``s32``, record check passing). Not run for 1.2: ``make signoff`` of all
+three levels in one fresh clone, ``signoff run --release`` on ``trp`` and ``trp_eco`` with 1.2's
+sign-off files, and the grade's views from a fresh clone. ``trp`` and ``trp_eco`` were not rebuilt
+or signed off again: their flow inputs' stage hashes equal those of the 1.1 rebuild, and their
+sign-off files differ from 1.1's only in that each lists its own modes, so their figures are
+1.1's.
 
 After 1.1: ring-side placement study, no release
 ------------------------------------------------

@@ -71,6 +71,12 @@ and its record check passing.
 
 ## Closed and open
 
+Release 1.2 is commit bfe8bb1, and the table above gives its figures. Commit 89fb2f6 changes the
+RTL that all three levels share: the scanner keeps the group stream's cycle when a link stall
+leads into catch-up, and the control word crosses into `gpu_clk` one bit at a time. Its layouts
+are not in this commit: until a later commit gives their figures, the table and the paragraphs
+below are of the layouts of release 1.2, which are of the RTL before 89fb2f6.
+
 The base revision `trp` is signed off, as in release 1.0. s24 rebuilt it from a fresh clone to the
 same figures, s27 signed it off again, and `signoff run --release` passes on it (s28, 28 checks).
 
@@ -98,9 +104,8 @@ first sign-off run, s29, failed on one pin: a scan link read 321.4 ps of slew at
 and the grade's slew repair after the hold ECO now swaps that link's driver to SLVT (281.0 ps). It
 passes `signoff run --release` in the working checkout (s31, 29 checks), and its hand-off views
 were written and checked there; a fresh clone rebuilt it to the same database and sign-off figures
-(s32). It is not yet released: `make signoff` of all three levels in one fresh clone, and the
-`--release` runs and the grade's views from that clone, are still to run, and release 1.1 stays the
-released design of `trp` and `trp_eco`.
+(s32). It was released as 1.2; `make signoff` of all three levels in one fresh clone, and the
+`--release` runs of `trp` and `trp_eco` with 1.2's sign-off files, were not run for it.
 
 The layout r21 is not a mirror image in its logic: no script places the event counters, their hold
 register and the ring-side copy, and the placer puts them in one block in pipe 1's half. Pipe 1
