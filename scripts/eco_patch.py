@@ -297,7 +297,9 @@ def main():
                               and database.net_type.get(item[0]) == "SIGNAL" and not scan_link(item[0])]
                 candidates.sort(key=lambda item: (len(database.loads(item[0])), item[1], item[0]))
                 if not candidates:
-                    fail(f"{target} has no net in the database")
+                    found = [(item[0], database.driver(item[0]) is not None, database.net_type.get(item[0]),
+                              scan_link(item[0])) for item in nets_of(signal_of(kind, target))]
+                    fail(f"{target} has no net in the database (of its function: {found})")
                 inputs.append((bit, target) + candidates[0])
 
         # Find the loads of each replaced signal, in the polarity of their net
