@@ -327,11 +327,8 @@ foreach inst [$block getInsts] {
 # at 346.9 ps once routed, against the limit of 320 ps.
 estimate_parasitics -placement
 repair_design -slew_margin 25 -cap_margin 25
-foreach inst $released {
-  $inst setDoNotTouch 1
-}
 
-# Give back the masters that the repair changed on existing cells
+# Give back the masters that the repair changed on existing cells, before they are held again
 set restored 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -341,6 +338,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO patch: $restored existing cells that the design repair sized given their masters back"
+foreach inst $released {
+  $inst setDoNotTouch 1
+}
 legalize_new $block $before $masters
 
 # Time the patch on placement wires
@@ -368,8 +368,15 @@ report_checks -path_delay max -corner slow -group_path_count 1 -digits 1 -fields
 # the worst path ran from close_valid, a scan flop of the one size that drives the new select
 # logic with a 204 ps slew. So the repair works to a 60 ps margin and may buffer as well as size.
 set patch_margin 60
+# The split-load move is left out: on r43's database it would put a buffer before the patch's loads
+# of a base net whose other loads are held, which stops the resizer (RSZ-3006). Should buffering
+# stop it all the same, the repair runs again with sizing and Vt swaps alone.
 if {$patch_setup < $patch_margin || $patch_hold < 0} {
-  repair_timing -setup -setup_margin $patch_margin -skip_pin_swap -skip_gate_cloning -max_passes 20
+  if {[catch {repair_timing -setup -setup_margin $patch_margin -sequence "unbuffer,vt_swap,sizeup,buffer" \
+                -max_passes 20} message]} {
+    puts "ECO patch: the repair with buffering stopped ($message), repairing by sizing and Vt swaps"
+    repair_timing -setup -setup_margin $patch_margin -sequence "vt_swap,sizeup" -max_passes 20
+  }
   legalize_new $block $before $masters
   estimate_parasitics -placement
   lassign [patch_slack $endpoints] patch_setup patch_hold

@@ -195,6 +195,119 @@ def main():
             fail("a mapped base signal is constant")
         return [(net, other ^ polarity) for net, other in by_node.get(node, [])]
 
+    # Join a product that no net carries
+    # Synthesis can split a product of base signals over the gates that use it: the product's
+    # complement is then the OR of two nets that enter each of those gates side by side, in one OR
+    # group of the gate. For each such product the patch adds a gate that joins the two nets, reads
+    # the product from it, and moves the pair pins of those gates to its output. The final check
+    # proves the database with the plan applied equal to the ECO netlist.
+    def or_groups(master, pins):
+        """Input pins of a gate that form one OR group, as lists."""
+        kind = re.match(r"^(N?OR|AOI?|OAI?)(\d+)", master)
+        if not kind:
+            return []
+        if kind.group(1) in ("OR", "NOR"):
+            return [sorted(pins)]
+        letters = collections.defaultdict(list)
+        for pin in pins:
+            letters[pin[0]].append(pin)
+        if kind.group(1) in ("OA", "OAI"):
+            return [group for group in letters.values() if len(group) > 1]
+        return [[group[0] for group in letters.values() if len(group) == 1]]
+
+    def product_missing(target):
+        node = signal_of("signal", target)
+        return not [net for net, _ in nets_of(node) if database.driver(net) is not None
+                    and database.net_type.get(net) == "SIGNAL" and not scan_link(net)]
+
+    missing = []
+    for port, kind, base_names, only in rows:
+        if kind not in ("signal", "replace"):
+            continue
+        # a row with alternatives takes the first that has a net
+        first = base_names.split("|")[0]
+        if "|" in base_names or "&" not in first or "@" in first:
+            continue
+        for prefix in args.pipes:
+            if only not in (None, prefix):
+                continue
+            for bit in expand_bits(port):
+                index = re.search(r"\[(\d+)\]$", bit)
+                target = first.replace("{pipe}", prefix)
+                if index:
+                    target = target.replace("*", index.group(1))
+                if target not in missing and product_missing(target):
+                    missing.append(target)
+
+    joins = {}
+    if missing:
+        probes = {}
+        for target in missing:
+            seeds = set()
+            for term in target.split("&"):
+                key = ("kept", escaped(term.lstrip("~")))
+                if key in classes:
+                    seeds.update(net for net, _ in nets_of(classes[key]))
+            region = set(seeds)
+            frontier = set(seeds)
+            for _ in range(4):
+                reached = set()
+                for net in frontier:
+                    for inst, pin in database.loads(net):
+                        if inst is None or LEAF_MASTER.match(database.insts[inst]["master"]):
+                            continue
+                        for other_pin, other in database.conns[inst].items():
+                            if database.direction(inst, other_pin) == "OUTPUT" and other not in region:
+                                reached.add(other)
+                region |= reached
+                frontier = reached
+            for net in region:
+                for inst, _ in database.loads(net):
+                    if inst is None:
+                        continue
+                    inputs = {pin: other for pin, other in database.conns[inst].items()
+                              if database.direction(inst, pin) == "INPUT"}
+                    for group in or_groups(database.insts[inst]["master"], inputs):
+                        for a in group:
+                            for b in group:
+                                pair = tuple(sorted((inputs[a], inputs[b])))
+                                if a < b and pair[0] != pair[1] and (net in pair) and (target, pair) not in probes:
+                                    name = f"join_probe{len(probes)}"
+                                    probes[(target, pair)] = name
+                                    base.add_cell(name, "OR2x2_ASAP7_75t_L", {"A": pair[0], "B": pair[1], "Y": name},
+                                                  {"A": "INPUT", "B": "INPUT", "Y": "OUTPUT"})
+        say(f"join: {len(missing)} products without a net, {len(probes)} pairs of nets probed")
+        joined = functional_classes([("db", base), ("kept", keep_base)], liberty, {}, args.workdir, "joins",
+                                    leaf_names)
+        for (target, pair), name in sorted(probes.items()):
+            name_node = joined.get(("db", name))
+            target_node = joined.get(("kept", products[target]))
+            if name_node and target_node and name_node[0] == target_node[0] and target not in joins:
+                # the pair's OR is the product's complement when the polarities differ
+                if name_node[1] == target_node[1]:
+                    continue
+                gates = []
+                for inst, pin in database.loads(pair[0]):
+                    if inst is None:
+                        continue
+                    inputs = {p: n for p, n in database.conns[inst].items() if database.direction(inst, p) == "INPUT"}
+                    for group in or_groups(database.insts[inst]["master"], inputs):
+                        pins = [p for p in group if inputs[p] in pair]
+                        if len(pins) >= 2 and {inputs[p] for p in pins} == set(pair) and (inst, pins) not in gates:
+                            gates.append((inst, pins))
+                joins[target] = (pair, gates)
+                say(f"join: {target} is the complement of {pair[0]} | {pair[1]}, which meet in "
+                    f"{len(gates)} gates")
+        for name in probes.values():
+            del base.cells[name]
+            del base.driver[name]
+        for (target, pair), name in probes.items():
+            for net in pair:
+                base.loads[net] = [load for load in base.loads[net] if load[1] != name]
+        unjoined = [target for target in missing if target not in joins]
+        if unjoined:
+            say(f"join: no pair of nets found for {unjoined}")
+
     # Expand the map for each pipe over the bits of each port
     port_bits = collections.defaultdict(list)
     for bit in patch.ports:
@@ -296,6 +409,14 @@ def main():
                 candidates = [item for item in nets_of(signal_of(kind, target)) if database.driver(item[0]) is not None
                               and database.net_type.get(item[0]) == "SIGNAL" and not scan_link(item[0])]
                 candidates.sort(key=lambda item: (len(database.loads(item[0])), item[1], item[0]))
+                if not candidates and target in joins:
+                    # the join gate's output, which carries the product's complement
+                    pair, _ = joins[target]
+                    join_net = add_net(f"{tag}_join_{re.sub(r'[^A-Za-z0-9_]', '_', bit)}")
+                    join_inst = f"{tag}_join_{re.sub(r'[^A-Za-z0-9_]', '_', bit)}_or"
+                    add_inst(join_inst, "OR2x2_ASAP7_75t_L")
+                    connects.extend([(join_inst, "A", pair[0]), (join_inst, "B", pair[1]), (join_inst, "Y", join_net)])
+                    candidates = [(join_net, 1)]
                 if not candidates:
                     found = [(item[0], database.driver(item[0]) is not None, database.net_type.get(item[0]),
                               scan_link(item[0])) for item in nets_of(signal_of(kind, target))]
@@ -312,6 +433,18 @@ def main():
                 if default_patch.ports[bit] != "output":
                     fail(f"port {bit} of the map is no output")
                 members = dict(nets_of(signal_of("replace", target)))
+                if not members and target in joins:
+                    # the pair pins of the gates where the joined nets meet read the complement
+                    pair, gates = joins[target]
+                    loads = []
+                    for inst, pins in gates:
+                        for pin in pins:
+                            if (inst, pin) in moved_pins:
+                                fail(f"{inst}/{pin} is moved twice")
+                            moved_pins.add((inst, pin))
+                            loads.append((inst, pin, database.conns[inst][pin], 1))
+                    outputs.append((bit, target, 0, loads))
+                    continue
                 internal = set()
                 for net in members:
                     driver = database.driver(net)
@@ -671,6 +804,9 @@ def main():
     # Tap each base input where its buffer tree or an equal net lies nearest
     equal_nets = {}
     for prefix, bit, target, net, polarity in report_inputs:
+        if ("db", net) not in classes:
+            # a join gate's output, which no base net equals
+            continue
         node, base_polarity = classes[("db", net)]
         equal_nets[net] = [other for other, other_polarity in by_node[node] if other_polarity == base_polarity
                            and database.driver(other) is not None and database.driver(other)[0] is not None
