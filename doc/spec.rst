@@ -382,8 +382,8 @@ Floorplan
 The outline is rectangular at 1.25:1, wider east-west. Pipe 0 is the north
 half and pipe 1 the south half. Their macros, pin spans and power grid are
 mirror images about the horizontal center line; their logic is placed by the
-tool, and the layout ``r21`` of both revisions is not a mirror image in it (see
-Ring-side cells below).
+tool, and the base layout ``r43`` is not a mirror image in it (see Ring-side
+cells below).
 
 * The tag macros of pipe 0 form a row along the north edge, and those of
   pipe 1 along the south edge, from about 15 um east of the west edge. They
@@ -407,17 +407,16 @@ Ring-side cells
 ~~~~~~~~~~~~~~~
 
 No script places the event counters, their hold register or the ring-side
-copy. In ``r21`` they are 4,481 cells and 798 um², about a tenth of the
+copy. In ``r43`` they are 4,478 cells and 800 um², about a tenth of the
 standard cells, and the placer puts both pipes' counters, the hold register
 and the copy in one block in pipe 1's half: from the ring node at the south
-edge up to the center line, between x = 94 and 179 um, between pipe 1's
-scanner and its bin table, which wraps around it (run ``r36``). Pipe 1 does not
-pay for the block in timing. Routed, its scanner to bin table setup slack at SS
-is +68.3 ps against pipe 0's +39.2 ps, and its bin table loop +137.3 ps
-against +97.4 ps; the difference comes from the clock latencies at the two
-ends of the paths. Its scanner to bin table nets are 2% longer than pipe 0's.
-The block's worst setup path, +21.3 ps at SS, is an input path at the east
-edge that these cells do not touch.
+edge up to y = 90 um, between x = 101 and 179 um, between pipe 1's scanner
+and its bin table (``make ring-report``, as in ``r21``, run ``r36``). Pipe 1
+does not pay for the block in timing. Routed, its scanner to bin table setup
+slack at SS is +117.5 ps against pipe 0's +95.7 ps, and its bin table loop
++154.6 ps against +131.3 ps, and its scanner to bin table nets are 15%
+shorter than pipe 0's. The block's worst setup path, +48.4 ps at SS, is an
+input path at the east edge that these cells do not touch.
 
 Three placements of these cells by a floorplan script were tried on the
 netlist and floorplan of ``r21`` and judged at placement and global route
@@ -438,7 +437,8 @@ meet in one place:
   scanner to bin table paths against +14.6 ps).
 
 None met the bar of no worse wire length and hold, setup and overflow than
-``r21`` with pipe 1's figures coming to pipe 0's, so the layout stays ``r21``.
+``r21`` with pipe 1's figures coming to pipe 0's, so no script places these
+cells.
 The global placer's own fences cannot serve here: it counts the macros as
 fixed area in each region and diverges (``r37``).
 
@@ -939,6 +939,12 @@ loads of five base signals to the copy's outputs.
      - the same without the picked entry, where the database has a net of it
    * - live input of the gate that makes the next live bit
      - the live bit without the picked entry, in an entry without that net
+
+Synthesis can leave an entry's live and tag-equal term on no net of its own,
+with its complement split into two nets that meet in one OR group of each gate
+that reads them. The stage then adds a gate that joins the two nets, reads the
+term from it, and moves those pins of the gates to the patch output. In
+``r45`` this is pipe 1's entry 6.
 
 ``pass_pending`` and ``pass_ack`` keep the base's ``leaving_any``. Their base
 logic shares the close-now gate with the patched logic, so the stage copies

@@ -1,19 +1,19 @@
 name,figure,value
 trp,bench_pass_ack_cycles,11
 trp,bench_tile_cycles,256
-trp,cell_area_um2,7644.45
+trp,cell_area_um2,7629.19
 trp,core_area_um2,36878.2
 trp,die_area_um2,38566.5
 trp,excepted_endpoints,1824
 trp,exceptions,30
-trp,hold_slack_ns,0.005356
+trp,hold_slack_ns,0.005924
 trp,max_delays_ns,1
 trp,period_ns,1
-trp,power_mw,75.3596
-trp,setup_slack_ns,0.021293
-trp,synth_cells,40065
-trp,timed_endpoints,50458
-trp,wire_length_um,377901
+trp,power_mw,75.4934
+trp,setup_slack_ns,0.048364
+trp,synth_cells,40287
+trp,timed_endpoints,50378
+trp,wire_length_um,379839
 trp_1100,bench_pass_ack_cycles,11
 trp_1100,bench_tile_cycles,256
 trp_1100,cell_area_um2,7646.48
