@@ -7,6 +7,12 @@ the starvation rule of the TRP specification (ECO revision). Both have the
 module and cell name ``trp``, the same ports and the same outline, so the top
 instantiates one of them and never both.
 
+The figures in these notes that come from a layout or its views are from the
+layouts of release 1.2 (runs r21, r35 and r42) and their views. The layouts of
+the current RTL (runs r43, r45 and r44) have not had their views written, so
+these figures are not yet theirs. The pins, their order and the outlines are
+the same.
+
 Views
 -----
 

@@ -1,6 +1,31 @@
 TRP release notes
 =================
 
+Release 1.3
+-----------
+
+Release 1.3 is commit ``13d0d21``. It changes documents alone; the RTL, constraints, flow, layouts
+and figures are those of release 1.2.
+
+* Specification, Timing budget: the base's port budgets count from the mean clock arrival at the
+  registers, as the constraints and sign-off count them, and the Ports table gives what is left in
+  TRP from that reference. The column at 350 ps insertion, the 312 ps limit on the output stage's
+  clock and the estimate of about 180 ps of hold delay on each input came from the ``gpu_clk`` pin
+  as reference and are gone, with the sentences in Clocks and in the ECO revision's clock section
+  that cited them. Budgets at 909 ps now refers to Timing budget for the reference.
+* Interface, Warp stream of the ECO revision: a warp evicted while a pass window holds warps in the
+  macro can also follow 18 cycles of ``warp{p}_valid`` low, and leaves the evictions counter
+  uncertain by one where the group cycles are unknown.
+* Interface, Order and pass acknowledge: the HSU may offer beat 0 of its next transfer in the cycle
+  in which ``pass_ack`` is high.
+* Interface, Tag transfer: ``xfer{p}_valid`` may fall again without a handshake.
+* Interface, Resets: under ``ring_rst_n`` alone no frame is executed from the fourth ``ring_clk``
+  edge after the pin falls, and a frame captured at an earlier edge may be.
+
+What was run: nothing; no input of any build or check changed. Not changed: the design review's
+case E5 still quotes its finding as written (``warp{p}_valid`` 40 ps short at 350 ps insertion),
+which the ports now counted from the mean arrival no longer bear out.
+
 Release 1.2
 -----------
 

@@ -1309,18 +1309,21 @@ die of 220.050 x 176.850 um (38,916 um²). The goal on ``die_area_um2`` in
 ``grade/outline.tcl``. The macro arrangement, pin sides and pin order, the
 ``gpu_clk`` pin at the south-west corner and the clock tree method are the
 base's, placed relative to the grade's core. The grade's layout in this
-outline, r42, is at 51.959% (sign-off run s30).
+outline, r44, is at 52.008% (sign-off run s35).
 
 The grade's clock tree is built by the base's method, with no useful skew:
 the ungated registers are brought to the median arrival of the gated ones,
-and no register is clocked early or late on purpose. In r42 the insertion
-delay is 323.3 ps and the skew 72.5 ps at SS.
+and no register is clocked early or late on purpose. In r44 the insertion
+delay is 300.1 ps and the skew 69.1 ps at SS.
 
 After the base's hold ECO, the grade's flow repairs slew on the routed
 database. Each pin within 10 ps of the kit's 320 ps limit at SS gets its
 driver swapped to the SLVT cell of the same size, which changes no wire. In
-r42 this was one scan flop, whose scan link read 321.4 ps (s29) and then
-281.0 ps.
+r44 no pin came that close, and no cell was swapped. Then a route repair
+takes the wires off the signal nets that it lists and routes them again with
+every other wire kept. It lists ``net7136``, whose M3 wire stood at a corner
+spacing from a ``ring_clk`` leaf net that the router's own check does not
+read (sign-off run s34).
 
 Testbench period
 ~~~~~~~~~~~~~~~~
