@@ -1,6 +1,80 @@
 TRP release notes
 =================
 
+After 1.3: the RTL repair, release 1.4 in preparation
+-----------------------------------------------------
+
+This work mends two faults of the RTL that all three levels share, and lays out every level again.
+It is not released: the base revision is signed off, but the ECO revision and the speed grade each
+fail sign-off on small residues (see below). Release 1.3 (commit ``13d0d21``) stays the released
+design, with release 1.2's layouts.
+
+What changed from 1.3, and why
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The group stream kept pace with the interface's rule for a link stall only when the release did
+  not lead into catch-up. When the bin table resumed with the scanner's group register and skid
+  both full, the splitter could pop only two cycles after ``grp_ready`` rose, and ``ready`` fell a
+  cycle late for catch-up: the last accepted beat took the macro port from the first catch-up read,
+  the quad FIFO ran dry for one cycle, and the link missed a warp at t + L + 10 after a stall of L
+  cycles. The scanner now also tells the transfer port of a pop in the next cycle when a full skid
+  drains in this one and the head has one leader left (``rtl/trp_scanner.sv``).
+* The control word crossed into ``gpu_clk`` as two independent synchronized bits, so a write from
+  clear to freeze could show neither to the counters for a cycle, and a counter with an event then
+  froze at 1. The ring node now steps the word that crosses one bit at a ``ring_clk`` edge, through
+  a word that holds the counters as the old or the new word does (``rtl/trp_ring_node.sv``). The
+  3-cycle figure holds; the interface states the two-step changes.
+* Tests: ``+test=evict_backlog`` gains eight transfers with three link stalls released into
+  catch-up, and a warp must be taken in every cycle after each but t + 2; ``tb/trp_control_tb.sv``
+  (``make check-control-word``, run by ``make function``) drives the ring node, the synchronizer and
+  one pipe's counters with one bit a ``gpu_clk`` cycle late; ``+test=ring`` also writes freeze then
+  clear. Each new test failed on the RTL of 1.3 and passes now. No existing check changed.
+* Layouts: ``r43`` (base), ``r45`` (ECO revision, its scripted stage on ``r43``) and ``r44``
+  (speed grade), with the flow, constraints, outlines and limits of 1.3. The ECO patch script gained
+  a join for a product that synthesis split over its readers' OR groups (pipe 1's entry 6 in
+  ``r43``), and its stage restores the masters of cells that its repair sized before holding them
+  again, and repairs without the split-load move. The grade's post-ECO stage gained a route repair
+  for an M3 corner spacing that sign-off read (``s34``), and runs a script that stops on a pin
+  without access again in a fresh session.
+
+Figures
+~~~~~~~
+
+================================  ======================  ======================  ======================
+Sign-off figure                   ``trp`` r43 (s33)       ``trp_eco`` r45 (s36)   ``trp_1100`` r44 (s35)
+================================  ======================  ======================  ======================
+Verdict                           PASS, 28 checks         FAIL: slack, electrical FAIL: routing
+Setup at SS, FF                   +48.4, +219.9 ps        +28.2, +215.1 ps        +9.3, +151.0 ps
+Hold at SS, FF                    +25.2, +5.92 ps         +20.0, -0.50 ps         +15.2, +5.68 ps
+Utilization                       52.393%                 52.495%                 52.008%
+Port skew                         28.7 ps                 28.4 ps                 26.9 ps
+Clock-pin slew at TT              47.3 ps                 47.4 ps                 52.8 ps
+Static drop                       0.73%                   0.73%                   1.06%
+Placed cells, wire                44,457, 379,839 um      44,981, 386,400 um      44,909, 388,785 um
+Workload power at TT              75.5 mW                 75.6 mW                 82.5 mW
+================================  ======================  ======================  ======================
+
+Against release 1.2's layouts, the base gains 27.1 ps of setup at SS (r21: +21.3 ps) and 0.56 ps
+of hold at FF, and the grade loses 4.2 ps of setup at SS (r42: +13.5 ps) and gains 2.7 ps of hold
+at FF. The run records are ``runs/r43_base_repair_layout.rst``, ``runs/r44_grade_repair_layout.rst``
+and ``runs/r45_eco_repair_layout.rst``.
+
+What was run and what was not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run: ``make function`` (sign-off lock, design, bench with 16 runs, coverage 99.7% of lines,
+mutants 30 of 30 and 20 of 20, and the control word bench), ``make function-eco`` and ``make
+function-grade``, all passing; each new test on the RTL of 1.3, where it failed; ``r43`` by ``make
+final`` with ``s33`` and the own checks and ``make ring-report`` on it; ``r44`` by ``make
+grade-final`` with ``s34`` and, after the first route repair, ``s35``; ``r45`` by ``make eco-final``
+with ``s36``. All in the working checkout at 8 threads.
+
+Not run: a rebuild of any level in a fresh clone, ``signoff run --release``, the hand-off views of
+the new layouts (the integration notes say that their view figures are release 1.2's), the repairs
+of ``r45``'s two misses, and a sign-off of ``r44`` with both nets of its corner spacing routed
+again, which had started when this was written. ``.ci/run`` was not run in a fresh clone for
+these commits.
+
 Release 1.3
 -----------
 

@@ -16,31 +16,31 @@ trp,timed_endpoints,50378
 trp,wire_length_um,379839
 trp_1100,bench_pass_ack_cycles,11
 trp_1100,bench_tile_cycles,256
-trp_1100,cell_area_um2,7646.48
+trp_1100,cell_area_um2,7664.75
 trp_1100,core_area_um2,37219.9
 trp_1100,die_area_um2,38915.8
 trp_1100,excepted_endpoints,1824
 trp_1100,exceptions,30
-trp_1100,hold_slack_ns,0.002959
+trp_1100,hold_slack_ns,0.00568
 trp_1100,max_delays_ns,0.909
 trp_1100,period_ns,0.909
-trp_1100,power_mw,82.6312
-trp_1100,setup_slack_ns,0.01347
-trp_1100,synth_cells,40065
-trp_1100,timed_endpoints,50404
-trp_1100,wire_length_um,378115
+trp_1100,power_mw,82.526
+trp_1100,setup_slack_ns,0.009285
+trp_1100,synth_cells,40287
+trp_1100,timed_endpoints,50426
+trp_1100,wire_length_um,388785
 trp_eco,bench_pass_ack_cycles,11
 trp_eco,bench_tile_cycles,256
-trp_eco,cell_area_um2,7666.94
+trp_eco,cell_area_um2,7666.92
 trp_eco,core_area_um2,36878.2
 trp_eco,die_area_um2,38566.5
 trp_eco,excepted_endpoints,1824
 trp_eco,exceptions,30
-trp_eco,hold_slack_ns,0.005489
+trp_eco,hold_slack_ns,-0.000504
 trp_eco,max_delays_ns,1
 trp_eco,period_ns,1
-trp_eco,power_mw,75.4427
-trp_eco,setup_slack_ns,0.005787
-trp_eco,synth_cells,40359
-trp_eco,timed_endpoints,50570
-trp_eco,wire_length_um,384356
+trp_eco,power_mw,75.5852
+trp_eco,setup_slack_ns,0.028174
+trp_eco,synth_cells,40230
+trp_eco,timed_endpoints,50490
+trp_eco,wire_length_um,386400
