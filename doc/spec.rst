@@ -952,10 +952,9 @@ the 19 gates of their cone that read a moved pin and connects the copies to
 the old nets. The stage proves the database with the plan applied equal to the
 ECO netlist at every endpoint pin (ABC fraig) and stops if the proof fails.
 The copies are mapped with the kit's small-drive cells as well as the flow's,
-because the patch must fit the utilization band. In runs r33 to r35 the patch
-holds 370 gates (351 in the two copies and 19 copied gates) and 28 flops,
-39.3 um² in all before its repair, and 283 pins of existing cells move to its
-outputs.
+because the patch must fit the utilization band. In run r45 the patch holds
+364 gates (345 in the two copies and 19 copied gates) and 28 flops, 38.7 um²
+in all before its repair, and 288 pins of existing cells move to its outputs.
 
 The patch stage removes and moves no existing cell. The plan spreads
 the new cells over windows of 10 um, each of which takes new cells only up to
@@ -996,9 +995,9 @@ route stage's first round routes them globally. In run r33 a ``NOR5xp2`` that
 passed the placement-parasitics repair drove its loads at 346.9 ps once
 routed.
 
-The base revision routes at 52.43%, which leaves about 24 um² under the
+The base revision routes at 52.39% (r43), which leaves about 39 um² under the
 utilization goal of at most 52.5%. The patch and the repair of its cells take
-about 44 um² (runs r34 and r35), and the rule's 28 registers and oldest-of-ten choice
+more than that, and the rule's 28 registers and oldest-of-ten choice
 alone need about 30 um², so the stage takes the rest from base cells. After
 the incremental global route has ended, it downsizes existing combinational
 cells outside the clock network and off the patch's and the ports' nets,
@@ -1015,9 +1014,8 @@ under 240 ps. In run r33 a ``NAND2x1p5`` that passed without that margin drove
 after the incremental route because that route takes the wires of every net of
 a cell whose master changed inside it, even one that got its master back, and
 gives them no guides. The nets of the downsized cells lose their wires, and the
-route stage's first round routes them globally. In runs r34 and r35, 302 base cells
-take a smaller size, 144 of them buffers of the base's repairs and 75 of them
-``OAI22x1`` gates, and the stage lists each with both masters.
+route stage's first round routes them globally. In run r45, 123 base cells
+take a smaller size, and the stage lists each with both masters.
 
 The stage maps no gate again, and the four-state check after reset
 (``x_after_reset``) runs on the final layout as one of the own checks.
