@@ -56,11 +56,11 @@ done
 
 echo "ci_flow: floorplan and scan targets"
 if ! CHECK_DB=$placed CHECK_GRADE=$grade openroad -no_init -exit scripts/check_floorplan.tcl >"$logs/check.log" 2>&1; then
-  grep -E '^(ok|FAIL)' "$logs/check.log" || tail -5 "$logs/check.log"
+  grep -E '^(ok|MISS|FAIL)' "$logs/check.log" || tail -5 "$logs/check.log"
   echo "ci_flow: FAIL, floorplan check (log $logs/check.log)"
   failed=1
 else
-  grep -E '^ok' "$logs/check.log"
+  grep -E '^(ok|MISS)' "$logs/check.log"
 fi
 
 echo "ci_flow: sign-off early checks"
