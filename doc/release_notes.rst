@@ -36,6 +36,10 @@ What changed from 1.3, and why
   again, and repairs without the split-load move. The grade's post-ECO stage gained a route repair
   for an M3 corner spacing that sign-off read (``s34``), and runs a script that stops on a pin
   without access again in a fresh session.
+* The floorplan check may list a miss of a level with its reason (``grade/floorplan_misses.txt``).
+  The grade's placement of this RTL puts pipe 1's output stage registers 49.2 um west of the east
+  edge, against the check's 45 um; ``warp1_valid`` meets timing with +85.1 ps at SS (``s35``), and
+  the miss is listed until the grade is placed again.
 
 Figures
 ~~~~~~~

@@ -99,7 +99,10 @@ The speed grade `trp_1100` is laid out (r44) but not signed off. s34 and s35 pas
 Routing the signal net again gave the same wires; the grade's route repair now routes both nets
 again, and that layout has not yet been signed off. Its thinnest margins in s35 are setup at SS,
 +9.3 ps from the scanner's group tag to a close-register bit of pipe 1, and hold at FF, +5.68 ps on
-a scan link in pipe 1's quad FIFO.
+a scan link in pipe 1's quad FIFO. Its placement misses one target of the project's floorplan
+check: pipe 1's output stage registers reach 49.2 um west of the core's east edge, against 45 um.
+The check lists it as a miss with its reason (`grade/floorplan_misses.txt`), since `warp1_valid`
+meets timing with +85.1 ps at SS (s35), and it stands for the next placement.
 
 Not done: no level was rebuilt in a fresh clone, `signoff run --release` was not run, and no
 hand-off views were written for r43, r44 or r45, so the figures of the integration notes that come
