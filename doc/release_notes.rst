@@ -5,8 +5,8 @@ After 1.3: the RTL repair, release 1.4 in preparation
 -----------------------------------------------------
 
 This work mends two faults of the RTL that all three levels share, and lays out every level again.
-It is not released: the base revision is signed off, but the ECO revision and the speed grade each
-fail sign-off on small residues (see below). Release 1.3 (commit ``13d0d21``) stays the released
+It is not released: the base revision and the speed grade are signed off, but the ECO revision fails
+sign-off on two small residues (see below). Release 1.3 (commit ``13d0d21``) stays the released
 design, with release 1.2's layouts.
 
 What changed from 1.3, and why
@@ -45,9 +45,9 @@ Figures
 ~~~~~~~
 
 ================================  ======================  ======================  ======================
-Sign-off figure                   ``trp`` r43 (s33)       ``trp_eco`` r45 (s36)   ``trp_1100`` r44 (s35)
+Sign-off figure                   ``trp`` r43 (s33)       ``trp_eco`` r45 (s36)   ``trp_1100`` r44 (s37)
 ================================  ======================  ======================  ======================
-Verdict                           PASS, 28 checks         FAIL: slack, electrical FAIL: routing
+Verdict                           PASS, 28 checks         FAIL: slack, electrical PASS, 28 checks
 Setup at SS, FF                   +48.4, +219.9 ps        +28.2, +215.1 ps        +9.3, +151.0 ps
 Hold at SS, FF                    +25.2, +5.92 ps         +20.0, -0.50 ps         +15.2, +5.68 ps
 Utilization                       52.393%                 52.495%                 52.008%
@@ -70,13 +70,13 @@ Run: ``make function`` (sign-off lock, design, bench with 16 runs, coverage 99.7
 mutants 30 of 30 and 20 of 20, and the control word bench), ``make function-eco`` and ``make
 function-grade``, all passing; each new test on the RTL of 1.3, where it failed; ``r43`` by ``make
 final`` with ``s33`` and the own checks and ``make ring-report`` on it; ``r44`` by ``make
-grade-final`` with ``s34`` and, after the first route repair, ``s35``; ``r45`` by ``make eco-final``
+grade-final`` with ``s34``, ``s35`` after the first route repair and ``s37`` after the second; ``r45`` by ``make eco-final``
 with ``s36``. All in the working checkout at 8 threads.
 
 Not run: a rebuild of any level in a fresh clone, ``signoff run --release``, the hand-off views of
-the new layouts (the integration notes say that their view figures are release 1.2's), the repairs
-of ``r45``'s two misses, and a sign-off of ``r44`` with both nets of its corner spacing routed
-again, which had started when this was written. ``.ci/run`` was not run in a fresh clone for
+the new layouts (the integration notes say that their view figures are release 1.2's), and the
+repairs of ``r45``'s two misses. ``r44`` with both nets of its corner spacing routed again was
+signed off in ``s37``. ``.ci/run`` was not run in a fresh clone for
 these commits.
 
 Release 1.3

@@ -1307,7 +1307,7 @@ die of 220.050 x 176.850 um (38,916 um²). The goal on ``die_area_um2`` in
 ``grade/outline.tcl``. The macro arrangement, pin sides and pin order, the
 ``gpu_clk`` pin at the south-west corner and the clock tree method are the
 base's, placed relative to the grade's core. The grade's layout in this
-outline, r44, is at 52.008% (sign-off run s35).
+outline, r44, is at 52.008% (sign-off run s37).
 
 The grade's clock tree is built by the base's method, with no useful skew:
 the ungated registers are brought to the median arrival of the gated ones,
@@ -1318,10 +1318,10 @@ After the base's hold ECO, the grade's flow repairs slew on the routed
 database. Each pin within 10 ps of the kit's 320 ps limit at SS gets its
 driver swapped to the SLVT cell of the same size, which changes no wire. In
 r44 no pin came that close, and no cell was swapped. Then a route repair
-takes the wires off the signal nets that it lists and routes them again with
-every other wire kept. It lists ``net7136``, whose M3 wire stood at a corner
-spacing from a ``ring_clk`` leaf net that the router's own check does not
-read (sign-off run s34).
+takes the wires off the nets that it lists and routes them again with every
+other wire kept. It lists ``net7136`` and the ``ring_clk`` leaf net
+``clknet_leaf_49_ring_clk``, whose M3 wires stood at a corner spacing that the
+router's own check does not read (sign-off runs s34 and s35).
 
 Testbench period
 ~~~~~~~~~~~~~~~~

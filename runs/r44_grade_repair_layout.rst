@@ -44,8 +44,10 @@ so, at most three times, as the hold ECO does.
 
 ``s35`` on the repaired layout failed on the same rule at the same place: the router had drawn
 ``net7136`` again as before, beside the unchanged clock wire. The repair now lists the clock leaf
-net ``clknet_leaf_49_ring_clk`` as well, so that both are drawn again. That run was started after
-``s35``; its result is not in this record.
+net ``clknet_leaf_49_ring_clk`` as well, so that both are drawn again, together with ``net7310``
+from the access list; its session routed them with no marker on them. ``s37`` on that layout gives SIGNOFF PASS with
+28 checks: setup +9.3 ps at SS and +151.0 ps at FF, hold +15.2 ps at SS and +5.68 ps at FF,
+utilization 52.008%, 388,784 um of wire, the same figures as ``s35`` but for ``routing``.
 
 ``s34`` otherwise read: setup +9.3 ps at SS and +151.0 ps at FF, hold +15.2 ps at SS and +5.68 ps
 at FF, port skew 26.9 ps, clock-pin slew 52.8 ps at TT, static drop 1.06%, utilization 52.008%,

@@ -73,5 +73,5 @@ r40,route,10,214.758x171.720,-69.7,,25.0,,,,,,r21 timed at 909 ps (trp_1100 cons
 r41,route,10,214.758x171.720,8.1,0,5.2,0,,19357,44938,52.489,speed grade trials at 909 ps in the base outline: A base RTL routed and timed by sign-off extraction (setup +8.1 SS / hold +5.2 FF / port skew 28.1 ps); B1 late ready and tag copies +9.82 at global route; B2 with the close word +1.22 and +16% wire; A taken, grade keeps the base RTL
 r42,route,10,215.730x172.530,13.5,0,2.96,0,0,19339,44748,51.959,speed grade trp_1100 in its own outline: base RTL at 909 ps; placed -17.1; grt +3.5/+9.0 467829 um; hold ECO 4 swaps 3 delays; slew repair 1 flop to SLVT after s29 failed one pin (321.4 ps); s30 SIGNOFF PASS
 r43,route,10,214.758x171.720,48.4,0,5.92,0,0,19321,44457,52.393,base trp laid out again from the repaired RTL of 89fb2f6 (group stream after a link stall; control word crossing); placed +70.4; grt +38.05/+8.98 470956 um; route 379838 um 0 violations; hold ECO 3 swaps 1 delay; s33 SIGNOFF PASS
-r44,route,10,215.730x172.530,9.3,0,5.68,0,0,19358,44909,52.008,speed grade trp_1100 from the repaired RTL; placed +3.3; grt +1.28/+9.00 480818 um; route 388784 um; hold ECO 1 swap; slew repair 0 swaps; s34 failed one M3 corner spacing (net7136 by a ring_clk leaf); route repair rerouted net7136 (and net7310 after DRT-1231); s35
+r44,route,10,215.730x172.530,9.3,0,5.68,0,0,19358,44909,52.008,speed grade trp_1100 from the repaired RTL; placed +3.3; grt +1.28/+9.00 480818 um; route 388784 um; hold ECO 1 swap; slew repair 0 swaps; s34 failed one M3 corner spacing (net7136 by a ring_clk leaf); route repair rerouted net7136 (and net7310 after DRT-1231); s35 failed the same rule (same wires); repair of both nets (net7136 and clknet_leaf_49_ring_clk); s37 SIGNOFF PASS
 r45,route,10,214.758x171.720,28.2,0,-0.50,0,0,,44981,52.495,ECO trp_eco on r43: patch 364 gates 28 registers 288 pins moved; join for pipe 1 entry 6; 123 base cells downsized; route 4 rounds 659 nets; 1 setup swap; s36 SIGNOFF FAIL: hold FF -0.504 ps on a new scan link and 4 SE pins at 320.6 ps slew; open

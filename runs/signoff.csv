@@ -28,7 +28,7 @@ trp_1100,power_mw,82.526
 trp_1100,setup_slack_ns,0.009285
 trp_1100,synth_cells,40287
 trp_1100,timed_endpoints,50426
-trp_1100,wire_length_um,388785
+trp_1100,wire_length_um,388784
 trp_eco,bench_pass_ack_cycles,11
 trp_eco,bench_tile_cycles,256
 trp_eco,cell_area_um2,7666.92

@@ -45,32 +45,33 @@ it. Every layout was built stage by stage in the working checkout, at 8 threads,
 the commit named here, and each sign-off run is `signoff run signoff/LEVEL.toml --record` there:
 s33 on r43 (commit 89fb2f6; `make final`), s35 on r44 (commit 3d7e29a; `make grade-final`; s34 on
 r44 before its route repair failed the same rule) and s36 on r45 (commit 3d7e29a; `make eco-final`
-on r43). None of them was rebuilt in a fresh clone. `trp` is signed off; `trp_eco` and `trp_1100`
-are not (see Closed and open).
+on r43); s37 is the sign-off run of r44 after its second route repair (commit f766735). None of
+them was rebuilt in a fresh clone. `trp` and `trp_1100` are signed off; `trp_eco` is not (see Closed
+and open).
 
 | Target | Specification | `trp` (r43) | `trp_eco` (r45) | `trp_1100` (r44) | Source |
 |---|---|---|---|---|---|
-| Tile of single-tag quads | at most 256 cycles | 256 | 256 | 256 | s33, s36, s35, bench `test=workload` |
-| `pass_ack` after the last beat of a pass | 9 + N cycles | 11 with N = 5 | 11 | 11 | s33, s36, s35, bench `test=workload` |
-| Setup slack at SS, FF | at least 0 (`trp_1100` at 909 ps) | +48.4, +219.9 ps | +28.2, +215.1 ps | +9.3, +151.0 ps | s33, s36, s35 |
-| Hold slack at SS, FF | at least 0 | +25.2, +5.92 ps | +20.0, **-0.50 ps** (one new scan link) | +15.2, +5.68 ps | s33, s36, s35 |
-| Utilization on the routed layout | 52%, within half a point | 52.393% | 52.495% | 52.008% | s33, s36, s35 |
-| Die area | at most 38,700 um2 (`trp_1100` 39,000), 1.25:1 | 38,566 um2 | 38,566 um2 | 38,916 um2 | s33, s36, s35 |
-| `gpu_clk` insertion and skew at SS | at most 350 and 80 ps | 304.1 and 68.6 ps | 304.7 and 68.7 ps | 300.1 and 69.1 ps | s33, s36, s35, own check |
-| Port skew | at most 50 ps (`trp_1100` 45 ps) | 28.7 ps | 28.4 ps | 26.9 ps | s33, s36, s35 |
-| Clock-pin slew at TT | at most 60 ps | 47.3 ps | 47.4 ps | 52.8 ps | s33, s36, s35 |
-| Static drop | at most 3% per rail | 0.73% | 0.73% | 1.06% | s33, s36, s35 |
-| SLVT share | at most 35% of cells | 14.54% | 14.61% | 14.44% | s33, s36, s35, own check |
-| Slew and capacitance limits | none over | pass | **fail**: 4 clock gate SE pins at 320.6 ps | pass | s33, s36, s35 |
-| DRC, LVS, routing | none | clean | clean | DRC and LVS clean; **routing fails** one M3 corner spacing | s33, s36, s35 |
-| Coverage, mutants | 90%, 26/30 and 14/20 | 100%, 30/30 and 20/20 | 100%, 30/30 and 20/20 | 100%, 30/30 and 20/20 | s33, s36, s35 |
-| Scan shift, four-state outputs after reset | every chain, none unknown | pass | pass | pass | s33, s36, s35, own checks |
+| Tile of single-tag quads | at most 256 cycles | 256 | 256 | 256 | s33, s36, s37, bench `test=workload` |
+| `pass_ack` after the last beat of a pass | 9 + N cycles | 11 with N = 5 | 11 | 11 | s33, s36, s37, bench `test=workload` |
+| Setup slack at SS, FF | at least 0 (`trp_1100` at 909 ps) | +48.4, +219.9 ps | +28.2, +215.1 ps | +9.3, +151.0 ps | s33, s36, s37 |
+| Hold slack at SS, FF | at least 0 | +25.2, +5.92 ps | +20.0, **-0.50 ps** (one new scan link) | +15.2, +5.68 ps | s33, s36, s37 |
+| Utilization on the routed layout | 52%, within half a point | 52.393% | 52.495% | 52.008% | s33, s36, s37 |
+| Die area | at most 38,700 um2 (`trp_1100` 39,000), 1.25:1 | 38,566 um2 | 38,566 um2 | 38,916 um2 | s33, s36, s37 |
+| `gpu_clk` insertion and skew at SS | at most 350 and 80 ps | 304.1 and 68.6 ps | 304.7 and 68.7 ps | 300.1 and 69.1 ps | s33, s36, s37, own check |
+| Port skew | at most 50 ps (`trp_1100` 45 ps) | 28.7 ps | 28.4 ps | 26.9 ps | s33, s36, s37 |
+| Clock-pin slew at TT | at most 60 ps | 47.3 ps | 47.4 ps | 52.8 ps | s33, s36, s37 |
+| Static drop | at most 3% per rail | 0.73% | 0.73% | 1.06% | s33, s36, s37 |
+| SLVT share | at most 35% of cells | 14.54% | 14.61% | 14.44% | s33, s36, s37, own check |
+| Slew and capacitance limits | none over | pass | **fail**: 4 clock gate SE pins at 320.6 ps | pass | s33, s36, s37 |
+| DRC, LVS, routing | none | clean | clean | clean | s33, s36, s37 |
+| Coverage, mutants | 90%, 26/30 and 14/20 | 100%, 30/30 and 20/20 | 100%, 30/30 and 20/20 | 100%, 30/30 and 20/20 | s33, s36, s37 |
+| Scan shift, four-state outputs after reset | every chain, none unknown | pass | pass | pass | s33, s36, s37, own checks |
 | Control word crossing, one bit late | counters follow the old or the new word | pass | pass | pass | `make check-control-word` (units shared by all levels) |
 | ECO patch | about 100 gates and 10 flops | | 364 gates, 28 flops, 38.7 um2 before repair (open) | | r45, patch report |
 | Existing instances changed by the ECO | at most 400 moved | | 0 moved, 0 removed, 124 resized (123 downsized for area, 1 swapped to SLVT) | | r45, s36 `frozen` |
 | Nets whose wires differ from r43 | a reason for each | | 1,499; **3 with no reason known** (open) | | s36, `make eco-wires` |
 | Nets routed again by the ECO | the patch's own | | 1,088 in the first round, 659 again in rounds 2 to 4 (r45) | | s36 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF FAIL, 27 checks pass, slack and electrical fail | SIGNOFF FAIL, 27 checks pass, routing fails | s33, s36, s35 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF FAIL, 27 checks pass, slack and electrical fail | SIGNOFF PASS, 28 checks | s33, s36, s37 |
 
 ## Closed and open
 
@@ -93,11 +94,11 @@ before the one SI pin; the SE net's driver to SLVT or a larger size), and sign-o
 patch stays about four times the requirements' estimate, for the reason given in release 1.1's
 notes.
 
-The speed grade `trp_1100` is laid out (r44) but not signed off. s34 and s35 pass every check but
-`routing`, which reads one M3 corner spacing between the `ring_clk` leaf net
+The speed grade `trp_1100` is signed off on r44: s37 gives SIGNOFF PASS with 28 checks. s34 and s35
+had failed `routing` alone, on one M3 corner spacing between the `ring_clk` leaf net
 `clknet_leaf_49_ring_clk` and the signal net `net7136` that the router's own check does not read.
-Routing the signal net again gave the same wires; the grade's route repair now routes both nets
-again, and that layout has not yet been signed off. Its thinnest margins in s35 are setup at SS,
+Routing the signal net again gave the same wires; the grade's route repair routes both nets again.
+Its thinnest margins in s37 are setup at SS,
 +9.3 ps from the scanner's group tag to a close-register bit of pipe 1, and hold at FF, +5.68 ps on
 a scan link in pipe 1's quad FIFO. Its placement misses one target of the project's floorplan
 check: pipe 1's output stage registers reach 49.2 um west of the core's east edge, against 45 um.
