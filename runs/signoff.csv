@@ -31,16 +31,16 @@ trp_1100,timed_endpoints,50426
 trp_1100,wire_length_um,388784
 trp_eco,bench_pass_ack_cycles,11
 trp_eco,bench_tile_cycles,256
-trp_eco,cell_area_um2,7666.92
+trp_eco,cell_area_um2,7667.07
 trp_eco,core_area_um2,36878.2
 trp_eco,die_area_um2,38566.5
 trp_eco,excepted_endpoints,1824
 trp_eco,exceptions,30
-trp_eco,hold_slack_ns,-0.000504
+trp_eco,hold_slack_ns,0.005788
 trp_eco,max_delays_ns,1
 trp_eco,period_ns,1
 trp_eco,power_mw,75.5852
-trp_eco,setup_slack_ns,0.028174
+trp_eco,setup_slack_ns,0.028561
 trp_eco,synth_cells,40230
 trp_eco,timed_endpoints,50490
 trp_eco,wire_length_um,386400

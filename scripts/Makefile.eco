@@ -5,7 +5,7 @@
 ECO_TREE ?= build/eco/tree
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 
-.PHONY: eco-tree eco-synth eco-patch eco-route eco-final
+.PHONY: eco-tree eco-synth eco-patch eco-route eco-repair eco-final
 
 # Copy the frozen sources and apply the patches
 eco-tree:
@@ -50,6 +50,7 @@ eco_synth = TMPDIR=/tmp $(call eco_flow_make,$(1)) VERILOG_FILES="$$(ls $(abspat
 eco-synth: $(ECO_STAMPS)/synth.done
 eco-patch: $(ECO_STAMPS)/patch.done
 eco-route: $(ECO_STAMPS)/route.done
+eco-repair: $(ECO_STAMPS)/repair.done
 eco-final: $(ECO_STAMPS)/final.done
 
 # Hash the ECO stages
@@ -65,7 +66,10 @@ $(ECO_STAMPS)/patch.hash: $(ECO_STAMPS)/synth.hash $(ECO_BASE_STAMP) flow-force
 $(ECO_STAMPS)/route.hash: $(ECO_STAMPS)/patch.hash flow-force
 	@scripts/stage_hash.sh $@ "" $< flow/config.mk:Routing $(ECO_INPUTS) flow/eco_patch_route.tcl flow/eco_setup.tcl flow/eco_swap.tcl
 
-$(ECO_STAMPS)/final.hash: $(ECO_STAMPS)/route.hash flow-force
+$(ECO_STAMPS)/repair.hash: $(ECO_STAMPS)/route.hash flow-force
+	@scripts/stage_hash.sh $@ "" $< flow/eco_repair_pick.tcl flow/eco_repair.tcl
+
+$(ECO_STAMPS)/final.hash: $(ECO_STAMPS)/repair.hash flow-force
 	@scripts/stage_hash.sh $@ "" $< $(FINAL_INPUTS)
 
 # Synthesize the ECO revision, and the base revision with the changed modules' signals kept
@@ -138,10 +142,36 @@ $(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.hash $(ECO_STAMPS)/patch.done
 	$(call eco_flow_make,$(ECO_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_setup_swap
 	test -s $(ECO_RESULTS)/5_route.odb
 	$(call eco_flow_make,$(ECO_VARIANT)) do-5_route.sdc
+	cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_5_eco_routed.odb
+	touch $@
+
+# Repair the routed database
+# The routed database of the route stage is kept as 5_5_eco_routed.odb. One session picks SLVT
+# swaps for pins near the slew limit and delay buffers for endpoints near a hold miss, and the next
+# applies them and routes the delays' nets, writing 5_route.odb again. A session that stops on a
+# pin without access (flow/eco_route.tcl adds its net to 5_5_eco_access.txt) runs again in a fresh
+# session, at most three times.
+$(ECO_STAMPS)/repair.done: $(ECO_STAMPS)/repair.hash $(ECO_STAMPS)/route.done
+	test -s $(ECO_RESULTS)/5_5_eco_routed.odb
+	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_6_repair_swaps.txt $(ECO_RESULTS)/5_6_repair_delays.txt \
+	  $(ECO_RESULTS)/5_6_repair_nets.txt $(ECO_RESULTS)/5_5_eco_access.txt
+	$(call eco_flow_make,$(ECO_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair_pick.tcl RUN_LOG_NAME_STEM=5_6_repair_pick
+	test -f $(ECO_RESULTS)/5_6_repair_swaps.txt
+	test -f $(ECO_RESULTS)/5_6_repair_delays.txt
+	@for session in 1 2 3; do \
+	  echo "ECO repair, session $$session"; \
+	  before=$$(cat $(ECO_RESULTS)/5_5_eco_access.txt 2>/dev/null | wc -l); \
+	  $(call eco_flow_make,$(ECO_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_6_repair_$$session && break; \
+	  after=$$(cat $(ECO_RESULTS)/5_5_eco_access.txt 2>/dev/null | wc -l); \
+	  test $$after -gt $$before || exit 1; \
+	  test $$session -lt 3 || exit 1; \
+	done
+	test -s $(ECO_RESULTS)/5_route.odb
+	test -f $(ECO_RESULTS)/5_6_repair_nets.txt
 	touch $@
 
 # Finish the ECO variant with the flow's own steps
-$(ECO_STAMPS)/final.done: $(ECO_STAMPS)/final.hash $(ECO_STAMPS)/route.done
+$(ECO_STAMPS)/final.done: $(ECO_STAMPS)/final.hash $(ECO_STAMPS)/repair.done
 	$(call eco_flow_make,$(ECO_VARIANT)) do-finish do-gds
 	touch $@
 
@@ -185,15 +215,15 @@ ci-eco:
 
 # Compare the ECO revision's wires with the base revision's
 # Every net whose wires differ must be a net of the patch, a net whose pins the patch changed, a net
-# of a downsized base cell, or a net that the route rounds took up again to clear a marker. Any other
-# fails the check.
+# of a downsized base cell, a net that the route rounds took up again to clear a marker, or a net that
+# the post-route repair routed again. Any other fails the check.
 .PHONY: eco-wires
-eco-wires: $(ECO_STAMPS)/route.done
+eco-wires: $(ECO_STAMPS)/repair.done
 	mkdir -p build/checks/trp_eco
 	grep -P '^dirty\t' $(ECO_RESULTS)/5_4_patch_plan.txt | cut -f2 >build/checks/trp_eco/plan_nets.txt
 	openroad -python -no_init -exit -threads 2 scripts/wire_compare.py $(ECO_BASE_RESULTS)/5_route.odb \
 	  $(ECO_RESULTS)/5_route.odb --downsized $(ECO_RESULTS)/5_5_patch_downsized_nets.txt \
 	  --touched $(ECO_RESULTS)/5_5_patch_nets.txt --touched build/checks/trp_eco/plan_nets.txt \
-	  --rerouted $(ECO_RESULTS)/5_2_route_rerouted.txt --report build/checks/trp_eco/wires.txt \
+	  --rerouted $(ECO_RESULTS)/5_2_route_rerouted.txt --repaired $(ECO_RESULTS)/5_6_repair_nets.txt --report build/checks/trp_eco/wires.txt \
 	  >build/checks/trp_eco/wires.log 2>&1 || { tail -20 build/checks/trp_eco/wires.log; exit 1; }
 	tail -8 build/checks/trp_eco/wires.log

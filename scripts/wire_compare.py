@@ -1,7 +1,8 @@
 # Routed wire comparison
 #
 # Usage: openroad -python -no_init -exit scripts/wire_compare.py FIRST.odb SECOND.odb
-#          [--downsized NETS.txt] [--touched NETS.txt] [--rerouted NETS.txt] [--report TABLE.txt]
+#          [--downsized NETS.txt] [--touched NETS.txt] [--rerouted NETS.txt] [--repaired NETS.txt]
+#          [--report TABLE.txt]
 
 import re
 import sys
@@ -107,6 +108,11 @@ for option, value in zip(arguments[2::2], arguments[3::2]):
                 if line.strip():
                     name, round_number = line.split("\t")
                     reasons.setdefault(name, "routed again in round %s to clear a router marker" % round_number.strip())
+    elif option == "--repaired":
+        with open(value) as file:
+            for line in file:
+                if line.strip():
+                    reasons.setdefault(line.strip(), "routed again by the post-route repair")
     elif option == "--report":
         report_path = value
     else:
@@ -143,9 +149,25 @@ changed_boxes = [box[1:] for name, box in instances[1].items()
                  if name not in instances[0] or footprint(instances[0][name][0]) != footprint(box[0])]
 print("Wire compare: %d cells added or given another size" % len(changed_boxes))
 
+# The bounds of a shape, from its description
+def shape_box(shape):
+    fields = shape.split()
+    if fields[0] == "patch":
+        x, y = int(fields[-2]), int(fields[-1])
+        return x, y, x, y
+    return tuple(int(value) for value in fields[-4:])
+
+
+# A net that kept every entry and gained only patch rectangles further from a changed cell than
+# PATCH_REACH can have gained them beside a new wire of another net that the ECO routed, since the
+# router adds end-of-line and minimum-area patches in the windows where it routes. Each patch must
+# then lie within WIRE_REACH of a shape that a net with a known reason gained. In r45 three such
+# nets had their one patch 0.03 to 0.19 um from such a wire and 11 to 17 um from a changed cell.
+WIRE_REACH = 1000
+GRID = 5000
+
 # Compare net by net
 rows = []
-unexplained = 0
 for name in sorted(set(first) | set(second)):
     first_shapes = first.get(name, [])
     second_shapes = second.get(name, [])
@@ -169,12 +191,50 @@ for name in sorted(set(first) | set(second)):
         if all(distance is not None and distance <= PATCH_REACH for distance in distances):
             reason = "kept wire with patch rectangles only, which the detailed router added %.1f um from a changed cell" % (
                 max(distances) / 1000.0)
+    rows.append([name, lost, added, reason, added_shapes])
+
+# Index the shapes that the nets with a known reason gained, by grid square
+new_shapes = {}
+for name, lost, added, reason, added_shapes in rows:
+    if reason == "no reason known":
+        continue
+    for shape in added_shapes:
+        x0, y0, x1, y1 = shape_box(shape)
+        for gx in range(x0 // GRID, x1 // GRID + 1):
+            for gy in range(y0 // GRID, y1 // GRID + 1):
+                new_shapes.setdefault((gx, gy), []).append((x0, y0, x1, y1, name))
+
+
+def nearest_new_wire(x, y, own):
+    best = None
+    for gx in range((x - WIRE_REACH) // GRID, (x + WIRE_REACH) // GRID + 1):
+        for gy in range((y - WIRE_REACH) // GRID, (y + WIRE_REACH) // GRID + 1):
+            for x0, y0, x1, y1, name in new_shapes.get((gx, gy), []):
+                if name == own:
+                    continue
+                distance = max(0, x0 - x, x - x1) + max(0, y0 - y, y - y1)
+                if best is None or distance < best[0]:
+                    best = (distance, name)
+    return best
+
+
+unexplained = 0
+for row in rows:
+    name, lost, added, reason, added_shapes = row
+    if reason == "no reason known" and lost == 0 and added_shapes \
+            and all(shape.startswith("patch ") for shape in added_shapes):
+        found = [nearest_new_wire(*shape_box(shape)[:2], name) for shape in added_shapes]
+        if all(item is not None and item[0] <= WIRE_REACH for item in found):
+            farthest = max(found)
+            reason = "kept wire with patch rectangles only, which the detailed router added %.2f um from a new wire of %s" % (
+                farthest[0] / 1000.0, farthest[1])
+            row[3] = reason
     if reason == "no reason known":
         unexplained += 1
-    rows.append((name, lost, added, reason))
-    if reason == "no reason known" and unexplained <= 10:
-        print("Wire compare: %s differs with no reason known, %d entries only in the first, %d only in the second" % (
-              name, lost, added))
+        if unexplained <= 10:
+            print("Wire compare: %s differs with no reason known, %d entries only in the first, %d only in the second" % (
+                  name, lost, added))
+rows = [tuple(row[:4]) for row in rows]
 
 # Write the table of differing nets
 if report_path:
@@ -186,6 +246,8 @@ if report_path:
 kinds = {}
 for row in rows:
     kind = row[3].split(" in round")[0].split(", which the detailed router")[0]
+    if "from a new wire of" in row[3]:
+        kind += ", beside a new wire of a net routed again"
     kinds[kind] = kinds.get(kind, 0) + 1
 for kind, number in sorted(kinds.items()):
     print("Wire compare: %d nets differ, %s" % (number, kind))
