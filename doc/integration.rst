@@ -7,11 +7,11 @@ the starvation rule of the TRP specification (ECO revision). Both have the
 module and cell name ``trp``, the same ports and the same outline, so the top
 instantiates one of them and never both.
 
-The figures in these notes that come from a layout or its views are from the
-layouts of release 1.2 (runs r21, r35 and r42) and their views. The layouts of
-the current RTL (runs r43, r45 and r44) have not had their views written, so
-these figures are not yet theirs. The pins, their order and the outlines are
-the same.
+The figures in these notes that come from a layout or its views are, for the
+base revision, from the layout of run r43 and its views, with sign-off run s33
+on that layout. For the speed grade they are from the layout of run r44 and its
+views, with sign-off run s37. The ECO revision is the layout of run r46, with
+sign-off run s38, and its figures are given in TRP release notes.
 
 Views
 -----
@@ -67,12 +67,12 @@ pin order with two pins swapped each fail it.
 Outline and pins
 ----------------
 
-The figures in this section are from the base layout of run r21. The die is
+The figures in this section are from the base layout of run r43. The die is
 219.078 x 176.040 um, and the ECO revision keeps it. There are 1,053 signal
 pins and no pin on the north edge. West and east pins are counted from south
 to north, south pins from west to east, as ``<rev>_pins.txt`` gives them.
 
-.. list-table:: Pins by edge (run r21)
+.. list-table:: Pins by edge (run r43)
    :header-rows: 1
    :widths: 12 16 14 58
 
@@ -123,7 +123,7 @@ and every crossing between them is synchronized inside the block. The timing
 views give the tree's latency from the pin as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on the clock pins.
 
-.. list-table:: Clock tree latency from the pin in the timing views, rise and fall (run r21)
+.. list-table:: Clock tree latency from the pin in the timing views, rise and fall (run r43)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -133,15 +133,15 @@ views give the tree's latency from the pin as ``min_clock_tree_path`` and
      - FF, earliest
      - FF, latest
    * - ``gpu_clk``
-     - 205.8 / 219.9 ps
-     - 279.8 / 299.4 ps
-     - 147.3 / 153.1 ps
-     - 197.4 / 207.9 ps
+     - 208.6 / 223.4 ps
+     - 281.6 / 301.3 ps
+     - 144.5 / 150.2 ps
+     - 198.2 / 208.7 ps
    * - ``ring_clk``
-     - 105.2 / 115.0 ps
-     - 125.6 / 136.1 ps
-     - 71.7 / 73.6 ps
-     - 87.9 / 91.4 ps
+     - 90.5 / 97.8 ps
+     - 128.3 / 139.7 ps
+     - 65.8 / 67.2 ps
+     - 91.3 / 95.7 ps
 
 The port budgets of the TRP specification (Timing budget) count from the mean
 clock arrival at the block's registers, so the top must clock its own port
@@ -162,7 +162,7 @@ table compares it with flat timing of the block at FF, which is OpenSTA with
 ``trp.v``, ``trp.spef``, the FF libraries and the same copy of the SDC, at its
 output load of 3 fF.
 
-.. list-table:: Clock-to-output at FF, FF view against flat timing (run r21, 3 fF)
+.. list-table:: Clock-to-output at FF, FF view against flat timing (run r43, 3 fF)
    :header-rows: 1
    :widths: 22 10 17 17 17 17
 
@@ -174,91 +174,94 @@ output load of 3 fF.
      - View less earliest
    * - ``warp0_valid``
      - rise
-     - 371.4 ps
-     - 386.4 ps
-     - 285.3 ps
-     - 86.0 ps
+     - 389.4 ps
+     - 405.1 ps
+     - 267.4 ps
+     - 122.0 ps
    * - ``warp0_valid``
      - fall
-     - 386.4 ps
-     - 402.3 ps
-     - 286.0 ps
-     - 100.4 ps
+     - 401.7 ps
+     - 418.0 ps
+     - 271.1 ps
+     - 130.5 ps
    * - ``warp1_valid``
      - rise
-     - 357.4 ps
-     - 371.4 ps
-     - 269.6 ps
-     - 87.8 ps
+     - 373.3 ps
+     - 388.0 ps
+     - 271.9 ps
+     - 101.4 ps
    * - ``warp1_valid``
      - fall
-     - 363.7 ps
-     - 378.2 ps
-     - 274.3 ps
-     - 89.4 ps
+     - 381.8 ps
+     - 397.0 ps
+     - 274.8 ps
+     - 107.0 ps
    * - ``xfer0_ready``
      - rise
-     - 297.0 ps
-     - 308.1 ps
-     - 253.4 ps
-     - 43.6 ps
+     - 348.5 ps
+     - 362.2 ps
+     - 266.4 ps
+     - 82.0 ps
    * - ``xfer1_ready``
      - fall
-     - 299.8 ps
-     - 311.1 ps
-     - 253.9 ps
-     - 45.9 ps
+     - 327.9 ps
+     - 340.7 ps
+     - 278.2 ps
+     - 49.7 ps
    * - ``xfer0_pass_ack``
      - fall
-     - 392.6 ps
-     - 408.2 ps
-     - 283.0 ps
-     - 109.6 ps
+     - 325.5 ps
+     - 337.8 ps
+     - 278.3 ps
+     - 47.1 ps
    * - ``xfer1_pass_ack``
      - rise
-     - 383.0 ps
-     - 398.0 ps
-     - 282.3 ps
-     - 100.7 ps
+     - 337.7 ps
+     - 350.6 ps
+     - 297.6 ps
+     - 40.0 ps
    * - ``warp0_data[0]``
      - rise
-     - 228.9 ps
-     - 236.7 ps
-     - 205.8 ps
-     - 23.1 ps
+     - 234.6 ps
+     - 242.2 ps
+     - 211.4 ps
+     - 23.2 ps
    * - ``warp0_data[128]``
      - rise
-     - 228.7 ps
-     - 236.0 ps
-     - 205.6 ps
-     - 23.1 ps
+     - 234.9 ps
+     - 242.7 ps
+     - 211.7 ps
+     - 23.3 ps
    * - ``warp1_data[164]``
      - rise
-     - 253.3 ps
-     - 261.9 ps
-     - 228.3 ps
-     - 25.0 ps
+     - 253.8 ps
+     - 263.0 ps
+     - 228.9 ps
+     - 24.8 ps
 
 The handshake outputs are ANDed with the reset synchronizer's output, whose
-path is the latest, so the view is 86 to 110 ps later than their earliest
-clock-to-output. Over every data bit the view is at most 25.5 ps late
-(``warp1_data[100]`` rising). On the outputs in the table the FF view is also
-7 to 16 ps earlier than the latest flat path at 3 fF, and on every output but
-``scan_out`` it is 2.6 to 15.9 ps earlier. The cause was not traced, and the
-SS view was not compared with flat timing.
+path is the latest, so the view is 34.1 to 130.5 ps later than their earliest
+clock-to-output. The gap is largest on ``warp{p}_valid`` (101.4 to 130.5 ps),
+followed by ``xfer{p}_ready`` (49.7 to 82.0 ps) and ``xfer{p}_pass_ack``
+(34.1 to 47.1 ps). Over every data bit the view is at most 25.4 ps late
+(``warp1_data[153]`` rising). The FF view is also earlier than the latest flat
+path at 3 fF on every output, by 7.6 to 16.4 ps on the outputs in the table,
+by 2.4 to 16.4 ps on every output but ``scan_out``, and by 11.7 to 24.4 ps on
+``scan_out``. The cause was not traced, and the SS view was not compared with
+flat timing.
 
 The ``scan_out`` tables of the FF view start at 11.52 fF (23.04 fF on chains
-0, 3 and 6), and from 23.04 fF up they lie below even the earliest flat figure
-(``scan_out[0]`` falling at 23.04 fF: 326.0 ps in the view, 365.3 to 413.7 ps
-flat). These pins are driven by the last flop of each chain over a long wire,
-which the view does not follow. Time ``scan_out`` in shift mode from the SS
-view with margin, or flat.
+0, 3, 4 and 6). From 23.04 fF up they lie below even the earliest flat figure,
+and on chain 7 from 11.52 fF up (``scan_out[0]`` falling at 23.04 fF is
+372.6 ps in the view and 419.4 to 474.1 ps flat). These pins are driven by the
+last flop of each chain over a long wire, which the view does not follow.
+Time ``scan_out`` in shift mode from the SS view with margin, or flat.
 
 The view's hold requirement at the inputs is below flat timing's, which
 makes hold look better at the top than it is. Flat figures include the SDC's
 10 ps hold uncertainty.
 
-.. list-table:: Hold requirement at the inputs at FF, from the clock edge at the pin (run r21)
+.. list-table:: Hold requirement at the inputs at FF, from the clock edge at the pin (run r43)
    :header-rows: 1
    :widths: 22 10 22 22 24
 
@@ -269,34 +272,34 @@ makes hold look better at the top than it is. Flat figures include the SDC's
      - View less flat
    * - ``xfer{p}_tags``
      - 384
-     - 85.5 to 120.3 ps
-     - 108.4 to 141.3 ps
-     - -24.7 to -19.9 ps
+     - 93.3 to 129.6 ps
+     - 116.4 to 150.9 ps
+     - -24.5 to -19.9 ps
    * - ``xfer{p}_tile``
      - 24
-     - 87.2 to 119.8 ps
-     - 110.3 to 141.3 ps
-     - -24.6 to -21.2 ps
+     - 97.5 to 123.6 ps
+     - 120.8 to 145.8 ps
+     - -24.5 to -20.3 ps
    * - ``xfer{p}_valid``, ``_first``, ``_pass_end``
      - 6
-     - 89.3 to 116.7 ps
-     - 112.8 to 138.5 ps
-     - -24.0 to -20.2 ps
+     - 98.1 to 125.7 ps
+     - 121.4 to 148.3 ps
+     - -24.3 to -20.4 ps
    * - ``warp{p}_ready``
      - 2
-     - 109.8 to 122.9 ps
-     - 131.3 to 144.9 ps
-     - -24.1 to -21.4 ps
+     - 107.7 to 122.5 ps
+     - 129.5 to 146.4 ps
+     - -24.3 to -21.5 ps
    * - ``ring_in_valid``, ``ring_in_data``
      - 49
-     - -4.9 to 40.8 ps
-     - 13.4 to 56.7 ps
+     - -9.6 to 45.4 ps
+     - 8.7 to 62.4 ps
      - -18.3 to -15.9 ps
    * - ``scan_in``
      - 8
-     - 41.8 to 111.4 ps
-     - 57.9 to 134.6 ps
-     - -23.2 to -16.1 ps
+     - 38.2 to 120.2 ps
+     - 53.1 to 143.4 ps
+     - -25.2 to -14.9 ps
 
 Hold view
 ~~~~~~~~~
@@ -321,11 +324,15 @@ views' tree latency off every arc::
    set_propagated_clock [all_clocks]
 
 This was run on the r21 views, with a top that holds only the ``trp``
-instance and 3 fF on every output. It gave ``warp0_valid`` rising 286.0 ps
-earliest and 372.1 ps latest (flat 285.3 ps, FF view 371.4 ps at 3 fF), and a
-hold requirement of 131.5 ps at ``xfer1_tags[0]`` falling, as flat timing
-does. Both arrivals are 0.7 ps later than the figures at 3 fF, because the
-timer adds the view's pin capacitance (0.57 fF) to the top's load.
+instance and 3 fF on every output, and it has not been repeated on the r43
+views. On the r21 views it gave ``warp0_valid`` rising 286.0 ps earliest and
+372.1 ps latest (r21 flat 285.3 ps, r21 FF view 371.4 ps at 3 fF), and a hold
+requirement of 131.5 ps at ``xfer1_tags[0]`` falling, as r21 flat timing does.
+Both arrivals are 0.7 ps later than the figures at 3 fF, because the timer adds
+the view's pin capacitance (0.57 fF in the r21 view) to the top's load. The
+r43 figures that such a run would be compared with are 267.4 ps (flat) and
+389.4 ps (FF view) for ``warp0_valid`` rising at 3 fF, and 136.1 ps for the
+hold requirement at ``xfer1_tags[0]`` falling.
 
 ``gpu_clk``, ``ring_clk`` and ``scan_en`` (held at 0 in the functional mode)
 have no hold value, and neither have the two reset pins, whose hold check the
@@ -334,8 +341,9 @@ SDC removes.
 If you time the top flat instead, read ``<rev>.v`` with the top's netlist,
 link the top, and read the block's parasitics onto its instance with
 ``read_spef -path <instance> <rev>.spef``, one corner a session. The hold
-figures of a block inside a flat top read a few ps worse than alone, which is
-why the block repairs hold to a 9 ps margin.
+figures of a block inside a flat top read a few ps worse than alone. The block
+repairs hold to a margin of 5 ps at FF, so hold at the top must be timed with
+the block's parasitics and not taken from the block's own sign-off.
 
 Resets and scan
 ---------------
@@ -346,10 +354,11 @@ run during either reset. The rules seen at the ports are in the TRP interface
 
 There are eight scan chains, ``scan_in[k]`` to ``scan_out[k]``, seven on
 ``gpu_clk`` and chain 7 on ``ring_clk``. Each scan flop has only QN, so a chain
-with an odd number of flops inverts (chains 0, 1, 3, 5 and 7 in run r21, of
-1,553 and 509 flops) and one with an even number (chains 2, 4 and 6, of 1,554)
-does not. ``scan_en`` is also the test enable of every clock gate.
-Use ``<rev>_shift.sdc`` for shift timing, with both clocks at 10 ns.
+with an odd number of flops inverts and one with an even number does not. In
+run r43, chains 0, 1, 3 and 5 have 1,553 flops and chain 7 has 511, so these
+invert, and chains 2, 4 and 6 have 1,554 flops and do not. ``scan_en`` is
+also the test enable of every clock gate. Use ``<rev>_shift.sdc`` for shift
+timing, with both clocks at 10 ns.
 
 Power and IR drop
 -----------------
@@ -357,8 +366,8 @@ Power and IR drop
 The block's grid has M1 and M2 rails, M5 and M6 straps and M7, with M8 and M9
 for power only. The specification allows a static drop of 3% on each rail at
 the typical corner (0.7 V), which is 21 mV on ``VDD`` and 21 mV on ``VSS``.
-Sign-off of run s10 on the r21 layout read 75.36 mW, and a drop within the
-block of 0.681% (4.77 mV) on ``VDD`` and 0.729% (5.10 mV) on ``VSS``.
+Sign-off run s33 on the r43 layout read 75.49 mW, and a drop within the
+block of 0.680% (4.76 mV) on ``VDD`` and 0.728% (5.10 mV) on ``VSS``.
 These are estimates, because the fakeram macros' power is only what their
 Liberty and the specification's macro budget give.
 Whatever the top's grid drops on the way to the M9 pins comes on top of the
@@ -383,22 +392,20 @@ marker, differ from the base. Every other wire is the base's.
    * - Function
      - starvation close in each pipe, TRP interface (ECO revision)
    * - Cells
-     - a patch of new gates and 28 flops joined to base nets of equal function. The patch stage removes and moves no base cell. It downsizes a listed set of base cells with ample slack to keep utilization in its band, and the setup swaps to SLVT after the route change some more masters. Release 1.1's cell counts are in TRP release notes and in the run record ECO with electrical margins and fewer swaps
+     - a patch of new gates and 28 flops joined to base nets of equal function. The patch stage removes and moves no base cell. It downsizes a listed set of base cells with ample slack to keep utilization in its band, and the setup swaps to SLVT after the route and the repair stage change some more masters. The repair stage also adds delay buffers before new scan links. The cell counts of r46 are in TRP release notes
    * - Clock
      - the 14 new flops of each pipe join ungated ``gpu_clk`` leaves near their place that clock no port-facing flop, at most three new and nine flops a leaf
    * - Scan
-     - the 14 new flops of each pipe follow ``close_valid`` in its chain, so that chain grows by 14 and keeps its polarity at ``scan_out``
+     - the 14 new flops of each pipe follow ``close_valid`` in its chain. In r46 both pipes' ``close_valid`` lie on chain 2, which grows from 1,554 to 1,582 flops and keeps its polarity at ``scan_out``
    * - Identity word
      - the same, so a testbench must be told which revision it runs
    * - Views
      - the ECO revision's own files, built with ``VIEWS_REVISION=trp_eco``
 
-The ECO revision of release 1.1 is the layout of run r35: the patch stage of
-run r34 and a route whose later rounds take up only the nets that the router's
-markers name. Its figures, of the kinds that this document gives for the base
-revision, are in TRP release notes and in the run record ECO route on the
-markers' own nets.
-The table shows where each one stands.
+The ECO revision is the scripted ECO stage applied to the base layout of run
+r43, with a repair stage on its routed database (run r46, sign-off run s38).
+Its figures, of the kinds that this document gives for the base revision, are
+in TRP release notes. The table shows where each one stands.
 
 .. list-table:: ECO revision figures
    :header-rows: 1
@@ -409,7 +416,7 @@ The table shows where each one stands.
    * - Pin order, die
      - kept, and the ``[frozen]`` check of the ECO sign-off compares pins, pin order and outline with the base
    * - Clock tree latency at SS and FF
-     - mean ``gpu_clk`` arrival at the port registers as sign-off reports it, and insertion at SS, in TRP release notes (base, s10: 267.4 ps at SS and 176.4 ps at FF)
+     - mean ``gpu_clk`` arrival at the port registers as sign-off reports it, and insertion at SS, in TRP release notes (base r43, sign-off run s33: 274.7 ps at SS and 181.7 ps at FF)
    * - Hold at FF inside the block
      - in TRP release notes
    * - FF view against flat timing
@@ -431,7 +438,7 @@ You build its views with::
 They read ``build/flow/results/asap7/trp/trp_1100`` and the grade's
 constraints, ``constraints/trp_1100_func.sdc`` and ``trp_1100_shift.sdc``.
 
-.. list-table:: What differs at the top (run r42, sign-off run s30)
+.. list-table:: What differs at the top (grade r44 with sign-off run s37, base r43 with sign-off run s33)
    :header-rows: 1
    :widths: 34 33 33
 
@@ -448,24 +455,26 @@ constraints, ``constraints/trp_1100_func.sdc`` and ``trp_1100_shift.sdc``.
      - within 50 ps
      - within 45 ps (5% of the period)
    * - Mean ``gpu_clk`` arrival at the registers, SS and FF
-     - 267.4 and 176.4 ps (r21, sign-off run s28)
-     - 285.6 and 190.1 ps
+     - 274.7 and 181.7 ps (r43, sign-off run s33)
+     - 270.8 and 179.1 ps
    * - Worst setup and hold inside the block (SS, FF)
-     - +21.3 ps, +5.36 ps
-     - +13.5 ps, +2.96 ps
+     - +48.4 ps, +5.92 ps (r43, sign-off run s33)
+     - +9.3 ps, +5.68 ps
 
-The pins keep their order along each edge, but the edges are longer, so
-every pin's position moves with the core; take it from ``trp_1100.lef`` or
-``trp_1100_pins.txt``. The external delays that the block was closed against
-are those of the base, in ps: 400 ps on the transfer ports and 500 ps on the
+The pins keep their order and layers along each edge, but the edges are
+longer, so most pins move with the core. In r44, 1,021 of the 1,053 pins sit
+elsewhere than in r43. Only 15 west pins near the south-west corner and the
+first 17 south pins keep their places. Take the positions from
+``trp_1100.lef`` or ``trp_1100_pins.txt``. The external delays that the block
+was closed against are those of the base, in ps: 400 ps on the transfer ports and 500 ps on the
 warp links, from the mean clock arrival at the block's registers. Counted so,
 the block leaves 479 ps of each transfer cycle and 379 ps of each warp-link
 cycle to its own paths, less the setup uncertainty of 30 ps already taken.
 
-Hold inside the grade is 2.96 ps at FF, against 5.36 ps in the base. The top,
-which times the block flat, has read hold a few ps worse than the block alone
-(TRP specification, Clocks), so time the grade's hold flat with its SPEF
-before tape-out, with the top's own OCV.
+Hold inside the grade is 5.68 ps at FF (s37), against 5.92 ps in the base
+(s33). The top, which times the block flat, has read hold a few ps worse than
+the block alone (TRP specification, Clocks), so time the grade's hold flat with
+its SPEF before tape-out, with the top's own OCV, as for the base.
 
 What the top must check
 -----------------------

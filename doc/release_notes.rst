@@ -1,13 +1,14 @@
 TRP release notes
 =================
 
-After 1.3: the RTL repair, release 1.4 in preparation
------------------------------------------------------
+Release 1.4
+-----------
 
-This work mends two faults of the RTL that all three levels share, and lays out every level again.
-It is not released: the base revision and the speed grade are signed off, but the ECO revision fails
-sign-off on two small residues (see below). Release 1.3 (commit ``13d0d21``) stays the released
-design, with release 1.2's layouts.
+Release 1.4 mends two faults of the RTL that all three levels share, and lays out every level
+again. All three are signed off in the working checkout: ``trp`` on layout ``r43`` (sign-off run
+``s33``), ``trp_eco`` on ``r46`` (``s38``) and ``trp_1100`` on ``r44`` (``s37``). The hand-off views
+of all three were written again and pass their check, and the integration notes give the figures
+of ``r43`` and ``r44`` and their views.
 
 What changed from 1.3, and why
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -36,6 +37,15 @@ What changed from 1.3, and why
   again, and repairs without the split-load move. The grade's post-ECO stage gained a route repair
   for an M3 corner spacing that sign-off read (``s34``), and runs a script that stops on a pin
   without access again in a fresh session.
+* The ECO revision gained a repair stage on its routed database (``make eco-repair``,
+  ``flow/eco_repair_pick.tcl`` and ``flow/eco_repair.tcl``), because ``r45`` failed ``s36`` on two
+  residues under a picosecond: hold at FF -0.504 ps on a new scan link in pipe 1, and four clock
+  gate SE pins at 320.6 ps of slew at SS on one scan enable branch. The stage swaps the driver of
+  each pin within 5 ps of the slew limit at SS to SLVT and puts a delay buffer before each endpoint
+  that holds by less than 5 ps at FF, and routes only the delays' nets. On ``r45`` it swapped one
+  buffer and added two delays (``r46``). ``make eco-wires`` also reads the nets that the stage
+  routed, and gives a reason for a net that gained only patch rectangles beside a new wire of a net
+  routed again, which the three nets that it could not explain on ``r45`` did.
 * The floorplan check may list a miss of a level with its reason (``grade/floorplan_misses.txt``).
   The grade's placement of this RTL puts pipe 1's output stage registers 49.2 um west of the east
   edge, against the check's 45 um; ``warp1_valid`` meets timing with +85.1 ps at SS (``s35``), and
@@ -45,39 +55,57 @@ Figures
 ~~~~~~~
 
 ================================  ======================  ======================  ======================
-Sign-off figure                   ``trp`` r43 (s33)       ``trp_eco`` r45 (s36)   ``trp_1100`` r44 (s37)
+Sign-off figure                   ``trp`` r43 (s33)       ``trp_eco`` r46 (s38)   ``trp_1100`` r44 (s37)
 ================================  ======================  ======================  ======================
-Verdict                           PASS, 28 checks         FAIL: slack, electrical PASS, 28 checks
-Setup at SS, FF                   +48.4, +219.9 ps        +28.2, +215.1 ps        +9.3, +151.0 ps
-Hold at SS, FF                    +25.2, +5.92 ps         +20.0, -0.50 ps         +15.2, +5.68 ps
+Verdict                           PASS, 28 checks         PASS, 29 checks         PASS, 28 checks
+Setup at SS, FF                   +48.4, +219.9 ps        +28.6, +215.1 ps        +9.3, +151.0 ps
+Hold at SS, FF                    +25.2, +5.92 ps         +24.8, +5.79 ps         +15.2, +5.68 ps
 Utilization                       52.393%                 52.495%                 52.008%
 Port skew                         28.7 ps                 28.4 ps                 26.9 ps
 Clock-pin slew at TT              47.3 ps                 47.4 ps                 52.8 ps
 Static drop                       0.73%                   0.73%                   1.06%
-Placed cells, wire                44,457, 379,839 um      44,981, 386,400 um      44,909, 388,785 um
+Placed cells, wire                44,457, 379,839 um      44,983, 386,400 um      44,909, 388,785 um
 Workload power at TT              75.5 mW                 75.6 mW                 82.5 mW
 ================================  ======================  ======================  ======================
 
 Against release 1.2's layouts, the base gains 27.1 ps of setup at SS (r21: +21.3 ps) and 0.56 ps
 of hold at FF, and the grade loses 4.2 ps of setup at SS (r42: +13.5 ps) and gains 2.7 ps of hold
-at FF. The run records are ``runs/r43_base_repair_layout.rst``, ``runs/r44_grade_repair_layout.rst``
-and ``runs/r45_eco_repair_layout.rst``.
+at FF. The ECO patch holds 364 gates and 28 registers (``r45``), and the ECO revision changes 125
+existing cells' masters (123 downsized for area, two swapped to SLVT), moves and removes none, adds
+526 cells and routes 1,508 nets again (``s38``, ``frozen``). The run records are
+``runs/r43_base_repair_layout.rst``, ``runs/r44_grade_repair_layout.rst``,
+``runs/r45_eco_repair_layout.rst`` and ``runs/r46_eco_post_route_repair.rst``.
+
+The routed ECO revision ``r46``, drawn by ``make picture`` from its final database, with the new
+cells in the colour of the unit whose logic they connect to:
+
+.. image:: trp_eco_routed.png
+   :width: 600
 
 What was run and what was not
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run: ``make function`` (sign-off lock, design, bench with 16 runs, coverage 99.7% of lines,
-mutants 30 of 30 and 20 of 20, and the control word bench), ``make function-eco`` and ``make
-function-grade``, all passing; each new test on the RTL of 1.3, where it failed; ``r43`` by ``make
-final`` with ``s33`` and the own checks and ``make ring-report`` on it; ``r44`` by ``make
-grade-final`` with ``s34``, ``s35`` after the first route repair and ``s37`` after the second; ``r45`` by ``make eco-final``
-with ``s36``. All in the working checkout at 8 threads.
+Run, in the working checkout at 8 threads: ``make function`` (sign-off lock, design, bench with 16
+runs, coverage 99.7% of lines, mutants 30 of 30 and 20 of 20, and the control word bench), ``make
+function-eco`` and ``make function-grade``, all passing; each new test on the RTL of 1.3, where it
+failed; ``r43`` by ``make final`` with ``s33``, the own checks and ``make ring-report``; ``r44`` by
+``make grade-final`` with ``s34``, ``s35`` after the first route repair and ``s37`` after the
+second, and the own checks; ``r45`` by ``make eco-final`` with ``s36``; ``r46`` by ``make
+eco-repair`` and ``make eco-final`` on ``r45`` with ``s38``, the own checks and ``make eco-wires``;
+``make views`` for each level, each passing ``check_views.py``.
 
-Not run: a rebuild of any level in a fresh clone, ``signoff run --release``, the hand-off views of
-the new layouts (the integration notes say that their view figures are release 1.2's), and the
-repairs of ``r45``'s two misses. ``r44`` with both nets of its corner spacing routed again was
-signed off in ``s37``. ``.ci/run`` was not run in a fresh clone for
-these commits.
+Release bars: ``signoff run signoff/LEVEL.toml --release`` on each level at commit ``e2a6822``
+(documents aside), with its own output folder: ``s39`` on ``trp`` (SIGNOFF PASS, 29 checks),
+``s40`` on ``trp_eco`` (SIGNOFF PASS, 30 checks) and ``s41`` on ``trp_1100`` (SIGNOFF PASS, 29
+checks), each with its record check within the bounds of ``runs/signoff.csv``.
+
+Not run: a rebuild of any level in a fresh clone (``make signoff``), so the figures above rest on
+stage-by-stage builds. ``r46``'s synthesis, patch and route stamps were carried over from ``r45``
+by hand when ``scripts/Makefile.eco`` gained the repair stage, which changes no command of those
+stages but is an input of their hash. The hold view's example run with a top that holds only the
+``trp`` instance was not repeated on the new views, and the integration notes keep its ``r21``
+figures as such. The design review's statuses still cite the runs that checked them, most of them
+on release 1.2's layouts.
 
 Release 1.3
 -----------
@@ -426,13 +454,10 @@ What was run and what was not
   s24 rebuilt them from a fresh clone, and no base input changed since. The base revision's views
   (unchanged from 1.0).
 
-The routed ECO revision r35, drawn by ``scripts/layout_picture.sh`` (which ``make picture`` runs)
-from the layout of s26, with the base outline, macros and pins, and the new cells in the colour of
-the unit whose logic they connect to. The picture shows cells, not wires, so it is the same as
-r34's.
-
-.. image:: trp_eco_routed.png
-   :width: 600
+The routed ECO revision r35 was drawn by ``scripts/layout_picture.sh`` (which ``make picture``
+runs) from the layout of s26, with the base outline, macros and pins, and the new cells in the
+colour of the unit whose logic they connect to. That picture is ``doc/trp_eco_routed.png`` at commit
+``e1f419b``; release 1.4 replaced the file with ``r46``'s.
 
 Release 1.0
 -----------

@@ -985,6 +985,17 @@ that delay, and never a cell whose output holds by less than 25 ps. Only if
 swaps. Registers, clock gates, macros and every cell on a clock net keep their
 masters.
 
+A repair stage then works on the routed database (``make eco-repair``). A pin
+that reads within 5 ps of the kit's 320 ps slew limit at SS gets its driver
+swapped to the SLVT twin, unless the driver is a register, a clock gate, a
+clock net's cell or SLVT already, and an endpoint that holds by less than 5 ps
+at FF gets a ``BUFx2`` delay before its pin. ``flow/eco_repair_pick.tcl``
+picks both on the stage's own extraction, which read the same as sign-off's
+in run r45 (-0.50 ps of hold, 320.6 ps of slew), and ``flow/eco_repair.tcl``
+places the delays with every other cell locked and routes their nets as the
+route stage does. In run r46 it swapped one buffer of a scan enable net in
+pipe 1's bin table and put delays before two of the new scan links.
+
 The patch's own nets are judged twice. Its repair on placement parasitics
 works to three quarters of the slew and capacitance limits. On the global
 route, a new cell whose loads see more than 200 ps of slew at SS takes the
@@ -1053,31 +1064,32 @@ of ``warp0_valid`` and ``warp1_valid``.
 Each pipe's new flops are stitched into the scan chain that passes
 ``close_valid``, right after it, so no chain mixes clocks. Each SDFH flop
 inverts, and 14 is even, so every flop after the new ones and ``scan_out``
-keep their polarity. The other six chains do not change. Flops are counted
-from ``scan_in``.
+keep their polarity. Flops are counted from ``scan_in``. On the base layout
+r43 both pipes' ``close_valid`` lie on chain 2, so in run r46 that chain takes
+all 28 new flops and the other seven chains do not change.
 
-.. list-table:: Scan chains with the new flops
+.. list-table:: Scan chain 2 with the new flops (r43 and r46)
    :header-rows: 1
-   :widths: 12 18 16 16 38
+   :widths: 30 35 35
 
-   * - Chain
-     - ``close_valid``
-     - Length in s07
-     - Length in ``trp_eco``
-     - ``scan_out`` against ``scan_in``
-   * - 1
-     - flop 1,312 (pipe 0)
-     - 1,553
-     - 1,567
-     - inverted, as in s07
-   * - 2
-     - flop 977 (pipe 1)
+   * - Item
+     - ``trp`` (r43)
+     - ``trp_eco`` (r46)
+   * - Length
      - 1,554
-     - 1,568
-     - not inverted, as in s07
+     - 1,582
+   * - Pipe 1 ``close_valid``, new flops
+     - flop 312
+     - flop 312, new flops 313 to 326
+   * - Pipe 0 ``close_valid``, new flops
+     - flop 1,146
+     - flop 1,160, new flops 1,161 to 1,174
+   * - ``scan_out[2]`` against ``scan_in[2]``
+     - not inverted
+     - not inverted
 
-The new flops are flops 1,313 to 1,326 of chain 1 and 978 to 991 of chain 2.
-The scan shift test of ``trp_eco`` uses these lengths and polarities. The
+The scan shift test traces each chain's length and polarity from the final
+netlist and shifts every chain through them. The
 links into, between and out of the new flops cross clock leaves. The ECO
 script puts a delay buffer before every new pin that holds by less than 9 ps
 at FF on placement parasitics, and the hold check at FF covers every link.

@@ -75,3 +75,4 @@ r42,route,10,215.730x172.530,13.5,0,2.96,0,0,19339,44748,51.959,speed grade trp_
 r43,route,10,214.758x171.720,48.4,0,5.92,0,0,19321,44457,52.393,base trp laid out again from the repaired RTL of 89fb2f6 (group stream after a link stall; control word crossing); placed +70.4; grt +38.05/+8.98 470956 um; route 379838 um 0 violations; hold ECO 3 swaps 1 delay; s33 SIGNOFF PASS
 r44,route,10,215.730x172.530,9.3,0,5.68,0,0,19358,44909,52.008,speed grade trp_1100 from the repaired RTL; placed +3.3; grt +1.28/+9.00 480818 um; route 388784 um; hold ECO 1 swap; slew repair 0 swaps; s34 failed one M3 corner spacing (net7136 by a ring_clk leaf); route repair rerouted net7136 (and net7310 after DRT-1231); s35 failed the same rule (same wires); repair of both nets (net7136 and clknet_leaf_49_ring_clk); s37 SIGNOFF PASS
 r45,route,10,214.758x171.720,28.2,0,-0.50,0,0,,44981,52.495,ECO trp_eco on r43: patch 364 gates 28 registers 288 pins moved; join for pipe 1 entry 6; 123 base cells downsized; route 4 rounds 659 nets; 1 setup swap; s36 SIGNOFF FAIL: hold FF -0.504 ps on a new scan link and 4 SE pins at 320.6 ps slew; open
+r46,route,10,214.758x171.720,28.6,0,5.79,0,0,,44983,52.495,ECO trp_eco: r45 with the post-route repair stage (make eco-repair): place6905 to BUFx5 SLVT (SE net slew 320.6 -> 304.2 ps at SS); BUFx2 delays before starve_pick[1] and [3]/SI in pipe 1 (hold FF -0.50 -> +5.79 ps); route session 1 stopped on DRT-1231 (net6757); session 2 clean; s38 SIGNOFF PASS; eco-wires 1501 nets all with a reason

@@ -17,7 +17,9 @@ There are two revisions. The base revision `trp` is the RTL in `rtl/` taken to G
 least two quads closes. Its RTL and test changes are patches in `eco/`, and its layout is a scripted
 stage on the routed base database that adds the rule's logic, downsizes base cells with ample slack,
 each listed by name, to stay in the utilization band, and routes only the nets whose pins change
-and the nets that the router's markers name (layout r45).
+and the nets that the router's markers name. A repair stage on its routed database then swaps the
+drivers of pins near the slew limit to SLVT and puts delays before endpoints near a hold miss
+(layout r46).
 
 The speed grade `trp_1100` is the base revision's RTL, without the starvation rule, laid out again
 for a faster part of the GPU whose `gpu_clk` runs at 1.1 GHz (909 ps). It behaves at its ports as
@@ -43,35 +45,34 @@ does.
 SS is 0.63 V and 100 C with 5% OCV. Each figure names the sign-off run, or the stage run, that made
 it. Every layout was built stage by stage in the working checkout, at 8 threads, from the files of
 the commit named here, and each sign-off run is `signoff run signoff/LEVEL.toml --record` there:
-s33 on r43 (commit 89fb2f6; `make final`), s35 on r44 (commit 3d7e29a; `make grade-final`; s34 on
-r44 before its route repair failed the same rule) and s36 on r45 (commit 3d7e29a; `make eco-final`
-on r43); s37 is the sign-off run of r44 after its second route repair (commit f766735). None of
-them was rebuilt in a fresh clone. `trp` and `trp_1100` are signed off; `trp_eco` is not (see Closed
-and open).
+s33 on r43 (commit 89fb2f6; `make final`), s37 on r44 (commit f766735; `make grade-final` with its
+second route repair) and s38 on r46 (commit e2a6822; `make eco-final` on r43, with the repair
+stage on r45). None of them was rebuilt in a fresh clone. All three levels are signed off, and
+`signoff run --release` passes on each (s39, s40 and s41, at commit e2a6822).
 
-| Target | Specification | `trp` (r43) | `trp_eco` (r45) | `trp_1100` (r44) | Source |
+| Target | Specification | `trp` (r43) | `trp_eco` (r46) | `trp_1100` (r44) | Source |
 |---|---|---|---|---|---|
-| Tile of single-tag quads | at most 256 cycles | 256 | 256 | 256 | s33, s36, s37, bench `test=workload` |
-| `pass_ack` after the last beat of a pass | 9 + N cycles | 11 with N = 5 | 11 | 11 | s33, s36, s37, bench `test=workload` |
-| Setup slack at SS, FF | at least 0 (`trp_1100` at 909 ps) | +48.4, +219.9 ps | +28.2, +215.1 ps | +9.3, +151.0 ps | s33, s36, s37 |
-| Hold slack at SS, FF | at least 0 | +25.2, +5.92 ps | +20.0, **-0.50 ps** (one new scan link) | +15.2, +5.68 ps | s33, s36, s37 |
-| Utilization on the routed layout | 52%, within half a point | 52.393% | 52.495% | 52.008% | s33, s36, s37 |
-| Die area | at most 38,700 um2 (`trp_1100` 39,000), 1.25:1 | 38,566 um2 | 38,566 um2 | 38,916 um2 | s33, s36, s37 |
-| `gpu_clk` insertion and skew at SS | at most 350 and 80 ps | 304.1 and 68.6 ps | 304.7 and 68.7 ps | 300.1 and 69.1 ps | s33, s36, s37, own check |
-| Port skew | at most 50 ps (`trp_1100` 45 ps) | 28.7 ps | 28.4 ps | 26.9 ps | s33, s36, s37 |
-| Clock-pin slew at TT | at most 60 ps | 47.3 ps | 47.4 ps | 52.8 ps | s33, s36, s37 |
-| Static drop | at most 3% per rail | 0.73% | 0.73% | 1.06% | s33, s36, s37 |
-| SLVT share | at most 35% of cells | 14.54% | 14.61% | 14.44% | s33, s36, s37, own check |
-| Slew and capacitance limits | none over | pass | **fail**: 4 clock gate SE pins at 320.6 ps | pass | s33, s36, s37 |
-| DRC, LVS, routing | none | clean | clean | clean | s33, s36, s37 |
-| Coverage, mutants | 90%, 26/30 and 14/20 | 100%, 30/30 and 20/20 | 100%, 30/30 and 20/20 | 100%, 30/30 and 20/20 | s33, s36, s37 |
-| Scan shift, four-state outputs after reset | every chain, none unknown | pass | pass | pass | s33, s36, s37, own checks |
+| Tile of single-tag quads | at most 256 cycles | 256 | 256 | 256 | s33, s38, s37, bench `test=workload` |
+| `pass_ack` after the last beat of a pass | 9 + N cycles | 11 with N = 5 | 11 | 11 | s33, s38, s37, bench `test=workload` |
+| Setup slack at SS, FF | at least 0 (`trp_1100` at 909 ps) | +48.4, +219.9 ps | +28.6, +215.1 ps | +9.3, +151.0 ps | s33, s38, s37 |
+| Hold slack at SS, FF | at least 0 | +25.2, +5.92 ps | +24.8, +5.79 ps | +15.2, +5.68 ps | s33, s38, s37 |
+| Utilization on the routed layout | 52%, within half a point | 52.393% | 52.495% | 52.008% | s33, s38, s37 |
+| Die area | at most 38,700 um2 (`trp_1100` 39,000), 1.25:1 | 38,566 um2 | 38,566 um2 | 38,916 um2 | s33, s38, s37 |
+| `gpu_clk` insertion and skew at SS | at most 350 and 80 ps | 304.1 and 68.6 ps | 304.7 and 68.7 ps | 300.1 and 69.1 ps | s33, s38, s37, own check |
+| Port skew | at most 50 ps (`trp_1100` 45 ps) | 28.7 ps | 28.4 ps | 26.9 ps | s33, s38, s37 |
+| Clock-pin slew at TT | at most 60 ps | 47.3 ps | 47.4 ps | 52.8 ps | s33, s38, s37 |
+| Static drop | at most 3% per rail | 0.73% | 0.73% | 1.06% | s33, s38, s37 |
+| SLVT share | at most 35% of cells | 14.54% | 14.61% | 14.44% | s33, s38, s37, own check |
+| Slew and capacitance limits | none over | pass | pass | pass | s33, s38, s37 |
+| DRC, LVS, routing | none | clean | clean | clean | s33, s38, s37 |
+| Coverage, mutants | 90%, 26/30 and 14/20 | 100%, 30/30 and 20/20 | 100%, 30/30 and 20/20 | 100%, 30/30 and 20/20 | s33, s38, s37 |
+| Scan shift, four-state outputs after reset | every chain, none unknown | pass | pass | pass | s33, s38, s37, own checks |
 | Control word crossing, one bit late | counters follow the old or the new word | pass | pass | pass | `make check-control-word` (units shared by all levels) |
-| ECO patch | about 100 gates and 10 flops | | 364 gates, 28 flops, 38.7 um2 before repair (open) | | r45, patch report |
-| Existing instances changed by the ECO | at most 400 moved | | 0 moved, 0 removed, 124 resized (123 downsized for area, 1 swapped to SLVT) | | r45, s36 `frozen` |
-| Nets whose wires differ from r43 | a reason for each | | 1,499; **3 with no reason known** (open) | | s36, `make eco-wires` |
-| Nets routed again by the ECO | the patch's own | | 1,088 in the first round, 659 again in rounds 2 to 4 (r45) | | s36 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF FAIL, 27 checks pass, slack and electrical fail | SIGNOFF PASS, 28 checks | s33, s36, s37 |
+| ECO patch | about 100 gates and 10 flops | | 364 gates, 28 flops, 38.7 um2 before repair (open) | | r45 patch stage, patch report |
+| Existing instances changed by the ECO | at most 400 moved | | 0 moved, 0 removed, 125 resized (123 downsized for area, 2 swapped to SLVT) | | s38 `frozen` |
+| Nets whose wires differ from r43 | a reason for each | | 1,501, each with its reason | | r46, `make eco-wires` |
+| Nets routed again by the ECO | the patch's own | | 1,088 in the first round, 659 again in rounds 2 to 4 (r45), 5 by the repair (r46); 1,508 counted by `frozen` | | r45, r46, s38 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 28 checks | s33, s38, s37 |
 
 ## Closed and open
 
@@ -81,18 +82,17 @@ input path at the east edge (`warp1_ready` to a clock gate enable of pipe 1's qu
 the placer puts the event counters, their hold register and the ring-side copy in one block in
 pipe 1's half, and pipe 1 does not pay for it in timing (`make ring-report`, r43).
 
-The ECO revision `trp_eco` is laid out on r43 (r45) but not signed off. Its scripted stage needed
-three changes to run on the new base (`runs/r45_eco_repair_layout.rst`): a join for a product
-that synthesis split over the OR groups of its readers, masters restored before cells are held
-again, and a timing repair without the split-load move. s36 passes 27 checks, `frozen`, `drc`,
-`lvs` and `routing` among them, and fails two: hold at FF is -0.504 ps on a scan link between two
-of the patch's new registers in pipe 1, and four clock gate SE pins of pipe 1's bin table read
-320.6 ps of slew at SS against 320 ps. `make eco-wires` finds 1,499 nets whose wires differ from
-r43 and gives a reason for all but three, which each gained one wire entry beside an unchanged
-route; it fails on them. Both are to be mended on the routed database (a delay cell
-before the one SI pin; the SE net's driver to SLVT or a larger size), and sign-off run again. The
-patch stays about four times the requirements' estimate, for the reason given in release 1.1's
-notes.
+The ECO revision `trp_eco` is signed off on r46: s38 gives SIGNOFF PASS with 29 checks, and every
+own check and `make eco-wires` pass. Its scripted stage needed three changes to run on the new base
+(`runs/r45_eco_repair_layout.rst`): a join for a product that synthesis split over the OR groups of
+its readers, masters restored before cells are held again, and a timing repair without the
+split-load move. The route of r45 then left two misses under a picosecond in s36, hold at FF on a
+scan link between two of the patch's new registers and the slew of four clock gate SE pins at SS.
+The repair stage (`make eco-repair`, `runs/r46_eco_post_route_repair.rst`) mends both on the routed
+database with one SLVT swap and two delay buffers, and routes only the delays' nets. Its thinnest
+margins are hold at FF, +5.79 ps on a base scan link in pipe 1's quad FIFO, and the slew of one
+patch net, 315.2 ps at SS. The patch stays about four times the requirements' estimate, for the
+reason given in release 1.1's notes.
 
 The speed grade `trp_1100` is signed off on r44: s37 gives SIGNOFF PASS with 28 checks. s34 and s35
 had failed `routing` alone, on one M3 corner spacing between the `ring_clk` leaf net
@@ -105,10 +105,8 @@ check: pipe 1's output stage registers reach 49.2 um west of the core's east edg
 The check lists it as a miss with its reason (`grade/floorplan_misses.txt`), since `warp1_valid`
 meets timing with +85.1 ps at SS (s35), and it stands for the next placement.
 
-Not done: no level was rebuilt in a fresh clone, `signoff run --release` was not run, and no
-hand-off views were written for r43, r44 or r45, so the figures of the integration notes that come
-from views are still those of release 1.2's layouts, as the notes say. The design review's
-statuses cite the runs that checked them, most of them on release 1.2's layouts.
+Not done: no level was rebuilt in a fresh clone. The design review's statuses cite the runs that
+checked them, most of them on release 1.2's layouts.
 
 ## Using the repository
 
@@ -133,7 +131,7 @@ the flow's synthesis and the early checks. It took 1,353 s in a fresh clone of 3
 | `make check-control-word` | the ring node, the control word's synchronizer and one pipe's counters with one bit a cycle late (`tb/trp_control_tb.sv`); sign-off's bench rules keep the top-level bench from reaching inside the design, so this own bench stands in for that case |
 | `make model`, `make model-eco` | the Murphi models of the transfer protocol and the bin-table pipeline (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | base flow stages under `build/flow`; a stage runs again when the content of its inputs changes |
-| `make eco-synth`, `eco-patch`, `eco-route`, `eco-final` | the ECO revision's stages on the base revision's routed database |
+| `make eco-synth`, `eco-patch`, `eco-route`, `eco-repair`, `eco-final` | the ECO revision's stages on the base revision's routed database |
 | `make grade-synth`, `grade-floorplan`, `grade-place`, `grade-cts`, `grade-grt`, `grade-route`, `grade-final` | the speed grade's flow stages in the variant `trp_1100`, on a copy of the RTL in `build/grade/tree` |
 | `make path-classes` | the setup paths by class at SS and FF of a sign-off run's layout and of a placed database, at 909 ps (`CLASSES_SIGNOFF`, `CLASSES_PLACED`) |
 | `make signoff` | all three levels to GDS, the whole sign-off run and the own checks on each |
