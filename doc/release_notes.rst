@@ -97,7 +97,8 @@ eco-repair`` and ``make eco-final`` on ``r45`` with ``s38``, the own checks and 
 Release bars: ``signoff run signoff/LEVEL.toml --release`` on each level at commit ``e2a6822``
 (documents aside), with its own output folder: ``s39`` on ``trp`` (SIGNOFF PASS, 29 checks),
 ``s40`` on ``trp_eco`` (SIGNOFF PASS, 30 checks) and ``s41`` on ``trp_1100`` (SIGNOFF PASS, 29
-checks), each with its record check within the bounds of ``runs/signoff.csv``.
+checks), each with its record check within the bounds of ``runs/signoff.csv``. ``.ci/run`` passed in a
+fresh clone of ``09fe2b0`` in 1,369 s, with the grade's floorplan miss listed.
 
 Not run: a rebuild of any level in a fresh clone (``make signoff``), so the figures above rest on
 stage-by-stage builds. ``r46``'s synthesis, patch and route stamps were carried over from ``r45``

@@ -123,7 +123,7 @@ It runs sign-off's lock, design, bench, coverage and mutants checks on the RTL o
 the speed grade, the control word bench (`make check-control-word`), checks that the grade's constraints are what `scripts/grade_sdc.sh` writes, runs
 the flow of both through placement side by side with the floorplan and scan check on each placed
 database and sign-off's early checks, and, for the ECO revision, the lock, design and bench checks,
-the flow's synthesis and the early checks. It took 1,353 s in a fresh clone of 3d34c24.
+the flow's synthesis and the early checks. It took 1,369 s in a fresh clone of 09fe2b0.
 
 | Command | What it does |
 |---|---|
