@@ -4,8 +4,9 @@ TRP release notes
 Release 1.4
 -----------
 
-Release 1.4 mends two faults of the RTL that all three levels share, and lays out every level
-again. All three are signed off in the working checkout: ``trp`` on layout ``r43`` (sign-off run
+Release 1.4 holds the design, flow and sign-off files of commit ``e2a6822``; the commits after it
+in the release change documents alone. It mends two faults of the RTL that all three levels share,
+and lays out every level again. All three are signed off in the working checkout: ``trp`` on layout ``r43`` (sign-off run
 ``s33``), ``trp_eco`` on ``r46`` (``s38``) and ``trp_1100`` on ``r44`` (``s37``). The hand-off views
 of all three were written again and pass their check, and the integration notes give the figures
 of ``r43`` and ``r44`` and their views.
@@ -103,7 +104,11 @@ fresh clone of ``09fe2b0`` in 1,369 s, with the grade's floorplan miss listed.
 Not run: a rebuild of any level in a fresh clone (``make signoff``), so the figures above rest on
 stage-by-stage builds. ``r46``'s synthesis, patch and route stamps were carried over from ``r45``
 by hand when ``scripts/Makefile.eco`` gained the repair stage, which changes no command of those
-stages but is an input of their hash. The hold view's example run with a top that holds only the
+stages but is an input of their hash. A fresh clone of ``09fe2b0`` in another folder, given a copy
+of ``r43``'s results and stamps, then ran the ECO stages through the repair: its routed database
+before and after the repair is byte for byte ``r45``'s and ``r46``'s. Its final stage and a
+sign-off run on it were not run. The clone needed its base stamps by hand too, because each
+stage's hash names the absolute path of the stamp before it. The hold view's example run with a top that holds only the
 ``trp`` instance was not repeated on the new views, and the integration notes keep its ``r21``
 figures as such. The design review's statuses still cite the runs that checked them, most of them
 on release 1.2's layouts.

@@ -88,4 +88,13 @@ Not run
 
 The stage ran on ``r45`` as it stood, whose synthesis, patch and route stamps were carried over by
 hand after ``scripts/Makefile.eco`` gained the stage: the edit changes no command of those stages,
-but it is an input of their hash, so a fresh build runs them again. No fresh clone rebuilt ``r46``.
+but it is an input of their hash, so a fresh build runs them again. To check that, a fresh clone
+of ``09fe2b0`` in another folder, given a copy of ``r43``'s results and stamps, ran ``make
+eco-final``. Its patch plan, new instances and downsized nets equal ``r45``'s, its route took the
+same four rounds (1,088, 264, 4 and 391 nets), and the route stage's database
+``5_5_eco_routed.odb`` is byte for byte ``r45``'s. Its repair stage picked the same swap and delays, stopped on the same
+pin without access in its first session, and wrote a ``5_route.odb`` byte for byte ``r46``'s. The
+final stage and a sign-off run were not run on the clone, since their inputs are then ``r46``'s.
+
+The clone had to be given its base stamps by hand as well: each stage's hash names the absolute
+path of the stamp before it, so in another folder every base stage reads as changed.

@@ -142,7 +142,9 @@ the flow's synthesis and the early checks. It took 1,369 s in a fresh clone of 0
 | `make picture` | the layout picture of the final layout, by unit |
 | `make ring-report` | where the ring-side cells lie and the per-pipe figures of the base layout, placed, globally routed and routed (after `make signoff`) |
 
-`build/` holds every result and is not committed. A detailed route peaks at about 24 GB, and the
+`build/` holds every result and is not committed. Each stage's hash names the absolute path of the
+stamp before it, so a checkout in another folder builds every stage again even with a copy of the
+results. A detailed route peaks at about 24 GB, and the
 ECO route's third round at about 36 GB (r34, r35), so two of them, or one beside a sign-off run,
 must not run together on a 47 GB machine. Two sign-off runs beside `make views` ran out of memory
 there (s27).
